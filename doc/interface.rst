@@ -1,0 +1,432 @@
+Echo validator interface
+========================
+
+The echo validator takes the beat spectra of four adjacent lidar channels on one AXI4-Stream and their CFAR peaks on a second, pairs every up-chirp peak with a down-chirp peak, checks both against the stored spectra, and emits one 64-bit record for each up peak. Thresholds, gains and offsets are set through a request/acknowledge register port. A 257-bit raw-sample bus passes through the block on two register stages. This document gives everything that is seen at the ports and registers. Numbers are for the parameter ``PEAKS`` (peaks per chirp per channel), which is 16 in the delivered block.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Function
+   * - ``clk``
+     - in
+     - compute clock, 1.0 GHz, rising edge
+   * - ``rst_n``
+     - in
+     - compute reset, asserted low, asynchronous assertion
+   * - ``cfg_clk``
+     - in
+     - register-port clock, 200 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - register-port reset, asserted low, asynchronous assertion
+
+Both clocks must run while either reset is asserted. ``rst_n`` must be held low for at least 16 ``clk`` cycles and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. The two resets may be asserted alone or together, in any order.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Function
+   * - ``spec_tvalid``
+     - 1
+     - in
+     - ``clk``
+     - spectrum beat valid
+   * - ``spec_tready``
+     - 1
+     - out
+     - ``clk``
+     - spectrum beat accepted when high with ``spec_tvalid``
+   * - ``spec_tdata``
+     - 64
+     - in
+     - ``clk``
+     - one bin of the four channels
+   * - ``spec_tuser``
+     - 8
+     - in
+     - ``clk``
+     - point number
+   * - ``spec_tlast``
+     - 1
+     - in
+     - ``clk``
+     - last beat of a point
+   * - ``peak_tvalid``
+     - 1
+     - in
+     - ``clk``
+     - peak beat valid
+   * - ``peak_tready``
+     - 1
+     - out
+     - ``clk``
+     - peak beat accepted when high with ``peak_tvalid``
+   * - ``peak_tdata``
+     - 32
+     - in
+     - ``clk``
+     - one peak
+   * - ``peak_tuser``
+     - 8
+     - in
+     - ``clk``
+     - point number
+   * - ``peak_tlast``
+     - 1
+     - in
+     - ``clk``
+     - last beat of a peak set
+   * - ``rec_valid``
+     - 1
+     - out
+     - ``clk``
+     - record valid for one cycle, no ready
+   * - ``rec_data``
+     - 64
+     - out
+     - ``clk``
+     - record
+   * - ``pt_in_valid``
+     - 1
+     - in
+     - ``clk``
+     - pass-through valid
+   * - ``pt_in_data``
+     - 256
+     - in
+     - ``clk``
+     - pass-through data (eight 16-bit I/Q channels)
+   * - ``pt_out_valid``
+     - 1
+     - out
+     - ``clk``
+     - ``pt_in_valid`` delayed by two cycles
+   * - ``pt_out_data``
+     - 256
+     - out
+     - ``clk``
+     - ``pt_in_data`` delayed by two cycles
+   * - ``reg_req``
+     - 1
+     - in
+     - ``cfg_clk``
+     - register request level
+   * - ``reg_write``
+     - 1
+     - in
+     - ``cfg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - 8
+     - in
+     - ``cfg_clk``
+     - register address
+   * - ``reg_wdata``
+     - 32
+     - in
+     - ``cfg_clk``
+     - write data
+   * - ``reg_ack``
+     - 1
+     - out
+     - ``cfg_clk``
+     - acknowledge level
+   * - ``reg_rdata``
+     - 32
+     - out
+     - ``cfg_clk``
+     - read data
+   * - ``scan_en``
+     - 1
+     - in
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - 1
+     - in
+     - both
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - 8
+     - in
+     - both
+     - scan chain inputs (chain 7 on ``cfg_clk``)
+   * - ``scan_out``
+     - 8
+     - out
+     - both
+     - scan chain outputs, low until the chains are stitched
+
+Every output is driven by a flip-flop, and every input is captured by a flip-flop, so the block adds no combinational path from port to port.
+
+Spectrum stream
+---------------
+
+A point is 1,024 beats. Beats 0 to 511 carry up-chirp FFT indices 0 to 511 and beats 512 to 1,023 the down-chirp indices 0 to 511, with ``spec_tlast`` on beat 1,023 only. Index 0 to 255 is bin 0 to 255, and index 256 to 511 is bin -256 to -1 (index ``i`` is bin ``i - 512``). Channel ``c`` (0 to 3) is in ``spec_tdata[16c+15:16c]`` as an unsigned linear power. ``spec_tuser`` carries the point number, which rises by one (modulo 256) from point to point. Only the first beat's ``spec_tuser`` is read.
+
+The block holds two spectra. A point is loaded into a free buffer, and ``spec_tready`` is low at the start of a point while neither buffer is free. Within a point ``spec_tready`` stays high. With a free buffer, ``spec_tready`` stays high across a point boundary, so a stream that is never idle delivers one point every 1,024 cycles.
+
+Peak stream
+-----------
+
+A peak set is ``8 x PEAKS`` beats (128): for channel 0, then 1, 2 and 3, its ``PEAKS`` up peaks (up index 0 to ``PEAKS``-1) and then its ``PEAKS`` down peaks, with ``peak_tlast`` on the last beat only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``peak_tdata``
+     - Field
+   * - 13:0
+     - bin, two's complement with 5 fraction bits (-256.0 to +255.96875)
+   * - 29:14
+     - power, unsigned; 0 marks an empty slot
+   * - 31:30
+     - ignored, sent as zero
+
+``peak_tuser`` carries the point number of the spectrum that the set belongs to. Only the first beat's ``peak_tuser`` is read. ``peak_tready`` is low at the start of a set until the set is matched to a spectrum (see Matching below), and may be low for up to three cycles after that. Within a set it stays high, except after a framing error while earlier channels are still being paired.
+
+Records
+-------
+
+Every accepted up peak of a matched set gives exactly one record, in stream order (channel 0 up peak 0 first). ``rec_valid`` is high for one cycle per record, and ``rec_data`` is then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 14:0
+     - range
+     - up bin plus down bin, two's complement, 5 fraction bits
+   * - 29:15
+     - Doppler
+     - down bin minus up bin, two's complement, 5 fraction bits
+   * - 45:30
+     - reflectivity
+     - unsigned, saturated
+   * - 47:46
+     - channel
+     - 0 to 3
+   * - 52:48
+     - up index
+     - 0 to ``PEAKS``-1
+   * - 57:53
+     - down index
+     - 0 to ``PEAKS``-1; 0 when unpaired
+   * - 58
+     - unpaired
+     - no down peak was paired
+   * - 59
+     - empty
+     - the up peak's power is zero
+   * - 60
+     - up image
+     - the up peak is an image
+   * - 61
+     - down image
+     - the down peak is an image
+   * - 62
+     - up crosstalk
+     - the up peak is crosstalk
+   * - 63
+     - down crosstalk
+     - the down peak is crosstalk
+
+An empty up peak has the empty and unpaired flags set and every other field zero except channel and up index. A non-empty up peak with no pair has the unpaired flag set, range, Doppler, reflectivity and down index zero, the down flags zero, and its up flags evaluated. A paired up peak has every field evaluated. Rejection does not undo a pairing.
+
+Timing of records
+~~~~~~~~~~~~~~~~~
+
+Let cycle ``n`` be the cycle in which the last beat of a channel (its last down peak) is transferred (``peak_tvalid`` and ``peak_tready`` both high). The record of that channel's up peak ``i`` has ``rec_valid`` high in cycle ``n + 13 + 2i``. The latency of a channel's first record is therefore exactly 13 cycles, the same for every channel and every point, within the bound of 14. ``rec_valid`` is low in every other cycle.
+
+Function
+--------
+
+Pairing
+~~~~~~~
+
+The up peaks of a channel are paired one at a time, in index order, against the channel's ``PEAKS`` down peaks. For up peak ``u`` (bin ``Bu``, power ``Pu``) and down peak ``d`` (bin ``Bd``, power ``Pd``), with bins taken as integers in units of 1/32 bin:
+
+- range ``R = Bu + Bd`` and Doppler ``D = Bd - Bu``, both 15-bit and exact;
+- ``d`` is consistent with ``u`` when ``Pu`` and ``Pd`` are both non-zero, ``RANGE_MIN <= R <= RANGE_MAX``, ``DOPPLER_MIN <= D <= DOPPLER_MAX`` (signed compares), ``Pd <= Pu x 2^RATIO_SHIFT`` and ``Pu <= Pd x 2^RATIO_SHIFT``;
+- among the consistent down peaks that no earlier up peak of the same channel has claimed, the one with the least ``|Pu - Pd|`` wins, and of equal differences the lower down index wins;
+- the winner is claimed for the rest of the channel. Claims never carry from one channel or point to the next.
+
+If no down peak qualifies, the up peak is unpaired and claims nothing.
+
+Lookup bin
+~~~~~~~~~~
+
+A peak's lookup bin is its bin rounded half up to an integer, ``L = floor((B + 16) / 32)``, from -256 to +256, where +256 wraps to -256. The mirror of bin ``L`` is ``-L``. Bins 0 and -256 are their own mirrors, and the image test never marks them.
+
+Rejection
+~~~~~~~~~
+
+The tests read the stored spectrum of the peak's own chirp (up peaks the up-chirp spectrum, down peaks the down-chirp spectrum) of the point that the set was matched to. ``S(c, L)`` is channel ``c``'s stored power at bin ``L``.
+
+- Image: a peak of channel ``c`` at lookup bin ``L`` (not 0 or -256) is an image when ``S(c, -L) x 2^IMAGE_SHIFT > S(c, L)``.
+- Crosstalk: a peak of channel ``c`` at lookup bin ``L`` is crosstalk when ``S(c-1, L) > S(c, L)`` or ``S(c+1, L) > S(c, L)``, for the neighbours that exist within the group (channel 0 has only channel 1, channel 3 only channel 2).
+
+Recalibration
+~~~~~~~~~~~~~
+
+Reflectivity is computed for a paired up peak from its range ``R`` (15-bit two's complement, units of 1/32 bin), the up peak's power ``Pu``, and the channel's gain ``G`` (unsigned Q1.15) and offset ``O`` (16-bit two's complement). ``rnd(x, k)`` is ``floor((x + 2^(k-1)) / 2^k)``, rounding half up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+     - Range
+   * - range squared
+     - ``Q1 = rnd(R x R, 13)``, units of 8 bin squared
+     - 0 to 32,768
+   * - times power
+     - ``Q2 = rnd(Q1 x Pu, 16)``
+     - 0 to 32,768
+   * - times gain
+     - ``Q3 = rnd(Q2 x G, 15)``
+     - 0 to 65,535
+   * - offset
+     - ``reflectivity = min(max(Q3 + O, 0), 65535)``
+     - 0 to 65,535
+
+Every product fits its 16 bits, so only the final sum saturates. The products must be taken in this order, because rounding after each product makes the result depend on the order. An unpaired or empty up peak has reflectivity zero, not the offset.
+
+Matching, buffers and framing
+-----------------------------
+
+Each spectrum buffer is free, loading, loaded or checking, and holds the number of its point. A point's first beat takes a free buffer (loading). The beat with ``spec_tlast`` at position 1,023 makes it loaded.
+
+When a peak set's first beat arrives with number ``p``, the loaded buffers are compared with ``p`` by the 8-bit difference ``p - n`` modulo 256, read as two's complement:
+
+- a loaded buffer with ``n = p`` is taken for the set (checking);
+- a loaded buffer older than the set (difference 1 to 127) is freed without records and sets ``STATUS.spec_dropped``;
+- if every loaded buffer is newer than the set (difference -128 to -1), the set is taken and discarded without records and sets ``STATUS.peak_dropped``;
+- otherwise (no loaded buffer) the set waits with ``peak_tready`` low.
+
+A checked buffer is freed once the last record of its set has been emitted. With set ``n``'s last beat transferred in cycle ``m`` and no other cause to wait, ``spec_tready`` is high for that buffer's next point from cycle ``m + 2 x PEAKS + 12``. The spectrum stream is therefore never stalled when each peak set's last beat is transferred no more than ``1013 - 2 x PEAKS`` cycles (981) after its spectrum's last beat.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+A point whose ``spec_tlast`` comes before beat 1,023, or not on beat 1,023, is a framing error. Its buffer is freed without records and ``STATUS.spec_framing`` is set. After an early ``spec_tlast`` the next beat starts a new point. After a missing one, beats are discarded up to and including the next beat with ``spec_tlast``, and ``STATUS.spec_discard`` is set.
+
+A peak set whose ``peak_tlast`` comes before its last beat, or is missing on it, is a framing error and sets ``STATUS.peak_framing``. Channels whose last beat came before the error beat give their records as usual. The channel that holds the error beat gives none, and neither do later ones. The set's buffer is freed after the last record that the set gives (or about 13 cycles after the error if it gives none). After a missing ``peak_tlast``, beats are discarded up to and including the next beat with ``peak_tlast``, and ``STATUS.peak_discard`` is set.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``cfg_clk``. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until ``reg_ack`` is high. It then lowers ``reg_req``, and ``reg_ack`` falls after that. A new request may be raised once ``reg_ack`` is low. ``reg_ack`` rises within 8 ``cfg_clk`` cycles of ``reg_req`` and falls within 8 of its fall. For a read, ``reg_rdata`` holds the register's value from the rise of ``reg_ack`` until the next read's acknowledge. A write leaves ``reg_rdata`` unchanged.
+
+A write takes effect in the programmed registers when the ``clk`` side performs it, before ``reg_ack`` rises.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. Unlisted addresses read as zero and ignore writes, and are acknowledged like the others. Reserved bits read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``CONTROL``
+     - 0 ``hold``
+     - read/write
+     - 0
+     - while 1, a buffer that starts loading takes a copy of the most recently taken active set instead of the programmed registers
+   * - 0x01
+     - ``STATUS``
+     - 0 ``spec_discard``, 1 ``spec_framing``, 2 ``peak_discard``, 3 ``peak_framing``, 4 ``spec_dropped``, 5 ``peak_dropped``
+     - read, write 1 to clear
+     - 0
+     - sticky error flags; a flag set in the same cycle as its clear stays set
+   * - 0x02
+     - ``RANGE_WINDOW``
+     - 14:0 ``RANGE_MIN``, 30:16 ``RANGE_MAX``
+     - read/write
+     - 0x3FFF_4000
+     - range window, two's complement, 5 fraction bits
+   * - 0x03
+     - ``DOPPLER_WINDOW``
+     - 14:0 ``DOPPLER_MIN``, 30:16 ``DOPPLER_MAX``
+     - read/write
+     - 0x3FFF_4000
+     - Doppler window, two's complement, 5 fraction bits
+   * - 0x04
+     - ``SHIFTS``
+     - 3:0 ``RATIO_SHIFT``, 11:8 ``IMAGE_SHIFT``
+     - read/write
+     - 0x0000_0304
+     - power-ratio and image shifts
+   * - 0x05
+     - ``INFO``
+     - 7:0 ``PEAKS``
+     - read only
+     - 0x0000_0010
+     - peaks per chirp
+   * - 0x08 + c
+     - ``CHANNEL0`` to ``CHANNEL3``
+     - 15:0 ``GAIN``, 31:16 ``OFFSET``
+     - read/write
+     - 0x0000_8000
+     - channel ``c``'s gain (unsigned Q1.15) and offset (two's complement)
+
+Active register sets
+~~~~~~~~~~~~~~~~~~~~
+
+The windows, shifts, gains and offsets that a point is checked with are an active set, taken at the clock edge that accepts the point's first spectrum beat. Each spectrum buffer has its own set, and every record of a point uses that point's set only, however the registers change meanwhile. A write performed by the ``clk`` side before that edge is in the set, and one performed at or after it is not. Because the point boundary is not visible on the register port, software that changes several registers during traffic sets ``CONTROL.hold`` first, writes the registers, and clears ``hold`` again. Every point then uses either all the old values or all the new ones. ``CONTROL`` and ``STATUS`` act at once and are in no set.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - register write and the first beat of a point in the same cycle
+     - either outcome, decided by the edge at which the ``clk`` side performs the write (see Active register sets)
+   * - two up peaks of one channel prefer the same down peak
+     - the lower up index claims it; the later one takes its next choice or is unpaired
+   * - the last up peaks of one channel and the first of the next prefer the same down index
+     - no effect; claims are per channel
+   * - a spectrum's first beat while its buffer is still emitting records of the previous set
+     - the beat waits with ``spec_tready`` low until the last record has left
+   * - a hardware flag set and a ``STATUS`` clear in the same cycle
+     - the flag stays set
+   * - a peak set matched to a buffer while a newer spectrum completes loading into the other buffer
+     - no effect on the set in progress
+
+Resets
+------
+
+``rst_n`` alone clears the compute domain: both spectrum buffers (free), the peak buffer and the pipeline, the programmed registers and active sets (to their reset values) and ``STATUS``. Records in flight are lost, and ``rec_valid`` is low from the second cycle after ``rst_n`` falls. ``spec_tready`` and ``peak_tready`` are low while ``rst_n`` is low and rise within 4 cycles after it rises. Each intake then discards beats up to and including the next beat with ``tlast`` and sets its ``discard`` flag in ``STATUS``, because it cannot know where the stream stands. The stored spectra are not cleared, but they can only be read after they are loaded again. The pass-through has no reset and keeps running.
+
+A register access already performed by the ``clk`` side when ``rst_n`` falls completes, and a read returns the value read before the reset. A request that the ``clk`` side has not yet performed is held until ``rst_n`` has risen and is performed then, so it reads or writes the registers after reset. ``reg_ack`` never rises for an access that was not performed.
+
+``cfg_rst_n`` alone clears the ``cfg_clk`` side of the register port: ``reg_ack`` and ``reg_rdata`` are low while it is low and after it. A request held high across it is performed again after it ends (a write is written twice). A request raised in the first cycle after ``cfg_rst_n`` rises is performed normally. The compute domain is not affected.
+
+The scan ports
+--------------
+
+In functional mode ``scan_en`` and ``scan_mode`` must be 0, and ``scan_in`` is ignored. In shift mode both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1, and every flip-flop but those of the reset synchronizers is on one of eight chains, seven on ``clk`` and one on ``cfg_clk``.
