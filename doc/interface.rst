@@ -250,7 +250,7 @@ An empty up peak has the empty and unpaired flags set and every other field zero
 Timing of records
 ~~~~~~~~~~~~~~~~~
 
-Let cycle ``n`` be the cycle in which the last beat of a channel (its last down peak) is transferred (``peak_tvalid`` and ``peak_tready`` both high). The record of that channel's up peak ``i`` has ``rec_valid`` high in cycle ``n + 13 + 2i``. The latency of a channel's first record is therefore exactly 13 cycles, the same for every channel and every point, within the bound of 14. ``rec_valid`` is low in every other cycle.
+Let cycle ``n`` be the cycle in which the last beat of a channel (its last down peak) is transferred (``peak_tvalid`` and ``peak_tready`` both high). The record of that channel's up peak ``i`` has ``rec_valid`` high in cycle ``n + 13 + 2i``. The latency of a channel's first record is therefore exactly 13 cycles, the same for every channel and every point, within the bound of 14. ``rec_valid`` is low in every other cycle, and ``rec_data`` is zero whenever ``rec_valid`` is low.
 
 Function
 --------
@@ -420,7 +420,7 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` alone clears the compute domain: both spectrum buffers (free), the peak buffer and the pipeline, the programmed registers and active sets (to their reset values) and ``STATUS``. Records in flight are lost, and ``rec_valid`` is low from the second cycle after ``rst_n`` falls. ``spec_tready`` and ``peak_tready`` are low while ``rst_n`` is low and rise within 4 cycles after it rises. Each intake then discards beats up to and including the next beat with ``tlast`` and sets its ``discard`` flag in ``STATUS``, because it cannot know where the stream stands. The stored spectra are not cleared, but they can only be read after they are loaded again. The pass-through has no reset and keeps running.
+``rst_n`` alone clears the compute domain: both spectrum buffers (free), the peak buffer and the pipeline, the programmed registers and active sets (to their reset values) and ``STATUS``. Records in flight are lost: ``rec_valid`` is low from the cycle after the first ``clk`` edge at which ``rst_n`` is low. ``spec_tready`` and ``peak_tready`` are low while ``rst_n`` is low and rise within 4 cycles after it rises. Each intake then discards beats up to and including the next beat with ``tlast`` and sets its ``discard`` flag in ``STATUS``, because it cannot know where the stream stands. The stored spectra are not cleared, but they can only be read after they are loaded again. The pass-through has no reset and keeps running.
 
 A register access already performed by the ``clk`` side when ``rst_n`` falls completes, and a read returns the value read before the reset. A request that the ``clk`` side has not yet performed is held until ``rst_n`` has risen and is performed then, so it reads or writes the registers after reset. ``reg_ack`` never rises for an access that was not performed.
 
