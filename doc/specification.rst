@@ -1,0 +1,169 @@
+Echo validator specification
+============================
+
+The echo validator is the interference-rejecting stage of the FMCW lidar SoC's receive path. One instance serves a group of four adjacent channels. For every point it stores the up- and down-chirp beat spectra of the four channels, pairs each up-chirp peak from the CFAR block with one down-chirp peak, rejects images and crosstalk by reading the stored spectra at both peaks' bins and mirror bins, recalibrates the reflectivity, and emits one record for each up peak. The SoC places eight instances side by side, and the front end's raw-sample bus passes through each on two register stages.
+
+The block is one flat ASAP7 hard macro closed at 1.0 GHz, with eight ``fakeram_256x64`` SRAMs. What is seen at the ports and registers, including every format and the arithmetic, is specified in the interface document (*Echo validator interface*). This document gives the structure that meets it: units, pipeline, memories, clocking, resets, floorplan and test structures.
+
+Parameters and sizes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``PEAKS``
+     - 16
+     - peaks per chirp per channel (12 to 20 are legal)
+   * - ``clk``
+     - 1.0 ns
+     - compute clock
+   * - ``cfg_clk``
+     - 5.0 ns
+     - register-port clock, asynchronous to ``clk``
+   * - point period
+     - 1,024 cycles
+     - one spectrum beat per cycle, so about 0.98 M points/s per channel
+   * - record latency
+     - 13 cycles
+     - from a channel's last peak beat to its first record (bound 14)
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``echo_validator``
+     - top level, port wiring, reset synchronizers
+   * - ``peak_buffer``
+     - peak stream intake, two ping-pong banks of one channel each, up-peak issue every other cycle, set matching requests, end-of-set marker
+   * - ``pair_array`` with ``PEAKS`` x ``pair_unit``
+     - range, Doppler, window and power-ratio tests, absolute power difference
+   * - ``pair_selector``
+     - claim mask, least-difference reduction, claim update, winner's operands
+   * - ``spectrum_store`` with 8 x ``spectrum_bank``
+     - spectrum intake, buffer states and point numbers, bank writes, four lookups, read capture
+   * - ``reject_check``
+     - image and crosstalk tests
+   * - ``recalibration`` with 3 x ``multiplier``
+     - three rounded products, offset and saturation
+   * - ``record_output``
+     - field packing and the record register
+   * - ``register_port``
+     - request/acknowledge crossing, programmed registers, two active sets, status
+   * - ``passthrough``
+     - two register stages of 257 bits
+   * - ``spectrum_bank``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - wrappers of the SRAM, the ``ICGx1_ASAP7_75t_R`` clock gate, a two-flop synchronizer and a reset synchronizer
+
+Pipeline
+--------
+
+The peak stream at one beat per cycle and the pair array at one up peak every other cycle take the same 32 cycles per channel, so the up peaks of one channel are paired while the next channel loads. In the table, T is the clock edge that accepts a channel's last peak beat. Up peak ``i`` of the channel follows the same stages ``2i`` edges later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Work registered at this edge
+   * - T
+     - ``peak_buffer``
+     - last down peak in the input register at the west pins
+   * - T+1
+     - ``peak_buffer``
+     - last down peak written, bank active, up peak 0 and its set's thresholds in the broadcast registers
+   * - T+2
+     - ``pair_unit``
+     - range, Doppler, tests and absolute difference for every down peak
+   * - T+3
+     - ``pair_selector``
+     - consistency and claim mask, least difference within groups of four
+   * - T+4
+     - ``pair_selector``
+     - least of the four, ties to the lower index, claim set, winner's operands and lookup bins
+   * - T+5
+     - ``spectrum_store``
+     - four addresses sampled by the SRAMs of the set's buffer
+   * - T+6
+     - ``spectrum_store``
+     - read data captured next to the banks
+   * - T+7
+     - ``reject_check``
+     - image and crosstalk flags
+   * - T+5, T+6
+     - ``recalibration``
+     - range squared, rounded
+   * - T+7, T+8
+     - ``recalibration``
+     - times the up peak's power, rounded
+   * - T+9, T+10
+     - ``recalibration``
+     - times the channel gain, rounded
+   * - T+11
+     - ``recalibration``
+     - offset added and saturated
+   * - T+12
+     - ``record_output``
+     - record register, ``rec_valid`` high in the next cycle
+
+The record leaves in the cycle after edge T+12, which is 13 cycles after the cycle in which the last beat was transferred. The bound of 14 leaves one spare stage.
+
+The claim loop runs through T+3 and T+4. The next up peak of the channel reaches T+3 one cycle after the claims of the previous one are written, so the loop closes at the full rate. Every up peak carries a first-of-channel flag. For a flagged up peak, T+3 ignores the claim register and T+4 writes it afresh, so the claim written by the previous channel's last up peak, which lands after the next channel has started, never leaks into it. Every stage carries the operands that later stages read, and nothing reads the peak buffer after T+2.
+
+Every up peak also carries the tag of its spectrum buffer. The tag selects the buffer for the lookup and the active register set for the thresholds (at T+1), the image shift (T+7), the gain (T+9) and the offset (T+11).
+
+Spectrum memories
+-----------------
+
+Each point uses four banks: up positive, up negative, down positive and down negative. Buffers A and B each have their own four, which makes eight banks of 256 x 64 bits. FFT index ``i`` of a chirp is written to address ``i[7:0]`` of the positive bank when ``i`` < 256 and of the negative bank otherwise, so bin ``k`` (0 to 255) is at address ``k`` of the positive bank and bin ``-k`` (1 to 256) at address ``256 - k`` of the negative bank. A bin and its mirror are therefore always in different banks, and both addresses of a lookup follow from ``|L|`` alone: ``|L| mod 256`` in the positive bank and ``(256 - |L|) mod 256`` in the negative bank. The sign of ``L`` says which of the two words is the bin and which the mirror.
+
+A lookup reads one word from each of the set's four banks in one cycle. The loading buffer is only written, one bank per beat, and the checking buffer is only read, so no SRAM port is ever shared between a write and a read. The SRAM gives no data in a cycle without a read, so the read data is captured in the cycle after the read, next to the banks, and only then.
+
+The SRAM's Liberty charges 1.345 pJ on every clock edge, whether it is enabled or not. Each bank's clock therefore passes a clock gate enabled by that bank's access, which leaves each SRAM clocked on about one edge in four during a sustained workload (one write per beat spread over four banks, and four reads per up peak).
+
+Buffer states
+~~~~~~~~~~~~~
+
+Each buffer has its own state (free, loading, loaded, checking) and point number. The matching rules of the interface document decide which buffer a peak set is checked against. The peak buffer sends an end-of-set marker down a shift register as deep as the pipeline behind the set's last issued up peak, or alone after a framing error, and the marker frees the buffer at the edge that loads the set's last record. Freeing at the last lookup would let the next spectrum reload the buffer's active set while the set's last up peaks still read its gain and offset. A marker that does not depend on a lookup also frees the buffer of a set that was cut short before any up peak was issued.
+
+With set ``n``'s last beat transferred in cycle ``m``, its last record leaves in cycle ``m + 2 x PEAKS + 11``, and ``spec_tready`` can be high for the freed buffer in the cycle after that. The spectrum of point ``n + 2`` wants that buffer 1,025 cycles after point ``n``'s last beat, so the stream is never stalled when a peak set ends at most ``1013 - 2 x PEAKS`` cycles (981) after its spectrum.
+
+Register port and crossings
+---------------------------
+
+The programmed registers and both active sets are in the ``clk`` domain. The ``cfg_clk`` side registers the request at the pins and passes the request level through a ``sync_2ff``. The ``clk`` side performs the access when the synchronized request is high and its acknowledge level is low, stores read data in a held register, and raises the acknowledge level, which returns through another ``sync_2ff``. The address, write data and read data are held stable for the whole handshake, so they cross as qualified data, sampled only after the synchronized level that follows them. There is no other crossing between the two clocks.
+
+An active set holds the range and Doppler windows, both shifts, and the four gains and offsets. A set is loaded at the edge that accepts the first beat of its buffer's spectrum, from the programmed registers or, while ``CONTROL.hold`` is 1, from the most recently loaded set. It is read only by up peaks that carry its buffer's tag, and it cannot be loaded again before the buffer is freed, so every point is checked with one consistent set.
+
+Resets
+------
+
+Both resets are asserted low and asynchronously at the pins, and each passes through a ``reset_sync`` (asynchronous assertion, release after two edges) into its own domain. Every other flop uses a synchronous reset, because the ASAP7 scan flop has no reset pin, so both clocks must run during a reset. The ``clock_gate`` of every gated group is opened while its domain is in reset, so gated flops are reset too.
+
+The ``clk`` side's request synchronizer, acknowledge level and read-data register are not reset by ``rst_n`` and are held while it is asserted. An access that was performed before the reset therefore completes with its own data, and a request that was not performed waits for the end of the reset. The pass-through flops have no reset. The minimum lengths (16 ``clk`` cycles for ``rst_n``, 4 ``cfg_clk`` cycles for ``cfg_rst_n``) cover the two-edge synchronizer release, one edge of synchronous reset, and the request level seen low by the other side's synchronizer after a ``cfg_rst_n``.
+
+Pass-through
+------------
+
+``pt_in_*`` reach ``pt_out_*`` after exactly two ``clk`` edges, with no logic but the buffers that the flow adds. Stage one is placed at the west edge and stage two at the east edge, in the pass-through band.
+
+Clock structure
+---------------
+
+``clk`` enters at the centre of the north edge and drives one tree. Gated groups hang from it behind ``ICGx1_ASAP7_75t_R`` cells whose test enable is ``scan_en``. Each SRAM clock pin is driven by its bank's clock gate and a strong buffer in its channel, and that buffer is a sink of the register tree, balanced with the channel's registers, because the SRAM's 25 fF clock pin on a shared leaf would break the 60 ps clock-slew limit. Port registers on the west and east edges are balanced within 30 ps of the mean arrival. ``cfg_clk`` has a small tree at the north-east corner.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.3:1 with the long side east-west, sized at 53% utilization from the first synthesized netlist and the SRAMs. The regions are derived from the data flow: the pass-through band along the south edge, the intake, peak buffer, pair array and selector in the west, the eight SRAMs in the middle as four mirrored bank pairs (up banks north, down banks south) with the address, write-data and read-capture registers in the shared channel of each pair, and the reject check, recalibration, record output and register port in the east. The ``pt_`` pins are placed in bit order at a pitch of two M4 tracks (0.096 um), at the same heights on the west and east edges, which sets the band's height. The streams' pins are in the middle of the west edge, the ``rec_`` pins in the middle of the east edge, and the register port, scan, clocks and resets on the north edge. Signals route on M2 to M7, and M8 and M9 carry power. The flow scripts hold the coordinates, and the placed design is checked against them in CI.
+
+Test structures
+---------------
+
+Every flop is a scan flop except those of the reset synchronizers. There are eight chains, seven on ``clk`` and one on ``cfg_clk``, stitched by placement, and none ends on a synchronizer's first stage. ``scan_en`` drives every clock gate's test enable. No clock gate covers the pass-through or a port register.
