@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+import echo_validator_model as m
+
+
+# rounding half up
+assert m.rnd(3, 1) == 2
+assert m.rnd(5, 2) == 1
+assert m.rnd(6, 2) == 2
+assert m.rnd(-3, 1) == -1
+
+# lookup bins, with the wrap of +256
+assert m.lookup_bin(15) == 0
+assert m.lookup_bin(16) == 1
+assert m.lookup_bin(-16) == 0
+assert m.lookup_bin(-17) == -1
+assert m.lookup_bin(8175) == 255
+assert m.lookup_bin(8176) == -256
+assert m.lookup_bin(8191) == -256
+assert m.lookup_bin(-8192) == -256
+assert m.lookup_bin(-8177) == -256
+assert m.lookup_bin(-8176) == -255
+assert m.spectrum_index(-256) == 256
+assert m.spectrum_index(-1) == 511
+
+# products in order: 100 bins of range, power 1000, gain 0.5
+# q1 = 3200^2 / 2^13 = 1250, q2 = 1250 * 1000 / 2^16 = 19.07 -> 19, q3 = 19 / 2 = 9.5 -> 10
+assert m.reflectivity(3200, 1000, 0x4000, 0) == 10
+assert m.reflectivity(3200, 1000, 0x8000, 0) == 19
+assert m.reflectivity(-3200, 1000, 0x8000, -5) == 14
+
+# small power: q1 = 1250, q2 = 1250 * 3 / 2^16 = 0.057 -> 0
+assert m.reflectivity(3200, 3, 0x8000, 7) == 7
+
+# largest products and saturation
+assert m.reflectivity(-16384, 65535, 0xFFFF, 0) == 65535
+assert m.reflectivity(-16384, 65535, 0xFFFF, 0x7FFF) == 65535
+assert m.reflectivity(3200, 1000, 0x8000, -32768) == 0
+
+# self-mirror bins are never images
+spectrum = m.Spectrum()
+for channel in range(4):
+    spectrum.up[channel][0] = 100
+    spectrum.up[channel][256] = 100
+    spectrum.up[channel][5] = 100
+    spectrum.up[channel][507] = 13
+assert not m.is_image(spectrum, "up", 0, 0, 3)
+assert not m.is_image(spectrum, "up", 0, -256, 3)
+assert m.is_image(spectrum, "up", 0, 5, 3)
+assert not m.is_image(spectrum, "up", 0, 5, 2)
+assert m.is_image(spectrum, "up", 0, -5, 0)
+
+# crosstalk only from neighbours inside the group
+spectrum.up[3][7] = 50
+spectrum.up[2][7] = 40
+spectrum.up[0][7] = 60
+assert m.is_crosstalk(spectrum, "up", 2, 7)
+assert not m.is_crosstalk(spectrum, "up", 3, 7)
+assert m.is_crosstalk(spectrum, "up", 1, 7)
+assert not m.is_crosstalk(spectrum, "up", 0, 7)
+
+# claims and ties
+settings = m.Settings(m.RESET_VALUES)
+ups = [m.Peak(100, 1000), m.Peak(120, 1000), m.Peak(140, 1000)]
+downs = [m.Peak(300, 990), m.Peak(310, 1010), m.Peak(0, 0)]
+assert m.pair_channel(ups, downs, settings) == [0, 1, None]
+
+# power ratio at the shift's limit
+ups = [m.Peak(0, 100)]
+assert m.pair_channel(ups, [m.Peak(0, 1600)], settings) == [0]
+assert m.pair_channel(ups, [m.Peak(0, 1601)], settings) == [None]
+
+# record packing
+word = m.pack_record({"channel": 2, "up_index": 15, "empty": 1, "unpaired": 1})
+assert word == (2 << 46) | (15 << 48) | (1 << 58) | (1 << 59)
+word = m.pack_record({"channel": 0, "up_index": 0, "range": -1, "doppler": -16383,
+                      "reflectivity": 65535, "down_index": 31, "down_crosstalk": 1})
+assert word == 0x7FFF | (0x4001 << 15) | (0xFFFF << 30) | (31 << 53) | (1 << 63)
+
+# register map
+block = m.EchoValidator()
+assert block.read(m.STATUS) == m.SPEC_DISCARD | m.PEAK_DISCARD
+block.write(m.STATUS, m.SPEC_DISCARD)
+assert block.read(m.STATUS) == m.PEAK_DISCARD
+block.write(m.SHIFTS, 0xFFFFFFFF)
+assert block.read(m.SHIFTS) == 0x0F0F
+block.write(m.INFO, 0)
+assert block.read(m.INFO) == 16
+block.write(0x47, 5)
+assert block.read(0x47) == 0
+
+print("model checks passed")
