@@ -1,0 +1,905 @@
+`timescale 1ns/1ps
+
+module echo_validator_tb;
+
+  localparam int OP_END = 0;
+  localparam int OP_BEAT = 1;
+  localparam int OP_POINT = 2;
+  localparam int OP_IDLE = 3;
+  localparam int OP_SYNC = 4;
+  localparam int OP_EXPECT = 5;
+  localparam int OP_WRITE = 1;
+  localparam int OP_READ = 2;
+  localparam int OP_WAIT_RELEASE = 5;
+  localparam int OP_MARK = 6;
+  localparam int OP_RESET_SYNC = 1;
+  localparam int OP_RESET_SYNC_CFG = 2;
+  localparam int OP_RESET_ASSERT = 3;
+  localparam int OP_MAGIC = 15;
+  localparam logic [31:0] MAGIC = 32'h0EC07E57;
+
+  localparam int LAST = 1;
+  localparam int STRICT = 2;
+  localparam int STRICT_START = 4;
+  localparam int SUSTAINED = 8;
+
+  localparam int ALT_AFTER_RELEASE = 1;
+  localparam int ALT_ANY = 2;
+  localparam int PRE_BEFORE_RELEASE = 4;
+
+  localparam int CFG_PERIOD_PS = 5000;
+  localparam int STALL_LIMIT = 20000;
+  localparam int CYCLE_LIMIT = 200000;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic cfg_clk;
+  logic cfg_rst_n;
+  logic spec_tvalid;
+  logic spec_tready;
+  logic [63:0] spec_tdata;
+  logic [7:0] spec_tuser;
+  logic spec_tlast;
+  logic peak_tvalid;
+  logic peak_tready;
+  logic [31:0] peak_tdata;
+  logic [7:0] peak_tuser;
+  logic peak_tlast;
+  logic rec_valid;
+  logic [63:0] rec_data;
+  logic pt_in_valid;
+  logic [255:0] pt_in_data;
+  logic pt_out_valid;
+  logic [255:0] pt_out_data;
+  logic reg_req;
+  logic reg_write;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic scan_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  echo_validator dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .spec_tvalid(spec_tvalid),
+    .spec_tready(spec_tready),
+    .spec_tdata(spec_tdata),
+    .spec_tuser(spec_tuser),
+    .spec_tlast(spec_tlast),
+    .peak_tvalid(peak_tvalid),
+    .peak_tready(peak_tready),
+    .peak_tdata(peak_tdata),
+    .peak_tuser(peak_tuser),
+    .peak_tlast(peak_tlast),
+    .rec_valid(rec_valid),
+    .rec_data(rec_data),
+    .pt_in_valid(pt_in_valid),
+    .pt_in_data(pt_in_data),
+    .pt_out_valid(pt_out_valid),
+    .pt_out_data(pt_out_data),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // programs
+  logic [95:0] spec_program [0:8191];
+  logic [95:0] peak_program [0:16383];
+  logic [127:0] reg_program [0:4095];
+  logic [63:0] reset_program [0:255];
+  logic [95:0] records [0:8191];
+
+  string test_name;
+  real period_ns;
+  bit trace;
+
+  // time and marks
+  int cycle;
+  int cfg_count;
+  bit mark_set [0:255];
+  int mark_cycle [0:255];
+  int mark_cfg [0:255];
+  int last_beat_cycle [0:4095];
+
+  int clk_reset_count;
+  int clk_assert_count;
+  int release_count;
+  int last_release_cfg;
+  bit clk_armed;
+  bit cfg_armed;
+  bit started;
+  int progress_cycle;
+  bit spec_done;
+  bit peak_done;
+  bit reg_done;
+  bit reset_done;
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL: %s (test %s, clk cycle %0d, cfg cycle %0d)", reason, test_name, cycle, cfg_count);
+    $finish;
+  endtask
+
+  function automatic logic [31:0] mix32(input logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h85EBCA6B;
+    x = x ^ (x >> 13);
+    x = x * 32'hC2B2AE35;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic logic [63:0] hashed_beat(input logic [31:0] seed, input int beat);
+    logic [31:0] words [0:2];
+    logic [31:0] lane;
+    logic [63:0] data;
+    for (int k = 0; k < 3; k++) begin
+      words[k] = mix32(seed ^ (32'(3 * beat + k) * 32'h9E3779B1));
+    end
+    data = '0;
+    for (int c = 0; c < 4; c++) begin
+      lane = (words[c >> 1] >> (16 * (c & 1))) & 32'hFFFF;
+      lane = lane >> ((words[2] >> (4 * c)) & 32'h7);
+      data[16 * c +: 16] = lane[15:0];
+    end
+    return data;
+  endfunction
+
+  function automatic void set_mark(input int mark, input int clk_cycle);
+    if (mark != 0) begin
+      if (trace) $display("mark %0d in clk cycle %0d, cfg cycle %0d", mark, clk_cycle, cfg_count);
+      mark_set[mark] = 1'b1;
+      mark_cycle[mark] = clk_cycle;
+      mark_cfg[mark] = cfg_count;
+    end
+  endfunction
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    cfg_clk = 1'b0;
+    #1.37;
+    forever #2.5 cfg_clk = ~cfg_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge cfg_clk) cfg_count <= cfg_count + 1;
+
+  // setup
+  initial begin
+    period_ns = 1.0;
+    cycle = 0;
+    cfg_count = 0;
+    clk_reset_count = 0;
+    clk_assert_count = 0;
+    release_count = 0;
+    last_release_cfg = 0;
+    clk_armed = 1'b0;
+    cfg_armed = 1'b0;
+    started = 1'b0;
+    progress_cycle = 0;
+    spec_done = 1'b0;
+    peak_done = 1'b0;
+    reg_done = 1'b0;
+    reset_done = 1'b0;
+    for (int i = 0; i < 256; i++) begin
+      mark_set[i] = 1'b0;
+      mark_cycle[i] = 0;
+      mark_cfg[i] = 0;
+    end
+    for (int i = 0; i < 4096; i++) last_beat_cycle[i] = -1;
+    spec_program[0] = '0;
+    peak_program[0] = '0;
+    reg_program[0] = '0;
+    reset_program[0] = '0;
+    records[0] = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    trace = $test$plusargs("trace");
+    if (test_name != "") begin
+      $readmemh($sformatf("tests/cases/%s/spectrum.hex", test_name), spec_program);
+      $readmemh($sformatf("tests/cases/%s/peaks.hex", test_name), peak_program);
+      $readmemh($sformatf("tests/cases/%s/registers.hex", test_name), reg_program);
+      $readmemh($sformatf("tests/cases/%s/resets.hex", test_name), reset_program);
+      $readmemh($sformatf("tests/cases/%s/records.hex", test_name), records);
+    end
+    #0.001;
+    if (test_name == "") fail("no +test= given");
+    if (spec_program[0][95:92] != OP_MAGIC || spec_program[0][31:0] != MAGIC) fail("spectrum program missing");
+    if (peak_program[0][95:92] != OP_MAGIC || peak_program[0][31:0] != MAGIC) fail("peak program missing");
+    if (reg_program[0][127:124] != OP_MAGIC || reg_program[0][31:0] != MAGIC) fail("register program missing");
+    if (reset_program[0][63:60] != OP_MAGIC || reset_program[0][31:0] != MAGIC) fail("reset program missing");
+    if (records[0][95:80] != 16'hFFFE || records[0][31:0] != MAGIC) fail("expected records missing");
+    started = 1'b1;
+  end
+
+  // power-on reset, then the reset program
+  task automatic release_clk_reset(input int mark);
+    rst_n = 1'b1;
+    release_count++;
+    last_release_cfg = cfg_count;
+    set_mark(mark, cycle);
+  endtask
+
+  task automatic release_cfg_reset(input int mark);
+    cfg_rst_n = 1'b1;
+    release_count++;
+    last_release_cfg = cfg_count;
+    set_mark(mark, cycle);
+  endtask
+
+  task automatic hold_clk_reset(input int edges, input int mark);
+    repeat (edges) @(posedge clk);
+    #(period_ns * 0.4);
+    release_clk_reset(mark);
+  endtask
+
+  task automatic hold_cfg_reset(input int edges, input int mark);
+    repeat (edges) @(posedge cfg_clk);
+    #((CFG_PERIOD_PS - 200) * 1ps);
+    release_cfg_reset(mark);
+  endtask
+
+  initial begin
+    logic [63:0] word;
+    int pc;
+    int op;
+    int which;
+    int mark;
+    int arg;
+    int clk_edges;
+    int cfg_edges;
+    int edge_number;
+
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    wait (started);
+    fork
+      hold_clk_reset(20, 1);
+      hold_cfg_reset(6, 2);
+    join
+
+    pc = 1;
+    forever begin
+      word = reset_program[pc];
+      op = int'(word[63:60]);
+      which = int'(word[59:56]);
+      mark = int'(word[55:48]);
+      clk_edges = int'(word[47:40]);
+      cfg_edges = int'(word[39:32]);
+      arg = int'(word[31:0]);
+      if (op == OP_END) break;
+      case (op)
+        OP_RESET_SYNC: begin
+          forever begin
+            @(posedge clk);
+            #0.01;
+            edge_number = cycle - 1;
+            if (mark_set[mark] && edge_number >= mark_cycle[mark] + arg) break;
+          end
+        end
+        OP_RESET_SYNC_CFG: begin
+          forever begin
+            @(posedge cfg_clk);
+            #0.01;
+            edge_number = cfg_count - 1;
+            if (mark_set[mark] && edge_number >= mark_cfg[mark] + 1 + arg) break;
+          end
+        end
+        OP_RESET_ASSERT: begin
+          #(arg * 1ps);
+          set_mark(mark, cycle);
+          if (which & 1) begin
+            rst_n = 1'b0;
+            clk_assert_count++;
+          end
+          if (which & 2) begin
+            cfg_rst_n = 1'b0;
+          end
+          fork
+            if (which & 1) hold_clk_reset(clk_edges, mark + 1);
+            if (which & 2) hold_cfg_reset(cfg_edges, mark + 2);
+          join
+        end
+        default: fail($sformatf("bad reset operation %0d at %0d", op, pc));
+      endcase
+      pc++;
+    end
+    reset_done = 1'b1;
+  end
+
+  // clk-domain reset bookkeeping
+  bit rst_low_before;
+  int release_edge;
+  bit spec_ready_seen;
+  bit peak_ready_seen;
+
+  initial begin
+    rst_low_before = 1'b0;
+    release_edge = -1;
+    spec_ready_seen = 1'b1;
+    peak_ready_seen = 1'b1;
+  end
+
+  // pass-through stimulus and every clk-domain output
+  logic pt_valid_1;
+  logic pt_valid_2;
+  logic [255:0] pt_data_1;
+  logic [255:0] pt_data_2;
+  int record_head;
+  int latency_max;
+  int latency_min;
+
+  initial begin
+    record_head = 1;
+    latency_max = -1;
+    latency_min = 1 << 30;
+    pt_valid_1 = 1'b0;
+    pt_valid_2 = 1'b0;
+    pt_data_1 = '0;
+    pt_data_2 = '0;
+    pt_in_valid = 1'b0;
+    pt_in_data = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+  end
+
+  function automatic int record_due(input int index);
+    int tag;
+    int channel;
+    int up_index;
+    int last_beat;
+    tag = int'(records[index][95:80]);
+    channel = int'(records[index][47:46]);
+    up_index = int'(records[index][52:48]);
+    last_beat = last_beat_cycle[tag * 4 + channel];
+    if (last_beat < 0) return -1;
+    return last_beat + 13 + 2 * up_index;
+  endfunction
+
+  always @(posedge clk) begin
+    int edge_number;
+    int due;
+    int up_index;
+    edge_number = cycle;
+
+    if (started && !rst_n && !clk_armed) clk_armed <= 1'b1;
+
+    // pass-through, two stages and no reset
+    if (edge_number >= 3 && (pt_out_valid !== pt_valid_2 || pt_out_data !== pt_data_2))
+      fail($sformatf("pass-through: got %b/%h, expected %b/%h", pt_out_valid, pt_out_data, pt_valid_2, pt_data_2));
+    pt_valid_2 = pt_valid_1;
+    pt_data_2 = pt_data_1;
+    pt_valid_1 = pt_in_valid;
+    pt_data_1 = pt_in_data;
+    pt_in_valid <= 1'($urandom);
+    for (int i = 0; i < 8; i++) pt_in_data[32 * i +: 32] <= $urandom;
+    scan_in <= 8'($urandom);
+
+    if (clk_armed) begin
+      if (scan_out !== 8'h00) fail($sformatf("scan_out is %h in functional mode", scan_out));
+
+      // in reset
+      if (rst_low_before) begin
+        if (spec_tready !== 1'b0) fail("spec_tready high during rst_n");
+        if (peak_tready !== 1'b0) fail("peak_tready high during rst_n");
+        if (rec_valid !== 1'b0) fail("rec_valid high during rst_n");
+      end
+
+      // readiness after a reset
+      if (rst_n && rst_low_before) begin
+        release_edge = edge_number;
+        spec_ready_seen = 1'b0;
+        peak_ready_seen = 1'b0;
+      end
+      if (rst_n && release_edge >= 0) begin
+        if (spec_tready === 1'b1) spec_ready_seen = 1'b1;
+        if (peak_tready === 1'b1) peak_ready_seen = 1'b1;
+        if (edge_number == release_edge + 4) begin
+          if (!spec_ready_seen) fail("spec_tready not high within 4 cycles of the end of rst_n");
+          if (!peak_ready_seen) fail("peak_tready not high within 4 cycles of the end of rst_n");
+          release_edge = -1;
+        end
+      end
+
+      // records, each in its own cycle
+      due = -1;
+      if (records[record_head][95:80] != 16'hFFFF) due = record_due(record_head);
+      if (rec_valid === 1'b1) begin
+        if (due != edge_number)
+          fail($sformatf("unexpected record %h (next expected %h due in cycle %0d)", rec_data,
+                         records[record_head][63:0], due));
+        if (rec_data !== records[record_head][63:0])
+          fail($sformatf("record %0d (set %0d): got %h, expected %h", record_head - 1,
+                         records[record_head][95:80], rec_data, records[record_head][63:0]));
+        up_index = int'(records[record_head][52:48]);
+        if (up_index == 0) begin
+          int latency;
+          latency = edge_number - last_beat_cycle[int'(records[record_head][95:80]) * 4
+                                                  + int'(records[record_head][47:46])];
+          if (latency > latency_max) latency_max = latency;
+          if (latency < latency_min) latency_min = latency;
+        end
+        if (trace) $display("record %0d of set %0d in cycle %0d: %h", record_head - 1,
+                            records[record_head][95:80], edge_number, rec_data);
+        record_head++;
+        progress_cycle = edge_number;
+      end else begin
+        if (rec_valid !== 1'b0) fail("rec_valid unknown");
+        if (rec_data !== 64'd0) fail($sformatf("rec_data %h while rec_valid is low", rec_data));
+        if (due >= 0 && due <= edge_number)
+          fail($sformatf("record %h missing in cycle %0d", records[record_head][63:0], due));
+      end
+
+      // the first edge of a reset: records due later are lost
+      if (!rst_n && !rst_low_before) begin
+        clk_reset_count++;
+        forever begin
+          if (records[record_head][95:80] == 16'hFFFF) break;
+          due = record_due(record_head);
+          if (due < 0 || due <= edge_number) break;
+          record_head++;
+        end
+      end
+    end
+    rst_low_before = !rst_n;
+  end
+
+  // spectrum driver
+  int spec_pc;
+  int spec_beat;
+  int spec_not_before;
+  bit spec_expecting;
+  int spec_expect_mark;
+  int spec_expect_delay;
+  bit spec_presented;
+  bit spec_point_start;
+  int spec_epoch;
+  int sustained_first;
+  int sustained_last;
+  int sustained_count;
+
+  initial begin
+    spec_pc = 1;
+    spec_beat = 0;
+    spec_not_before = 0;
+    spec_expecting = 1'b0;
+    spec_expect_mark = 0;
+    spec_expect_delay = 0;
+    spec_presented = 1'b0;
+    spec_point_start = 1'b1;
+    spec_epoch = 0;
+    sustained_first = -1;
+    sustained_last = -1;
+    sustained_count = 0;
+    spec_tvalid = 1'b0;
+    spec_tdata = '0;
+    spec_tuser = '0;
+    spec_tlast = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    int edge_number;
+    logic [95:0] word;
+    int op;
+    int flags;
+    int mark;
+    int length;
+    bit ready;
+    bit strict;
+    edge_number = cycle;
+
+    if (started) begin
+      word = spec_program[spec_pc];
+      op = int'(word[95:92]);
+      flags = int'(word[91:88]);
+      mark = int'(word[87:80]);
+      length = (op == OP_POINT) ? int'(word[47:32]) : 1;
+
+      if (spec_tvalid && spec_tready === 1'b1) begin
+        if (spec_expecting) begin
+          if (!mark_set[spec_expect_mark] || edge_number != mark_cycle[spec_expect_mark] + spec_expect_delay)
+            fail($sformatf("spectrum beat taken in cycle %0d, expected in cycle %0d", edge_number,
+                           mark_set[spec_expect_mark] ? mark_cycle[spec_expect_mark] + spec_expect_delay : -1));
+          spec_expecting = 1'b0;
+        end
+        if (spec_beat == 0) begin
+          set_mark(mark, edge_number);
+          if (flags & SUSTAINED) begin
+            if (sustained_first < 0) sustained_first = edge_number;
+            sustained_last = edge_number;
+            sustained_count++;
+          end
+        end
+        if (op == OP_POINT && spec_beat == length - 1 && mark != 0) set_mark(mark + 1, edge_number);
+        if (spec_tlast) spec_point_start = 1'b1;
+        spec_beat++;
+        spec_presented = 1'b0;
+        progress_cycle = edge_number;
+        if (spec_beat == length) begin
+          spec_beat = 0;
+          spec_pc++;
+        end
+      end else if (spec_tvalid && clk_armed) begin
+        strict = (op == OP_POINT) ? ((spec_beat == 0) ? (flags & STRICT_START) != 0 : (flags & STRICT) != 0)
+                                  : (flags & STRICT) != 0;
+        if (strict && spec_epoch == clk_assert_count && rst_n && !rst_low_before)
+          fail($sformatf("spectrum stalled at beat %0d of program word %0d", spec_beat, spec_pc));
+      end
+
+      // control words up to the next beat
+      forever begin
+        word = spec_program[spec_pc];
+        op = int'(word[95:92]);
+        mark = int'(word[87:80]);
+        if (op == OP_SYNC) begin
+          if (!mark_set[mark]) break;
+          if (mark_cycle[mark] + int'(word[31:0]) > spec_not_before) spec_not_before = mark_cycle[mark] + int'(word[31:0]);
+          spec_pc++;
+        end else if (op == OP_IDLE) begin
+          spec_not_before = edge_number + 1 + int'(word[31:0]);
+          spec_pc++;
+        end else if (op == OP_EXPECT) begin
+          spec_expecting = 1'b1;
+          spec_expect_mark = mark;
+          spec_expect_delay = int'(word[31:0]);
+          spec_pc++;
+        end else if (op == OP_END) begin
+          spec_done = 1'b1;
+          break;
+        end else if (op == OP_BEAT || op == OP_POINT) begin
+          break;
+        end else begin
+          fail($sformatf("bad spectrum operation %0d at %0d", op, spec_pc));
+        end
+      end
+
+      word = spec_program[spec_pc];
+      op = int'(word[95:92]);
+      flags = int'(word[91:88]);
+      ready = (op == OP_BEAT || op == OP_POINT) && edge_number + 1 >= spec_not_before;
+      if (ready && spec_expecting && mark_set[spec_expect_mark])
+        ready = edge_number + 1 >= mark_cycle[spec_expect_mark] + spec_expect_delay;
+      if (ready) begin
+        if (!spec_presented) begin
+          spec_presented = 1'b1;
+          if (spec_point_start) spec_epoch = clk_assert_count;
+          spec_point_start = 1'b0;
+        end
+        spec_tvalid <= 1'b1;
+        if (op == OP_POINT) begin
+          spec_tdata <= hashed_beat(word[31:0], spec_beat);
+          spec_tuser <= (spec_beat == 0) ? word[79:72] : 8'($urandom);
+          spec_tlast <= (flags & LAST) != 0 && spec_beat == int'(word[47:32]) - 1;
+        end else begin
+          spec_tdata <= word[63:0];
+          spec_tuser <= word[79:72];
+          spec_tlast <= (flags & LAST) != 0;
+        end
+      end else begin
+        spec_tvalid <= 1'b0;
+        spec_tdata <= {$urandom, $urandom};
+        spec_tuser <= 8'($urandom);
+        spec_tlast <= 1'($urandom);
+      end
+    end
+  end
+
+  // peak driver
+  int peak_pc;
+  int peak_not_before;
+  bit peak_expecting;
+  int peak_expect_mark;
+  int peak_expect_delay;
+  bit peak_presented;
+  bit peak_set_start;
+  int peak_epoch;
+
+  initial begin
+    peak_pc = 1;
+    peak_not_before = 0;
+    peak_expecting = 1'b0;
+    peak_expect_mark = 0;
+    peak_expect_delay = 0;
+    peak_presented = 1'b0;
+    peak_set_start = 1'b1;
+    peak_epoch = 0;
+    peak_tvalid = 1'b0;
+    peak_tdata = '0;
+    peak_tuser = '0;
+    peak_tlast = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    int edge_number;
+    logic [95:0] word;
+    int op;
+    int flags;
+    int mark;
+    int tag;
+    int position;
+    bit ready;
+    edge_number = cycle;
+
+    if (started) begin
+      word = peak_program[peak_pc];
+      op = int'(word[95:92]);
+      flags = int'(word[91:88]);
+      mark = int'(word[87:80]);
+      tag = int'(word[71:56]);
+      position = int'(word[55:48]);
+
+      if (peak_tvalid && peak_tready === 1'b1) begin
+        if (peak_expecting) begin
+          if (!mark_set[peak_expect_mark] || edge_number != mark_cycle[peak_expect_mark] + peak_expect_delay)
+            fail($sformatf("peak beat taken in cycle %0d, expected in cycle %0d", edge_number,
+                           mark_set[peak_expect_mark] ? mark_cycle[peak_expect_mark] + peak_expect_delay : -1));
+          peak_expecting = 1'b0;
+        end
+        set_mark(mark, edge_number);
+        if (position != 255 && position % 32 == 31 && rst_n)
+          last_beat_cycle[tag * 4 + position / 32] = edge_number;
+        if (peak_tlast) peak_set_start = 1'b1;
+        peak_presented = 1'b0;
+        progress_cycle = edge_number;
+        peak_pc++;
+      end else if (peak_tvalid && clk_armed) begin
+        if ((flags & STRICT) && peak_epoch == clk_assert_count && rst_n && !rst_low_before)
+          fail($sformatf("peak stream stalled at position %0d of set %0d", position, tag));
+      end
+
+      forever begin
+        word = peak_program[peak_pc];
+        op = int'(word[95:92]);
+        mark = int'(word[87:80]);
+        if (op == OP_SYNC) begin
+          if (!mark_set[mark]) break;
+          if (mark_cycle[mark] + int'(word[31:0]) > peak_not_before) peak_not_before = mark_cycle[mark] + int'(word[31:0]);
+          peak_pc++;
+        end else if (op == OP_IDLE) begin
+          peak_not_before = edge_number + 1 + int'(word[31:0]);
+          peak_pc++;
+        end else if (op == OP_EXPECT) begin
+          peak_expecting = 1'b1;
+          peak_expect_mark = mark;
+          peak_expect_delay = int'(word[31:0]);
+          peak_pc++;
+        end else if (op == OP_END) begin
+          peak_done = 1'b1;
+          break;
+        end else if (op == OP_BEAT) begin
+          break;
+        end else begin
+          fail($sformatf("bad peak operation %0d at %0d", op, peak_pc));
+        end
+      end
+
+      word = peak_program[peak_pc];
+      op = int'(word[95:92]);
+      flags = int'(word[91:88]);
+      ready = op == OP_BEAT && edge_number + 1 >= peak_not_before;
+      if (ready && peak_expecting && mark_set[peak_expect_mark])
+        ready = edge_number + 1 >= mark_cycle[peak_expect_mark] + peak_expect_delay;
+      if (ready) begin
+        if (!peak_presented) begin
+          peak_presented = 1'b1;
+          if (peak_set_start) peak_epoch = clk_assert_count;
+          peak_set_start = 1'b0;
+        end
+        peak_tvalid <= 1'b1;
+        peak_tdata <= word[31:0];
+        peak_tuser <= word[79:72];
+        peak_tlast <= (flags & LAST) != 0;
+      end else begin
+        peak_tvalid <= 1'b0;
+        peak_tdata <= $urandom;
+        peak_tuser <= 8'($urandom);
+        peak_tlast <= 1'($urandom);
+      end
+    end
+  end
+
+  // register port: requester and checks
+  typedef enum int {REG_FETCH, REG_REQUEST, REG_DROP, REG_IDLE} reg_state_t;
+  reg_state_t reg_state;
+  int reg_pc;
+  int reg_idle_until;
+  int request_edge;
+  int drop_edge;
+  int request_releases;
+  int request_resets;
+  bit request_in_reset;
+  logic [31:0] expected_rdata;
+  bit cfg_low_before;
+  bit ack_before;
+
+  initial begin
+    reg_state = REG_FETCH;
+    reg_pc = 1;
+    reg_idle_until = 0;
+    request_edge = 0;
+    drop_edge = 0;
+    request_releases = 0;
+    request_resets = 0;
+    request_in_reset = 1'b0;
+    expected_rdata = '0;
+    cfg_low_before = 1'b0;
+    ack_before = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+  end
+
+  always @(posedge cfg_clk) begin
+    int edge_number;
+    logic [127:0] word;
+    int op;
+    int flags;
+    int mark;
+    logic [31:0] pre;
+    logic [31:0] alt;
+    bit released;
+    bit any_reset;
+    bit ok;
+    edge_number = cfg_count;
+
+    if (started && !cfg_rst_n && !cfg_armed) cfg_armed <= 1'b1;
+
+    if (cfg_armed) begin
+      if (cfg_low_before) begin
+        if (reg_ack !== 1'b0) fail("reg_ack high during cfg_rst_n");
+        if (reg_rdata !== 32'd0) fail("reg_rdata not zero during cfg_rst_n");
+        expected_rdata = '0;
+      end
+      if (reg_ack === 1'b1 && !ack_before && reg_state != REG_REQUEST)
+        fail("reg_ack rose with no request");
+      if (reg_ack !== 1'b1 && reg_ack !== 1'b0) fail("reg_ack unknown");
+    end
+
+    released = release_count != request_releases;
+    any_reset = clk_reset_count != request_resets || released || !cfg_rst_n || cfg_low_before;
+
+    case (reg_state)
+      REG_REQUEST: begin
+        word = reg_program[reg_pc];
+        op = int'(word[127:124]);
+        flags = int'(word[123:120]);
+        if (reg_ack === 1'b1) begin
+          if (request_in_reset && !released) fail("reg_ack for an access not yet performed");
+          if (op == OP_READ) begin
+            pre = word[95:64];
+            alt = word[63:32];
+            ok = reg_rdata === pre && (!(flags & PRE_BEFORE_RELEASE) || !released);
+            if (flags & ALT_ANY) ok = ok || reg_rdata === alt;
+            if (flags & ALT_AFTER_RELEASE) ok = ok || (reg_rdata === alt && released);
+            if (!ok)
+              fail($sformatf("read of %h: got %h, expected %h%s", word[111:104], reg_rdata, pre,
+                             (flags & (ALT_ANY | ALT_AFTER_RELEASE)) ? $sformatf(" or %h", alt) : ""));
+            expected_rdata = reg_rdata;
+          end
+          reg_req <= 1'b0;
+          drop_edge = edge_number;
+          reg_state = REG_DROP;
+          progress_cycle = cycle;
+        end else if (!any_reset && edge_number > request_edge + 9) begin
+          fail($sformatf("no reg_ack within 8 cycles of reg_req (address %h)", word[111:104]));
+        end else if (released && rst_n && cfg_rst_n && edge_number > last_release_cfg + 24) begin
+          fail($sformatf("no reg_ack after the reset ended (address %h)", word[111:104]));
+        end
+      end
+      REG_DROP: begin
+        if (reg_ack === 1'b0) begin
+          reg_pc++;
+          reg_state = REG_FETCH;
+        end else if (edge_number > drop_edge + 9) begin
+          fail("reg_ack did not fall within 8 cycles of reg_req");
+        end
+      end
+      REG_IDLE: begin
+        if (edge_number >= reg_idle_until) begin
+          reg_pc++;
+          reg_state = REG_FETCH;
+        end
+      end
+      default: ;
+    endcase
+
+    if (cfg_armed && reg_rdata !== expected_rdata)
+      fail($sformatf("reg_rdata %h, expected %h held", reg_rdata, expected_rdata));
+
+    while (started && reg_state == REG_FETCH) begin
+      word = reg_program[reg_pc];
+      op = int'(word[127:124]);
+      mark = int'(word[119:112]);
+      if (op == OP_WRITE || op == OP_READ) begin
+        reg_req <= 1'b1;
+        reg_write <= op == OP_WRITE;
+        reg_addr <= word[111:104];
+        reg_wdata <= word[95:64];
+        set_mark(mark, cycle);
+        request_edge = edge_number;
+        request_releases = release_count;
+        request_resets = clk_reset_count;
+        request_in_reset = !rst_n || !cfg_rst_n;
+        reg_state = REG_REQUEST;
+      end else if (op == OP_SYNC) begin
+        if (!mark_set[mark] || cycle < mark_cycle[mark] + int'(word[31:0])) break;
+        reg_pc++;
+      end else if (op == OP_IDLE) begin
+        reg_idle_until = edge_number + int'(word[31:0]);
+        reg_state = REG_IDLE;
+      end else if (op == OP_WAIT_RELEASE) begin
+        if (!mark_set[mark]) break;
+        reg_pc++;
+      end else if (op == OP_MARK) begin
+        set_mark(mark, cycle);
+        reg_pc++;
+      end else if (op == OP_END) begin
+        reg_done = 1'b1;
+        break;
+      end else begin
+        fail($sformatf("bad register operation %0d at %0d", op, reg_pc));
+      end
+    end
+    if (reg_state != REG_REQUEST) begin
+      reg_write <= 1'($urandom);
+      reg_addr <= 8'($urandom);
+      reg_wdata <= $urandom;
+    end
+
+    ack_before = reg_ack === 1'b1;
+    cfg_low_before = !cfg_rst_n;
+  end
+
+  // end of the run and the watchdog
+  always @(posedge clk) begin
+    if (started) begin
+      if (cycle > CYCLE_LIMIT) fail("run too long");
+      if (cycle - progress_cycle > STALL_LIMIT)
+        fail($sformatf("no progress: spectrum word %0d, peak word %0d, register word %0d, record %0d",
+                       spec_pc, peak_pc, reg_pc, record_head - 1));
+    end
+  end
+
+  initial begin
+    wait (started);
+    wait (spec_done && peak_done && reg_done && reset_done && records[record_head][95:80] == 16'hFFFF);
+    repeat (200) @(posedge clk);
+    if (sustained_count > 1) begin
+      real per_point;
+      per_point = real'(sustained_last - sustained_first) / real'(sustained_count - 1);
+      $display("FIGURE cycles_per_point %0.2f", per_point);
+      $display("FIGURE record_latency_cycles %0d", latency_max);
+      if (per_point > 1024.0) fail($sformatf("%0.2f cycles per point", per_point));
+      if (latency_max > 14) fail($sformatf("record latency %0d cycles", latency_max));
+    end
+    if (latency_max >= 0 && latency_max != latency_min)
+      fail($sformatf("record latency from %0d to %0d cycles", latency_min, latency_max));
+    $display("%0d records checked in %0d cycles", record_head - 1, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
