@@ -116,12 +116,35 @@ module register_port #(
             read_hold <= read_value;
     end
 
-    // writes land one edge after the access is taken
+    // Writes land one edge after the access is taken, from copies on this side,
+    // because cfg_rst_n may clear the request registers in between.
+    reg [7:0] write_address;
+    reg [31:0] write_value;
+    wire write_copy_clk;
+
     always @(posedge clk) begin
         if (!reset_n)
             write_strobe <= 1'b0;
         else
             write_strobe <= perform & write;
+    end
+
+    clock_gate u_write_copy_gate (
+        .clk(clk),
+        .enable((perform & write) | ~reset_n),
+        .scan_en(scan_en),
+        .gated_clk(write_copy_clk)
+    );
+
+    always @(posedge write_copy_clk) begin
+        if (!reset_n) begin
+            write_address <= 8'd0;
+            write_value <= 32'd0;
+        end
+        else begin
+            write_address <= address;
+            write_value <= write_data;
+        end
     end
 
     // programmed registers
@@ -136,7 +159,7 @@ module register_port #(
     wire [63:0] gain;
     wire [63:0] offset;
 
-    wire [5:0] status_clear = (write_strobe & (address == ADDRESS_STATUS)) ? write_data[5:0] : 6'd0;
+    wire [5:0] status_clear = (write_strobe & (write_address == ADDRESS_STATUS)) ? write_value[5:0] : 6'd0;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -144,8 +167,8 @@ module register_port #(
             status <= 6'd0;
         end
         else begin
-            if (write_strobe & (address == ADDRESS_CONTROL))
-                control_hold <= write_data[0];
+            if (write_strobe & (write_address == ADDRESS_CONTROL))
+                control_hold <= write_value[0];
             status <= (status & ~status_clear) | status_set;
         end
     end
@@ -156,21 +179,21 @@ module register_port #(
 
     clock_gate u_range_gate (
         .clk(clk),
-        .enable((write_strobe & (address == ADDRESS_RANGE)) | ~reset_n),
+        .enable((write_strobe & (write_address == ADDRESS_RANGE)) | ~reset_n),
         .scan_en(scan_en),
         .gated_clk(range_clk)
     );
 
     clock_gate u_doppler_gate (
         .clk(clk),
-        .enable((write_strobe & (address == ADDRESS_DOPPLER)) | ~reset_n),
+        .enable((write_strobe & (write_address == ADDRESS_DOPPLER)) | ~reset_n),
         .scan_en(scan_en),
         .gated_clk(doppler_clk)
     );
 
     clock_gate u_shifts_gate (
         .clk(clk),
-        .enable((write_strobe & (address == ADDRESS_SHIFTS)) | ~reset_n),
+        .enable((write_strobe & (write_address == ADDRESS_SHIFTS)) | ~reset_n),
         .scan_en(scan_en),
         .gated_clk(shifts_clk)
     );
@@ -181,8 +204,8 @@ module register_port #(
             range_max <= 15'h3fff;
         end
         else begin
-            range_min <= write_data[14:0];
-            range_max <= write_data[30:16];
+            range_min <= write_value[14:0];
+            range_max <= write_value[30:16];
         end
     end
 
@@ -192,8 +215,8 @@ module register_port #(
             doppler_max <= 15'h3fff;
         end
         else begin
-            doppler_min <= write_data[14:0];
-            doppler_max <= write_data[30:16];
+            doppler_min <= write_value[14:0];
+            doppler_max <= write_value[30:16];
         end
     end
 
@@ -203,8 +226,8 @@ module register_port #(
             image_shift <= 4'd3;
         end
         else begin
-            ratio_shift <= write_data[3:0];
-            image_shift <= write_data[11:8];
+            ratio_shift <= write_value[3:0];
+            image_shift <= write_value[11:8];
         end
     end
 
@@ -218,7 +241,7 @@ module register_port #(
 
             clock_gate u_gate (
                 .clk(clk),
-                .enable((write_strobe & (address == 8'h08 + c)) | ~reset_n),
+                .enable((write_strobe & (write_address == 8'h08 + c)) | ~reset_n),
                 .scan_en(scan_en),
                 .gated_clk(channel_clk)
             );
@@ -229,8 +252,8 @@ module register_port #(
                     channel_offset <= 16'd0;
                 end
                 else begin
-                    channel_gain <= write_data[15:0];
-                    channel_offset <= write_data[31:16];
+                    channel_gain <= write_value[15:0];
+                    channel_offset <= write_value[31:16];
                 end
             end
 
