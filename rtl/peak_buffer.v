@@ -144,7 +144,7 @@ module peak_buffer #(
                     slot <= 6'd0;
                     if (set_discarded)
                         intake_state <= INTAKE_DISCARD;
-                    else if (match_found) begin
+                    else if (match & match_found) begin
                         intake_state <= INTAKE_SET;
                         set_tag <= ~equal[0];
                     end
