@@ -420,7 +420,7 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` alone clears the compute domain: both spectrum buffers (free), the peak buffer and the pipeline, the programmed registers and active sets (to their reset values) and ``STATUS``. Records in flight are lost: ``rec_valid`` is low from the cycle after the first ``clk`` edge at which ``rst_n`` is low. ``spec_tready`` and ``peak_tready`` are low while ``rst_n`` is low and rise within 4 cycles after it rises. Each intake then discards beats up to and including the next beat with ``tlast`` and sets its ``discard`` flag in ``STATUS``, because it cannot know where the stream stands. The stored spectra are not cleared, but they can only be read after they are loaded again. The pass-through has no reset and keeps running.
+``rst_n`` alone clears the compute domain: both spectrum buffers (free), the peak buffer and the pipeline, the programmed registers and active sets (to their reset values) and ``STATUS``. Records in flight are lost: ``rec_valid`` is low from the cycle after the first ``clk`` edge at which ``rst_n`` is low. ``spec_tready`` and ``peak_tready`` are low from the first ``clk`` edge at which ``rst_n`` is low, and rise at the third ``clk`` edge at which ``rst_n`` is high again (``rst_n`` must not change within 20 ps of a ``clk`` edge for this count to hold). Each intake then discards beats up to and including the next beat with ``tlast`` and sets its ``discard`` flag in ``STATUS``, because it cannot know where the stream stands. The stored spectra are not cleared, but they can only be read after they are loaded again. The pass-through has no reset and keeps running.
 
 A register access already performed by the ``clk`` side when ``rst_n`` falls completes, and a read returns the value read before the reset. A request that the ``clk`` side has not yet performed is held until ``rst_n`` has risen and is performed then, so it reads or writes the registers after reset. ``reg_ack`` never rises for an access that was not performed.
 
