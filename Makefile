@@ -1,0 +1,102 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+include flow/config.mk
+
+THREADS ?= 8
+export BUILD_DIR := $(CURDIR)/build/flow
+LOG_DIR := $(BUILD_DIR)/logs
+
+.PHONY: all
+all: place
+
+# stage stamps
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash
+# changes, so a stage reruns when the content of its inputs changes, not their dates.
+.PHONY: FORCE
+FORCE:
+
+$(BUILD_DIR)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(HASH_FILES); echo '$(HASH_SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
+
+# openroad stage: script, log name
+run_openroad = mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports; \
+  start=$$(date +%s); \
+  openroad -no_init -no_splash -exit -threads $(THREADS) $(CURDIR)/$(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -20 $(LOG_DIR)/$(2).log; exit 1; }; \
+  echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
+
+# synthesis
+ORFS_WORK := $(BUILD_DIR)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NICKNAME)/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+SYNTH_PERIOD := $(shell sed -nE 's/.*-period\s+(\S+).*/\1/p' constraints/func.sdc | head -1)
+
+$(BUILD_DIR)/synth.hash: HASH_FILES = $(VERILOG_FILES) flow/synth_hook.tcl
+$(BUILD_DIR)/synth.hash: HASH_SETTINGS = $(YOSYS_VERSION) $(SYNTH_PERIOD) $(ASAP7_USE_VT) $(CORNER) \
+  $(SYNTH_ARGS) [$(ADDER_MAP_FILE)] $(SYNTH_DONT_USE) $(ADDITIONAL_LIBS)
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.hash
+	mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
+	start=$$(date +%s); \
+	$(ORFS) clean_synth > $(LOG_DIR)/1_synth.log 2>&1; \
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v >> $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }; \
+	echo "1_synth: $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
+	cp $(ORFS_RESULTS)/reset_sync_instances.txt $(BUILD_DIR)/
+	cp $(ORFS_WORK)/reports/asap7/$(DESIGN_NICKNAME)/base/synth_stat.txt $(BUILD_DIR)/reports/
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+.PHONY: synth
+synth: $(BUILD_DIR)/1_synth.v
+
+# own stages after synthesis: name, script, stage before, its result
+STAGE_FILES = flow/config.mk flow/load.tcl constraints/func.sdc constraints/interfaces.sdc
+
+define stage
+$(BUILD_DIR)/$(1).hash: $(BUILD_DIR)/$(3).hash
+$(BUILD_DIR)/$(1).hash: HASH_FILES = $(2) $(STAGE_FILES) $(BUILD_DIR)/$(3).hash
+$(BUILD_DIR)/$(1).hash: HASH_SETTINGS = $(OPENROAD_VERSION) $(THREADS)
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).hash | $(BUILD_DIR)/$(4)
+	$$(call run_openroad,$(2),$(1))
+.PHONY: $(1)
+$(1): $(BUILD_DIR)/$(1).odb
+endef
+
+$(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,synth,1_synth.v))
+$(eval $(call stage,2_2_scan,flow/scan_replace.tcl,2_1_floorplan,2_1_floorplan.odb))
+$(eval $(call stage,2_3_macros,flow/macro_place.tcl,2_2_scan,2_2_scan.odb))
+$(eval $(call stage,2_4_pins,flow/pin_place.tcl,2_3_macros,2_3_macros.odb))
+$(eval $(call stage,2_5_tapcell,flow/tapcell.tcl,2_4_pins,2_4_pins.odb))
+$(eval $(call stage,2_6_pdn,flow/pdn.tcl,2_5_tapcell,2_5_tapcell.odb))
+$(eval $(call stage,3_1_global_place,flow/global_place.tcl,2_6_pdn,2_6_pdn.odb))
+$(eval $(call stage,3_2_repair_timing,flow/repair_timing.tcl,3_1_global_place,3_1_global_place.odb))
+$(eval $(call stage,3_3_detail_place,flow/detail_place.tcl,3_2_repair_timing,3_2_repair_timing.odb))
+
+.PHONY: floorplan place
+floorplan: 2_6_pdn
+place: 3_3_detail_place
+
+# checks
+.PHONY: check-floorplan check-place ci-place check-floorplan-bad-pin
+check-floorplan: $(BUILD_DIR)/3_1_global_place.odb
+	CHECK_ODB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+check-place: $(BUILD_DIR)/3_1_global_place.odb
+	CHECK_ODB=$< openroad -no_init -no_splash -exit flow/check_place.tcl 2>&1 | tee $(LOG_DIR)/check_place.log
+
+ci-place: check-place check-floorplan
+
+check-floorplan-bad-pin: $(BUILD_DIR)/3_1_global_place.odb
+	CHECK_ODB=$< tests/check_floorplan_bad_pin.sh
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD_DIR)

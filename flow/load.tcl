@@ -1,0 +1,73 @@
+set build $::env(BUILD_DIR)
+set reports $build/reports
+suppress_message STA 1212
+
+proc read_libraries {} {
+  foreach file $::env(SLOW_LIB_FILES) {
+    read_liberty $file
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(PLACE_DONT_USE)
+}
+
+proc load_stage {name} {
+  read_libraries
+  read_db $::env(BUILD_DIR)/$name.odb
+  read_constraints
+}
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {um} {
+  return [ord::microns_to_dbu $um]
+}
+
+# worst paths with their logic depth
+proc report_paths {file count} {
+  set out [open $file w]
+  puts $out [format "worst setup slack %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  puts $out [format "total negative slack %.1f ps" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+  puts $out ""
+  set path_ends [find_timing_paths -path_delay max -group_path_count $count -sort_by_slack]
+  foreach path_end [lrange $path_ends 0 [expr {$count - 1}]] {
+    set path [$path_end path]
+    set levels 0
+    foreach pin [$path pins] {
+      if {[get_property $pin direction] eq "output" && [get_property $pin is_port] == 0} {
+        incr levels
+      }
+    }
+    set start [[$path start_path] pin]
+    if {[get_property $start is_port] == 0} {
+      incr levels -1
+    }
+    puts $out [format "%8.1f ps %3d levels  %s -> %s" [expr {[$path_end slack] * 1e12}] $levels \
+      [get_full_name $start] [get_full_name [$path_end pin]]]
+  }
+  close $out
+}
+
+# threshold-voltage mix of the standard cells
+proc report_vt_mix {file} {
+  set counts [dict create L 0 R 0 SL 0]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+      incr total
+    }
+  }
+  set out [open $file w]
+  dict for {vt count} $counts {
+    puts $out [format "%-3s %7d %5.1f%%" $vt $count [expr {100.0 * $count / max($total, 1)}]]
+  }
+  close $out
+}
