@@ -331,14 +331,10 @@ module echo_validator_tb;
   // clk-domain reset bookkeeping
   bit rst_low_before;
   int release_edge;
-  bit spec_ready_seen;
-  bit peak_ready_seen;
 
   initial begin
     rst_low_before = 1'b0;
     release_edge = -1;
-    spec_ready_seen = 1'b1;
-    peak_ready_seen = 1'b1;
   end
 
   // pass-through stimulus and every clk-domain output
@@ -408,17 +404,18 @@ module echo_validator_tb;
       end
 
       // readiness after a reset
-      if (rst_n && rst_low_before) begin
-        release_edge = edge_number;
-        spec_ready_seen = 1'b0;
-        peak_ready_seen = 1'b0;
-      end
+      // Outputs are sampled before the edge acts, so the readies that rise at the third
+      // edge with rst_n high read low at that edge and high at the next.
+      if (rst_n && rst_low_before) release_edge = edge_number;
       if (rst_n && release_edge >= 0) begin
-        if (spec_tready === 1'b1) spec_ready_seen = 1'b1;
-        if (peak_tready === 1'b1) peak_ready_seen = 1'b1;
-        if (edge_number == release_edge + 4) begin
-          if (!spec_ready_seen) fail("spec_tready not high within 4 cycles of the end of rst_n");
-          if (!peak_ready_seen) fail("peak_tready not high within 4 cycles of the end of rst_n");
+        if (edge_number <= release_edge + 2) begin
+          if (spec_tready !== 1'b0)
+            fail("spec_tready rose before the third clk edge with rst_n high");
+          if (peak_tready !== 1'b0)
+            fail("peak_tready rose before the third clk edge with rst_n high");
+        end else begin
+          if (spec_tready !== 1'b1) fail("spec_tready not high after the third clk edge with rst_n high");
+          if (peak_tready !== 1'b1) fail("peak_tready not high after the third clk edge with rst_n high");
           release_edge = -1;
         end
       end
