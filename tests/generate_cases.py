@@ -848,7 +848,61 @@ def case_pairing(root):
         first, last, _ = case.spec_point(number)
         tag, marks, _ = case.peak_set(number, random_set(rng, spread=rng.choice([200, 800, 3000])),
                                       before={0: [(OP_SYNC, last, 20)]})
+
+    # every down index against every window edge, from either side
+    for point in range(8):
+        windows = random_windows(rng)
+        range_min, range_max, doppler_min, doppler_max = windows
+        case.reg_sync(marks[127], 50)
+        done = case.configure({m.RANGE_WINDOW: (range_min & 0x7FFF) | (range_max << 16 & 0x7FFF_0000),
+                               m.DOPPLER_WINDOW: (doppler_min & 0x7FFF) | (doppler_max << 16 & 0x7FFF_0000),
+                               m.SHIFTS: 0 | (3 << 8)})
+        channels = []
+        for channel in range(4):
+            powers = rng.sample(range(1, 65536), PEAKS)
+            ups, downs = [None] * PEAKS, [None] * PEAKS
+            for up_index in range(PEAKS):
+                down_index = (up_index + 5 * point) % PEAKS
+                kind = (down_index + channel + 4 * point) % 8
+                ups[up_index], downs[down_index] = edge_pair(rng, windows, kind, powers[up_index])
+            channels.append((ups, downs))
+        number = 11 + point
+        case.spec_sync(done, 10)
+        first, last, _ = case.spec_point(number)
+        tag, marks, _ = case.peak_set(number, set_from_channels(channels),
+                                      before={0: [(OP_SYNC, last, 20)]})
     return case
+
+
+def random_windows(rng):
+    range_min = rng.randrange(-11000, 3000)
+    range_max = min(11000, range_min + rng.randrange(300, 14000))
+    doppler_min = rng.randrange(-4000, 1000)
+    doppler_max = min(4000, doppler_min + rng.randrange(300, 6000))
+    return range_min, range_max, doppler_min, doppler_max
+
+
+def edge_pair(rng, windows, kind, power):
+    """Peaks whose range or Doppler is just inside (even kind) or outside (odd kind)
+    edge kind // 2 of the windows, and whose other value is well inside.
+
+    With a ratio shift of zero and powers unique in the channel, the up peak can
+    pair with this down peak only, so its record shows the window test directly.
+    """
+    edge, outside = divmod(kind, 2)
+    bound = windows[edge]
+    high = edge % 2
+    while True:
+        offset = rng.randrange(1 << rng.randrange(0, 13)) + outside
+        value = bound - offset if high != outside else bound + offset
+        low_free, high_free = windows[2:] if edge < 2 else windows[:2]
+        free = rng.randrange(low_free + 1, high_free)
+        if (value - free) % 2:
+            free += 1 if free < high_free - 1 else -1
+        range_q5, doppler_q5 = (value, free) if edge < 2 else (free, value)
+        up, down = pair_for(range_q5, doppler_q5, power)
+        if -8192 <= up.bin <= 8191 and -8192 <= down.bin <= 8191 and -16384 <= value <= 16383:
+            return up, down
 
 
 def bins_spectrum(rng):
@@ -949,7 +1003,60 @@ def case_arithmetic(root):
         first, last, _ = case.spec_point(number)
         tag, marks, _ = case.peak_set(number, random_set(rng, spread=4000),
                                       before={0: [(OP_SYNC, last, 20)]})
+
+    # each product just below and just above its rounding point
+    squares = [r for r in range(-16384, 16383) if abs(rounding_residue(r * r, 13)) <= 512]
+    for point in range(4):
+        roles = ["square", "power", "gain", "gain"]
+        roles = roles[point:] + roles[:point]
+        gains = [0x8000 if role != "gain" else rng.randrange(1, 0x10000) for role in roles]
+        case.reg_sync(marks[127], 50)
+        done = case.configure({m.CHANNEL0 + c: gains[c] for c in range(4)})
+        channels = []
+        for channel in range(4):
+            ups, downs, powers = [], [], set()
+            while len(ups) < PEAKS:
+                range_q5, power = rounding_operands(rng, roles[channel], gains[channel], squares)
+                if power in powers:
+                    continue
+                powers.add(power)
+                bin_up = rng.randrange(max(-8192, range_q5 - 8191), min(8191, range_q5 + 8192) + 1)
+                ups.append(Peak(bin_up, power))
+                downs.append(Peak(range_q5 - bin_up, power))
+            rng.shuffle(downs)
+            channels.append((ups, downs))
+        number = 10 + point
+        case.spec_sync(done, 10)
+        first, last, _ = case.spec_point(number)
+        tag, marks, _ = case.peak_set(number, set_from_channels(channels),
+                                      before={0: [(OP_SYNC, last, 20)]})
     return case
+
+
+def rounding_residue(value, shift):
+    """Distance of value from the point where rnd(value, shift) steps up."""
+    return value % (1 << shift) - (1 << (shift - 1))
+
+
+def rounding_operands(rng, role, gain, squares):
+    """A range and an up power that put one product near its rounding point."""
+    limit = 1 << rng.choice((1, 2, 3, 4, 6, 9))
+    while True:
+        if role == "square":
+            near = [r for r in squares if -limit <= rounding_residue(r * r, 13) < limit]
+            return rng.choice(near), rng.randrange(1, 65536)
+        range_q5 = rng.randrange(-16384, 16383)
+        square = m.rnd(range_q5 * range_q5, 13)
+        if square < 2:
+            continue
+        if role == "power":
+            near = [p for p in range(1, 65536)
+                    if -limit <= rounding_residue(square * p, 16) < limit]
+        else:
+            near = [p for p in range(1, 65536)
+                    if -limit <= rounding_residue(m.rnd(square * p, 16) * gain, 15) < limit]
+        if near:
+            return range_q5, rng.choice(near)
 
 
 def case_reset_clk(root):
