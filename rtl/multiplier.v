@@ -3,8 +3,7 @@ module multiplier #(
     parameter B_WIDTH = 16,
     parameter ADDEND_WIDTH = 1,
     parameter ROUND_SHIFT = 16,
-    parameter OUT_WIDTH = 16,
-    parameter SAVED_ROWS = 3
+    parameter OUT_WIDTH = 16
 ) (
     input clk,
     input reset_n,
@@ -18,23 +17,21 @@ module multiplier #(
 
     // Rows are reduced three to two in queue order, which gives the depth of a
     // Wallace tree (PyRTL rtllib multipliers, tree_multiplier and generalized_fma).
+    // The two rows left are registered, and the second stage only adds them.
     // The sum is kept modulo 2^SUM_WIDTH, since no bit above the output is read.
     localparam SUM_WIDTH = ROUND_SHIFT + OUT_WIDTH;
     localparam ROWS = B_WIDTH + 2;
-    localparam EARLY_ADDERS = ROWS - SAVED_ROWS;
-    localparam FIRST_SAVED = 3 * EARLY_ADDERS;
-    localparam EARLY_ROWS = FIRST_SAVED + SAVED_ROWS;
-    localparam LATE_ROWS = 3 * ROWS - 4 - FIRST_SAVED;
+    localparam ALL_ROWS = 3 * ROWS - 4;
     localparam [SUM_WIDTH-1:0] ROUNDING = 1 << (ROUND_SHIFT - 1);
 
     wire saved_clock;
     wire product_clock;
 
     reg saved_valid;
-    reg [SUM_WIDTH*SAVED_ROWS-1:0] saved_rows;
+    reg [SUM_WIDTH-1:0] saved_sum;
+    reg [SUM_WIDTH-1:0] saved_carry;
 
-    wire [SUM_WIDTH*EARLY_ROWS-1:0] early_rows;
-    wire [SUM_WIDTH*LATE_ROWS-1:0] late_rows;
+    wire [SUM_WIDTH*ALL_ROWS-1:0] rows;
     wire [SUM_WIDTH-1:0] total;
 
     clock_gate saved_gate (
@@ -57,22 +54,22 @@ module multiplier #(
     generate
         for (row = 0; row < B_WIDTH; row = row + 1) begin : partial
             wire [SUM_WIDTH-1:0] shifted = factor_a << row;
-            assign early_rows[SUM_WIDTH*row +: SUM_WIDTH] = {SUM_WIDTH{factor_b[row]}} & shifted;
+            assign rows[SUM_WIDTH*row +: SUM_WIDTH] = {SUM_WIDTH{factor_b[row]}} & shifted;
         end
     endgenerate
 
-    assign early_rows[SUM_WIDTH*B_WIDTH +: SUM_WIDTH] = addend;
-    assign early_rows[SUM_WIDTH*(B_WIDTH+1) +: SUM_WIDTH] = ROUNDING;
+    assign rows[SUM_WIDTH*B_WIDTH +: SUM_WIDTH] = addend;
+    assign rows[SUM_WIDTH*(B_WIDTH+1) +: SUM_WIDTH] = ROUNDING;
 
-    // first stage reduction
+    // carry-save reduction
     generate
-        for (adder = 0; adder < EARLY_ADDERS; adder = adder + 1) begin : early
-            wire [SUM_WIDTH-1:0] first = early_rows[SUM_WIDTH*(3*adder) +: SUM_WIDTH];
-            wire [SUM_WIDTH-1:0] second = early_rows[SUM_WIDTH*(3*adder+1) +: SUM_WIDTH];
-            wire [SUM_WIDTH-1:0] third = early_rows[SUM_WIDTH*(3*adder+2) +: SUM_WIDTH];
+        for (adder = 0; adder < ROWS - 2; adder = adder + 1) begin : reduce
+            wire [SUM_WIDTH-1:0] first = rows[SUM_WIDTH*(3*adder) +: SUM_WIDTH];
+            wire [SUM_WIDTH-1:0] second = rows[SUM_WIDTH*(3*adder+1) +: SUM_WIDTH];
+            wire [SUM_WIDTH-1:0] third = rows[SUM_WIDTH*(3*adder+2) +: SUM_WIDTH];
             wire [SUM_WIDTH-1:0] carry = (first & second) | (first & third) | (second & third);
-            assign early_rows[SUM_WIDTH*(ROWS+2*adder) +: SUM_WIDTH] = first ^ second ^ third;
-            assign early_rows[SUM_WIDTH*(ROWS+2*adder+1) +: SUM_WIDTH] = {carry[SUM_WIDTH-2:0], 1'b0};
+            assign rows[SUM_WIDTH*(ROWS+2*adder) +: SUM_WIDTH] = first ^ second ^ third;
+            assign rows[SUM_WIDTH*(ROWS+2*adder+1) +: SUM_WIDTH] = {carry[SUM_WIDTH-2:0], 1'b0};
         end
     endgenerate
 
@@ -84,27 +81,25 @@ module multiplier #(
     end
 
     always @(posedge saved_clock) begin
-        if (!reset_n)
-            saved_rows <= {SUM_WIDTH*SAVED_ROWS{1'b0}};
-        else
-            saved_rows <= early_rows[SUM_WIDTH*FIRST_SAVED +: SUM_WIDTH*SAVED_ROWS];
+        if (!reset_n) begin
+            saved_sum <= {SUM_WIDTH{1'b0}};
+            saved_carry <= {SUM_WIDTH{1'b0}};
+        end
+        else begin
+            saved_sum <= rows[SUM_WIDTH*(ALL_ROWS-2) +: SUM_WIDTH];
+            saved_carry <= rows[SUM_WIDTH*(ALL_ROWS-1) +: SUM_WIDTH];
+        end
     end
 
-    // second stage reduction and carry-propagate add
-    assign late_rows[0 +: SUM_WIDTH*SAVED_ROWS] = saved_rows;
-
-    generate
-        for (adder = EARLY_ADDERS; adder < ROWS - 2; adder = adder + 1) begin : late
-            wire [SUM_WIDTH-1:0] first = late_rows[SUM_WIDTH*(3*adder-FIRST_SAVED) +: SUM_WIDTH];
-            wire [SUM_WIDTH-1:0] second = late_rows[SUM_WIDTH*(3*adder+1-FIRST_SAVED) +: SUM_WIDTH];
-            wire [SUM_WIDTH-1:0] third = late_rows[SUM_WIDTH*(3*adder+2-FIRST_SAVED) +: SUM_WIDTH];
-            wire [SUM_WIDTH-1:0] carry = (first & second) | (first & third) | (second & third);
-            assign late_rows[SUM_WIDTH*(ROWS+2*adder-FIRST_SAVED) +: SUM_WIDTH] = first ^ second ^ third;
-            assign late_rows[SUM_WIDTH*(ROWS+2*adder+1-FIRST_SAVED) +: SUM_WIDTH] = {carry[SUM_WIDTH-2:0], 1'b0};
-        end
-    endgenerate
-
-    assign total = late_rows[SUM_WIDTH*(LATE_ROWS-2) +: SUM_WIDTH] + late_rows[SUM_WIDTH*(LATE_ROWS-1) +: SUM_WIDTH];
+    prefix_adder #(
+        .WIDTH(SUM_WIDTH)
+    ) final_adder (
+        .first(saved_sum),
+        .second(saved_carry),
+        .carry_in(1'b0),
+        .sum(total),
+        .carry_out()
+    );
 
     always @(posedge product_clock) begin
         if (!reset_n)
