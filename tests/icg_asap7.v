@@ -1,0 +1,17 @@
+module ICGx1_ASAP7_75t_R (
+    input CLK,
+    input ENA,
+    input SE,
+    output GCLK
+);
+
+    // latch open while the clock is low
+    reg enable_latched;
+
+    always @(*)
+        if (!CLK)
+            enable_latched = ENA | SE;
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
