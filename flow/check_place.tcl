@@ -21,8 +21,11 @@ set block [ord::get_db_block]
 
 # constraints that match nothing
 utl::teeStringBegin
-read_constraints
+set status [catch {read_constraints} result]
 set messages [complaints [utl::teeStringEnd]]
+if {$status} {
+  lappend messages $result
+}
 rule "constraints read cleanly" [expr {![llength $messages]}] [join $messages "; "]
 
 # unconstrained endpoints, unclocked registers and loops

@@ -4,12 +4,9 @@ load_stage 3_1_global_place
 estimate_parasitics -placement
 
 # ports
-# buffer_ports skips inputs held by case analysis, so the scan controls get theirs by hand
+# buffer_ports skips inputs held by case analysis, so scan_en gets its buffer by hand
 buffer_ports
-foreach name {scan_en scan_mode} {
-  insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell BUFx4_ASAP7_75t_L \
-    -buffer_name ${name}_input
-}
+insert_buffer -net [get_nets scan_en] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_input
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -3,7 +3,8 @@ module multiplier #(
     parameter B_WIDTH = 16,
     parameter ADDEND_WIDTH = 1,
     parameter ROUND_SHIFT = 16,
-    parameter OUT_WIDTH = 16
+    parameter OUT_WIDTH = 16,
+    parameter SQUARE = 0
 ) (
     input clk,
     input reset_n,
@@ -15,6 +16,16 @@ module multiplier #(
     output reg [OUT_WIDTH-1:0] product
 );
 
+    function integer levels_for;
+        input integer width;
+        integer span;
+        begin
+            levels_for = 0;
+            for (span = 1; span < width; span = span * 2)
+                levels_for = levels_for + 1;
+        end
+    endfunction
+
     // Rows are reduced three to two in queue order, which gives the depth of a
     // Wallace tree (PyRTL rtllib multipliers, tree_multiplier and generalized_fma).
     // The two rows left are registered, and the second stage only adds them.
@@ -23,6 +34,7 @@ module multiplier #(
     localparam ROWS = B_WIDTH + 2;
     localparam ALL_ROWS = 3 * ROWS - 4;
     localparam [SUM_WIDTH-1:0] ROUNDING = 1 << (ROUND_SHIFT - 1);
+    localparam LEVELS = levels_for(SUM_WIDTH);
 
     wire saved_clock;
     wire product_clock;
@@ -32,7 +44,8 @@ module multiplier #(
     reg [SUM_WIDTH-1:0] saved_carry;
 
     wire [SUM_WIDTH*ALL_ROWS-1:0] rows;
-    wire [SUM_WIDTH-1:0] total;
+    wire [SUM_WIDTH*(LEVELS+1)-1:0] group_generate;
+    wire [SUM_WIDTH*(LEVELS+1)-1:0] group_propagate;
 
     clock_gate saved_gate (
         .clk(clk),
@@ -49,12 +62,23 @@ module multiplier #(
     );
 
     // partial products, addend and rounding constant
+    // A square takes a_i * a_j + a_j * a_i as one bit a_i * a_j a column higher,
+    // which halves the column heights.
     genvar row;
     genvar adder;
+    genvar level;
+    genvar column;
     generate
         for (row = 0; row < B_WIDTH; row = row + 1) begin : partial
-            wire [SUM_WIDTH-1:0] shifted = factor_a << row;
-            assign rows[SUM_WIDTH*row +: SUM_WIDTH] = {SUM_WIDTH{factor_b[row]}} & shifted;
+            if (SQUARE) begin : square
+                wire [SUM_WIDTH-1:0] upper = (factor_a >> (row + 1)) << (2 * row + 2);
+                wire [SUM_WIDTH-1:0] diagonal = 1 << (2 * row);
+                assign rows[SUM_WIDTH*row +: SUM_WIDTH] = {SUM_WIDTH{factor_a[row]}} & (upper | diagonal);
+            end
+            else begin : product
+                wire [SUM_WIDTH-1:0] shifted = factor_a << row;
+                assign rows[SUM_WIDTH*row +: SUM_WIDTH] = {SUM_WIDTH{factor_b[row]}} & shifted;
+            end
         end
     endgenerate
 
@@ -91,15 +115,28 @@ module multiplier #(
         end
     end
 
-    prefix_adder #(
-        .WIDTH(SUM_WIDTH)
-    ) final_adder (
-        .first(saved_sum),
-        .second(saved_carry),
-        .carry_in(1'b0),
-        .sum(total),
-        .carry_out()
-    );
+    // Kogge-Stone carries (PyRTL rtllib adders, kogge_stone), written out because
+    // synthesis otherwise maps the add as a ripple or Brent-Kung chain
+    assign group_generate[SUM_WIDTH-1:0] = saved_sum & saved_carry;
+    assign group_propagate[SUM_WIDTH-1:0] = saved_sum ^ saved_carry;
+
+    generate
+        for (level = 0; level < LEVELS; level = level + 1) begin : carries
+            for (column = 0; column < SUM_WIDTH; column = column + 1) begin : columns
+                if (column >= (1 << level)) begin : combine
+                    assign group_generate[SUM_WIDTH*(level+1) + column] = group_generate[SUM_WIDTH*level + column] | (group_propagate[SUM_WIDTH*level + column] & group_generate[SUM_WIDTH*level + column - (1 << level)]);
+                    assign group_propagate[SUM_WIDTH*(level+1) + column] = group_propagate[SUM_WIDTH*level + column] & group_propagate[SUM_WIDTH*level + column - (1 << level)];
+                end
+                else begin : pass
+                    assign group_generate[SUM_WIDTH*(level+1) + column] = group_generate[SUM_WIDTH*level + column];
+                    assign group_propagate[SUM_WIDTH*(level+1) + column] = group_propagate[SUM_WIDTH*level + column];
+                end
+            end
+        end
+    endgenerate
+
+    wire [SUM_WIDTH-1:0] carry_into = {group_generate[SUM_WIDTH*LEVELS +: SUM_WIDTH-1], 1'b0};
+    wire [SUM_WIDTH-1:0] total = group_propagate[SUM_WIDTH-1:0] ^ carry_into;
 
     always @(posedge product_clock) begin
         if (!reset_n)

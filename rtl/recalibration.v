@@ -45,27 +45,18 @@ module recalibration (
     wire [14:0] square_addend = {15{range_negative}} & {magnitude, 1'b1};
 
     // offset and saturation
-    wire [17:0] offset_sum;
+    wire [17:0] offset_sum = {2'b00, range_power_gain} + {{2{offset_10[15]}}, offset_10};
     wire sum_negative = offset_sum[17];
     wire sum_overflow = offset_sum[16];
     wire [15:0] saturated = {16{~sum_negative}} & (offset_sum[15:0] | {16{sum_overflow}});
-
-    prefix_adder #(
-        .WIDTH(18)
-    ) offset_adder (
-        .first({2'b00, range_power_gain}),
-        .second({{2{offset_10[15]}}, offset_10}),
-        .carry_in(1'b0),
-        .sum(offset_sum),
-        .carry_out()
-    );
 
     multiplier #(
         .A_WIDTH(14),
         .B_WIDTH(14),
         .ADDEND_WIDTH(15),
         .ROUND_SHIFT(13),
-        .OUT_WIDTH(16)
+        .OUT_WIDTH(16),
+        .SQUARE(1)
     ) range_square (
         .clk(clk),
         .reset_n(reset_n),
