@@ -871,7 +871,50 @@ def case_pairing(root):
         first, last, _ = case.spec_point(number)
         tag, marks, _ = case.peak_set(number, set_from_channels(channels),
                                       before={0: [(OP_SYNC, last, 20)]})
+
+    # power ratios at both bounds, for small and large shifts
+    for point, shift in enumerate((1, 5, 8, 9, 12, 15)):
+        case.reg_sync(marks[127], 50)
+        done = case.configure({m.RANGE_WINDOW: (-16 & 0x7FFF) | (16 << 16),
+                               m.DOPPLER_WINDOW: 0x4000 | (0x3FFF << 16),
+                               m.SHIFTS: shift | (3 << 8)})
+        channels = []
+        for channel in range(4):
+            ups, downs = [None] * PEAKS, [None] * PEAKS
+            for up_index in range(PEAKS):
+                down_index = (up_index + 3 * point + channel) % PEAKS
+                bin_up = -7200 + 960 * up_index + rng.randrange(-50, 50)
+                power_up, power_down = ratio_powers(rng, shift, (up_index + channel + point) % 4)
+                ups[up_index] = Peak(bin_up, power_up)
+                downs[down_index] = Peak(rng.randrange(-16, 17) - bin_up, power_down)
+            channels.append((ups, downs))
+        number = 19 + point
+        case.spec_sync(done, 10)
+        first, last, _ = case.spec_point(number)
+        tag, marks, _ = case.peak_set(number, set_from_channels(channels),
+                                      before={0: [(OP_SYNC, last, 20)]})
     return case
+
+
+def ratio_powers(rng, shift, kind):
+    """Up and down powers just inside (even kind) or outside (odd kind) the upper
+    (kind 0 and 1) or lower (kind 2 and 3) power ratio bound.
+
+    The range window is narrow and the up bins far apart, so each up peak can
+    pair with one down peak only.
+    """
+    while True:
+        offset = rng.randrange(1 << rng.randrange(0, 8))
+        if kind < 2:
+            power_up = rng.randrange(1, (65535 >> shift) + 1)
+            bound = power_up << shift
+            power_down = bound - offset if kind == 0 else bound + 1 + offset
+        else:
+            power_up = rng.randrange(1, 65536)
+            bound = -(-power_up >> shift)
+            power_down = bound + offset if kind == 2 else bound - 1 - offset
+        if 1 <= power_down <= 65535:
+            return power_up, power_down
 
 
 def random_windows(rng):
@@ -1030,7 +1073,34 @@ def case_arithmetic(root):
         first, last, _ = case.spec_point(number)
         tag, marks, _ = case.peak_set(number, set_from_channels(channels),
                                       before={0: [(OP_SYNC, last, 20)]})
+
+    # image and crosstalk tests between powers that differ by one or not at all
+    case.reg_sync(marks[127], 50)
+    done = case.configure({m.SHIFTS: 4 | (0 << 8)})
+    case.spec_sync(done, 10)
+    for number in range(14, 17):
+        channels = []
+        for channel in range(4):
+            powers = rng.sample(range(1, 65536), PEAKS)
+            ups = [Peak(rng.randrange(-8192, 8192), power) for power in powers]
+            downs = [Peak(rng.randrange(-8192, 8192), power) for power in powers]
+            rng.shuffle(downs)
+            channels.append((ups, downs))
+        first, last, _ = case.spec_point(number, values=ties_spectrum(rng))
+        tag, marks, _ = case.peak_set(number, set_from_channels(channels),
+                                      before={0: [(OP_SYNC, last, 20)]})
     return case
+
+
+def ties_spectrum(rng):
+    """Every channel within one of a value shared by a bin and its mirror."""
+    values = []
+    for chirp in range(2):
+        shared = [rng.randrange(1, 65535) for _ in range(257)]
+        for index in range(512):
+            magnitude = index if index < 256 else 512 - index
+            values.append([shared[magnitude] + rng.choice((-1, 0, 1)) for _ in range(4)])
+    return [beat_of_powers(powers) for powers in values]
 
 
 def rounding_residue(value, shift):
