@@ -43,6 +43,8 @@ module multiplier #(
     reg [SUM_WIDTH-1:0] saved_sum;
     reg [SUM_WIDTH-1:0] saved_carry;
 
+    wire [SUM_WIDTH-1:0] factor_wide = {{(SUM_WIDTH-A_WIDTH){1'b0}}, factor_a};
+    wire [SUM_WIDTH-1:0] addend_wide = {{(SUM_WIDTH-ADDEND_WIDTH){1'b0}}, addend};
     wire [SUM_WIDTH*ALL_ROWS-1:0] rows;
     wire [SUM_WIDTH*(LEVELS+1)-1:0] group_generate;
     wire [SUM_WIDTH*(LEVELS+1)-1:0] group_propagate;
@@ -71,18 +73,18 @@ module multiplier #(
     generate
         for (row = 0; row < B_WIDTH; row = row + 1) begin : partial
             if (SQUARE) begin : square
-                wire [SUM_WIDTH-1:0] upper = (factor_a >> (row + 1)) << (2 * row + 2);
+                wire [SUM_WIDTH-1:0] upper = (factor_wide >> (row + 1)) << (2 * row + 2);
                 wire [SUM_WIDTH-1:0] diagonal = 1 << (2 * row);
                 assign rows[SUM_WIDTH*row +: SUM_WIDTH] = {SUM_WIDTH{factor_a[row]}} & (upper | diagonal);
             end
             else begin : product
-                wire [SUM_WIDTH-1:0] shifted = factor_a << row;
+                wire [SUM_WIDTH-1:0] shifted = factor_wide << row;
                 assign rows[SUM_WIDTH*row +: SUM_WIDTH] = {SUM_WIDTH{factor_b[row]}} & shifted;
             end
         end
     endgenerate
 
-    assign rows[SUM_WIDTH*B_WIDTH +: SUM_WIDTH] = addend;
+    assign rows[SUM_WIDTH*B_WIDTH +: SUM_WIDTH] = addend_wide;
     assign rows[SUM_WIDTH*(B_WIDTH+1) +: SUM_WIDTH] = ROUNDING;
 
     // carry-save reduction

@@ -99,12 +99,13 @@ module pair_selector #(
     generate
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin : slots
             if (slot < PEAKS) begin : present
+                localparam [1:0] PLACE = slot % 4;
                 assign candidate[slot] = pair_valid & pair_consistent[slot] & (pair_first | ~claimed[slot]);
                 assign slot_difference[16*slot +: 16] = pair_difference[16*slot +: 16];
                 assign slot_range[15*slot +: 15] = pair_range[15*slot +: 15];
                 assign slot_doppler[15*slot +: 15] = pair_doppler[15*slot +: 15];
                 assign slot_down_bin[14*slot +: 14] = pair_down_bin[14*slot +: 14];
-                assign won[slot] = group_winner[slot / 4] & (group_slot[2*(slot/4) +: 2] == slot % 4);
+                assign won[slot] = group_winner[slot / 4] & (group_slot[2*(slot/4) +: 2] == PLACE);
             end
             else begin : absent
                 assign candidate[slot] = 1'b0;

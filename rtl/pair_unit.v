@@ -24,7 +24,6 @@ module pair_unit (
     // operands sign-extended to 16 bits
     wire [15:0] up_wide = {{2{up_bin[13]}}, up_bin};
     wire [15:0] down_wide = {{2{down_bin[13]}}, down_bin};
-    wire [15:0] up_inverted = ~up_wide;
     wire [15:0] down_inverted = ~down_wide;
     wire [15:0] range_min_inverted = ~{range_min[14], range_min};
     wire [15:0] range_max_inverted = ~{range_max[14], range_max};
