@@ -39,7 +39,8 @@ module recalibration (
     wire [15:0] range_power_gain;
 
     // |R| squared is taken as a*a + s*(2a + 1), with s the sign of R and a = R xor s,
-    // so the negation rides in the multiplier's carry-save tree.
+    // so the negation rides in the multiplier's carry-save tree. a fits 14 bits
+    // because R is at least -16384.
     wire range_negative = select_range[14];
     wire [13:0] magnitude = select_range[13:0] ^ {14{range_negative}};
     wire [14:0] square_addend = {15{range_negative}} & {magnitude, 1'b1};
