@@ -80,6 +80,14 @@ $(eval $(call stage,3_1_global_place,flow/global_place.tcl,2_6_pdn,2_6_pdn.odb))
 $(eval $(call stage,3_2_repair_timing,flow/repair_timing.tcl,3_1_global_place,3_1_global_place.odb))
 $(eval $(call stage,3_3_detail_place,flow/detail_place.tcl,3_2_repair_timing,3_2_repair_timing.odb))
 
+# layout pictures
+export PYTHON_EXE ?= python3
+$(BUILD_DIR)/reports/%.png: $(BUILD_DIR)/%.odb
+	IMAGE_ODB=$< IMAGE_PNG=$@ openroad -no_init -no_splash -exit flow/layout_image.tcl > $(LOG_DIR)/$*_image.log 2>&1
+
+.PHONY: images
+images: $(BUILD_DIR)/reports/3_1_global_place.png $(BUILD_DIR)/reports/3_3_detail_place.png
+
 .PHONY: floorplan place
 floorplan: 2_6_pdn
 place: 3_3_detail_place

@@ -15,12 +15,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# M6 straps are sparse in the pass-through band, whose bus runs on M4 and M6
+# M6 straps are sparse in the pass-through band, whose bus runs on M4 and M6. Above it they
+# start 3 um up, which keeps every strap clear of the SRAM edges, where pdngen drops vias.
 set band_top [expr {$core_y + $::env(BAND_HEIGHT)}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4 \
   -number_of_straps 2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
-  -offset [expr {$band_top - $core_y + 1.0}]
+  -offset [expr {$band_top - $core_y + 3.0}]
 
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
