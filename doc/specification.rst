@@ -15,8 +15,8 @@ Parameters and sizes
      - Value
      - Meaning
    * - ``PEAKS``
-     - 16
-     - peaks per chirp per channel (12 to 20 are legal)
+     - 13
+     - peaks per chirp per channel (12 to 20 are legal), set from the trial synthesis (see Size)
    * - ``clk``
      - 1.0 ns
      - compute clock
@@ -61,10 +61,36 @@ Units
    * - ``spectrum_bank``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - wrappers of the SRAM, the ``ICGx1_ASAP7_75t_R`` clock gate, a two-flop synchronizer and a reset synchronizer
 
+Size
+----
+
+The plan estimated about 24,000 cells before buffering, scan and the clock tree, and 48,000 placed cells. The first full synthesis at ``PEAKS`` = 16 gave 52,159 cells (ORFS, ASAP7 at the slow corner), and 57,768 cells after placement and timing repair, 20% over the plan. A technology-independent synthesis (Yosys ``synth -flatten``) was then run at other values to scale that figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PEAKS``
+     - Generic cells
+     - Placed cells
+   * - 12
+     - 35,214
+     - about 45,100 (scaled)
+   * - 13
+     - 38,362
+     - about 49,100 (scaled)
+   * - 14
+     - 39,123
+     - about 50,100 (scaled)
+   * - 16
+     - 45,135
+     - 57,768 (placed)
+
+``PEAKS`` is set to 13, which comes nearest 48,000 placed cells. The placed count at 13 is given with the run records in ``runs/``.
+
 Pipeline
 --------
 
-The peak stream at one beat per cycle and the pair array at one up peak every other cycle take the same 32 cycles per channel, so the up peaks of one channel are paired while the next channel loads. In the table, T is the clock edge that accepts a channel's last peak beat. Up peak ``i`` of the channel follows the same stages ``2i`` edges later.
+The peak stream at one beat per cycle and the pair array at one up peak every other cycle take the same ``2 x PEAKS`` cycles per channel, so the up peaks of one channel are paired while the next channel loads. In the table, T is the clock edge that accepts a channel's last peak beat. Up peak ``i`` of the channel follows the same stages ``2i`` edges later.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +158,7 @@ Buffer states
 
 Each buffer has its own state (free, loading, loaded, checking) and point number. The matching rules of the interface document decide which buffer a peak set is checked against. The peak buffer sends an end-of-set marker down a shift register as deep as the pipeline behind the set's last issued up peak, or alone after a framing error, and the marker frees the buffer at the edge that loads the set's last record. Freeing at the last lookup would let the next spectrum reload the buffer's active set while the set's last up peaks still read its gain and offset. A marker that does not depend on a lookup also frees the buffer of a set that was cut short before any up peak was issued.
 
-With set ``n``'s last beat transferred in cycle ``m``, its last record leaves in cycle ``m + 2 x PEAKS + 11``, and ``spec_tready`` can be high for the freed buffer in the cycle after that. The spectrum of point ``n + 2`` wants that buffer 1,025 cycles after point ``n``'s last beat, so the stream is never stalled when a peak set ends at most ``1013 - 2 x PEAKS`` cycles (981) after its spectrum.
+With set ``n``'s last beat transferred in cycle ``m``, its last record leaves in cycle ``m + 2 x PEAKS + 11``, and ``spec_tready`` can be high for the freed buffer in the cycle after that. The spectrum of point ``n + 2`` wants that buffer 1,025 cycles after point ``n``'s last beat, so the stream is never stalled when a peak set ends at most ``1013 - 2 x PEAKS`` cycles (987) after its spectrum.
 
 Register port and crossings
 ---------------------------

@@ -6,7 +6,7 @@ compute reset. Time is not modelled, so the caller must apply events in
 an order that the stream timing makes certain.
 """
 
-PEAKS = 16
+PEAKS = 13
 BEATS_PER_POINT = 1024
 BEATS_PER_SET = 8 * PEAKS
 

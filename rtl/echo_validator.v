@@ -1,5 +1,5 @@
 module echo_validator #(
-    parameter PEAKS = 16
+    parameter PEAKS = 13
 ) (
     input clk,
     input rst_n,

@@ -1,5 +1,5 @@
 module pair_array #(
-    parameter PEAKS = 16
+    parameter PEAKS = 13
 ) (
     input clk,
     input reset_n,

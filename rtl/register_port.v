@@ -1,5 +1,5 @@
 module register_port #(
-    parameter PEAKS = 16
+    parameter PEAKS = 13
 ) (
     input cfg_clk,
     input cfg_reset_n,

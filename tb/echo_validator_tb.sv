@@ -27,6 +27,7 @@ module echo_validator_tb;
   localparam int ALT_ANY = 2;
   localparam int PRE_BEFORE_RELEASE = 4;
 
+  localparam int PEAKS = 13;
   localparam int CFG_PERIOD_PS = 5000;
   localparam int STALL_LIMIT = 20000;
   localparam int CYCLE_LIMIT = 200000;
@@ -655,8 +656,8 @@ module echo_validator_tb;
           peak_expecting = 1'b0;
         end
         set_mark(mark, edge_number);
-        if (position != 255 && position % 32 == 31 && rst_n)
-          last_beat_cycle[tag * 4 + position / 32] = edge_number;
+        if (position != 255 && position % (2 * PEAKS) == 2 * PEAKS - 1 && rst_n)
+          last_beat_cycle[tag * 4 + position / (2 * PEAKS)] = edge_number;
         if (peak_tlast) peak_set_start = 1'b1;
         peak_presented = 1'b0;
         progress_cycle = edge_number;

@@ -89,7 +89,7 @@ assert block.read(m.STATUS) == m.PEAK_DISCARD
 block.write(m.SHIFTS, 0xFFFFFFFF)
 assert block.read(m.SHIFTS) == 0x0F0F
 block.write(m.INFO, 0)
-assert block.read(m.INFO) == 16
+assert block.read(m.INFO) == m.PEAKS
 block.write(0x47, 5)
 assert block.read(0x47) == 0
 
