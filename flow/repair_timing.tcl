@@ -10,6 +10,9 @@ insert_buffer -net [get_nets scan_en] -buffer_cell BUFx4_ASAP7_75t_L -buffer_nam
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# A first pass stalls on the peak buffer's issue multiplexer at about -57 ps. A second pass
+# over every violating endpoint, starting from the resized netlist, took it to -23 ps.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_passes 20000
 
 # new buffers
 global_connect
