@@ -108,3 +108,33 @@ check-floorplan-bad-pin: $(BUILD_DIR)/3_1_global_place.odb
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# verification
+SIGNOFF_CONFIG := signoff/echo_validator.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: cases model-test bench fourstate ci-function early ci
+cases:
+	python3 tests/generate_cases.py > /dev/null
+	git diff --exit-code --stat tests/cases
+
+model-test:
+	python3 tests/test_model.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench -j $(SIGNOFF_JOBS)
+
+fourstate:
+	scripts/fourstate_check.sh
+	tests/fourstate_check_bad_reset.sh
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(SIGNOFF_JOBS) \
+	  | tee build/signoff_function.log
+	! grep -q "^SIGNOFF FAIL" build/signoff_function.log
+
+early: $(BUILD_DIR)/3_1_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early -j $(SIGNOFF_JOBS) | tee build/signoff_early.log
+	! grep -q "^SIGNOFF FAIL" build/signoff_early.log
+
+ci: model-test cases fourstate ci-function ci-place check-floorplan-bad-pin early
