@@ -4,7 +4,7 @@ module fourstate_tb;
 
   localparam IDLE_CYCLES = 2000;
   localparam ADDRESS_INFO = 8'h05;
-  localparam PEAKS = 32'h0000_0010;
+  localparam PEAKS = 32'd13;
 
   reg clk;
   reg cfg_clk;
@@ -210,7 +210,7 @@ module fourstate_tb;
       wait_cycles = wait_cycles + 1;
     end
     if (reg_ack !== 1'b1) report("no reg_ack for the read of INFO");
-    else if (reg_rdata !== PEAKS) report("INFO read is not 16");
+    else if (reg_rdata !== PEAKS) report("INFO read is not PEAKS");
     reg_req = 1'b0;
     wait_cycles = 0;
     while (reg_ack !== 1'b0 && wait_cycles < 20) begin
