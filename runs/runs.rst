@@ -1,0 +1,40 @@
+Runs
+====
+
+Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with the locked uncertainty, 5% OCV and scan flops in. Hold, overflow and DRC are blank until a run reaches the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Std cell area (um2)
+     - Cells
+   * - ``peaks16_place``
+     - ``PEAKS`` = 16, RTL before b89e8ab
+     - detailed placement
+     - -2.4
+     - -5.2
+     -
+     -
+     -
+     - not recorded
+     - 52,159 synthesized, 57,768 placed
+   * - ``peaks13_place``
+     - ``PEAKS`` = 13, RTL of b89e8ab, flow of a175d0e
+     - detailed placement
+     - -2.8
+     - -4.7
+     -
+     -
+     -
+     - 6,556
+     - 45,223 synthesized, 50,667 placed, 4,182 taps
+
+Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13) and ``peaks13_place.rst`` (the placed trial netlist).
