@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - register-port reset, asserted low, asynchronous assertion
 
-Both clocks must run while either reset is asserted. ``rst_n`` must be held low for at least 16 ``clk`` cycles and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. The two resets may be asserted alone or together, in any order.
+Both clocks must run while either reset is asserted. ``rst_n`` must be held low for at least 16 ``clk`` cycles (3.2 ``cfg_clk`` cycles), and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles (20 ``clk`` cycles). The two resets may be asserted alone or together, in any order.
 
 Ports
 -----
