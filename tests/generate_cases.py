@@ -371,7 +371,7 @@ def back_to_back(case, numbers, sets, start_mark, start_delay, lead=830, deadlin
 
 
 def issue_deadline_set(case, number, peaks, last_mark, lead, deadline):
-    before = {0: [(OP_SYNC, last_mark, lead)], 1: [(OP_EXPECT, last_mark, deadline - 126)]}
+    before = {0: [(OP_SYNC, last_mark, lead)], 1: [(OP_EXPECT, last_mark, deadline - (SET_BEATS - 2))]}
     tag, marks, _ = case.peak_set(number, peaks, before=before)
     return tag, marks
 
