@@ -25,7 +25,7 @@ Figures come from commit b89e8ab (RTL, `PEAKS` = 13) and commit a175d0e (flow), 
 | layers | signals M1 to M7, power M8 and M9 | set in the flow, checked in CI; nothing routed | open |
 | static IR drop | 3% per rail, 1.5 mW per SRAM | not run | open |
 | size | about 48,000 placed cells | 50,667 placed (and 4,182 taps) | met |
-| testbench | every record against the model | 12 runs pass; mutants and coverage pass | met |
+| testbench | every record against the model | 12 runs pass; mutants (no survivor in the default draw) and coverage pass | met |
 
 ## Closed and open
 
@@ -37,7 +37,7 @@ Open, each listed in `signoff/pending`:
 - clock tree, routing, antenna repair, fill, GDS and the hand-off views;
 - power and IR drop on the sustained workload, and the grid pitch chosen from it;
 - a whole `signoff` run in both modes, with gate-level simulation, equivalence and crossings;
-- one mutant survivor in control logic (`u_register_port.reg_ack` stuck at 0 inside the acknowledge-rise term), which the four-phase handshake masks.
+- mutants of other draws (`--seed 2` and `--seed 3`) that survive: three are masked by the handshake or are redundant logic, and one carry term of the gain product's final adder is not yet reached by the cases.
 
 The SRAM has only a typical timing view, so every figure that rests on it is an estimate.
 
