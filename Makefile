@@ -79,6 +79,7 @@ $(eval $(call stage,2_6_pdn,flow/pdn.tcl,2_5_tapcell,2_5_tapcell.odb))
 $(eval $(call stage,3_1_global_place,flow/global_place.tcl,2_6_pdn,2_6_pdn.odb))
 $(eval $(call stage,3_2_repair_timing,flow/repair_timing.tcl,3_1_global_place,3_1_global_place.odb))
 $(eval $(call stage,3_3_detail_place,flow/detail_place.tcl,3_2_repair_timing,3_2_repair_timing.odb))
+$(eval $(call stage,4_1_cts,flow/clock_tree.tcl,3_3_detail_place,3_3_detail_place.odb))
 
 # layout pictures
 export PYTHON_EXE ?= python3
@@ -88,9 +89,10 @@ $(BUILD_DIR)/reports/%.png: $(BUILD_DIR)/%.odb
 .PHONY: images
 images: $(BUILD_DIR)/reports/3_1_global_place.png $(BUILD_DIR)/reports/3_3_detail_place.png
 
-.PHONY: floorplan place
+.PHONY: floorplan place cts
 floorplan: 2_6_pdn
 place: 3_3_detail_place
+cts: 4_1_cts
 
 # checks
 .PHONY: check-floorplan check-place ci-place check-floorplan-bad-pin
