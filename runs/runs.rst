@@ -36,5 +36,15 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      -
      - 6,556
      - 45,223 synthesized, 50,667 placed, 4,182 taps
+   * - ``cts_groute``
+     - ``PEAKS`` = 13, RTL of b89e8ab, flow of fe8c2fc
+     - clock tree
+     - -12.4
+     - -43.5
+     - -12.8 ps
+     -
+     -
+     - 12,632 with the SRAMs
+     - not recorded
 
-Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13) and ``peaks13_place.rst`` (the placed trial netlist).
+Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13) ``peaks13_place.rst`` (the placed trial netlist) and ``cts_groute.rst`` (the clock tree).
