@@ -47,4 +47,4 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      - 12,632 with the SRAMs
      - not recorded
 
-Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13) ``peaks13_place.rst`` (the placed trial netlist) and ``cts_groute.rst`` (the clock tree).
+Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), and ``cts_groute.rst`` (the clock tree).
