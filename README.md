@@ -4,7 +4,7 @@ The echo validator is the interference-rejecting stage of an FMCW lidar SoC's re
 
 ![Placed design, run peaks13_place](runs/placed.png)
 
-The design is **not signed off**. The trial netlist is placed on its floorplan with timing met within 3 ps at the slow corner. The clock tree, routing, GDS and a whole `signoff` run are still open.
+The design is **not signed off**. The trial netlist is placed on its floorplan with timing met within 3 ps at the slow corner. A first clock tree stage runs but is not clean (run `cts_groute`: -12.4 ps setup, -12.8 ps hold, 296.6 ps skew, because the clock gates land on a separate tree). Routing, GDS and a whole `signoff` run are still open.
 
 ## Targets and results
 
