@@ -77,9 +77,21 @@ $(eval $(call stage,2_4_pins,flow/pin_place.tcl,2_3_macros,2_3_macros.odb))
 $(eval $(call stage,2_5_tapcell,flow/tapcell.tcl,2_4_pins,2_4_pins.odb))
 $(eval $(call stage,2_6_pdn,flow/pdn.tcl,2_5_tapcell,2_5_tapcell.odb))
 $(eval $(call stage,3_1_global_place,flow/global_place.tcl,2_6_pdn,2_6_pdn.odb))
-$(eval $(call stage,3_2_repair_timing,flow/repair_timing.tcl,3_1_global_place,3_1_global_place.odb))
-$(eval $(call stage,3_3_detail_place,flow/detail_place.tcl,3_2_repair_timing,3_2_repair_timing.odb))
-$(eval $(call stage,4_1_cts,flow/clock_tree.tcl,3_3_detail_place,3_3_detail_place.odb))
+$(eval $(call stage,3_2_clone,flow/clone_registers.tcl,3_1_global_place,3_1_global_place.odb))
+$(eval $(call stage,3_3_repair_timing,flow/repair_timing.tcl,3_2_clone,3_2_clone.odb))
+$(eval $(call stage,3_4_detail_place,flow/detail_place.tcl,3_3_repair_timing,3_3_repair_timing.odb))
+$(eval $(call stage,3_5_scan_chains,flow/scan_chains.tcl,3_4_detail_place,3_4_detail_place.odb))
+$(eval $(call stage,4_1_cts,flow/clock_tree.tcl,3_5_scan_chains,3_5_scan_chains.odb))
+$(eval $(call stage,5_1_global_route,flow/global_route.tcl,4_1_cts,4_1_cts.odb))
+$(eval $(call stage,5_2_detail_route,flow/detail_route.tcl,5_1_global_route,5_1_global_route.odb))
+$(eval $(call stage,6_1_fill,flow/fill.tcl,5_2_detail_route,5_2_detail_route.odb))
+$(eval $(call stage,6_final,flow/final.tcl,6_1_fill,6_1_fill.odb))
+
+# one flow script on a stage database of any build folder, while a stage is written
+.PHONY: script
+script:
+	mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
+	openroad -no_init -no_splash -exit -threads $(THREADS) $(CURDIR)/$(SCRIPT)
 
 # layout pictures
 export PYTHON_EXE ?= python3
@@ -87,12 +99,14 @@ $(BUILD_DIR)/reports/%.png: $(BUILD_DIR)/%.odb
 	IMAGE_ODB=$< IMAGE_PNG=$@ openroad -no_init -no_splash -exit flow/layout_image.tcl > $(LOG_DIR)/$*_image.log 2>&1
 
 .PHONY: images
-images: $(BUILD_DIR)/reports/3_1_global_place.png $(BUILD_DIR)/reports/3_3_detail_place.png
+images: $(BUILD_DIR)/reports/3_1_global_place.png $(BUILD_DIR)/reports/3_4_detail_place.png
 
-.PHONY: floorplan place cts
+.PHONY: floorplan place cts route final
 floorplan: 2_6_pdn
-place: 3_3_detail_place
+place: 3_5_scan_chains
 cts: 4_1_cts
+route: 5_2_detail_route
+final: 6_final
 
 # checks
 .PHONY: check-floorplan check-place ci-place check-floorplan-bad-pin

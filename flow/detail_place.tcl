@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage 3_2_repair_timing
+load_stage 3_3_repair_timing
 
 detailed_placement
 optimize_mirroring
@@ -12,4 +12,4 @@ report_vt_mix $reports/detail_place_vt.rpt
 report_design_area
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports/detail_place_checks.rpt
 
-write_db $build/3_3_detail_place.odb
+write_db $build/3_4_detail_place.odb

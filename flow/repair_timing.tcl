@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage 3_1_global_place
+load_stage 3_2_clone
 estimate_parasitics -placement
 
 # ports
@@ -22,4 +22,4 @@ report_paths $reports/repair_timing_paths.rpt 3
 report_vt_mix $reports/repair_timing_vt.rpt
 report_design_area
 
-write_db $build/3_2_repair_timing.odb
+write_db $build/3_3_repair_timing.odb
