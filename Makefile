@@ -121,6 +121,20 @@ ci-place: check-place check-floorplan
 check-floorplan-bad-pin: $(BUILD_DIR)/3_1_global_place.odb
 	CHECK_ODB=$< tests/check_floorplan_bad_pin.sh
 
+# scan
+.PHONY: check-scan check-scan-bad scan-shift scan-shift-bad-chain
+check-scan: $(BUILD_DIR)/3_5_scan_chains.odb
+	python3 scripts/check_scan_chains.py $(BUILD_DIR)/reports/scan_chains.rpt $(BUILD_DIR)/reports/scan_chain_order.txt
+
+check-scan-bad: $(BUILD_DIR)/3_5_scan_chains.odb
+	CHAIN_REPORTS=$(BUILD_DIR)/reports tests/check_scan_chains_bad.sh
+
+scan-shift: $(BUILD_DIR)/3_5_scan_chains.odb
+	SCAN_ODB=$< scripts/scan_shift_check.sh
+
+scan-shift-bad-chain: $(BUILD_DIR)/3_5_scan_chains.odb
+	SCAN_ODB=$< tests/scan_shift_check_bad_chain.sh
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -11,8 +11,9 @@ foreach file $::env(FAST_LIB_FILES) {
 foreach file [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)] {
   read_liberty -corner typical $file
 }
-read_db $build/3_3_detail_place.odb
+read_db $build/3_5_scan_chains.odb
 read_constraints
+free_scan_enable
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 to M7, so M5's
 # 19 ohm/um is the closer estimate, and a tree sized for the stock value gets too deep.
@@ -30,9 +31,11 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# Obstruction-aware buffering moves the tree's leaf buffers off the SRAMs, up to 40 um from
+# their sinks, which left 44 register clock pins over 60 ps of slew at the typical corner.
+# Without it, and after legalization, no pin was over 60 ps at the slow corner.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-  -balance_levels -repair_clock_nets
+  -sink_clustering_enable -no_obstruction_aware -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # SRAM clock buffers
@@ -68,15 +71,81 @@ detailed_placement
 # that the tree exists. Reading it also restores the platform's wire values.
 set ::clock_tree_built 1
 read_constraints
+free_scan_enable
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clock balance
+# The bank gates sit on the tree builder's macro tree, which balances them as if each drove
+# a subtree. An SRAM pin therefore arrives up to 90 ps before or after the registers' mean.
+# A late pin's gate moves up the tree one buffer at a time, then delay buffers ahead of the
+# pin's buffer bring it to within 12 ps of the mean at the slow corner.
+set register_mean [mean_clock_arrival clk slow]
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set out [open $reports/cts_sram_balance.rpt w]
+foreach {inst gated_net} $sram_clocks {
+  set pin [get_pins [$inst getName]/clk]
+  set gate_clock [[[$gated_net getFirstOutput] getInst] findITerm CLK]
+  set late [expr {[get_property $pin arrival_max_rise] - $register_mean}]
+  set moves 0
+  while {$late > 12} {
+    set driver [[$gate_clock getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set upper [[$driver getInst] findITerm A]
+    if {$upper eq "NULL" || [$upper getNet] eq "NULL"} break
+    $gate_clock disconnect
+    $gate_clock connect [$upper getNet]
+    incr moves
+    estimate_parasitics -placement
+    set late [expr {[get_property $pin arrival_max_rise] - $register_mean}]
+  }
+
+  set buffer [$block findInst [$gated_net getName]_buffer]
+  set count 0
+  while {$late < -12 && $count < 8} {
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master [$buffer getName]_delay$count]
+    set delay_net [odb::dbNet_create $block [$delay getName]_out]
+    $delay_net setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delay_net
+    $input connect $delay_net
+    lassign [$buffer getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    incr count
+    estimate_parasitics -placement
+    set late [expr {[get_property $pin arrival_max_rise] - $register_mean}]
+  }
+  puts $out [format "%-40s gate moved up %d levels, %d delay buffers, %+.1f ps from the register mean" \
+    [$inst getName] $moves $count $late]
+}
+close $out
+global_connect
+detailed_placement
 estimate_parasitics -placement
 report_paths $reports/cts_before_repair_paths.rpt 3
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin 5
-global_connect
 
+# hold
+# The SRAM inputs need 50 ps of hold and the port inputs count from the mean arrival with a
+# minimum delay of 0, so about 700 endpoints need delay. The HB delay cells, barred from
+# placement and setup repair by the platform's *xp* pattern, are freed for hold repair, which
+# takes one delay cell where three buffers were needed.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+global_connect
+detailed_placement
+
+# legalizing the hold cells costs setup
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose

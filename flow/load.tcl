@@ -14,6 +14,15 @@ proc read_constraints {} {
   set_dont_use $::env(PLACE_DONT_USE)
 }
 
+# Sign-off holds scan_en by case analysis in each mode. The flow leaves it free, so that its
+# net gets a buffer tree from repair_design and the shift paths into SI get hold repair. Its
+# paths into SE and the clock gates are static in both modes and are not timed.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports scan_mode]
+  set_false_path -from [get_ports {scan_en scan_mode}]
+}
+
 proc load_stage {name} {
   read_libraries
   read_db $::env(BUILD_DIR)/$name.odb

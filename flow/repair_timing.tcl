@@ -1,12 +1,11 @@
 source [file join [file dirname [info script]] load.tcl]
 
 load_stage 3_2_clone
+free_scan_enable
 estimate_parasitics -placement
 
 # ports
-# buffer_ports skips inputs held by case analysis, so scan_en gets its buffer by hand
 buffer_ports
-insert_buffer -net [get_nets scan_en] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_input
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -55,3 +55,49 @@ name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level", "u_register_port.ack_level"]
+reason = "the request and acknowledge levels of the register port handshake, each through a sync_2ff into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.address", "u_register_port.write", "u_register_port.write_data"]
+reason = "the request registers are held from the request level's rise until the acknowledge is seen, and clk samples them only while the synchronized request is high and the acknowledge level is low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_hold"]
+reason = "read data is loaded on clk before the acknowledge level rises and taken into reg_rdata on cfg_clk only at the synchronized acknowledge's rise"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage_first", "u_reset_sync.stage_second"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through a two-stage reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage_first", "u_cfg_reset_sync.stage_second"]
+modes = ["func"]
+reason = "cfg_rst_n is asserted asynchronously and released through a two-stage reset synchronizer on cfg_clk"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["peak_tdata[30]", "peak_tdata[31]"]
+reason = "bits 31:30 of a peak beat are sent as zero and ignored, as the interface specification's peak format states"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "every scanned flop has a synchronous reset and the reset synchronizers are not scanned, so no test multiplexer needs scan_mode; the port is kept for the test controller's connection"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_data[57]"]
+reason = "the down index field is five bits wide and reaches PEAKS - 1 = 12, so its top bit is always zero at PEAKS = 13"
