@@ -83,45 +83,56 @@ estimate_parasitics -placement
 # pin's buffer bring it to within 12 ps of the mean at the slow corner.
 set register_mean [mean_clock_arrival clk slow]
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set out [open $reports/cts_sram_balance.rpt w]
-foreach {inst gated_net} $sram_clocks {
-  set pin [get_pins [$inst getName]/clk]
-  set gate_clock [[[$gated_net getFirstOutput] getInst] findITerm CLK]
-  set late [expr {[get_property $pin arrival_max_rise] - $register_mean}]
-  set moves 0
-  while {$late > 12} {
-    set driver [[$gate_clock getNet] getFirstOutput]
-    if {$driver eq "NULL"} break
-    set upper [[$driver getInst] findITerm A]
-    if {$upper eq "NULL" || [$upper getNet] eq "NULL"} break
-    $gate_clock disconnect
-    $gate_clock connect [$upper getNet]
-    incr moves
-    estimate_parasitics -placement
-    set late [expr {[get_property $pin arrival_max_rise] - $register_mean}]
-  }
+proc sram_offset {inst} {
+  return [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] - $::register_mean}]
+}
 
-  set buffer [$block findInst [$gated_net getName]_buffer]
-  set count 0
-  while {$late < -12 && $count < 8} {
-    set input [$buffer findITerm A]
-    set net [$input getNet]
-    set delay [odb::dbInst_create $block $delay_master [$buffer getName]_delay$count]
-    set delay_net [odb::dbNet_create $block [$delay getName]_out]
-    $delay_net setSigType CLOCK
-    $input disconnect
-    [$delay findITerm A] connect $net
-    [$delay findITerm Y] connect $delay_net
-    $input connect $delay_net
-    lassign [$buffer getLocation] x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    incr count
-    estimate_parasitics -placement
-    set late [expr {[get_property $pin arrival_max_rise] - $register_mean}]
+# Every round changes each unbalanced bank by one step, so the parasitics are estimated
+# once a round.
+dict for {inst gated_net} $sram_clocks {
+  dict set moves $inst 0
+  dict set delays $inst 0
+}
+for {set round 0} {$round < 8} {incr round} {
+  set changed 0
+  dict for {inst gated_net} $sram_clocks {
+    set offset [sram_offset $inst]
+    if {$offset > 12} {
+      set gate_clock [[[$gated_net getFirstOutput] getInst] findITerm CLK]
+      set driver [[$gate_clock getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set upper [[$driver getInst] findITerm A]
+      if {$upper eq "NULL" || [$upper getNet] eq "NULL"} continue
+      $gate_clock disconnect
+      $gate_clock connect [$upper getNet]
+      dict incr moves $inst
+      incr changed
+    } elseif {$offset < -12} {
+      set buffer [$block findInst [$gated_net getName]_buffer]
+      set input [$buffer findITerm A]
+      set net [$input getNet]
+      set delay [odb::dbInst_create $block $delay_master [$buffer getName]_delay[dict get $delays $inst]]
+      set delay_net [odb::dbNet_create $block [$delay getName]_out]
+      $delay_net setSigType CLOCK
+      $input disconnect
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $delay_net
+      $input connect $delay_net
+      lassign [$buffer getLocation] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      dict incr delays $inst
+      incr changed
+    }
   }
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+
+set out [open $reports/cts_sram_balance.rpt w]
+dict for {inst gated_net} $sram_clocks {
   puts $out [format "%-40s gate moved up %d levels, %d delay buffers, %+.1f ps from the register mean" \
-    [$inst getName] $moves $count $late]
+    [$inst getName] [dict get $moves $inst] [dict get $delays $inst] [sram_offset $inst]]
 }
 close $out
 global_connect
