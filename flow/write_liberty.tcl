@@ -79,8 +79,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # SRAM outputs off the port paths
-# write_timing_model leaves out every set_timing_derate, the SRAM's 10% with them. The model
-# is therefore only right while no path from or to a port runs through an SRAM's data output.
+# write_timing_model leaves out every set_timing_derate, so the model carries no on-chip
+# variation. The SRAM's 10% can't be added at the SoC, so no path from or to a port may run
+# through an SRAM's data output.
 set sram_outputs [get_pins -hierarchical */rd_out*]
 set through_sram [concat \
   [find_timing_paths -from [all_inputs] -through $sram_outputs -path_delay min_max] \
