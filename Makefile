@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 include flow/config.mk
 
@@ -87,6 +87,37 @@ $(eval $(call stage,5_2_detail_route,flow/detail_route.tcl,5_1_global_route,5_1_
 $(eval $(call stage,6_1_fill,flow/fill.tcl,5_2_detail_route,5_2_detail_route.odb))
 $(eval $(call stage,6_final,flow/final.tcl,6_1_fill,6_1_fill.odb))
 
+# GDS
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/6_final.def $@ > $(LOG_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_final_gds.log; exit 1; }
+
+.PHONY: gds
+gds: $(BUILD_DIR)/6_final.gds
+
+# hand-off views, each timing model in a session of its own
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_NAME = $(VIEWS_DIR)/$(DESIGN_NAME)
+VIEW_INPUTS = $(BUILD_DIR)/6_final.odb flow/load.tcl constraints/func.sdc constraints/interfaces.sdc
+
+$(VIEW_NAME).spef: $(BUILD_DIR)/6_final.odb flow/extract.tcl
+	$(call run_openroad,flow/extract.tcl,views_extract)
+
+$(VIEW_NAME).lef: $(VIEW_INPUTS) $(VIEW_NAME).spef flow/write_abstract.tcl
+	$(call run_openroad,flow/write_abstract.tcl,views_abstract)
+
+$(VIEW_NAME)_ss.lib: export VIEW_CORNER = slow
+$(VIEW_NAME)_ff.lib: export VIEW_CORNER = fast
+$(VIEW_NAME)_ss.lib $(VIEW_NAME)_ff.lib: $(VIEW_INPUTS) $(VIEW_NAME).spef flow/write_liberty.tcl
+	$(call run_openroad,flow/write_liberty.tcl,views_liberty_$(VIEW_CORNER))
+
+.PHONY: views check-views-bad
+views: $(BUILD_DIR)/6_final.gds $(VIEW_NAME).lef $(VIEW_NAME)_ss.lib $(VIEW_NAME)_ff.lib
+	scripts/check_views.sh $(VIEWS_DIR)
+
+check-views-bad: views
+	ODB=$(BUILD_DIR)/6_final.odb THREADS=$(THREADS) tests/check_views_bad.sh $(VIEWS_DIR)
+
 # one flow script on a stage database of any build folder, while a stage is written
 .PHONY: script
 script:
@@ -100,6 +131,14 @@ $(BUILD_DIR)/reports/%.png: $(BUILD_DIR)/%.odb
 
 .PHONY: images
 images: $(BUILD_DIR)/reports/3_1_global_place.png $(BUILD_DIR)/reports/3_4_detail_place.png
+
+# run records: the clone map and the routed picture
+.PHONY: records
+records: $(BUILD_DIR)/3_2_clone.odb $(BUILD_DIR)/6_final.odb
+	{ echo "# written by flow/clone_registers.tcl (stage 3_2_clone) and copied here by make records"; \
+	  cat $(BUILD_DIR)/reports/clone_map.tsv; } > runs/clone_map.tsv
+	IMAGE_ODB=$(BUILD_DIR)/6_final.odb IMAGE_PNG=runs/routed.png \
+	  openroad -no_init -no_splash -exit flow/routed_image.tcl > $(LOG_DIR)/routed_image.log 2>&1
 
 .PHONY: floorplan place cts route final
 floorplan: 2_6_pdn
@@ -116,7 +155,7 @@ check-floorplan: $(BUILD_DIR)/3_1_global_place.odb
 check-place: $(BUILD_DIR)/3_1_global_place.odb
 	CHECK_ODB=$< openroad -no_init -no_splash -exit flow/check_place.tcl 2>&1 | tee $(LOG_DIR)/check_place.log
 
-ci-place: check-place check-floorplan
+ci-place: check-place check-floorplan check-scan check-scan-bad scan-shift-bad-chain check-fanout-placed check-fanout-bad
 
 check-floorplan-bad-pin: $(BUILD_DIR)/3_1_global_place.odb
 	CHECK_ODB=$< tests/check_floorplan_bad_pin.sh
@@ -134,6 +173,17 @@ scan-shift: $(BUILD_DIR)/3_5_scan_chains.odb
 
 scan-shift-bad-chain: $(BUILD_DIR)/3_5_scan_chains.odb
 	SCAN_ODB=$< tests/scan_shift_check_bad_chain.sh
+
+# fanout of the pair array and selector flops
+.PHONY: check-fanout check-fanout-placed check-fanout-bad
+check-fanout: $(BUILD_DIR)/6_final.odb
+	CHECK_ODB=$< openroad -no_init -no_splash -exit scripts/check_fanout.tcl 2>&1 | tee $(LOG_DIR)/check_fanout.log
+
+check-fanout-placed: $(BUILD_DIR)/3_4_detail_place.odb
+	CHECK_ODB=$< openroad -no_init -no_splash -exit scripts/check_fanout.tcl 2>&1 | tee $(LOG_DIR)/check_fanout_placed.log
+
+check-fanout-bad: $(BUILD_DIR)/3_2_clone.odb
+	CHECK_ODB=$< tests/check_fanout_bad.sh
 
 .PHONY: clean-flow
 clean-flow:
@@ -166,5 +216,22 @@ ci-function:
 early: $(BUILD_DIR)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early -j $(SIGNOFF_JOBS) | tee build/signoff_early.log
 	! grep -q "^SIGNOFF FAIL" build/signoff_early.log
+
+# whole sign-off: the flow to GDS, the views, the own checks on the final database, then the
+# command itself
+.PHONY: own-checks signoff
+own-checks: $(BUILD_DIR)/6_final.gds
+	CHECK_ODB=$(BUILD_DIR)/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(LOG_DIR)/check_floorplan_final.log
+	! grep -q "^FAIL" $(LOG_DIR)/check_floorplan_final.log
+	CHECK_ODB=$(BUILD_DIR)/6_final.odb openroad -no_init -no_splash -exit scripts/check_fanout.tcl 2>&1 \
+	  | tee $(LOG_DIR)/check_fanout.log
+	python3 scripts/check_scan_chains.py $(BUILD_DIR)/reports/scan_chains.rpt $(BUILD_DIR)/reports/scan_chain_order.txt
+	SCAN_ODB=$(BUILD_DIR)/6_final.odb SCAN_WORK=build/scan_shift_final scripts/scan_shift_check.sh
+	scripts/fourstate_check.sh
+
+signoff: own-checks views check-views-bad
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff -j $(SIGNOFF_JOBS) | tee build/signoff.log
+	! grep -q "^SIGNOFF FAIL" build/signoff.log
 
 ci: model-test cases fourstate ci-function ci-place check-floorplan-bad-pin early

@@ -167,7 +167,7 @@ Ports
      - 8
      - out
      - both
-     - scan chain outputs, low until the chains are stitched
+     - scan chain outputs
 
 Every output is driven by a flip-flop, and every input is captured by a flip-flop, so the block adds no combinational path from port to port.
 
@@ -429,4 +429,4 @@ A register access already performed by the ``clk`` side when ``rst_n`` falls com
 The scan ports
 --------------
 
-In functional mode ``scan_en`` and ``scan_mode`` must be 0, and ``scan_in`` is ignored. In shift mode both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1, and every flip-flop but those of the reset synchronizers is on one of eight chains, seven on ``clk`` and one on ``cfg_clk``.
+In functional mode ``scan_en`` and ``scan_mode`` must be 0, and ``scan_in`` is ignored. Each ``scan_out`` then carries the inverted state of the last flip-flop of its chain, so it is known after reset but its value is not specified. The RTL has no chains and holds ``scan_out`` low. In shift mode both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1, and every flip-flop but those of the reset synchronizers is on one of eight chains, seven on ``clk`` and one on ``cfg_clk``.

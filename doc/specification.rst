@@ -182,7 +182,9 @@ Pass-through
 Clock structure
 ---------------
 
-``clk`` enters at the centre of the north edge and drives one tree. Gated groups hang from it behind ``ICGx1_ASAP7_75t_R`` cells whose test enable is ``scan_en``. Each SRAM clock pin is driven by its bank's clock gate and a strong buffer in its channel, and that buffer is a sink of the register tree, balanced with the channel's registers, because the SRAM's 25 fF clock pin on a shared leaf would break the 60 ps clock-slew limit. Port registers on the west and east edges are balanced within 30 ps of the mean arrival. ``cfg_clk`` has a small tree at the north-east corner.
+``clk`` enters at the centre of the north edge and drives one tree of ``BUFx12_ASAP7_75t_L`` buffers. Gated groups hang from it behind ``ICGx1_ASAP7_75t_R`` cells whose test enable is ``scan_en``. The tree builder places the clock gates on a tree of their own that arrives early by the gate's delay and its subtree, so that gated and ungated registers are balanced. The tree's buffers are not kept off the SRAMs during synthesis of the tree but legalized afterwards, because buffers moved off the SRAM outlines ended up to 40 um from their sinks and broke the 60 ps clock-slew limit.
+
+Each SRAM clock pin is driven by its bank's clock gate and a ``BUFx12_ASAP7_75t_L`` placed in its channel beside the pin, because the SRAM's 25 fF clock pin on a shared leaf would break the clock-slew limit. The pin is then balanced with the registers: delay buffers ahead of the pin's buffer, or a move of the bank's gate one level up the tree, bring its arrival to within 12 ps of the registers' mean arrival at the slow corner. The SRAM's 50 ps hold on every input is then met by delay cells (``HB1xp67`` to ``HB4xp67``) in the channels, which are used for hold repair only. Port registers on the west and east edges are balanced within 30 ps of the mean arrival. ``cfg_clk`` has a small tree at the north-east corner.
 
 Floorplan
 ---------
@@ -192,4 +194,32 @@ The die is a rectangle of 1.3:1 with the long side east-west, sized at 53% utili
 Test structures
 ---------------
 
-Every flop is a scan flop except those of the reset synchronizers. There are eight chains, seven on ``clk`` and one on ``cfg_clk``, stitched by placement, and none ends on a synchronizer's first stage. ``scan_en`` drives every clock gate's test enable. No clock gate covers the pass-through or a port register.
+Every flop is a scan flop (``SDFH``) except those of the reset synchronizers. The ASAP7 scan flop has only an inverted output, so each flop inverts the shifted bit and a chain of odd length returns its pattern inverted. There are eight chains, stitched after detailed placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Order
+   * - 0 to 6
+     - ``clk``
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - seven vertical stripes of equal flop count, west to east, each down its west half and back up its east half in bands of rows
+   * - 7
+     - ``cfg_clk``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - every ``cfg_clk`` flop
+
+The ``clk`` chains differ in length by at most one flop. No chain ends on a flop that captures a crossing or on a synchronizer's first stage, because ``scan_out`` would then be a second load of the first stage. ``scan_en`` drives every scan enable and every clock gate's test enable, so all clock gates pass the clock in shift. No clock gate covers the pass-through or a port register. ``scan_mode`` is read by no cell: every scanned flop has a synchronous reset, and the reset synchronizers are not scanned, so no test multiplexer is needed.
+
+Register cloning
+----------------
+
+The issue stage broadcasts each up peak to all ``PEAKS`` pair units, so its registers (``issue_up_bin``, ``issue_up_power``, the active window thresholds, ``issue_ratio_shift``) and the down-bank select ``pair_bank`` drive several hundred loads after synthesis. No flop of the pair array or selector, and no flop feeding them, may drive more than 24 loads. The flow clones such flops after global placement: the loads (counted through buffers, each inverter counted once) are split by location into groups of at most 20, and each copy is placed between the original and its group's centre according to the placed slack on its input and output. The clone map lists every copy with its loads and place.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that the README names. The frozen outline is a die of 168.48 x 129.60 um (21,835 um2, aspect 1.3000) at 53% starting utilization. Later RTL changes need a reason from a report, a review or a failing test.

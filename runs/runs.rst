@@ -46,5 +46,25 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      -
      - 12,632 with the SRAMs
      - not recorded
+   * - ``clock_tree``
+     - RTL of b89e8ab, flow of 4b41ecc (clones, chains, new tree)
+     - clock tree
+     - -3.0
+     - -3.3
+     - +2.4 ps
+     -
+     -
+     - 12,851 with the SRAMs
+     - 53,510 after the first repair at global route
+   * - ``global_route``
+     - RTL of b89e8ab, flow of b7ff01d
+     - global route with repair
+     - -36.1
+     - -1,236.1
+     - -16.6 ps (FF)
+     - 0
+     -
+     - 12,870 with the SRAMs
+     - not recorded
 
-Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), and ``cts_groute.rst`` (the clock tree).
+Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), ``cts_groute.rst`` (the first clock tree), ``clock_tree.rst`` (the second tree, with clones and chains) and ``global_route.rst`` (layer adjustments and repair at global route).

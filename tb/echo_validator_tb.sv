@@ -395,7 +395,8 @@ module echo_validator_tb;
     scan_in <= 8'($urandom);
 
     if (clk_armed) begin
-      if (scan_out !== 8'h00) fail($sformatf("scan_out is %h in functional mode", scan_out));
+      // scan_out follows the last flop of each chain once the chains are stitched
+      if ($isunknown(scan_out)) fail($sformatf("scan_out is %b in functional mode", scan_out));
 
       // in reset
       if (rst_low_before) begin
