@@ -37,3 +37,5 @@ Timing repair on global-route parasitics then made no pass in 20 minutes, and wa
    typical  setup   208.1 ps (TNS       0.0 ps)  hold    -7.8 ps (TNS     -30.5 ps)
 
 The worst setup paths run from the issue step counter through the issue multiplexer into the cloned broadcast registers (-36.1 ps, 30 levels) and from the spectrum read registers into the reject check (-33.4 ps). The hold misses at the fast corner were not traced before detailed routing. Both are left to a repair on the routed database. Overflow stayed zero on every layer, with 588,297 um of wire.
+
+On this netlist (``5_1_global_route.odb``, whose cells and connections detailed routing does not change), ``signoff run --only gatesim,structure,crossings,equiv,rtl`` passed every item: the bench on the synthesized and the global-routed netlist from three random starts and from all ones (24 of 24), structure with the listed unread inputs and constant output, the crossings with their listed schemes, equivalence with the synthesized netlist in functional mode, and the RTL match.

@@ -66,5 +66,15 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      -
      - 12,870 with the SRAMs
      - not recorded
+   * - ``detail_route``
+     - RTL of b89e8ab, flow of b7ff01d
+     - detailed route, not finished
+     -
+     -
+     -
+     - 0 at global route
+     - 74 after iteration 6
+     -
+     -
 
-Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), ``cts_groute.rst`` (the first clock tree), ``clock_tree.rst`` (the second tree, with clones and chains) and ``global_route.rst`` (layer adjustments and repair at global route).
+Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), ``cts_groute.rst`` (the first clock tree), ``clock_tree.rst`` (the second tree, with clones and chains) ``global_route.rst`` (layer adjustments and repair at global route) and ``detail_route.rst`` (the first detailed route).

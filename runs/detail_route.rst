@@ -1,0 +1,48 @@
+Detailed route, first pass
+==========================
+
+The global-routed database of run ``global_route`` (flow of commit b7ff01d, no overflow, -36.1 ps setup at SS, -16.6 ps hold at FF) went to the detailed router on 8 threads, signals and clock on M2 to M7. The router's violation count fell quickly and then stalled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Elapsed
+   * - 0
+     - 25,939
+     - 18.7 min
+   * - 1
+     - 5,515
+     - 23.7 min
+   * - 2
+     - 4,253
+     - 17.9 min
+   * - 3
+     - 601
+     - 8.9 min
+   * - 4
+     - 147
+     - 3.6 min
+   * - 5
+     - 83
+     - 2.5 min
+   * - 6 (guide tiles)
+     - 74
+     - 11.2 min
+   * - 7 (guide tiles)
+     - 67
+     - 4.5 min
+   * - 8 (guide tiles)
+     - running when this record was written
+     -
+
+The 83 markers left after iteration 5 (``reports/detail_route_drc.rpt-5.rpt``) are 26 shorts, 24 metal spacing, 25 end-of-line keep-out, 4 cut spacing, 2 cut shorts and 2 end-of-line spacing, nearly all on M2 and M3 in one spot of about 10 x 4 um at x 56 to 65 um, y 21 to 24 um::
+
+   srcs: net:_13177_ net:_13190_                                  (63.958, 24.372) on Layer M2
+   srcs: net:net7054 net:clknet_0_u_peak_buffer.entry\[13\].entry_clk  (56.947, 23.598) on Layer M2
+   srcs: net:_15610_ net:net8557                                  (65.299, 21.168) on Layer M2
+
+That spot lies at the top of the pass-through band, under the peak buffer's entries, where the congestion report of run ``global_route`` already showed the fullest horizontal edges. The global router was given 0.15 of adjustment on M2 to M4 to shorten its detours (run ``global_route``), so it left pin access there more crowded than the detailed router can resolve.
+
+The stage fails on any remaining marker, so no routed database, fill, GDS or whole ``signoff`` run was reached. The next run should lower the cell density in the band's top rows (a partial placement blockage over them) rather than raise the layer adjustments again, which brought back the detours and the -265 ps of setup.

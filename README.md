@@ -4,55 +4,62 @@ The echo validator is the interference-rejecting stage of an FMCW lidar SoC's re
 
 ![Placed design, run peaks13_place](runs/placed.png)
 
-The design is **not signed off**. The trial netlist is placed on its floorplan with timing met within 3 ps at the slow corner. A first clock tree stage runs but is not clean (run `cts_groute`: -12.4 ps setup, -12.8 ps hold, 296.6 ps skew, because the clock gates land on a separate tree). Routing, GDS and a whole `signoff` run are still open.
+The design is **not signed off**. The RTL is frozen (see below). The flow runs from synthesis through register cloning, scan stitching, the clock tree and global routing with timing repair. The first detailed route stalled at 74 violations in one congested spot (run `detail_route`), so no routed database, GDS or whole `signoff` run exists yet. The scripts for fill, the final database, GDS and the hand-off views are written but have not run on a routed database.
+
+## RTL freeze
+
+The RTL is frozen at commit b89e8ab, the last commit that changed `rtl/`. The frozen outline is a die of 168.48 x 129.60 um (21,835 um2, aspect 1.3000) at 53% starting utilization, with `PEAKS` = 13. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from commit b89e8ab (RTL, `PEAKS` = 13) and commit a175d0e (flow), run `peaks13_place` in `runs/`, and from `signoff run --only lock,design,bench,coverage,mutants` on the same RTL.
+Figures come from the flow of commit b7ff01d on the frozen RTL, run `global_route` in `runs/`, unless the row names another run. Timing is from global-route parasitics, not extraction. Figures that rest on the SRAM's typical-only timing view are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | -2.8 ps after detailed placement, before the clock tree | open |
-| compute clock, hold at FF | 10 ps uncertainty | not run | open |
-| config clock | 5.0 ns, asynchronous | constrained, crossings bounded by `set_max_delay` | open (no routed timing) |
+| compute clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | -36.1 ps (TNS -1,236.1 ps) at global route | open |
+| compute clock, hold at FF | 10 ps uncertainty | -16.6 ps (TNS -926.7 ps) at global route | open |
+| config clock | 5.0 ns, asynchronous | met at global route; crossings bounded by `set_max_delay`, and `signoff` crossings passes on the global-routed netlist | open (no routed timing) |
 | modes | functional and scan shift at 100 MHz | both constrained; `signoff run --early` passes sdc, constrained and exceptions in both | open (no routed timing) |
 | point rate | 1,024 cycles per point | 1,024 (bench `workload`) | met |
 | record latency | at most 14 cycles, the same for every channel | 13 for every channel and point (bench) | met |
-| fanout in pair array and selector | at most 24 loads on the routed database | broadcast registers not yet cloned | open |
-| SLVT share | at most 25% of cells | 1.2% placed | met at placement |
-| outline | 1.3:1, long side east-west, 53% starting utilization | 168.48 x 129.60 um, 1.3000, 53.0% | met at floorplan |
-| pin edges | streams and pass-through in west, records and pass-through out east, register port and scan north | checked by `scripts/check_floorplan.tcl` | met at placement |
-| layers | signals M1 to M7, power M8 and M9 | set in the flow, checked in CI; nothing routed | open |
-| static IR drop | 3% per rail, 1.5 mW per SRAM | not run | open |
-| size | about 48,000 placed cells | 50,667 placed (and 4,182 taps) | met |
+| clock-pin slew | 60 ps at the typical corner | 51.6 ps at the slow corner after the tree (run `clock_tree`) | open (not extracted) |
+| port registers | within 30 ps of the mean arrival | 22.2 ps SS, 15.0 ps FF, 17.6 ps TT after the tree (run `clock_tree`) | open (not extracted) |
+| fanout in pair array and selector | at most 24 loads on the routed database | 22 loads at most after cloning and timing repair (`make check-fanout-placed`, CI) | open (not routed) |
+| SLVT share | at most 25% of cells | 3.0% at global route | met at global route |
+| outline | 1.3:1, long side east-west, 53% starting utilization | 168.48 x 129.60 um, 1.3000, 53.0% | met |
+| pin edges, macro orientation, layers | as in the specification's floorplan | `scripts/check_floorplan.tcl` on the placed database (CI) | met at placement |
+| scan | eight chains, seven on `clk` balanced, one on `cfg_clk` | 7 x 782 or 783 flops and 78 flops; every chain shifts in simulation | met |
+| static IR drop | 3% per rail, 1.5 mW per SRAM | not run: needs the routed database | open |
+| size | about 48,000 placed cells | 54,096 cells and 4,182 taps at global route | met |
 | testbench | every record against the model | 12 runs pass; mutants (no survivor in the default draw) and coverage pass | met |
 
 ## Closed and open
 
-Closed: the specification (`doc/`), the reference model and generated cases, the full RTL at `PEAKS` = 13, the self-checking testbench with mutants and coverage in CI, the constraints of both modes, and the flow through detailed placement on the designed floorplan. The design review table is in `doc/design_review.rst`.
+Closed: the specification (`doc/`), the reference model and generated cases, the RTL at `PEAKS` = 13 (frozen), the self-checking testbench with mutants and coverage in CI, the constraints of both modes, and the flow through global routing: scan flops and eight stitched chains with a shift simulation through every chain, broadcast-register cloning with its clone map (`runs/clone_map.tsv`), and a clock tree with balanced SRAM clocks (run `clock_tree`). On the global-routed netlist, whose cells and connections detailed routing does not change, `signoff` passes size, structure, crossings, equivalence, the RTL match and the gate-level bench (24 of 24 runs, `--only`, run `global_route`). The design review table is in `doc/design_review.rst`.
 
-Open, each listed in `signoff/pending`:
-- scan chain stitching and the shift simulation through every chain;
-- cloning of the broadcast registers and the clone map;
-- clock tree, routing, antenna repair, fill, GDS and the hand-off views;
-- power and IR drop on the sustained workload, and the grid pitch chosen from it;
-- a whole `signoff` run in both modes, with gate-level simulation, equivalence and crossings;
-- mutants of other draws (`--seed 2` and `--seed 3`) that survive: three are masked by the handshake or are redundant logic, and one carry term of the gain product's final adder is not yet reached by the cases.
+Open, each listed in `signoff/pending` with its figure:
+- detailed routing: 74 violations left in one spot at the top of the pass-through band (run `detail_route`); fill, the final database, GDS and the views follow it and have not run;
+- setup (-36.1 ps) and hold (-16.6 ps at FF) at global route, to be repaired on the routed database;
+- a whole `signoff` run in both modes, gate-level simulation on the final netlist, power and IR drop on the sustained workload, and the grid pitch chosen from them;
+- the fanout limit, clock-pin slew and port-register skew on the routed database;
+- mutants of other draws (`--seed 2` and `--seed 3`) that survive: three are masked by the handshake or are redundant logic, and one carry term of the gain product's final adder is not yet reached by the cases. The bench's check of `scan_out` now asks only for a known value, so a mutant of the RTL's constant `scan_out` would survive.
 
 The SRAM has only a typical timing view, so every figure that rests on it is an estimate.
 
 ## Tools
 
-The flow needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, GNU Make and Python 3.
+The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys, KLayout with its Python module (`$PYTHON_EXE`), Verilator, Icarus Verilog, GNU Make and Python 3.
 
 ## Use
 
 | Command | Result |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` from a clean checkout |
-| `make ci` | model test, case regeneration check, four-state check, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` |
-| `make place` | synthesis through detailed placement into `build/flow/` |
+| `make ci` | model test, case regeneration check, four-state check, `signoff` lock, design, bench, coverage and mutants, the flow through scan stitching with the floorplan, chain, shift and fanout checks and their bad-input tests, and `signoff run --early` |
+| `make place` | synthesis through scan stitching into `build/flow/` |
+| `make route`, `make final`, `make gds` | the flow through detailed routing, the final database, and the GDS |
+| `make views` | GDS, abstract LEF, final netlist, SPEF, SDC and Liberty models at SS and FF, each model in its own session |
+| `make signoff` | everything from a clean checkout to GDS and views, the own checks on the final database, then the whole `signoff` run; not part of CI |
 | `make bench` | the twelve bench runs through `signoff` |
-| `make images` | layout pictures of the placed stages |
 
 `build/` is the only output folder, and every stage is redone when the content of its inputs changes.
