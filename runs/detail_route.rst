@@ -1,7 +1,7 @@
 Detailed route, first pass
 ==========================
 
-The global-routed database of run ``global_route`` (flow of commit b7ff01d, no overflow, -36.1 ps setup at SS, -16.6 ps hold at FF) went to the detailed router on 8 threads, signals and clock on M2 to M7. The router's violation count fell quickly and then stalled:
+The global-routed database of run ``global_route`` (flow of commit b7ff01d, no overflow, -36.1 ps setup at SS, -16.6 ps hold at FF) went to the detailed router on 8 threads, signals and clock on M2 to M7. The router's violation count fell quickly, then slowly, and had not reached zero when this record was written:
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,19 @@ The global-routed database of run ``global_route`` (flow of commit b7ff01d, no o
      - 67
      - 4.5 min
    * - 8 (guide tiles)
-     - running when this record was written
+     - 41
+     - 10.3 min
+   * - 9 (guide tiles)
+     - 25
+     - 6.6 min
+   * - 10 (guide tiles)
+     - 15
+     - 3.4 min
+   * - 11 (guide tiles)
+     - 15
+     - 2.6 min
+   * - 12 (stubborn tiles)
+     - running after 8 minutes when this record was written
      -
 
 The 83 markers left after iteration 5 (``reports/detail_route_drc.rpt-5.rpt``) are 26 shorts, 24 metal spacing, 25 end-of-line keep-out, 4 cut spacing, 2 cut shorts and 2 end-of-line spacing, nearly all on M2 and M3 in one spot of about 10 x 4 um at x 56 to 65 um, y 21 to 24 um::
@@ -45,4 +57,4 @@ The 83 markers left after iteration 5 (``reports/detail_route_drc.rpt-5.rpt``) a
 
 That spot lies at the top of the pass-through band, under the peak buffer's entries, where the congestion report of run ``global_route`` already showed the fullest horizontal edges. The global router was given 0.15 of adjustment on M2 to M4 to shorten its detours (run ``global_route``), so it left pin access there more crowded than the detailed router can resolve.
 
-The stage fails on any remaining marker, so no routed database, fill, GDS or whole ``signoff`` run was reached. The next run should lower the cell density in the band's top rows (a partial placement blockage over them) rather than raise the layer adjustments again, which brought back the detours and the -265 ps of setup.
+The stage fails on any remaining marker, so no routed database, fill, GDS or whole ``signoff`` run was reached in this run's time. The next run should lower the cell density in the band's top rows (a partial placement blockage over them) rather than raise the layer adjustments again, which brought back the detours and the -265 ps of setup.

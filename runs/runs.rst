@@ -73,7 +73,7 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      -
      -
      - 0 at global route
-     - 74 after iteration 6
+     - 15 after iteration 11
      -
      -
 

@@ -4,7 +4,7 @@ The echo validator is the interference-rejecting stage of an FMCW lidar SoC's re
 
 ![Placed design, run peaks13_place](runs/placed.png)
 
-The design is **not signed off**. The RTL is frozen (see below). The flow runs from synthesis through register cloning, scan stitching, the clock tree and global routing with timing repair. The first detailed route stalled at 74 violations in one congested spot (run `detail_route`), so no routed database, GDS or whole `signoff` run exists yet. The scripts for fill, the final database, GDS and the hand-off views are written but have not run on a routed database.
+The design is **not signed off**. The RTL is frozen (see below). The flow runs from synthesis through register cloning, scan stitching, the clock tree and global routing with timing repair. The first detailed route was at 15 violations in one congested spot after twelve iterations (run `detail_route`), so no routed database, GDS or whole `signoff` run exists yet. The scripts for fill, the final database, GDS and the hand-off views are written but have not run on a routed database.
 
 ## RTL freeze
 
@@ -38,7 +38,7 @@ Figures come from the flow of commit b7ff01d on the frozen RTL, run `global_rout
 Closed: the specification (`doc/`), the reference model and generated cases, the RTL at `PEAKS` = 13 (frozen), the self-checking testbench with mutants and coverage in CI, the constraints of both modes, and the flow through global routing: scan flops and eight stitched chains with a shift simulation through every chain, broadcast-register cloning with its clone map (`runs/clone_map.tsv`), and a clock tree with balanced SRAM clocks (run `clock_tree`). On the global-routed netlist, whose cells and connections detailed routing does not change, `signoff` passes size, structure, crossings, equivalence, the RTL match and the gate-level bench (24 of 24 runs, `--only`, run `global_route`). The design review table is in `doc/design_review.rst`.
 
 Open, each listed in `signoff/pending` with its figure:
-- detailed routing: 74 violations left in one spot at the top of the pass-through band (run `detail_route`); fill, the final database, GDS and the views follow it and have not run;
+- detailed routing: 15 violations left after twelve iterations, in one spot at the top of the pass-through band (run `detail_route`); fill, the final database, GDS and the views follow it and have not run;
 - setup (-36.1 ps) and hold (-16.6 ps at FF) at global route, to be repaired on the routed database;
 - a whole `signoff` run in both modes, gate-level simulation on the final netlist, power and IR drop on the sustained workload, and the grid pitch chosen from them;
 - the fanout limit, clock-pin slew and port-register skew on the routed database;
