@@ -68,12 +68,12 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      - not recorded
    * - ``detail_route``
      - RTL of b89e8ab, flow of b7ff01d
-     - detailed route, not finished
+     - detailed route
      -
      -
      -
      - 0 at global route
-     - 15 after iteration 11
+     - 0 (router), after 14 iterations
      -
      -
 

@@ -2,9 +2,9 @@
 
 The echo validator is the interference-rejecting stage of an FMCW lidar SoC's receive path, for one group of four adjacent channels. It stores each point's up- and down-chirp beat spectra in eight `fakeram_256x64` SRAMs, pairs every up-chirp peak with a down-chirp peak in a 13-unit pair array, rejects images and crosstalk from the stored spectra, recalibrates the reflectivity, and emits one 64-bit record for each up peak. A 257-bit raw-sample bus passes through on two register stages. It is built as one flat ASAP7 hard macro for 1.0 GHz.
 
-![Placed design, run peaks13_place](runs/placed.png)
+![Routed design, run detail_route](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen (see below). The flow runs from synthesis through register cloning, scan stitching, the clock tree and global routing with timing repair. The first detailed route was at 15 violations in one congested spot after twelve iterations (run `detail_route`), so no routed database, GDS or whole `signoff` run exists yet. The scripts for fill, the final database, GDS and the hand-off views are written but have not run on a routed database.
+The design is **not signed off**. The RTL is frozen (see below). The flow runs from synthesis through register cloning, scan stitching, the clock tree, global routing with timing repair and detailed routing, which finished with no router violation after 14 iterations (run `detail_route`). Timing is not closed after routing, and no whole `signoff` run has been made on the routed database yet.
 
 ## RTL freeze
 
@@ -38,7 +38,7 @@ Figures come from the flow of commit b7ff01d on the frozen RTL, run `global_rout
 Closed: the specification (`doc/`), the reference model and generated cases, the RTL at `PEAKS` = 13 (frozen), the self-checking testbench with mutants and coverage in CI, the constraints of both modes, and the flow through global routing: scan flops and eight stitched chains with a shift simulation through every chain, broadcast-register cloning with its clone map (`runs/clone_map.tsv`), and a clock tree with balanced SRAM clocks (run `clock_tree`). On the global-routed netlist, whose cells and connections detailed routing does not change, `signoff` passes size, structure, crossings, equivalence, the RTL match and the gate-level bench (24 of 24 runs, `--only`, run `global_route`). The design review table is in `doc/design_review.rst`.
 
 Open, each listed in `signoff/pending` with its figure:
-- detailed routing: 15 violations left after twelve iterations, in one spot at the top of the pass-through band (run `detail_route`); fill, the final database, GDS and the views follow it and have not run;
+- the routed database's checks: fill, the final database and GDS were started after the route and are not recorded here; the views have not run on it;
 - setup (-36.1 ps) and hold (-16.6 ps at FF) at global route, to be repaired on the routed database;
 - a whole `signoff` run in both modes, gate-level simulation on the final netlist, power and IR drop on the sustained workload, and the grid pitch chosen from them;
 - the fanout limit, clock-pin slew and port-register skew on the routed database;
