@@ -61,3 +61,12 @@ The 83 markers left after iteration 5 (``reports/detail_route_drc.rpt-5.rpt``) a
 That spot lies at the top of the pass-through band, under the peak buffer's entries, where the congestion report of run ``global_route`` already showed the fullest horizontal edges. The global router was given 0.15 of adjustment on M2 to M4 to shorten its detours (run ``global_route``), so it left pin access there more crowded than the detailed router can resolve.
 
 The last markers took the router's slow guide-tile and stubborn-tile passes, an hour of the 130 minutes. Lower cell density in the band's top rows should shorten the next route. The routed picture is ``routed.png``. Fill, the final database and GDS followed as scripted stages; no whole ``signoff`` run fitted in the remaining time.
+
+The final stage (``flow/final.tcl``: fill, then RCX extraction with the kit's rules, a SPEF read at each corner) gave these figures on the routed database. They are the flow's own reports, not a ``signoff`` run::
+
+   slow     setup   -90.2 ps (TNS   -7014.9 ps)  hold     1.1 ps (TNS       0.0 ps)
+   fast     setup   303.1 ps (TNS       0.0 ps)  hold   -16.6 ps (TNS    -484.6 ps)
+   typical  setup   172.2 ps (TNS       0.0 ps)  hold    -9.5 ps (TNS     -10.7 ps)
+   worst clock pin slew 56.4 ps at u_peak_buffer.entry[49].value[0]$_DFF_P_/CLK, over 5573 pins
+
+Setup at the slow corner is 54 ps worse after extraction than at global route, so the repair on the routed database is the next step. The grid analysis in the same stage, with the tool's default activity rather than the workload, read a worst static drop of 2.16%.

@@ -16,13 +16,13 @@ Figures come from the flow of commit b7ff01d on the frozen RTL, run `global_rout
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | -36.1 ps (TNS -1,236.1 ps) at global route | open |
-| compute clock, hold at FF | 10 ps uncertainty | -16.6 ps (TNS -926.7 ps) at global route | open |
+| compute clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | -90.2 ps (TNS -7,014.9 ps) after extraction of the routed database, flow's own report (run `detail_route`) | open |
+| compute clock, hold at FF | 10 ps uncertainty | -16.6 ps (TNS -484.6 ps) after extraction, flow's own report (run `detail_route`) | open |
 | config clock | 5.0 ns, asynchronous | met at global route; crossings bounded by `set_max_delay`, and `signoff` crossings passes on the global-routed netlist | open (no routed timing) |
 | modes | functional and scan shift at 100 MHz | both constrained; `signoff run --early` passes sdc, constrained and exceptions in both | open (no routed timing) |
 | point rate | 1,024 cycles per point | 1,024 (bench `workload`) | met |
 | record latency | at most 14 cycles, the same for every channel | 13 for every channel and point (bench) | met |
-| clock-pin slew | 60 ps at the typical corner | 51.6 ps at the slow corner after the tree (run `clock_tree`) | open (not extracted) |
+| clock-pin slew | 60 ps at the typical corner | 56.4 ps at the slow corner after extraction (run `detail_route`) | open (not judged by `signoff`) |
 | port registers | within 30 ps of the mean arrival | 22.2 ps SS, 15.0 ps FF, 17.6 ps TT after the tree (run `clock_tree`) | open (not extracted) |
 | fanout in pair array and selector | at most 24 loads on the routed database | 22 loads at most after cloning and timing repair (`make check-fanout-placed`, CI) | open (not routed) |
 | SLVT share | at most 25% of cells | 3.0% at global route | met at global route |
@@ -39,7 +39,7 @@ Closed: the specification (`doc/`), the reference model and generated cases, the
 
 Open, each listed in `signoff/pending` with its figure:
 - the routed database's checks: fill, the final database and GDS were started after the route and are not recorded here; the views have not run on it;
-- setup (-36.1 ps) and hold (-16.6 ps at FF) at global route, to be repaired on the routed database;
+- setup (-90.2 ps at SS) and hold (-16.6 ps at FF) after extraction, to be repaired on the routed database;
 - a whole `signoff` run in both modes, gate-level simulation on the final netlist, power and IR drop on the sustained workload, and the grid pitch chosen from them;
 - the fanout limit, clock-pin slew and port-register skew on the routed database;
 - mutants of other draws (`--seed 2` and `--seed 3`) that survive: three are masked by the handshake or are redundant logic, and one carry term of the gain product's final adder is not yet reached by the cases. The bench's check of `scan_out` now asks only for a known value, so a mutant of the RTL's constant `scan_out` would survive.
