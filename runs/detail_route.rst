@@ -69,4 +69,4 @@ The final stage (``flow/final.tcl``: fill, then RCX extraction with the kit's ru
    typical  setup   172.2 ps (TNS       0.0 ps)  hold    -9.5 ps (TNS     -10.7 ps)
    worst clock pin slew 56.4 ps at u_peak_buffer.entry[49].value[0]$_DFF_P_/CLK, over 5573 pins
 
-Setup at the slow corner is 54 ps worse after extraction than at global route, so the repair on the routed database is the next step. The grid analysis in the same stage, with the tool's default activity rather than the workload, read a worst static drop of 2.16%.
+Setup at the slow corner is 54 ps worse after extraction than at global route, so the repair on the routed database is the next step. The grid analysis in the same stage, with the tool's default activity rather than the workload, read a worst static drop of 2.17% on VDD and 2.16% on VSS.
