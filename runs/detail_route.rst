@@ -60,7 +60,7 @@ The 83 markers left after iteration 5 (``reports/detail_route_drc.rpt-5.rpt``) a
 
 That spot lies at the top of the pass-through band, under the peak buffer's entries, where the congestion report of run ``global_route`` already showed the fullest horizontal edges. The global router was given 0.15 of adjustment on M2 to M4 to shorten its detours (run ``global_route``), so it left pin access there more crowded than the detailed router can resolve.
 
-The last markers took the router's slow guide-tile and stubborn-tile passes, an hour of the 130 minutes. Lower cell density in the band's top rows should shorten the next route. The routed picture is ``routed.png``. Fill, the final database and GDS followed as scripted stages; no whole ``signoff`` run fitted in the remaining time.
+The last markers took the router's slow guide-tile and stubborn-tile passes, an hour of the 130 minutes. Lower cell density in the band's top rows should shorten the next route. The routed picture is ``routed.png``. Fill, the final database and GDS followed as scripted stages (``flow/stream_gds.py`` checked the GDS against the DEF: top cell ``echo_validator``, 318,279 instances and 681,968 vias in both); no whole ``signoff`` run fitted in the remaining time.
 
 The final stage (``flow/final.tcl``: fill, then RCX extraction with the kit's rules, a SPEF read at each corner) gave these figures on the routed database. They are the flow's own reports, not a ``signoff`` run::
 

@@ -4,7 +4,7 @@ The echo validator is the interference-rejecting stage of an FMCW lidar SoC's re
 
 ![Routed design, run detail_route](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen (see below). The flow runs from synthesis through register cloning, scan stitching, the clock tree, global routing with timing repair and detailed routing, which finished with no router violation after 14 iterations (run `detail_route`). Timing is not closed after routing, and no whole `signoff` run has been made on the routed database yet.
+The design is **not signed off**. The RTL is frozen (see below). The flow runs from synthesis through register cloning, scan stitching, the clock tree, global routing with timing repair and detailed routing, which finished with no router violation after 14 iterations (run `detail_route`). Fill, the final database and the GDS (96.8 MB, 318,279 instances, every DEF via placed) follow it. Timing is not closed after routing, and no whole `signoff` run has been made on the routed database yet.
 
 ## RTL freeze
 
@@ -38,7 +38,7 @@ Figures come from the flow of commit b7ff01d on the frozen RTL, run `global_rout
 Closed: the specification (`doc/`), the reference model and generated cases, the RTL at `PEAKS` = 13 (frozen), the self-checking testbench with mutants and coverage in CI, the constraints of both modes, and the flow through detailed routing (no router violation, run `detail_route`): scan flops and eight stitched chains with a shift simulation through every chain, broadcast-register cloning with its clone map (`runs/clone_map.tsv`), and a clock tree with balanced SRAM clocks (run `clock_tree`). On the global-routed netlist, whose cells and connections detailed routing does not change, `signoff` passes size, structure, crossings, equivalence, the RTL match and the gate-level bench (24 of 24 runs, `--only`, run `global_route`). The design review table is in `doc/design_review.rst`.
 
 Open, each listed in `signoff/pending` with its figure:
-- the routed database's checks: fill, the final database and GDS were started after the route and are not recorded here; the views have not run on it;
+- the hand-off views (LEF, netlist, SPEF, Liberty, SDC) have not run on the routed database; the GDS is written but not yet checked by `signoff` (DRC, LVS);
 - setup (-90.2 ps at SS) and hold (-16.6 ps at FF) after extraction, to be repaired on the routed database;
 - a whole `signoff` run in both modes, gate-level simulation on the final netlist, power and IR drop on the sustained workload, and the grid pitch chosen from them;
 - the fanout limit, clock-pin slew and port-register skew on the routed database;
