@@ -88,12 +88,17 @@ $(eval $(call stage,6_1_fill,flow/fill.tcl,5_2_detail_route,5_2_detail_route.odb
 $(eval $(call stage,6_final,flow/final.tcl,6_1_fill,6_1_fill.odb))
 
 # GDS
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/stream_gds.py flow/check_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/6_final.def $@ > $(LOG_DIR)/6_final_gds.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/6_final_gds.log; exit 1; }
 
-.PHONY: gds
+.PHONY: gds route-bad-inputs
 gds: $(BUILD_DIR)/6_final.gds
+
+route-bad-inputs: $(BUILD_DIR)/6_final.gds
+	tests/detail_route_bad_blockage.sh
+	tests/fill_bad_blockage.sh
+	GDS_DEF=$(BUILD_DIR)/6_final.def tests/gds_lost_vias.sh
 
 # hand-off views, each timing model in a session of its own
 VIEWS_DIR = $(BUILD_DIR)/views
@@ -230,7 +235,7 @@ own-checks: $(BUILD_DIR)/6_final.gds
 	SCAN_ODB=$(BUILD_DIR)/6_final.odb SCAN_WORK=build/scan_shift_final scripts/scan_shift_check.sh
 	scripts/fourstate_check.sh
 
-signoff: own-checks views check-views-bad
+signoff: own-checks route-bad-inputs views check-views-bad
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff -j $(SIGNOFF_JOBS) | tee build/signoff.log
 	! grep -q "^SIGNOFF FAIL" build/signoff.log
 
