@@ -7,6 +7,7 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 include flow/config.mk
 
 THREADS ?= 8
+export THREADS
 export BUILD_DIR := $(CURDIR)/build/flow
 LOG_DIR := $(BUILD_DIR)/logs
 
@@ -84,8 +85,11 @@ $(eval $(call stage,3_5_scan_chains,flow/scan_chains.tcl,3_4_detail_place,3_4_de
 $(eval $(call stage,4_1_cts,flow/clock_tree.tcl,3_5_scan_chains,3_5_scan_chains.odb))
 $(eval $(call stage,5_1_global_route,flow/global_route.tcl,4_1_cts,4_1_cts.odb))
 $(eval $(call stage,5_2_detail_route,flow/detail_route.tcl,5_1_global_route,5_1_global_route.odb))
-$(eval $(call stage,6_1_fill,flow/fill.tcl,5_2_detail_route,5_2_detail_route.odb))
+$(eval $(call stage,5_3_eco_timing,flow/eco_timing.tcl,5_2_detail_route,5_2_detail_route.odb))
+$(BUILD_DIR)/5_3_eco_timing.hash: HASH_FILES += flow/extract.tcl constraints/func_scan.sdc
+$(eval $(call stage,6_1_fill,flow/fill.tcl,5_3_eco_timing,5_3_eco_timing.odb))
 $(eval $(call stage,6_final,flow/final.tcl,6_1_fill,6_1_fill.odb))
+$(BUILD_DIR)/6_final.hash: HASH_FILES += constraints/func_scan.sdc
 
 # GDS
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/stream_gds.py flow/check_gds.py
@@ -103,7 +107,8 @@ route-bad-inputs: $(BUILD_DIR)/6_final.gds
 # hand-off views, each timing model in a session of its own
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_NAME = $(VIEWS_DIR)/$(DESIGN_NAME)
-VIEW_INPUTS = $(BUILD_DIR)/6_final.odb flow/load.tcl constraints/func.sdc constraints/interfaces.sdc
+VIEW_INPUTS = $(BUILD_DIR)/6_final.odb flow/load.tcl constraints/func.sdc constraints/interfaces.sdc \
+  constraints/func_scan.sdc
 
 $(VIEW_NAME).spef: $(BUILD_DIR)/6_final.odb flow/extract.tcl
 	$(call run_openroad,flow/extract.tcl,views_extract)
@@ -116,8 +121,11 @@ $(VIEW_NAME)_ff.lib: export VIEW_CORNER = fast
 $(VIEW_NAME)_ss.lib $(VIEW_NAME)_ff.lib: $(VIEW_INPUTS) $(VIEW_NAME).spef flow/write_liberty.tcl
 	$(call run_openroad,flow/write_liberty.tcl,views_liberty_$(VIEW_CORNER))
 
+$(VIEW_NAME)_shift.sdc: $(VIEW_INPUTS) constraints/shift.sdc $(VIEW_NAME).spef flow/write_shift_sdc.tcl
+	$(call run_openroad,flow/write_shift_sdc.tcl,views_shift_sdc)
+
 .PHONY: views check-views-bad
-views: $(BUILD_DIR)/6_final.gds $(VIEW_NAME).lef $(VIEW_NAME)_ss.lib $(VIEW_NAME)_ff.lib
+views: $(BUILD_DIR)/6_final.gds $(VIEW_NAME).lef $(VIEW_NAME)_ss.lib $(VIEW_NAME)_ff.lib $(VIEW_NAME)_shift.sdc
 	scripts/check_views.sh $(VIEWS_DIR)
 
 check-views-bad: views
@@ -149,7 +157,7 @@ records: $(BUILD_DIR)/3_2_clone.odb $(BUILD_DIR)/6_final.odb
 floorplan: 2_6_pdn
 place: 3_5_scan_chains
 cts: 4_1_cts
-route: 5_2_detail_route
+route: 5_3_eco_timing
 final: 6_final
 
 # checks

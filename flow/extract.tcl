@@ -4,8 +4,17 @@ set design $::env(DESIGN_NAME)
 set views $build/views
 file mkdir $views
 
+# The hand-off view by default; the timing repair on the routed database names its own
+# database and parasitics file.
+set odb $build/6_final.odb
+set spef $views/$design.spef
+if {[info exists ::env(EXTRACT_ODB)]} {
+  set odb $::env(EXTRACT_ODB)
+  set spef $::env(EXTRACT_SPEF)
+}
+
 read_libraries
-read_db $build/6_final.odb
+read_db $odb
 set block [ord::get_db_block]
 
 # routed database only
@@ -27,7 +36,6 @@ if {[llength $unrouted]} {
 # writes the database. The SPEF is written under a temporary name and renamed when complete.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $views/$design.spef
 write_spef $spef.partial
 if {![file exists $spef.partial] || ![file size $spef.partial]} {
   puts "FAIL  extraction wrote no parasitics"

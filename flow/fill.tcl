@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build/5_2_detail_route.odb
+read_db $build/5_3_eco_timing.odb
 set block [ord::get_db_block]
 
 # fillers

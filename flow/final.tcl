@@ -14,6 +14,7 @@ foreach file [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)] {
 read_db $build/6_1_fill.odb
 set ::clock_tree_built 1
 read_constraints
+read_sdc $::env(PROJECT_ROOT)/constraints/func_scan.sdc
 set_propagated_clock [all_clocks]
 global_connect
 

@@ -22,9 +22,10 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
-# constraints of the functional mode
+# constraints of the functional mode, with the scan ports' budgets
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::env(PROJECT_ROOT)/constraints/func_scan.sdc
 write_sdc -no_timestamp $views/$design.sdc
 
 # netlist without physical-only cells

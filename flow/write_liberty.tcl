@@ -53,6 +53,7 @@ if {$dropped != 1} {
 }
 set ::clock_tree_built 1
 read_sdc $constraints/func.sdc
+read_sdc $::env(PROJECT_ROOT)/constraints/func_scan.sdc
 write_sdc -no_timestamp $constraints/model_$suffix.sdc
 set file [open $constraints/model_$suffix.sdc]
 set applied [read $file]

@@ -71,6 +71,7 @@ files = {
     "lef": views / f"{design}.lef",
     "netlist": views / f"{design}.v",
     "sdc": views / f"{design}.sdc",
+    "sdc shift": views / f"{design}_shift.sdc",
     "liberty ss": views / f"{design}_ss.lib",
     "liberty ff": views / f"{design}_ff.lib",
     "spef": views / f"{design}.spef",
@@ -123,16 +124,22 @@ if "netlist" in texts:
         physical = sorted(set(re.findall(r"^ ((?:TAPCELL|FILLER|DECAP)\w*) ", module.group(2), re.M)))
         rule("netlist without physical-only cells", [f"{master} instances" for master in physical])
 
-# constraints
-if "sdc" in texts:
-    text = texts["sdc"]
+# constraints of both modes
+for view, value in (("sdc", 0), ("sdc shift", 1)):
+    if view not in texts:
+        continue
+    text = texts[view]
     names = set()
     for group in re.findall(r"get_ports \{([^}]*)\}", text):
         names.update(group.split())
-    rule("sdc ports", [f"{name} is not a port of the RTL" for name in sorted(names - set(ports))])
+    rule(f"{view} ports", [f"{name} is not a port of the RTL" for name in sorted(names - set(ports))])
     clocks = re.findall(r"create_clock -name (\S+) .*get_ports \{(\S+)\}", text)
-    rule("sdc clocks", [] if sorted(clocks) == [("cfg_clk", "cfg_clk"), ("clk", "clk")]
+    rule(f"{view} clocks", [] if sorted(clocks) == [("cfg_clk", "cfg_clk"), ("clk", "clk")]
          else [f"clocks {clocks}, expected clk and cfg_clk on their ports"])
+    held = {name: int(level) for level, name in
+            re.findall(r"set_case_analysis (\d) \[get_ports \{?(scan_en|scan_mode)\}?\]", text)}
+    rule(f"{view} mode", [] if held == {"scan_en": value, "scan_mode": value}
+         else [f"scan_en and scan_mode held at {held}, expected both at {value}"])
 
 # timing models
 clock_of = {port: ("cfg_clk" if port.startswith(("reg_", "cfg_")) else "clk") for port in ports}

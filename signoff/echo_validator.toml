@@ -6,10 +6,10 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
-# functional mode: scan_en and scan_mode held at 0
+# functional mode: scan_en and scan_mode held at 0; the scan ports get budgets of their own
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/func_scan.sdc"]
 
 # scan shift: both clocks at 100 MHz, scan_en and scan_mode at 1
 [[mode]]
@@ -55,6 +55,17 @@ name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# the scan ports carry no data in functional mode and get the pass-through port's budgets
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
 
 # crossings
 [[crossing]]

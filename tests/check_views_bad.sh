@@ -13,8 +13,9 @@ for file in "$good"/*; do
   ln -s "$file" "$bad/"
 done
 
-# abstract without pt_out_data[5], model without rec_valid
-rm "$bad/echo_validator.lef" "$bad/echo_validator_ss.lib"
+# abstract without pt_out_data[5], model without rec_valid, shift view with the functional mode
+rm "$bad/echo_validator.lef" "$bad/echo_validator_ss.lib" "$bad/echo_validator_shift.sdc"
+cp "$good/echo_validator.sdc" "$bad/echo_validator_shift.sdc"
 awk '$0 == "  PIN pt_out_data[5]" { skip = 1 } !skip { print } $0 == "  END pt_out_data[5]" { skip = 0 }' \
   "$good/echo_validator.lef" > "$bad/echo_validator.lef"
 awk '$0 == "    pin(\"rec_valid\") {" { skip = 1 } !skip { print } skip && $0 == "    }" { skip = 0 }' \
@@ -26,7 +27,7 @@ if cmp -s "$good/echo_validator.lef" "$bad/echo_validator.lef" ||
 fi
 
 scripts/check_views.sh "$good" > "$tests/views_good_check.log" 2>&1 || true
-for rule in "lef pins" "liberty ss pins"; do
+for rule in "lef pins" "liberty ss pins" "sdc shift mode"; do
   if ! grep -qxF "PASS  $rule" "$tests/views_good_check.log"; then
     echo "check_views does not pass '$rule' on the views themselves:"
     grep -F "  $rule" "$tests/views_good_check.log" || tail -5 "$tests/views_good_check.log"
@@ -35,11 +36,12 @@ for rule in "lef pins" "liberty ss pins"; do
 done
 
 if scripts/check_views.sh "$bad" > "$tests/views_bad_check.log" 2>&1; then
-  echo "check_views passed views without pt_out_data[5] and rec_valid"
+  echo "check_views passed views without pt_out_data[5] and rec_valid, and a functional shift view"
   exit 1
 fi
 status=0
-for expected in "FAIL  lef pins: pt_out_data[5] missing" "FAIL  liberty ss pins: rec_valid missing"; do
+for expected in "FAIL  lef pins: pt_out_data[5] missing" "FAIL  liberty ss pins: rec_valid missing" \
+    "FAIL  sdc shift mode"; do
   if ! grep -qF "$expected" "$tests/views_bad_check.log"; then
     echo "check_views failed, but without '$expected':"
     status=1
@@ -49,7 +51,7 @@ grep FAIL "$tests/views_bad_check.log"
 if [ $status -ne 0 ]; then
   exit 1
 fi
-echo "check_views rejects views with a missing port"
+echo "check_views rejects views with a missing port and a shift view of the wrong mode"
 
 # abstract against an RTL with one port more
 project=$tests/project_extra_port

@@ -1,0 +1,237 @@
+source [file join [file dirname [info script]] load.tcl]
+
+# Timing repair on the routed database (engineering change order)
+#
+# The routed database is extracted in a session of its own, since extraction drops the
+# router's patches from the database in memory. This session reads that database again with
+# the extracted parasitics, repairs setup and then hold at both corners, legalizes only the
+# new and resized cells, removes the wires of every net whose pins changed or moved, routes
+# those nets globally and in detail, and fails on any router violation that remains.
+
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set input $build/5_2_detail_route.odb
+set spef $build/5_3_eco_timing_input.spef
+file delete $spef
+set extract_log $build/logs/5_3_eco_timing_extract.log
+if {[catch {exec env EXTRACT_ODB=$input EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit \
+      -threads $threads [file join [file dirname [info script]] extract.tcl] > $extract_log 2>@1}]
+    || ![file exists $spef]} {
+  error "extraction of the routed database failed, see $extract_log"
+}
+
+# corners
+define_corners slow fast typical
+foreach file $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $file
+}
+foreach file $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $file
+}
+foreach file [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)] {
+  read_liberty -corner typical $file
+}
+read_db $input
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+read_sdc $::env(PROJECT_ROOT)/constraints/func_scan.sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $spef
+}
+
+# the same layers and adjustments as the global route, for the nets routed again
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2-M4 0.15
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.1
+
+proc report_slack {file} {
+  set out [open $file w]
+  foreach corner {slow fast typical} {
+    set scene [sta::find_scene $corner]
+    puts $out [format "%-8s setup %7.1f ps (TNS %9.1f ps)  hold %7.1f ps (TNS %9.1f ps)" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+  close $out
+  puts [exec cat $file]
+}
+report_slack $reports/eco_timing_before_slack.rpt
+report_paths $reports/eco_timing_before_paths.rpt 3
+
+# state before the repair: each cell's master and origin, and each net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# parasitics of the changed nets
+# A global route on the routed database routes no net, since every net has its wires, and the
+# guides kept from detailed routing don't reach every pin of some nets: with global-route
+# parasitics the resizer stopped in buffering (RSZ-0074, "found route to 1 pins, expected
+# 19"). The resizer estimates the nets that it changes from placement instead, with the wire
+# values scaled by the ratio of extracted to estimated capacitance on the nets of the 300
+# worst paths, and every other net keeps its extracted parasitics.
+proc wire_capacitance {nets} {
+  set total 0.0
+  foreach net $nets {
+    tee -quiet -variable text [list report_net -digits 3 $net]
+    if {[regexp {Wire capacitance: ([0-9.]+)} $text -> cap]} {
+      set total [expr {$total + $cap}]
+    }
+  }
+  return $total
+}
+set path_nets {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    if {$pin eq "NULL" || [get_property $pin is_port]} continue
+    if {[catch {get_full_name [get_nets -of_objects $pin]} name]} continue
+    dict set path_nets $name 1
+  }
+}
+set path_nets [dict keys $path_nets]
+set extracted [wire_capacitance $path_nets]
+estimate_parasitics -placement
+set estimated [wire_capacitance $path_nets]
+set wire_scale [expr {max(1.0, $extracted / $estimated)}]
+puts [format "wire scale %.3f over %d nets (%.1f fF extracted, %.1f fF estimated)" \
+  $wire_scale [llength $path_nets] $extracted $estimated]
+set_wire_rc -signal -resistance [expr {3.23151e-02 * $wire_scale}] \
+  -capacitance [expr {1.73323e-01 * $wire_scale}]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $spef
+}
+report_slack $reports/eco_timing_spef_slack.rpt
+
+# repair_timing switches to detailed-routing parasitics on a routed database, and then
+# builds each changed net from global routes, which this database doesn't have: it crashed
+# in buffer removal (signal 11 in grt::GlobalRouter::getPinGridPositions). The repair runs
+# with the routed test answering no, so that the placement estimates stand.
+proc on_placement_estimates {body} {
+  rename ::design_is_routed ::design_is_routed_saved
+  proc ::design_is_routed {args} {
+    return 0
+  }
+  set code [catch {uplevel 1 $body} result options]
+  rename ::design_is_routed {}
+  rename ::design_is_routed_saved ::design_is_routed
+  return -options $options $result
+}
+
+# repair
+# The changed nets are estimated, not extracted, so slew, capacitance and setup are repaired
+# to a margin.
+set setup_margin 10
+repair_design -slew_margin 10 -cap_margin 10
+on_placement_estimates {
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+  repair_timing -hold -hold_margin 5
+  set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+}
+report_slack $reports/eco_timing_repaired_slack.rpt
+global_connect
+
+# legalization of the new and resized cells only
+# Every cell that kept its master is locked, so that the placer moves no routed neighbour.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets to route again: those of new, resized or moved cells, and those whose pins changed
+set changed_cells 0
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getOrigin]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set dirty $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $changed_cells cells new, resized or moved; [dict size $dirty] nets to route again\
+  ($destroyed wires removed)"
+# The global router takes only the nets without wires.
+global_route -congestion_iterations 50 -verbose
+
+# detailed routing of the changed nets
+set drc_report $reports/eco_timing_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+if {![file exists $drc_report]} {
+  error "no DRC report from the router"
+}
+set file [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+puts "eco detailed route: $violations violations"
+if {$violations > 0} {
+  error "$violations violations remain after the repair's detailed routing, see $drc_report"
+}
+if {![design_is_routed -verbose]} {
+  error "nets left unrouted after the repair's detailed routing"
+}
+check_antennas -report_file $reports/eco_timing_antennas.rpt
+report_design_area
+report_wire_length -detailed_route -summary
+
+write_db $build/5_3_eco_timing.odb
+
+# timing after the repair, with the changed nets on global-route estimates
+report_slack $reports/eco_timing_slack.rpt
+report_paths $reports/eco_timing_paths.rpt 3
+report_vt_mix $reports/eco_timing_vt.rpt
