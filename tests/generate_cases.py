@@ -2,6 +2,7 @@
 """Writes tests/cases/: the stimulus programs of every bench run and the
 records that the model expects from them."""
 
+import math
 import os
 import random
 import sys
@@ -896,6 +897,33 @@ def case_pairing(root):
         first, last, _ = case.spec_point(number)
         tag, marks, _ = case.peak_set(number, set_from_channels(channels),
                                       before={0: [(OP_SYNC, last, 20)]})
+
+    # every down index exactly on each window edge, and one step outside it
+    # The bounds of the two window settings alternate their low bits, so each of those
+    # bits is one in one setting and zero in the other.
+    patterns = [(-10923, 10922, -5462, 5461), (-5462, 5461, -10923, 10922)]
+    for point in range(4):
+        windows = patterns[point // 2]
+        outside = point % 2
+        range_min, range_max, doppler_min, doppler_max = windows
+        case.reg_sync(marks[LAST_BEAT], 50)
+        done = case.configure({m.RANGE_WINDOW: (range_min & 0x7FFF) | (range_max << 16 & 0x7FFF_0000),
+                               m.DOPPLER_WINDOW: (doppler_min & 0x7FFF) | (doppler_max << 16 & 0x7FFF_0000),
+                               m.SHIFTS: 0 | (3 << 8)})
+        channels = []
+        for channel in range(4):
+            powers = rng.sample(range(1, 65536), PEAKS)
+            ups, downs = [None] * PEAKS, [None] * PEAKS
+            for up_index in range(PEAKS):
+                down_index = (up_index + 3 * point + channel) % PEAKS
+                ups[up_index], downs[down_index] = edge_pair(rng, windows, 2 * channel + outside,
+                                                             powers[up_index], exact=True)
+            channels.append((ups, downs))
+        number = 25 + point
+        case.spec_sync(done, 10)
+        first, last, _ = case.spec_point(number)
+        tag, marks, _ = case.peak_set(number, set_from_channels(channels),
+                                      before={0: [(OP_SYNC, last, 20)]})
     return case
 
 
@@ -928,18 +956,19 @@ def random_windows(rng):
     return range_min, range_max, doppler_min, doppler_max
 
 
-def edge_pair(rng, windows, kind, power):
+def edge_pair(rng, windows, kind, power, exact=False):
     """Peaks whose range or Doppler is just inside (even kind) or outside (odd kind)
     edge kind // 2 of the windows, and whose other value is well inside.
 
     With a ratio shift of zero and powers unique in the channel, the up peak can
     pair with this down peak only, so its record shows the window test directly.
+    exact puts the value on the edge itself, or one step outside it.
     """
     edge, outside = divmod(kind, 2)
     bound = windows[edge]
     high = edge % 2
     while True:
-        offset = rng.randrange(1 << rng.randrange(0, 13)) + outside
+        offset = outside if exact else rng.randrange(1 << rng.randrange(0, 13)) + outside
         value = bound - offset if high != outside else bound + offset
         low_free, high_free = windows[2:] if edge < 2 else windows[:2]
         free = rng.randrange(low_free + 1, high_free)
@@ -1094,7 +1123,47 @@ def case_arithmetic(root):
         first, last, _ = case.spec_point(number, values=ties_spectrum(rng))
         tag, marks, _ = case.peak_set(number, set_from_channels(channels),
                                       before={0: [(OP_SYNC, last, 20)]})
+
+    # carries through the gain product's final adder
+    # The random sweeps miss some carry terms of that adder. The scaled powers below
+    # reach, under their gains, every term that any operands can reach. They were found
+    # by an exhaustive search over both operands with each term removed in turn.
+    carry_operands = {36563: [14683, 29367, 29596, 15601, 3676, 29696, 30720], 33231: [32311]}
+    gains = list(carry_operands) + [rng.randrange(1, 0x10000) for _ in range(2)]
+    case.reg_sync(marks[LAST_BEAT], 50)
+    done = case.configure({m.CHANNEL0 + c: gains[c] for c in range(4)})
+    channels = []
+    for gain in gains:
+        scaled = carry_operands.get(gain, [])
+        scaled = scaled + [rng.randrange(1, 32768) for _ in range(PEAKS - len(scaled))]
+        ups, downs, powers = [], [], set()
+        for target in scaled:
+            range_q5, power = scaled_operands(rng, target, powers)
+            bin_up = rng.randrange(max(-8192, range_q5 - 8191), min(8191, range_q5 + 8192) + 1)
+            ups.append(Peak(bin_up, power))
+            downs.append(Peak(range_q5 - bin_up, power))
+        rng.shuffle(downs)
+        channels.append((ups, downs))
+    case.spec_sync(done, 10)
+    first, last, _ = case.spec_point(17)
+    case.peak_set(17, set_from_channels(channels), before={0: [(OP_SYNC, last, 20)]})
     return case
+
+
+def scaled_operands(rng, target, used):
+    """A range and an up power, not yet in used, whose scaled power
+    rnd(rnd(range^2, 13) * power, 16) is target."""
+    shortest = math.isqrt(target << 13)
+    while True:
+        range_q5 = rng.randrange(shortest, 16385) * rng.choice((-1, 1))
+        if range_q5 > 16382:
+            continue
+        square = m.rnd(range_q5 * range_q5, 13)
+        estimate = (target << 16) // square
+        for power in range(max(1, estimate - 1), min(65535, estimate + 2) + 1):
+            if m.rnd(square * power, 16) == target and power not in used:
+                used.add(power)
+                return range_q5, power
 
 
 def ties_spectrum(rng):
@@ -1377,6 +1446,18 @@ def case_reset_handshake(root):
         case.reg_wait_release(release)
         case.read(m.CHANNEL0 + 1, expect=value, alt=m.RESET_VALUES[m.CHANNEL0 + 1], flags=ALT_ANY)
         case.write(m.CHANNEL0 + 1, 0x7000 | (offset << 16))
+
+    # writes raised while rst_n is low
+    # rst_n is held for 24 cycles so that the request is synchronized before the release,
+    # and the clk side then performs the write in its first cycle out of reset.
+    for channel in range(4):
+        mark = case.reg_mark()
+        case.reset_sync(mark, 10)
+        asserted, release, _ = case.reset_assert(CLK_RESET, 200 + 1100 * channel, clk_cycles=24)
+        case.reg_wait_release(asserted)
+        case.write(m.CHANNEL0 + channel, rng.getrandbits(32))
+        case.reg_wait_release(release)
+        case.read(m.CHANNEL0 + channel)
 
     done = case.reg_mark()
     case.spec_sync(done, 10)
