@@ -87,7 +87,11 @@ $(eval $(call stage,5_1_global_route,flow/global_route.tcl,4_1_cts,4_1_cts.odb))
 $(eval $(call stage,5_2_detail_route,flow/detail_route.tcl,5_1_global_route,5_1_global_route.odb))
 $(eval $(call stage,5_3_eco_timing,flow/eco_timing.tcl,5_2_detail_route,5_2_detail_route.odb))
 $(BUILD_DIR)/5_3_eco_timing.hash: HASH_FILES += flow/extract.tcl constraints/func_scan.sdc
-$(eval $(call stage,6_1_fill,flow/fill.tcl,5_3_eco_timing,5_3_eco_timing.odb))
+$(eval $(call stage,5_4_eco_fix,flow/eco_fix.tcl,5_3_eco_timing,5_3_eco_timing.odb))
+$(BUILD_DIR)/5_4_eco_fix.hash: HASH_FILES += flow/extract.tcl constraints/func_scan.sdc
+$(eval $(call stage,5_5_vt_swap,flow/eco_vt_swap.tcl,5_4_eco_fix,5_4_eco_fix.odb))
+$(BUILD_DIR)/5_5_vt_swap.hash: HASH_FILES += flow/extract.tcl constraints/func_scan.sdc
+$(eval $(call stage,6_1_fill,flow/fill.tcl,5_5_vt_swap,5_5_vt_swap.odb))
 $(eval $(call stage,6_final,flow/final.tcl,6_1_fill,6_1_fill.odb))
 $(BUILD_DIR)/6_final.hash: HASH_FILES += constraints/func_scan.sdc
 
@@ -157,7 +161,7 @@ records: $(BUILD_DIR)/3_2_clone.odb $(BUILD_DIR)/6_final.odb
 floorplan: 2_6_pdn
 place: 3_5_scan_chains
 cts: 4_1_cts
-route: 5_3_eco_timing
+route: 5_5_vt_swap
 final: 6_final
 
 # checks
@@ -244,7 +248,7 @@ own-checks: $(BUILD_DIR)/6_final.gds
 	scripts/fourstate_check.sh
 
 signoff: own-checks route-bad-inputs views check-views-bad
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff -j $(SIGNOFF_JOBS) | tee build/signoff.log
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff -j $(SIGNOFF_JOBS) | tee build/signoff.log
 	! grep -q "^SIGNOFF FAIL" build/signoff.log
 
 ci: model-test cases fourstate ci-function ci-place check-floorplan-bad-pin early

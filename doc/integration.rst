@@ -31,7 +31,7 @@ Both resets are asynchronous at the pins and synchronized inside the block. Both
 Port budgets
 ------------
 
-The block's own constraints (``constraints/func.sdc`` and ``constraints/shift.sdc``) give every port budget as the share of the cycle that the block uses inside. The SoC keeps the rest.
+The block's own constraints (``constraints/func.sdc`` with ``constraints/func_scan.sdc``, and ``constraints/shift.sdc``) give every port budget as the share of the cycle that the block uses inside. The SoC keeps the rest.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ The block's own constraints (``constraints/func.sdc`` and ``constraints/shift.sd
    * - ``reg_*``
      - 2.0 ns each way on ``cfg_clk``
    * - ``scan_in``, ``scan_out``
-     - 3.0 ns each way in shift mode
+     - 3.0 ns each way in shift mode; 500 ps each way in functional mode, where they carry no data
 
 Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
 
@@ -59,7 +59,7 @@ Power
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views``: GDS, LEF, the final netlist, Liberty timing models at the SS and FF corners (each written in a session with only its own corner loaded), SPEF and the SDC of each mode. The clone map of the broadcast registers is kept in ``runs/``.
+``make views`` writes the hand-off views into ``build/views``: GDS, LEF, the final netlist, Liberty timing models at the SS and FF corners (each written in a session with only its own corner loaded), SPEF, and the SDC of each mode (``echo_validator.sdc`` for the functional mode, ``echo_validator_shift.sdc`` for scan shift). The clone map of the broadcast registers is kept in ``runs/``.
 
 Test
 ----

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build/5_3_eco_timing.odb
+read_db $build/5_5_vt_swap.odb
 set block [ord::get_db_block]
 
 # fillers

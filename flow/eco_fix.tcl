@@ -1,0 +1,251 @@
+source [file join [file dirname [info script]] load.tcl]
+
+# parasitics of the repaired database
+# Extraction drops the router's patches from the database in memory, so it runs in a session
+# of its own and this one reads the database again.
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set input $build/5_3_eco_timing.odb
+set spef $build/5_4_eco_fix_input.spef
+file delete $spef
+set extract_log $build/logs/5_4_eco_fix_extract.log
+if {[catch {exec env EXTRACT_ODB=$input EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit \
+      -threads $threads [file join [file dirname [info script]] extract.tcl] > $extract_log 2>@1}]
+    || ![file exists $spef]} {
+  error "extraction of the repaired database failed, see $extract_log"
+}
+
+# corners
+define_corners slow fast typical
+foreach file $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $file
+}
+foreach file $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $file
+}
+foreach file [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)] {
+  read_liberty -corner typical $file
+}
+read_db $input
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+read_sdc $::env(PROJECT_ROOT)/constraints/func_scan.sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2-M4 0.15
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.1
+
+proc report_slack {file} {
+  set out [open $file w]
+  foreach corner {slow fast typical} {
+    set scene [sta::find_scene $corner]
+    puts $out [format "%-8s setup %7.1f ps (TNS %9.1f ps)  hold %7.1f ps (TNS %9.1f ps)" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+  close $out
+  puts [exec cat $file]
+}
+
+# Nets that the resizer changes are estimated from placement with the scale that the repair
+# stage measured (extracted over estimated wire capacitance, 1.204); every other net keeps
+# its extracted parasitics.
+set wire_scale 1.204
+set_wire_rc -signal -resistance [expr {3.23151e-02 * $wire_scale}] \
+  -capacitance [expr {1.73323e-01 * $wire_scale}]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $spef
+}
+report_slack $reports/eco_fix_before_slack.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_fix_before_electrical.rpt
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# port buffers
+# The repair stage's buffer removal took the buffer off scan_in[7], which then met its flop's
+# scan input directly and missed hold by 5 ps at FF. Every input port whose net reaches a
+# cell other than a buffer or delay cell gets a buffer again.
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} continue
+  set name [$bterm getName]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set sta_net [get_nets -quiet [$net getName]]
+    if {![llength $sta_net]} {
+      set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
+    }
+    if {[llength $sta_net] != 1} {
+      error "port net [$net getName] not found by the timer"
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $sta_net \
+      -buffer_name port_buffer_[regsub -all {\W} $name _]
+    lappend buffered $name
+  }
+}
+puts "eco fix: buffers put on the ports [join $buffered {, }]"
+
+# clock pin slew
+# After the repair stage's detailed route one gated leaf read 60.1 ps of clock-pin slew at TT,
+# over the 60 ps limit. The driver of every clock pin over 58 ps at SS (about 53 ps at TT) is
+# sized up to the next cell of its family.
+set clock_pins [concat [all_registers -clock_pins] [get_pins -hierarchical */clk]]
+set slow_clock_drivers [dict create]
+foreach pin $clock_pins {
+  if {[get_property $pin slew_max] <= 58} continue
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    dict set slow_clock_drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] 1
+  }
+}
+set db [ord::get_db]
+foreach name [dict keys $slow_clock_drivers] {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  if {![regexp {^([A-Za-z]+)x(\S+?)_ASAP7_75t_(\w+)$} [$master getName] -> family size flavour]} {
+    error "clock driver $name: [$master getName] is not a sized cell"
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set bigger {}
+  foreach lib [$db getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp "^${family}x\\S+_ASAP7_75t_${flavour}\$" [$candidate getName]]} continue
+      if {[$candidate getWidth] <= [$master getWidth]} continue
+      if {[lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} continue
+      if {![llength [get_lib_cells -quiet */[$candidate getName]]]} continue
+      lappend bigger [list [$candidate getWidth] $candidate]
+    }
+  }
+  if {![llength $bigger]} {
+    error "clock driver $name: no larger cell than [$master getName]"
+  }
+  set next [lindex [lsort -integer -index 0 $bigger] 0 1]
+  puts "eco fix: clock driver $name sized from [$master getName] to [$next getName]"
+  $inst swapMaster $next
+}
+
+# slew, capacitance and hold
+proc on_placement_estimates {body} {
+  rename ::design_is_routed ::design_is_routed_saved
+  proc ::design_is_routed {args} {
+    return 0
+  }
+  set code [catch {uplevel 1 $body} result options]
+  rename ::design_is_routed {}
+  rename ::design_is_routed_saved ::design_is_routed
+  return -options $options $result
+}
+repair_design -slew_margin 15 -cap_margin 10
+on_placement_estimates {
+  unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+  repair_timing -hold -hold_margin 5
+  set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+}
+global_connect
+report_slack $reports/eco_fix_repaired_slack.rpt
+
+# legalization of the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets to route again
+set changed_cells 0
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getOrigin]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set dirty $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco fix: $changed_cells cells new, resized or moved; [dict size $dirty] nets to route again\
+  ($destroyed wires removed)"
+
+# The global router takes only the nets without wires.
+global_route -congestion_iterations 50 -verbose
+
+set drc_report $reports/eco_fix_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+if {![file exists $drc_report]} {
+  error "no DRC report from the router"
+}
+set file [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+puts "eco fix detailed route: $violations violations"
+if {$violations > 0} {
+  error "$violations violations remain after the fix's detailed routing, see $drc_report"
+}
+if {![design_is_routed -verbose]} {
+  error "nets left unrouted after the fix's detailed routing"
+}
+check_antennas -report_file $reports/eco_fix_antennas.rpt
+report_design_area
+
+write_db $build/5_4_eco_fix.odb

@@ -1,0 +1,203 @@
+source [file join [file dirname [info script]] load.tcl]
+
+# parasitics of the repaired database
+# The setup paths that still miss after the repairs' detailed routes are mended by swapping
+# cells to a faster flavour only. A cell's flavours share its outline and pins, so no wire
+# changes, which the stage checks below.
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set input $build/5_4_eco_fix.odb
+set spef $build/5_5_vt_swap_input.spef
+file delete $spef
+set extract_log $build/logs/5_5_vt_swap_extract.log
+if {[catch {exec env EXTRACT_ODB=$input EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit \
+      -threads $threads [file join [file dirname [info script]] extract.tcl] > $extract_log 2>@1}]
+    || ![file exists $spef]} {
+  error "extraction of the repaired database failed, see $extract_log"
+}
+
+# corners
+define_corners slow fast typical
+foreach file $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $file
+}
+foreach file $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $file
+}
+foreach file [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)] {
+  read_liberty -corner typical $file
+}
+read_db $input
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+read_sdc $::env(PROJECT_ROOT)/constraints/func_scan.sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
+
+proc report_slack {file} {
+  set out [open $file w]
+  foreach corner {slow fast typical} {
+    set scene [sta::find_scene $corner]
+    puts $out [format "%-8s setup %7.1f ps (TNS %9.1f ps)  hold %7.1f ps (TNS %9.1f ps)" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+  close $out
+  puts [exec cat $file]
+}
+
+# The swaps are made here rather than by repair_timing: the resizer estimates again every net
+# it touches, from global routes that a routed database doesn't have, and with placement
+# estimates in their place it read +5 ps where the extracted wires gave -66 ps. A swap
+# changes no wire, so the extracted values stand and are read again after each round.
+proc read_parasitics {} {
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $::spef
+  }
+}
+read_parasitics
+report_slack $reports/vt_swap_before_slack.rpt
+report_paths $reports/vt_swap_before_paths.rpt 3
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [list [$inst getMaster] [$inst getOrigin] [$inst getOrient]]
+}
+
+# rounds of swaps on the failing paths
+# Every cell of the data path, the launching flop included, goes to SLVT, unless its output
+# has less than 10 ps of hold slack.
+set setup_margin 5
+set hold_guard 10
+set db [ord::get_db]
+set swapped_names [dict create]
+set kept_for_hold [dict create]
+for {set round 1} {$round <= 24} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
+  if {![llength $paths]} break
+  # the pins are gathered before any query, since a slack query drops the found paths
+  set path_pins [dict create]
+  foreach path_end $paths {
+    set path [$path_end path]
+    set start [[$path start_path] pin]
+    # the pins run from the endpoint back to the launching flop's output, then the clock's
+    foreach pin [$path pins] {
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        dict set path_pins $pin 1
+      }
+      if {$pin eq $start} break
+    }
+  }
+  set candidates [dict create]
+  foreach pin [dict keys $path_pins] {
+    set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+    if {[dict exists $candidates $name] || [dict exists $swapped_names $name]} continue
+    set hold_slack [get_property $pin slack_min]
+    if {[string is double -strict $hold_slack] && $hold_slack < $hold_guard} {
+      dict set kept_for_hold $name 1
+      continue
+    }
+    dict set candidates $name 1
+  }
+  set count 0
+  foreach name [dict keys $candidates] {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} faster]} continue
+    set faster_master [$db findMaster $faster]
+    if {$faster_master eq "NULL"} continue
+    $inst swapMaster $faster_master
+    dict set swapped_names $name 1
+    incr count
+  }
+  read_parasitics
+  puts [format "vt swap round %d: %d paths under %d ps, %d cells swapped, setup %.1f ps" $round \
+    [llength $paths] $setup_margin $count [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {$count == 0} break
+}
+puts "vt swap: [dict size $kept_for_hold] cells on failing paths kept for their hold slack"
+
+# rounds of swaps on the failing hold paths
+# Cells of a path that misses hold at the fast corner go to RVT, the slowest flavour in use,
+# where their outputs have more than 50 ps of setup slack.
+set slower_names [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max 0]
+  if {![llength $paths]} break
+  set path_pins [dict create]
+  foreach path_end $paths {
+    set path [$path_end path]
+    set start [[$path start_path] pin]
+    foreach pin [$path pins] {
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        dict set path_pins $pin 1
+      }
+      if {$pin eq $start} break
+    }
+  }
+  set count 0
+  foreach pin [dict keys $path_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set name [$inst getName]
+    if {[dict exists $slower_names $name]} continue
+    set setup_slack [get_property $pin slack_max]
+    if {![string is double -strict $setup_slack] || $setup_slack < 50} continue
+    if {![regsub {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] {_ASAP7_75t_R} slower]} continue
+    set slower_master [$db findMaster $slower]
+    if {$slower_master eq "NULL"} continue
+    $inst swapMaster $slower_master
+    dict set slower_names $name 1
+    incr count
+  }
+  read_parasitics
+  puts [format "hold swap round %d: %d paths under 0 ps, %d cells slowed, hold %.1f ps" $round \
+    [llength $paths] $count [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  if {$count == 0} break
+}
+
+# every swap kept the cell's place, outline and pins
+set swapped 0
+set problems {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    lappend problems "$name is new"
+    continue
+  }
+  lassign [dict get $masters_before $name] master origin orient
+  if {$origin ne [$inst getOrigin] || $orient ne [$inst getOrient]} {
+    lappend problems "$name moved"
+  }
+  set now [$inst getMaster]
+  if {$now eq $master} continue
+  incr swapped
+  if {[$now getWidth] != [$master getWidth] || [$now getHeight] != [$master getHeight]} {
+    lappend problems "$name: [$master getName] -> [$now getName] changes the outline"
+  }
+  foreach mterm [$master getMTerms] {
+    set other [$now findMTerm [$mterm getName]]
+    if {$other eq "NULL" || [[$mterm getBBox] xMin] != [[$other getBBox] xMin]
+        || [[$mterm getBBox] yMin] != [[$other getBBox] yMin]
+        || [[$mterm getBBox] xMax] != [[$other getBBox] xMax]
+        || [[$mterm getBBox] yMax] != [[$other getBBox] yMax]} {
+      lappend problems "$name: pin [$mterm getName] differs in [$now getName]"
+    }
+  }
+}
+if {[dict size $masters_before] != [llength [$block getInsts]]} {
+  lappend problems "[expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added or removed"
+}
+if {[llength $problems]} {
+  error "the swap changed the layout: [lrange $problems 0 9]"
+}
+puts "vt swap: $swapped cells swapped, no cell moved, outlines and pins unchanged"
+
+report_slack $reports/vt_swap_slack.rpt
+report_paths $reports/vt_swap_paths.rpt 3
+report_vt_mix $reports/vt_swap_vt.rpt
+
+write_db $build/5_5_vt_swap.odb
