@@ -77,4 +77,35 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      -
      -
 
-Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), ``cts_groute.rst`` (the first clock tree), ``clock_tree.rst`` (the second tree, with clones and chains) ``global_route.rst`` (layer adjustments and repair at global route) and ``detail_route.rst`` (the first detailed route).
+   * - ``signoff_routed``
+     - RTL of b89e8ab, flow of 176a43e
+     - whole ``signoff`` run, routed database
+     - -90.2
+     - -7,015
+     - -16.6 ps (FF), -57.3 ps (shift, SS)
+     -
+     - 0 (``signoff`` drc, routing)
+     - 7,130
+     - 40,947 after buffers and ties, per ``signoff``
+   * - ``eco_timing``
+     - RTL of b89e8ab, flow of 5030604
+     - repair on the routed database
+     - -48.2
+     - -593.5
+     - +2.2 ps (FF)
+     -
+     - 0 (router)
+     - 7,222
+     - 54,773 standard cells
+   * - ``signoff_final``
+     - RTL of b89e8ab, flow of 5030604
+     - whole ``signoff`` run, final database
+     - -48.2
+     - -665.4
+     - +2.2 ps (FF)
+     -
+     - 0 (``signoff`` drc, routing)
+     - 7,222
+     - 40,947 after buffers and ties, per ``signoff``
+
+Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), ``cts_groute.rst`` (the first clock tree), ``clock_tree.rst`` (the second tree, with clones and chains), ``global_route.rst`` (layer adjustments and repair at global route), ``detail_route.rst`` (the first detailed route), ``signoff_routed.rst`` (the first whole ``signoff`` run) and ``eco_timing.rst`` (the repair stages on the routed database and the final whole run).

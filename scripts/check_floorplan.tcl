@@ -36,6 +36,10 @@ foreach file [list $odb $build/2_1_floorplan.odb $build/reset_sync_instances.txt
 
 read_db $odb
 
+# The final database carries fillers in every gap, which would read as full regions and
+# stop the legalization below, so they are taken out in this session.
+remove_fillers
+
 # starting utilization on the synthesized netlist
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $build/2_1_floorplan.odb

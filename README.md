@@ -2,9 +2,9 @@
 
 The echo validator is the interference-rejecting stage of an FMCW lidar SoC's receive path, for one group of four adjacent channels. It stores each point's up- and down-chirp beat spectra in eight `fakeram_256x64` SRAMs, pairs every up-chirp peak with a down-chirp peak in a 13-unit pair array, rejects images and crosstalk from the stored spectra, recalibrates the reflectivity, and emits one 64-bit record for each up peak. A 257-bit raw-sample bus passes through on two register stages. It is built as one flat ASAP7 hard macro for 1.0 GHz.
 
-![Routed design, run detail_route](runs/routed.png)
+![Routed design, run eco_timing](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen (see below). The flow runs from synthesis through register cloning, scan stitching, the clock tree, global routing with timing repair and detailed routing, which finished with no router violation after 14 iterations (run `detail_route`). Fill, the final database and the GDS (96.8 MB, 318,279 instances, every DEF via placed) follow it. Timing is not closed after routing, and no whole `signoff` run has been made on the routed database yet.
+The design is **not signed off**: the whole `signoff` run on the final database ends SIGNOFF OPEN, with every check passed except setup at the slow corner in the functional mode (-48.2 ps on 27 endpoints), which stands in `signoff/pending`. The RTL is frozen (see below). The flow runs from synthesis through register cloning, scan stitching, the clock tree, global routing with timing repair and detailed routing, then three repair stages on the routed database (run `eco_timing`), fill, the final database and the GDS (97.6 MB, 315,844 instances, every DEF via placed).
 
 ## RTL freeze
 
@@ -12,39 +12,41 @@ The RTL is frozen at commit b89e8ab, the last commit that changed `rtl/`. The fr
 
 ## Targets and results
 
-Figures come from the flow of commit b7ff01d on the frozen RTL, run `global_route` in `runs/`, unless the row names another run. Timing is from global-route parasitics, not extraction. Figures that rest on the SRAM's typical-only timing view are estimates.
+Figures come from the whole `signoff` run on the final database of the flow of commit 5030604 on the frozen RTL (run `signoff_final`, record in `runs/eco_timing.rst`, figures in `runs/signoff.csv`), unless the row names another run. Figures that rest on the SRAM's typical-only timing and power views are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | -90.2 ps (TNS -7,014.9 ps) after extraction of the routed database, flow's own report (run `detail_route`) | open |
-| compute clock, hold at FF | 10 ps uncertainty | -16.6 ps (TNS -484.6 ps) after extraction, flow's own report (run `detail_route`) | open |
-| config clock | 5.0 ns, asynchronous | met at global route; crossings bounded by `set_max_delay`, and `signoff` crossings passes on the global-routed netlist | open (no routed timing) |
-| modes | functional and scan shift at 100 MHz | both constrained; `signoff run --early` passes sdc, constrained and exceptions in both | open (no routed timing) |
+| compute clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | -48.2 ps, 27 endpoints, TNS -665 ps | open |
+| compute clock, hold at FF | 10 ps uncertainty | +2.2 ps | met |
+| config clock | 5.0 ns, asynchronous | met; crossings pass | met |
+| modes | functional and scan shift at 100 MHz | every port constrained in both; setup and hold met in shift | met |
 | point rate | 1,024 cycles per point | 1,024 (bench `workload`) | met |
 | record latency | at most 14 cycles, the same for every channel | 13 for every channel and point (bench) | met |
-| clock-pin slew | 60 ps at the typical corner | 56.4 ps at the slow corner after extraction (run `detail_route`) | open (not judged by `signoff`) |
-| port registers | within 30 ps of the mean arrival | 22.2 ps SS, 15.0 ps FF, 17.6 ps TT after the tree (run `clock_tree`) | open (not extracted) |
-| fanout in pair array and selector | at most 24 loads on the routed database | 22 loads at most after cloning and timing repair (`make check-fanout-placed`, CI) | open (not routed) |
-| SLVT share | at most 25% of cells | 3.0% at global route | met at global route |
-| outline | 1.3:1, long side east-west, 53% starting utilization | 168.48 x 129.60 um, 1.3000, 53.0% | met |
-| pin edges, macro orientation, layers | as in the specification's floorplan | `scripts/check_floorplan.tcl` on the placed database (CI) | met at placement |
-| scan | eight chains, seven on `clk` balanced, one on `cfg_clk` | 7 x 782 or 783 flops and 78 flops; every chain shifts in simulation | met |
-| static IR drop | 3% per rail, 1.5 mW per SRAM | not run: needs the routed database | open |
-| size | about 48,000 placed cells | 54,096 cells and 4,182 taps at global route | met |
-| testbench | every record against the model | 12 runs pass; mutants (no survivor in the default draw) and coverage pass | met |
+| clock-pin slew | 60 ps at the typical corner | 47.6 ps | met |
+| port registers | within 30 ps of the mean arrival | 43.9 ps SS, 33.8 ps TT, 28.4 ps FF over 709 registers, the scan chains' ends included (`signoff` limit 50 ps); 22.2 ps over the 697 functional port registers after the tree (run `clock_tree`) | met at the `signoff` limit; 30 ps not measured on the final database |
+| slew, capacitance, port buffers | Liberty limits, 320 ps and 23.04 fF | 271 ps and 17.5 fF at worst; every port buffered | met |
+| fanout in pair array and selector | at most 24 loads on the routed database | 22 (`scripts/check_fanout.tcl` on the final database) | met |
+| SLVT share | at most 25% of cells | 6.5% of 54,773 cells (`scripts/check_floorplan.tcl` on the final database) | met |
+| outline | 1.3:1, long side east-west, 53% starting utilization | 168.48 x 129.60 um, 1.3000, 53.0%; region densities 48.6 to 53.6% on the final database | met |
+| pin edges, macro orientation, layers | as in the specification's floorplan | `scripts/check_floorplan.tcl` on the final database | met |
+| scan | eight chains, seven on `clk` balanced, one on `cfg_clk` | 7 x 782 or 783 flops and 78 flops; every chain shifts in simulation on the final netlist | met |
+| power | sustained workload, 1.5 mW per SRAM added | 26.0 mW at TT, of which 15.9 mW in the SRAMs (estimate) | measured |
+| static IR drop | 3% per rail | 1.06% VDD, 1.15% VSS (estimate) | met |
+| routing, DRC, LVS | no violation; no class of DRC error beyond a stock block's | 0 opens, shorts and rule violations; 0 DRC violations on the 45 of 221 windows drawn; LVS by tracing (no ASAP7 deck) | met on the windows drawn |
+| size | about 48,000 placed cells | 40,947 cells with buffers and ties aside, 54,773 standard cells placed | met |
+| testbench | every record against the model | 12 runs pass on RTL and on the final netlist; mutants 30 of 30 and 20 of 20; coverage 100% of lines and branches | met |
 
 ## Closed and open
 
-Closed: the specification (`doc/`), the reference model and generated cases, the RTL at `PEAKS` = 13 (frozen), the self-checking testbench with mutants and coverage in CI, the constraints of both modes, and the flow through detailed routing (no router violation, run `detail_route`): scan flops and eight stitched chains with a shift simulation through every chain, broadcast-register cloning with its clone map (`runs/clone_map.tsv`), and a clock tree with balanced SRAM clocks (run `clock_tree`). On the global-routed netlist, whose cells and connections detailed routing does not change, `signoff` passes size, structure, crossings, equivalence, the RTL match and the gate-level bench (24 of 24 runs, `--only`, run `global_route`). The design review table is in `doc/design_review.rst`.
+Closed: the specification (`doc/`), the reference model and generated cases, the RTL at `PEAKS` = 13 (frozen), the self-checking testbench with mutants and coverage in CI, the constraints of both modes with budgets on every port, and the flow to GDS with a database saved after every stage: scan flops and eight stitched chains, broadcast-register cloning with its clone map (`runs/clone_map.tsv`), a clock tree with balanced SRAM clocks, global and detailed routing, and three repair stages on the routed database (timing repair with only the changed nets routed again, port buffers and clock-driver sizing, and threshold-voltage swaps that change no wire). The hand-off views (LEF, netlist, SPEF, Liberty at SS and FF, and the SDC of each mode) are written from the final database and checked. The whole `signoff` run passes 27 checks, hold, slew, clocks, DRC, LVS, power and IR drop among them, and the own checks pass on the final database. The design review table is in `doc/design_review.rst`.
 
-Open, each listed in `signoff/pending` with its figure:
-- the hand-off views (LEF, netlist, SPEF, Liberty, SDC) have not run on the routed database; the GDS is written but not yet checked by `signoff` (DRC, LVS);
-- setup (-90.2 ps at SS) and hold (-16.6 ps at FF) after extraction, to be repaired on the routed database;
-- a whole `signoff` run in both modes, gate-level simulation on the final netlist, power and IR drop on the sustained workload, and the grid pitch chosen from them;
-- the fanout limit, clock-pin slew and port-register skew on the routed database;
-- mutants of other draws (`--seed 2` and `--seed 3`) that survive: three are masked by the handshake or are redundant logic, and one carry term of the gain product's final adder is not yet reached by the cases. The bench's check of `scan_out` now asks only for a known value, so a mutant of the RTL's constant `scan_out` would survive.
+Open:
+- setup at SS, -48.2 ps on 27 endpoints, in `signoff/pending`. Every miss runs from the peak buffer's `channel` register through the entry decode and the 13-entry issue multiplexer (30 levels) into the cloned `issue_up_bin` and `issue_up_power` registers. Three different repairs were made (at global route on scaled estimates, on the routed database with only the changed nets routed again, and SLVT swaps on extracted parasitics until no cell of a failing path was left to swap), and -48.2 ps is the best. Closing it needs the issue path changed in the RTL, for example the issue select registered a cycle earlier, for which the record latency of 13 against the 14 allowed leaves room. The frozen RTL takes such a change only with a report that asks for it, and this run is one.
+- the plan's 30 ps for the port registers on the west and east edges is measured only after the tree (22.2 ps); on the final database `signoff` holds them to its own 50 ps, with the scan chains' ends counted in.
+- the DRC deck ran on 45 of the die's 221 windows, as `signoff` draws them; other windows are drawn with `--seed`.
+- mutants of other draws: two survivors of `--seed 2` cannot change any output (`rtl/spectrum_store.v` line 205, a write select without reset that only writes a location rewritten before it is read, and `rtl/pair_selector.v` line 91, select registers loaded while `select_valid` is low, which no consumer samples). The bench's check of `scan_out` asks only for a known value, so a mutant of the RTL's constant `scan_out` would survive.
 
-The SRAM has only a typical timing view, so every figure that rests on it is an estimate.
+The SRAM has only typical timing and power views, so every figure that rests on it is an estimate.
 
 ## Tools
 
@@ -57,9 +59,9 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `bash .ci/run` | the test command: `make ci` from a clean checkout |
 | `make ci` | model test, case regeneration check, four-state check, `signoff` lock, design, bench, coverage and mutants, the flow through scan stitching with the floorplan, chain, shift and fanout checks and their bad-input tests, and `signoff run --early` |
 | `make place` | synthesis through scan stitching into `build/flow/` |
-| `make route`, `make final`, `make gds` | the flow through detailed routing, the final database, and the GDS |
-| `make views` | GDS, abstract LEF, final netlist, SPEF, SDC and Liberty models at SS and FF, each model in its own session |
-| `make signoff` | everything from a clean checkout to GDS and views, the own checks on the final database, then the whole `signoff` run; not part of CI |
+| `make route`, `make final`, `make gds` | the flow through detailed routing and the three repair stages on the routed database, the final database, and the GDS |
+| `make views` | GDS, abstract LEF, final netlist, SPEF, the SDC of each mode and Liberty models at SS and FF, each model in its own session |
+| `make signoff` | everything from a clean checkout to GDS and views, the own checks on the final database, then the whole `signoff` run, whose figures go to `runs/signoff.csv`; not part of CI |
 | `make bench` | the twelve bench runs through `signoff` |
 
 `build/` is the only output folder, and every stage is redone when the content of its inputs changes.
