@@ -143,6 +143,8 @@ for view, value in (("sdc", 0), ("sdc shift", 1)):
 
 # timing models
 clock_of = {port: ("cfg_clk" if port.startswith(("reg_", "cfg_")) else "clk") for port in ports}
+# scan chain 7 is on cfg_clk, the other seven on clk
+clock_of["scan_in[7]"] = clock_of["scan_out[7]"] = "cfg_clk"
 # ports that, in the functional mode, have no arc or only some
 arc_exceptions = {
     "scan_en": set(),         # held low by case analysis
@@ -153,9 +155,6 @@ arc_exceptions = {
     "peak_tdata[31]": set(),  # unread by the peak buffer
     "rec_data[57]": set(),    # constant in the synthesized netlist
 }
-for bit in range(8):
-    arc_exceptions[f"scan_in[{bit}]"] = set()   # chains not yet stitched
-    arc_exceptions[f"scan_out[{bit}]"] = set()  # tied low until the chains are stitched
 
 
 def pin_groups(text):
