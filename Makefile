@@ -202,6 +202,15 @@ check-fanout-placed: $(BUILD_DIR)/3_4_detail_place.odb
 check-fanout-bad: $(BUILD_DIR)/3_2_clone.odb
 	CHECK_ODB=$< tests/check_fanout_bad.sh
 
+# port register clock arrivals, at every corner of the final database
+.PHONY: check-port-skew check-port-skew-bad
+check-port-skew: $(BUILD_DIR)/6_final.odb
+	CHECK_ODB=$< CHECK_SPEF=$(BUILD_DIR)/6_final.spef openroad -no_init -no_splash -exit scripts/check_port_skew.tcl 2>&1 \
+	  | tee $(LOG_DIR)/check_port_skew.log
+
+check-port-skew-bad: $(BUILD_DIR)/6_final.odb
+	CHECK_ODB=$< CHECK_SPEF=$(BUILD_DIR)/6_final.spef tests/check_port_skew_bad.sh
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD_DIR)
@@ -237,7 +246,7 @@ early: $(BUILD_DIR)/3_1_global_place.odb
 # whole sign-off: the flow to GDS, the views, the own checks on the final database, then the
 # command itself
 .PHONY: own-checks signoff
-own-checks: $(BUILD_DIR)/6_final.gds
+own-checks: $(BUILD_DIR)/6_final.gds check-port-skew check-port-skew-bad
 	CHECK_ODB=$(BUILD_DIR)/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LOG_DIR)/check_floorplan_final.log
 	! grep -q "^FAIL" $(LOG_DIR)/check_floorplan_final.log
