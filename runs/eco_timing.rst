@@ -24,7 +24,7 @@ On a routed database ``repair_timing`` switches to detailed-routing parasitics a
      - -105.0 ps (TNS -6,422)
      - -3.8 ps
 
-The router's first pass left 14,982 violations and reached none after 10 iterations (62 min, 23.3 GB peak). The estimate did not hold for setup: the changed nets routed longer than their scaled estimates, and the router moved neighbouring wires in the crowded rows around the peak buffer. Hold, slew and capacitance held, except one port: buffer removal took the buffer off ``scan_in[7]``, which then met its flop's scan input directly (``port_buffers`` in sign-off, and -3.8 ps of hold at FF).
+The stage ran from the scripts of commit 16152af in a scratch build folder, and its database was then taken into ``build/`` as the stage's result under the hash of those same scripts. The router's first pass left 14,982 violations and reached none after 10 iterations (62 min, 23.3 GB peak). The estimate did not hold for setup: the changed nets routed longer than their scaled estimates, and the router moved neighbouring wires in the crowded rows around the peak buffer. Hold, slew and capacitance held, except one port: buffer removal took the buffer off ``scan_in[7]``, which then met its flop's scan input directly (``port_buffers`` in sign-off, and -3.8 ps of hold at FF).
 
 5_4_eco_fix
 -----------
@@ -73,7 +73,7 @@ Result
      - +2.2 ps
      - none
 
-The whole ``signoff`` run on the final database (run ``signoff_final``, ``signoff run --record -j 8``, flow of commit 5030604) ended SIGNOFF OPEN: 27 checks passed, and the only failure is setup at SS in the functional mode, listed in ``signoff/pending``. Slew is at most 271 ps and capacitance 17.5 fF, clock-pin slew 47.6 ps at TT, port registers within 43.9 ps of the mean at SS (limit 50 ps, scan chain ends included), power 26.0 mW on the workload at TT and static drop 1.06% on VDD and 1.15% on VSS (both estimates), no DRC violation on the 45 windows drawn, and every bench run passes on the final netlist. The own checks pass on the final database: floorplan, pins and region densities (48.6 to 53.6%), SLVT share 6.5%, fanout 22 at most, the chain report and the shift simulation through all eight chains, and the four-state simulation.
+The whole ``signoff`` run on the final database (run ``signoff_final``, ``signoff run --record -j 8``, flow of commit 5030604) ended SIGNOFF OPEN: 27 checks passed, and the only failure is setup at SS in the functional mode, listed in ``signoff/pending``. Slew is at most 271 ps and capacitance 17.5 fF, clock-pin slew 47.6 ps at TT, port registers within 43.9 ps of the mean at SS (limit 50 ps, scan chain ends included), power 26.0 mW on the workload at TT and static drop 1.06% on VDD and 1.15% on VSS (both estimates), no DRC violation on the 45 windows drawn, and every bench run passes on the final netlist. The own checks pass on the final database: floorplan, pins and region densities (48.6 to 53.6%), SLVT share 6.5%, fanout 22 at most, the 697 functional port registers within 29.8 ps of the mean clock arrival at SS, 21.5 ps at TT and 20.2 ps at FF (``scripts/check_port_skew.tcl``, limit 30 ps), the chain report and the shift simulation through all eight chains, and the four-state simulation.
 
 The worst path, abridged from ``signoff``'s report at SS (arrival times in ns; every cell from the launching flop to the last gate is already SLVT)::
 

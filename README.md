@@ -23,7 +23,7 @@ Figures come from the whole `signoff` run on the final database of the flow of c
 | point rate | 1,024 cycles per point | 1,024 (bench `workload`) | met |
 | record latency | at most 14 cycles, the same for every channel | 13 for every channel and point (bench) | met |
 | clock-pin slew | 60 ps at the typical corner | 47.6 ps | met |
-| port registers | within 30 ps of the mean arrival | 43.9 ps SS, 33.8 ps TT, 28.4 ps FF over 709 registers, the scan chains' ends included (`signoff` limit 50 ps); 22.2 ps over the 697 functional port registers after the tree (run `clock_tree`) | met at the `signoff` limit; 30 ps not measured on the final database |
+| port registers | within 30 ps of the mean arrival | 29.8 ps SS, 21.5 ps TT, 20.2 ps FF over the 697 functional port registers (`scripts/check_port_skew.tcl` on the final database); `signoff` reads 43.9 ps at SS over 709 registers, the scan chains' ends included, against its 50 ps | met, 0.2 ps inside at SS |
 | slew, capacitance, port buffers | Liberty limits, 320 ps and 23.04 fF | 271 ps and 17.5 fF at worst; every port buffered | met |
 | fanout in pair array and selector | at most 24 loads on the routed database | 22 (`scripts/check_fanout.tcl` on the final database) | met |
 | SLVT share | at most 25% of cells | 6.5% of 54,773 cells (`scripts/check_floorplan.tcl` on the final database) | met |
@@ -38,11 +38,10 @@ Figures come from the whole `signoff` run on the final database of the flow of c
 
 ## Closed and open
 
-Closed: the specification (`doc/`), the reference model and generated cases, the RTL at `PEAKS` = 13 (frozen), the self-checking testbench with mutants and coverage in CI, the constraints of both modes with budgets on every port, and the flow to GDS with a database saved after every stage: scan flops and eight stitched chains, broadcast-register cloning with its clone map (`runs/clone_map.tsv`), a clock tree with balanced SRAM clocks, global and detailed routing, and three repair stages on the routed database (timing repair with only the changed nets routed again, port buffers and clock-driver sizing, and threshold-voltage swaps that change no wire). The hand-off views (LEF, netlist, SPEF, Liberty at SS and FF, and the SDC of each mode) are written from the final database and checked. The whole `signoff` run passes 27 checks, hold, slew, clocks, DRC, LVS, power and IR drop among them, and the own checks pass on the final database. The design review table is in `doc/design_review.rst`.
+Closed: the specification (`doc/`), the reference model and generated cases, the RTL at `PEAKS` = 13 (frozen), the self-checking testbench with mutants and coverage in CI, the constraints of both modes with budgets on every port, and the flow to GDS with a database saved after every stage: scan flops and eight stitched chains, broadcast-register cloning with its clone map (`runs/clone_map.tsv`), a clock tree with balanced SRAM clocks, global and detailed routing, and three repair stages on the routed database (timing repair with only the changed nets routed again, port buffers and clock-driver sizing, and threshold-voltage swaps that change no wire). The hand-off views (LEF, netlist, SPEF, Liberty at SS and FF, and the SDC of each mode) are written from the final database and checked. The whole `signoff` run passes 27 checks, hold, slew, clocks, DRC, LVS, power and IR drop among them, and the own checks pass on the final database (floorplan and densities, SLVT share, fanout, port-register arrivals, scan chains and shift simulation, four-state simulation), each with its bad-input test. The design review table is in `doc/design_review.rst`.
 
 Open:
 - setup at SS, -48.2 ps on 27 endpoints, in `signoff/pending`. Every miss runs from the peak buffer's `channel` register through the entry decode and the 13-entry issue multiplexer (30 levels) into the cloned `issue_up_bin` and `issue_up_power` registers. Three different repairs were made (at global route on scaled estimates, on the routed database with only the changed nets routed again, and SLVT swaps on extracted parasitics until no cell of a failing path was left to swap), and -48.2 ps is the best. Closing it needs the issue path changed in the RTL, for example the issue select registered a cycle earlier, for which the record latency of 13 against the 14 allowed leaves room. The frozen RTL takes such a change only with a report that asks for it, and this run is one.
-- the plan's 30 ps for the port registers on the west and east edges is measured only after the tree (22.2 ps); on the final database `signoff` holds them to its own 50 ps, with the scan chains' ends counted in.
 - the DRC deck ran on 45 of the die's 221 windows, as `signoff` draws them; other windows are drawn with `--seed`.
 - mutants of other draws: two survivors of `--seed 2` cannot change any output (`rtl/spectrum_store.v` line 205, a write select without reset that only writes a location rewritten before it is read, and `rtl/pair_selector.v` line 91, select registers loaded while `select_valid` is low, which no consumer samples). The bench's check of `scan_out` asks only for a known value, so a mutant of the RTL's constant `scan_out` would survive.
 
