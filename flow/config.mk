@@ -43,6 +43,11 @@ export PLACE_SITE = asap7sc7p5t
 export TAP_CELL = TAPCELL_ASAP7_75t_L
 
 # floorplan
+# the outline fixed at RTL freeze (168.48 x 129.60 um, 21,835 um2), from 53% starting
+# utilization of the synthesized cells and SRAMs at an aspect of 1.3; the utilization and
+# aspect stay as the targets that the floorplan check holds the outline to
+export DIE_WIDTH = 168.48
+export DIE_HEIGHT = 129.60
 export CORE_UTILIZATION = 53
 export DIE_ASPECT_RATIO = 1.3
 export CORE_MARGIN = 1.08

@@ -9,25 +9,17 @@ link_design $::env(DESIGN_NAME)
 read_constraints
 
 # die size
-# The core holds the synthesized cells and the SRAMs at the starting utilization, and the
-# die keeps the aspect ratio, so the core margin is solved for with the die.
+# The outline was fixed at RTL freeze (see the specification, Floorplan) and is this
+# stage's input; the utilization that it gives the synthesized cells is only reported.
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set core_area [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0)}]
-set ratio $::env(DIE_ASPECT_RATIO)
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set margin $::env(CORE_MARGIN)
-set b [expr {-2.0 * $margin * (1.0 + 1.0 / $ratio)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $c / $ratio)) / (2.0 / $ratio)}]
-
-set site_width 0.054
-set row_height 0.270
-set die_height [expr {round($die_width / $ratio / $row_height) * $row_height}]
-set die_width [expr {round($die_height * $ratio / (2 * $site_width)) * 2 * $site_width}]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \

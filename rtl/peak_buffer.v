@@ -241,9 +241,36 @@ module peak_buffer #(
     wire last_load = step_load & (issue_step == 2 * (PEAKS - 1));
     wire load_now = complete | step_load;
     wire [4:0] index_select = complete ? 5'd0 : issue_step[5:1];
-    wire bank_select = complete ? write_pointer : issue_bank;
     wire tag_select = complete ? set_tag : issue_set_tag;
-    wire [29:0] up_entry = entries[30*(SLOTS*bank_select+index_select) +: 30];
+
+    // Up-entry select, decoded a cycle ahead. issue_pick is one-hot on the up
+    // entry (bank, issue_step[5:1]) and is loaded from the next state of
+    // issue_bank and issue_step, so it always equals the decode of the current
+    // ones; issue_step[5:1] stays within 0 to PEAKS - 1. The step multiplexer
+    // is then an AND-OR of flops, and complete selects between it and the
+    // first entry of the bank being written only in the last 2:1 multiplexer.
+    wire [5:0] step_next = complete ? 6'd1 : (issue_running ? issue_step + 6'd1 : issue_step);
+    wire bank_next = complete ? write_pointer : issue_bank;
+    reg [2*PEAKS-1:0] issue_pick;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            issue_pick <= {{(2*PEAKS-1){1'b0}}, 1'b1};
+        else
+            issue_pick <= {{PEAKS{1'b0}}, {(PEAKS-1){1'b0}}, 1'b1} << (PEAKS * bank_next + step_next[5:1]);
+    end
+
+    reg [29:0] step_entry;
+    integer p;
+
+    always @(*) begin
+        step_entry = 30'd0;
+        for (p = 0; p < 2 * PEAKS; p = p + 1)
+            step_entry = step_entry | ({30{issue_pick[p]}} & entries[30*(SLOTS*(p/PEAKS)+p%PEAKS) +: 30]);
+    end
+
+    wire [29:0] first_entry = write_pointer ? entries[30*SLOTS +: 30] : entries[29:0];
+    wire [29:0] up_entry = complete ? first_entry : step_entry;
 
     always @(posedge clk) begin
         if (!reset_n) begin

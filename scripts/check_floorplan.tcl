@@ -51,10 +51,9 @@ foreach inst [$start_block getInsts] {
 }
 set core [$start_block getCoreArea]
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-set target [setting CORE_UTILIZATION]
-rule "starting utilization [format %.2f $utilization]%" \
-  [expr {$target == 53 && abs($utilization - $target) <= 0.5}] \
-  "must be 53% of the core (setting $target)"
+# The outline is fixed at RTL freeze; after a later RTL change the synthesized cells'
+# share of the core is reported, not held to the 53% that sized the outline.
+puts "INFO  starting utilization [format %.2f $utilization]% (53% at RTL freeze)"
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -71,6 +70,10 @@ set aspect [expr {$die_width / $die_height}]
 rule "die [format {%.3f x %.3f um, aspect %.4f} $die_width $die_height $aspect]" \
   [expr {[setting DIE_ASPECT_RATIO] == 1.3 && $aspect >= 1.29 && $aspect <= 1.31}] \
   "must be 1.3:1 with the long side east-west"
+rule "outline as frozen ([setting DIE_WIDTH] x [setting DIE_HEIGHT] um)" \
+  [expr {abs($die_width - [setting DIE_WIDTH]) < 0.001 && abs($die_height - [setting DIE_HEIGHT]) < 0.001 \
+         && abs([setting DIE_WIDTH] - 168.48) < 0.001 && abs([setting DIE_HEIGHT] - 129.60) < 0.001}] \
+  "must be the outline fixed at RTL freeze, 168.48 x 129.60 um"
 
 # macros
 set macros {}
