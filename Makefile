@@ -31,8 +31,9 @@ YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 # openroad stage: script, log name
 run_openroad = mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports; \
   start=$$(date +%s); \
-  openroad -no_init -no_splash -exit -threads $(THREADS) $(CURDIR)/$(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -20 $(LOG_DIR)/$(2).log; exit 1; }; \
-  echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
+  /usr/bin/time -f %M -o $(LOG_DIR)/$(2).memory \
+    openroad -no_init -no_splash -exit -threads $(THREADS) $(CURDIR)/$(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -20 $(LOG_DIR)/$(2).log; exit 1; }; \
+  echo "$(2): $$(( $$(date +%s) - start )) s, peak $$(( $$(tail -1 $(LOG_DIR)/$(2).memory) / 1024 )) MB" | tee -a $(LOG_DIR)/times.txt
 
 # synthesis
 ORFS_WORK := $(BUILD_DIR)/orfs
@@ -49,8 +50,9 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.hash
 	mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	start=$$(date +%s); \
 	$(ORFS) clean_synth > $(LOG_DIR)/1_synth.log 2>&1; \
-	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v >> $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }; \
-	echo "1_synth: $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
+	/usr/bin/time -f %M -o $(LOG_DIR)/1_synth.memory \
+	  $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v >> $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }; \
+	echo "1_synth: $$(( $$(date +%s) - start )) s, peak $$(( $$(tail -1 $(LOG_DIR)/1_synth.memory) / 1024 )) MB" | tee -a $(LOG_DIR)/times.txt
 	cp $(ORFS_RESULTS)/reset_sync_instances.txt $(BUILD_DIR)/
 	cp $(ORFS_WORK)/reports/asap7/$(DESIGN_NICKNAME)/base/synth_stat.txt $(BUILD_DIR)/reports/
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@

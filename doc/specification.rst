@@ -222,4 +222,6 @@ The issue stage broadcasts each up peak to all ``PEAKS`` pair units, so its regi
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that the README names. The frozen outline is a die of 168.48 x 129.60 um (21,835 um2, aspect 1.3000) at 53% starting utilization. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at the commit that the README names. The frozen outline is a die of 168.48 x 129.60 um (21,835 um2, aspect 1.3000) at 53% starting utilization. Later RTL changes need a reason from a report, a review or a failing test. The floorplan takes the outline as its input, so a later change moves the utilization and not the outline.
+
+One change was made after the freeze. The whole sign-off run of the frozen design missed setup at SS by 48.2 ps, every miss running from the peak buffer's ``channel`` register through the entry select and the issue multiplexer (30 logic levels) into ``issue_up_bin`` and ``issue_up_power``. The select had been computed from ``complete`` in the same cycle and indexed the 26 up entries through a shifter. The up-entry select is now a one-hot register (``issue_pick``) loaded from the next state of ``issue_bank`` and ``issue_step``, so the step multiplexer is an AND-OR of flops, and ``complete`` drives only the final 2:1 multiplexer between it and entry 0 of the bank being written. No port sees the change: the cycle timing, the record latency (13 cycles) and the throughput are unchanged. The shifter had been about 13,700 of the 45,223 synthesized cells, so the placed count fell well below the planned 48,000 (see the README), and the outline stayed as frozen.
