@@ -11,6 +11,7 @@ proc read_libraries {} {
 proc read_constraints {} {
   read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
   set_dont_use $::env(PLACE_DONT_USE)
 }
 
