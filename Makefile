@@ -263,3 +263,12 @@ signoff: own-checks route-bad-inputs views check-views-bad
 	! grep -q "^SIGNOFF FAIL" build/signoff.log
 
 ci: model-test cases fourstate ci-function ci-place check-floorplan-bad-pin early
+
+# figures of the integration notes, from the final database
+.PHONY: integration-figures
+integration-figures: $(BUILD_DIR)/6_final.odb
+	mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
+	CHECK_ODB=$< CHECK_SPEF=$(BUILD_DIR)/6_final.spef openroad -no_init -no_splash -exit scripts/integration_figures.tcl \
+	  > $(LOG_DIR)/integration_figures.log 2>&1 || { grep -E "^(FAIL|Error)" $(LOG_DIR)/integration_figures.log; exit 1; }
+	grep -v '^\[' $(LOG_DIR)/integration_figures.log > $(BUILD_DIR)/reports/integration_figures.txt
+	cat $(BUILD_DIR)/reports/integration_figures.txt

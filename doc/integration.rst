@@ -1,67 +1,417 @@
-Integration notes
-=================
+Echo validator integration
+==========================
 
-The echo validator is delivered as one flat ASAP7 hard macro. The SoC places eight instances side by side in a row, one for each group of four channels, and the front end's raw-sample bus runs through all of them from west to east.
+The echo validator is delivered as one flat ASAP7 hard macro with eight ``fakeram_256x64`` SRAMs. The SoC places eight instances in one row, one for each group of four channels, and the front end's raw-sample bus runs through all of them from west to east.
 
-Placement in the row
+The figures below are those of the final database of the flow of commit 5030604 on the frozen RTL (run ``signoff_final``), and will be replaced by those of the released database. ``make integration-figures`` prints them from the final database and its SPEF into ``build/flow/reports/integration_figures.txt``, and each table names the section of that report that it is taken from. Power and IR drop come from the whole sign-off run ``signoff_final`` and are estimates, because the SRAM has only typical timing and power views. Coordinates are in um from the south-west corner of the die, which is the instance's origin.
+
+Outline and placement in the row
+--------------------------------
+
+.. list-table:: Outline (report section ``outline``)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 168.480 x 129.600 um, 21,835.0 um2, aspect 1.3000
+   * - core
+     - 1.080 to 167.400 um by 1.080 to 128.520 um (1.08 um margin on every side)
+   * - orientation
+     - R0 only
+   * - standard cells
+     - 54,773, of which 5,656 sequential, and 2 tie cells
+   * - SRAMs
+     - 8 ``fakeram_256x64``
+   * - tap and filler cells
+     - 4,182 and 256,879
+   * - instances in all
+     - 315,844
+
+(Counts from report section ``instances``.)
+
+Every instance is placed in R0. A flip about the vertical axis would run the pass-through east to west, and a flip about the horizontal axis would move the pass-through band and the north pins to the other edges and shift the supply pins off the row's grid.
+
+The instances cannot abut. The stream pins in the middle of the west edge and the record pins in the middle of the east edge lie at the die edge, and the abstract obstructs M1 to M7 over the whole outline, so these pins can only be reached from a channel between two instances. The pass-through pins face each other across that channel at the same heights and are joined by straight M4 wires.
+
+The instance pitch should be a multiple of the supply pins' period of 21.6 um, so that one M9 grid serves the whole row. The smallest such pitch is 172.80 um (eight periods), which leaves a channel of 4.32 um. That channel has to carry the 118 stream pins of one instance and the 65 record pins of its west neighbour out of the row, on about 277 vertical tracks of M3, M5 and M7 (pitches 0.036, 0.048 and 0.064 um). A row at this pitch has not been routed.
+
+Pins
+----
+
+Every signal pin is a rectangle at the die edge, 0.192 um deep into the die and 0.024 um wide, on M4 on the west and east edges and on M5 on the north edge. The south edge has no pins. Positions are pin centres, y on the west and east edges and x on the north edge, and every bus is placed with bit 0 at the low end.
+
+.. list-table:: Pins by edge and layer (report section ``pins``)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - Pins
+     - Pitch
+     - From
+     - To
+   * - north
+     - M5
+     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18
+     - 0.192
+     - 70.764
+     - 74.028
+   * - north
+     - M5
+     - ``clk``, ``rst_n``
+     - 2
+     - 0.192
+     - 84.252
+     - 84.444
+   * - north
+     - M5
+     - ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_write``, ``reg_ack``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
+     - 77
+     - 0.192
+     - 152.604
+     - 167.196
+   * - west
+     - M4
+     - ``pt_in_data[255:0]``, ``pt_in_valid``
+     - 257
+     - 0.096
+     - 1.596
+     - 26.172
+   * - west
+     - M4
+     - ``spec_tvalid``, ``spec_tready``, ``spec_tdata[63:0]``, ``spec_tuser[7:0]``, ``spec_tlast``
+     - 75
+     - 0.192
+     - 53.484
+     - 67.692
+   * - west
+     - M4
+     - ``peak_tvalid``, ``peak_tready``, ``peak_tdata[31:0]``, ``peak_tuser[7:0]``, ``peak_tlast``
+     - 43
+     - 0.192
+     - 67.884
+     - 75.948
+   * - east
+     - M4
+     - ``pt_out_data[255:0]``, ``pt_out_valid``
+     - 257
+     - 0.096
+     - 1.596
+     - 26.172
+   * - east
+     - M4
+     - ``rec_valid``, ``rec_data[63:0]``
+     - 65
+     - 0.192
+     - 58.572
+     - 70.860
+
+The block has 794 signal pins: 97 on the north edge, 375 on the west edge and 322 on the east edge. The record pins lie at heights between those of the stream pins, 0.096 um from the nearest of them, so no east pin other than the pass-through faces a west pin.
+
+Pass-through
+------------
+
+``pt_in_data[i]`` on the west edge and ``pt_out_data[i]`` on the east edge are at the same height for every bit, and so are ``pt_in_valid`` and ``pt_out_valid``. The bus spends exactly two ``clk`` cycles in each instance, so it leaves the eighth instance's east edge 16 cycles after it enters the first.
+
+.. list-table:: Pass-through pairs (report section ``pass-through pairs``)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - pairs
+     - 257
+   * - heights, west and east
+     - 1.596 um (bit 0) to 26.172 um (valid)
+   * - step in bit order
+     - 0.096 um (two M4 tracks)
+   * - largest west-east mismatch
+     - 0.000 um
+
+Supply pins and grid
 --------------------
 
-The ``pt_in_*`` pins on the west edge and the ``pt_out_*`` pins on the east edge are placed in bit order at the same heights, at a pitch of 0.096 um on M4. Neighbouring instances abut or are joined by straight M4 wires, with no crossing. The bus spends exactly two ``clk`` cycles in each instance, so it arrives at the eighth instance's east edge 16 cycles after it leaves the front end.
+The block's supply pins are its M9 straps, eight for ``VDD`` and eight for ``VSS``, each 1.6 um wide and running north-south from y 1.071 to 128.529 um. Below them the block's own grid has horizontal M8 straps of the same width and period, which connect to the M9 pins inside the block. The M8 straps are not pins.
 
-The spectrum and peak streams enter in the middle of the west edge, and the records leave in the middle of the east edge. The register port, scan ports, clocks and resets are on the north edge, with ``clk`` at its centre and the register port at its east end. The instance must not be flipped about the vertical axis, because the pass-through would then run east to west.
+.. list-table:: Supplies on M8 and M9 (report section ``supplies on M8 and M9``)
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - Net
+     - Layer
+     - Shapes
+     - Direction
+     - Centres
+     - Extent
+   * - ``VDD``
+     - M9, pins
+     - 8
+     - vertical
+     - x = 9.680 + 21.6 k, to 160.880
+     - y 1.071 to 128.529
+   * - ``VSS``
+     - M9, pins
+     - 8
+     - vertical
+     - x = 6.480 + 21.6 k, to 157.680
+     - y 1.071 to 128.529
+   * - ``VDD``
+     - M8, straps
+     - 6
+     - horizontal
+     - y = 9.680 + 21.6 k, to 117.680
+     - x 4.532 to 167.076
+   * - ``VSS``
+     - M8, straps
+     - 6
+     - horizontal
+     - y = 6.480 + 21.6 k, to 114.480
+     - x 3.508 to 166.052
+
+The top level must connect ``VDD`` and ``VSS`` to every M9 pin, with its own M9 straps laid on the pins or with vias from the layer above. At an instance pitch that is a multiple of 21.6 um the pins of all eight instances fall on one grid of that period.
+
+Keep-outs
+---------
+
+The abstract obstructs M1 to M7 and the threshold-voltage implant layers over the whole outline, so the top level places no cell and routes no wire on these layers inside it. On M8 the only obstructions are the twelve straps above, so the top level can route over the block in the 16.8 um between a ``VDD`` strap and the next ``VSS`` strap, below y 5.68 um and above y 118.48 um. On M9 the only shapes are the supply pins, and top-level M9 over the block must keep its spacing to them. Signal pins must be reached from outside the outline on their own layer.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Period
-     - Note
+     - Uncertainty, setup and hold
+     - Pin
    * - ``clk``
      - 1.0 ns
-     - stream, record and pass-through budgets count from the mean arrival at the port registers
+     - 30 ps and 10 ps
+     - north, M5, x 84.252
    * - ``cfg_clk``
-     - 5.0 ns
-     - asynchronous to ``clk``, register port only
+     - 5.0 ns, asynchronous to ``clk``
+     - 100 ps and 10 ps
+     - north, M5, x 152.604
 
-Both resets are asynchronous at the pins and synchronized inside the block. Both clocks must run during a reset. The minimum lengths are in the interface document.
+Both clocks must run while either reset is asserted. The two clocks may have any phase relation, because every crossing between them is synchronized inside and bounded to one ``clk`` period by the block's own constraints.
+
+The insertion delay is the arrival of the clock's rising edge at the register clock pins, counted from the clock pin of the block, with the block's extracted parasitics at each corner and the ``BUFx2_ASAP7_75t_R`` port driver of the constraints. The SRAM clock pins are not included.
+
+.. list-table:: Clock insertion delay, ps (report section ``clock insertion delay``)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean
+     - ``clk`` range
+     - ``cfg_clk`` mean
+     - ``cfg_clk`` range
+   * - SS
+     - 393.5
+     - 332.2 to 447.9
+     - 105.7
+     - 103.6 to 107.8
+   * - TT
+     - 287.0
+     - 237.2 to 333.6
+     - 74.7
+     - 72.8 to 76.7
+   * - FF
+     - 227.3
+     - 182.9 to 269.3
+     - 57.3
+     - 55.3 to 59.4
+
+The means are over 5,477 registers on ``clk`` and 80 on ``cfg_clk``. The port registers on ``clk`` are within 29.8 ps of the mean at SS (port-register check in run ``signoff_final``). Because every port budget counts from the mean arrival at the registers, the SoC's clock tree should reach the block's ``clk`` pin earlier than its own registers by the mean insertion delay of the corner. The Liberty models carry the insertion delay as clock-tree paths of each clock pin.
 
 Port budgets
 ------------
 
-The block's own constraints (``constraints/func.sdc`` with ``constraints/func_scan.sdc``, and ``constraints/shift.sdc``) give every port budget as the share of the cycle that the block uses inside. The SoC keeps the rest.
+Every port budget is an external delay counted from the clock's mean arrival at the block's registers: the SoC uses the external delay outside, and the block uses the rest of the period inside, less its clock uncertainty. Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every port with a 5 fF load. Minimum external delays are 0 ps on every port, so an input must not change before the reference edge, and the SoC's capture of an output must need no hold time past that edge. The figures are those of the block's constraints and of the sign-off limits, which agree.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Outside, max
+     - Inside
+   * - ``spec_tvalid``, ``spec_tdata``, ``spec_tuser``, ``spec_tlast``, ``peak_tvalid``, ``peak_tdata``, ``peak_tuser``, ``peak_tlast``
+     - in
+     - ``clk``
+     - 400 ps
+     - 600 ps
+   * - ``spec_tready``, ``peak_tready``
+     - out
+     - ``clk``
+     - 450 ps
+     - 550 ps
+   * - ``rec_valid``, ``rec_data``
+     - out
+     - ``clk``
+     - 450 ps
+     - 550 ps
+   * - ``pt_in_valid``, ``pt_in_data``
+     - in
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``pt_out_valid``, ``pt_out_data``
+     - out
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - ``cfg_clk``
+     - 2.0 ns
+     - 3.0 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - ``cfg_clk``
+     - 2.0 ns
+     - 3.0 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - in, out
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - in, out
+     - ``cfg_clk``
+     - 500 ps
+     - 4.5 ns
+
+.. list-table:: Shift mode, both clocks at 10 ns
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Outside, max
+     - Inside
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - in, out
+     - ``clk``
+     - 3.0 ns
+     - 7.0 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - in, out
+     - ``cfg_clk``
+     - 3.0 ns
+     - 7.0 ns
+
+In the functional mode the scan ports carry no data, and their budgets exist so that every port is constrained in every mode. The other ports are timed in the functional mode only. ``scan_en`` and ``scan_mode`` are held by case analysis in each mode and are not timed.
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Outside share of the cycle
-   * - ``spec_*``, ``peak_*`` inputs
-     - 400 ps
-   * - ``spec_tready``, ``peak_tready``, ``rec_*``
-     - 450 ps
-   * - ``pt_*``
-     - 500 ps in, 500 ps out
-   * - ``reg_*``
-     - 2.0 ns each way on ``cfg_clk``
-   * - ``scan_in``, ``scan_out``
-     - 3.0 ns each way in shift mode; 500 ps each way in functional mode, where they carry no data
+   * - Reset
+     - Asserted
+     - Minimum length
+     - Domain
+   * - ``rst_n``
+     - low
+     - 16 ``clk`` cycles (3.2 ``cfg_clk`` cycles)
+     - compute
+   * - ``cfg_rst_n``
+     - low
+     - 4 ``cfg_clk`` cycles (20 ``clk`` cycles)
+     - register port, ``cfg_clk`` side
 
-Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
+Both resets are asserted asynchronously and released through a two-flop synchronizer inside the block, so the SoC may drive them from any domain. The block bounds the path from each reset pin to its synchronizer to 1.0 ns and gives it no hold relation. The two resets may be asserted alone or together, in any order. ``rst_n`` must not change within 20 ps of a ``clk`` edge if the ready outputs are to rise exactly at the third edge after the release (*Echo validator interface*, section Resets).
 
-Power
------
+Power and IR drop
+-----------------
 
-``VDD`` and ``VSS`` are M9 straps across the block. Signals use M2 to M7 only, so the SoC can route over the block on M8 and M9 only where its own grid allows. The static drop budget is 3% per rail, and the block's share is stated with its sign-off figures in the README. The SRAM models are typical-only, so SRAM power and delay figures are estimates.
+Power is 26.0 mW at TT on the bench's sustained workload (one point every 1,024 cycles, 19.5 us), from the whole sign-off run ``signoff_final``. The SRAMs' share is an estimate: each is charged 1.5 mW on top of what its typical Liberty states. Glitch power is left out, because the activity comes from a simulation without cell delays.
 
-Views
------
+.. list-table:: Power at TT, run ``signoff_final`` (estimate)
+   :header-rows: 1
 
-``make views`` writes the hand-off views into ``build/views``: GDS, LEF, the final netlist, Liberty timing models at the SS and FF corners (each written in a session with only its own corner loaded), SPEF, and the SDC of each mode (``echo_validator.sdc`` for the functional mode, ``echo_validator_shift.sdc`` for scan shift). The clone map of the broadcast registers is kept in ``runs/``.
+   * - Group
+     - mW
+   * - clock tree
+     - 2.8
+   * - sequential cells
+     - 3.1
+   * - combinational cells
+     - 4.1
+   * - eight SRAMs: 3.9 from their Liberty and 8 x 1.5 added
+     - 15.9
+   * - block
+     - 26.0
+
+At the 0.70 V of the typical corner this is 37 mA an instance, and 208 mW for the row of eight.
+
+The static IR drop budget is 3% on each rail in all, 21 mV at 0.70 V. The block's share was found with ideal supplies at its eight M9 pins of each rail, and the rest is left for the top-level grid and the levels above.
+
+.. list-table:: Static IR drop, run ``signoff_final`` (estimate)
+   :header-rows: 1
+
+   * - Rail
+     - Budget
+     - Block
+     - Worst point in the block
+     - Left for the levels above
+   * - ``VDD``
+     - 3% (21.0 mV)
+     - 1.06% (7.4 mV)
+     - 67.6, 57.5
+     - 1.94% (13.6 mV)
+   * - ``VSS``
+     - 3% (21.0 mV)
+     - 1.15% (8.0 mV)
+     - 68.3, 57.8
+     - 1.85% (13.0 mV)
 
 Test
 ----
 
-In functional mode ``scan_en`` and ``scan_mode`` must be tied low. In shift mode both clocks run at 100 MHz with both at 1. The eight chains (seven on ``clk``, one on ``cfg_clk``) are listed in the scan report of the run.
+Every flip-flop except those of the two reset synchronizers is a scan flop on one of eight chains, stitched after placement. Each scan flop inverts the shifted bit, so a chain of odd length returns its pattern inverted.
+
+.. list-table:: Scan chains (report section ``scan chains``)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Input
+     - Output
+     - Flops
+   * - 0 to 5
+     - ``clk``
+     - ``scan_in[0]`` to ``scan_in[5]``
+     - ``scan_out[0]`` to ``scan_out[5]``
+     - 782 each
+   * - 6
+     - ``clk``
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 783, returns inverted
+   * - 7
+     - ``cfg_clk``
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 78
+
+The chains hold 5,553 flops. Shift simulation through all eight chains passes on the final netlist (own checks of run ``signoff_final``).
+
+In the functional mode the test controller must hold ``scan_en`` and ``scan_mode`` at 0. ``scan_in`` is then ignored, and ``scan_out`` carries the inverted state of each chain's last flop, which has no specified value.
+
+For shift the test controller must:
+
+- drive ``scan_en`` and ``scan_mode`` to 1 and let them settle before the next clock edge, because neither is timed in either mode;
+- run ``clk`` and ``cfg_clk`` at 100 MHz at most;
+- hold ``rst_n`` and ``cfg_rst_n`` high, so that capture sees the functional logic and not the synchronous resets;
+- drive ``scan_in[7:0]`` and sample ``scan_out[7:0]`` within the shift-mode budgets above, and shift 783 cycles to load or unload every chain.
+
+``scan_en`` also drives the test enable of every clock gate, so every gated clock runs in shift. ``scan_mode`` is read by no cell.
+
+Hand-off views
+--------------
+
+The views are built with ``make views``. What each holds is described in the README, section Hand-off views.

@@ -64,3 +64,21 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make bench` | the twelve bench runs through `signoff` |
 
 `build/` is the only output folder, and every stage is redone when the content of its inputs changes.
+
+## Hand-off views
+
+`make views` builds the hand-off views from the final database (`build/flow/6_final.odb`), each in an OpenROAD session of its own, and then checks them against the RTL's ports with `scripts/check_views.sh`. The GDS is written to `build/flow/6_final.gds` and every other view to `build/flow/views/`. A view is rebuilt when the final database, the constraints or the script that writes it changes. The figures of the integration notes (*Echo validator integration*) are printed by `make integration-figures` into `build/flow/reports/integration_figures.txt`.
+
+| View | File | Contents |
+|---|---|---|
+| layout | `6_final.gds` | the whole layout, streamed from the final DEF with the kit's cell layouts and checked against the DEF (the SRAMs have no layout in the kit and stay empty cells) |
+| abstract | `echo_validator.lef` | the 168.48 x 129.60 um outline, 794 signal pins on M4 (west and east edges) and M5 (north edge), and `VDD` and `VSS` as eight M9 straps each. M1 to M7 and the implant layers are obstructed over the whole outline, and M8 only at the grid's straps, so the SoC can route on M8 and M9 between the straps |
+| netlist | `echo_validator.v` | the final netlist without tap and filler cells |
+| parasitics | `echo_validator.spef` | RCX extraction of the routed database with the kit's rules, one set that serves the slow and the fast corner |
+| constraints, functional | `echo_validator.sdc` | the functional mode with the scan ports' budgets, written after the parasitics are read, so that port delays refer to the register nearest the mean clock arrival |
+| constraints, shift | `echo_validator_shift.sdc` | the scan shift mode, both clocks at 10 ns |
+| timing models | `echo_validator_ss.lib`, `echo_validator_ff.lib` | setup and hold arcs of every input and clock-to-output arcs of every output on its clock (`scan_in[7]`, `scan_out[7]` and the register port on `cfg_clk`), and each clock's insertion delay, at SS and FF from the functional constraints and the extracted parasitics |
+
+The timing models are written one corner a session, because with both corners loaded the fast model took the slow corner's clock-to-output. They are built without the port driving cell, which the SoC sets itself, and without on-chip variation, which the model writer leaves out. No port path runs through an SRAM's data output, which `flow/write_liberty.tcl` checks before it writes a model, so the SRAMs' 10% derate is never needed at the SoC. `rst_n` and `cfg_rst_n` have a setup arc only, because they have no hold relation, and `scan_en` and `scan_mode` have no arc, because they are held by case analysis. The SRAM has only a typical timing view, which both models use, so every figure that rests on the SRAM (its clock pins' load on the tree and its internal paths) is an estimate.
+
+The clone map of the broadcast registers (`runs/clone_map.tsv`) lists every copy with its loads and place. The flow writes it at stage `3_2_clone` into `build/flow/reports/clone_map.tsv`, and `make records` copies it into `runs/`, so it must be copied again whenever the flow is rerun from that stage.
