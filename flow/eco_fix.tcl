@@ -51,12 +51,8 @@ proc report_slack {file} {
   puts [exec cat $file]
 }
 
-# Nets that the resizer changes are estimated from placement with the scale that the repair
-# stage measured (extracted over estimated wire capacitance, 1.204); every other net keeps
-# its extracted parasitics.
-set wire_scale 1.204
-set_wire_rc -signal -resistance [expr {3.23151e-02 * $wire_scale}] \
-  -capacitance [expr {1.73323e-01 * $wire_scale}]
+# Nets that the resizer changes are estimated from placement with the wire values fitted to
+# the extraction (flow/layer_rc.tcl); every other net keeps its extracted parasitics.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 foreach corner {slow fast typical} {

@@ -116,8 +116,7 @@ set estimated [wire_capacitance $path_nets]
 set wire_scale [expr {max(1.0, $extracted / $estimated)}]
 puts [format "wire scale %.3f over %d nets (%.1f fF extracted, %.1f fF estimated)" \
   $wire_scale [llength $path_nets] $extracted $estimated]
-set_wire_rc -signal -resistance [expr {3.23151e-02 * $wire_scale}] \
-  -capacitance [expr {1.73323e-01 * $wire_scale}]
+scale_signal_wires $wire_scale
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 foreach corner {slow fast typical} {

@@ -17,7 +17,8 @@ set_layer_rc -via V5 -resistance 1.222e-02
 set_layer_rc -via V6 -resistance 8.55e-03
 
 # extracted wire against Steiner length, least squares over the same signal nets
-set_wire_rc -signal -resistance 3.5867e-02 -capacitance 2.0954e-01
+set ::signal_wire_rc {3.5867e-02 2.0954e-01}
+set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
 
 # extracted wire against Steiner length over 698 clock nets
 # Clock nets run mostly on M2 and M3, so M5's resistance is half of what extraction gives.

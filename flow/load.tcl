@@ -24,6 +24,12 @@ proc free_scan_enable {} {
   set_false_path -from [get_ports {scan_en scan_mode}]
 }
 
+# fitted placement wire values, scaled by a measured routed-to-estimated ratio
+proc scale_signal_wires {scale} {
+  lassign $::signal_wire_rc resistance capacitance
+  set_wire_rc -signal -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+}
+
 proc load_stage {name} {
   read_libraries
   read_db $::env(BUILD_DIR)/$name.odb
