@@ -245,6 +245,13 @@ early: $(BUILD_DIR)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early -j $(SIGNOFF_JOBS) | tee build/signoff_early.log
 	! grep -q "^SIGNOFF FAIL" build/signoff_early.log
 
+# issue select against the RTL before its change, then a mutant that the proof must refute
+.PHONY: issue-select-equiv
+issue-select-equiv:
+	tests/issue_select_equiv.sh
+	! tests/issue_select_equiv.sh --bad-reset | tee build/issue_select_equiv/bad_reset.out
+	grep -q "counterexample trace" build/issue_select_equiv/bad_reset.out
+
 # whole sign-off: the flow to GDS, the views, the own checks on the final database, then the
 # command itself
 .PHONY: own-checks signoff

@@ -87,3 +87,65 @@ The plan was reviewed against the requirements before design work, by working co
      - medium
      - ``CONTROL.hold`` makes a starting buffer copy the most recently loaded set until software clears it.
      - bench run ``active_sets`` (hold set, gains written across two point starts, hold cleared)
+
+Issue select decoded a cycle ahead
+----------------------------------
+
+After RTL freeze the up-entry select of ``peak_buffer`` was changed to close setup at the slow corner. The whole sign-off run of the previous database missed it by 48.2 ps on 27 endpoints, all from ``channel`` through the entry select and the 13-entry issue multiplexer (30 logic levels) into ``issue_up_bin`` and ``issue_up_power``. The revised RTL adds a one-hot register ``issue_pick`` of ``2 x PEAKS`` bits, loaded from the next state of ``issue_bank`` and ``issue_step``. The step multiplexer is then an AND-OR of flops, and ``complete`` reaches only the last 2:1 multiplexer, which chooses the first entry of the bank being written. The change was read against the requirements, the plan, this specification and the interface document, and the revised module was proven equivalent to the one before the change.
+
+The proof is a miter of both versions of ``peak_buffer`` at ``PEAKS`` = 13 with shared inputs, run by SymbiYosys with yices as a k-induction of depth 6 (three clock cycles, because the clock gates' latch model needs two formal steps a cycle). Every input is free after a reset edge, including ``rst_n`` in mid-traffic, ``scan_en``, ``tlast`` in any beat and the matching inputs, so complete while the issue is running, framing errors, the end of the issue and back-to-back sets are all covered. The following are proven in every reachable state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Result
+   * - every output of the two versions, in every cycle (``issue_up_bin`` and ``issue_up_power`` with ``issue_valid`` low too)
+     - equal
+   * - every register of the old version and its counterpart in the new one, the 52 entries included
+     - equal
+   * - ``issue_pick`` against the one-hot decode of ``PEAKS x issue_bank + issue_step[5:1]``
+     - equal
+   * - ``issue_step``
+     - at most ``2 x PEAKS - 1`` (25), and at most ``2 x (PEAKS - 1)`` while ``issue_running``
+
+The issue ends with ``issue_step`` at 25, not 24, because the step is counted on in the cycle of the last load, and it holds there. Its upper bits give entry 12, so neither version ever selects a down entry, and the case in which the new version would select nothing is unreachable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - P1
+     - The outputs of ``peak_buffer``, ``issue_up_bin`` and ``issue_up_power`` included, are equal to those of the RTL before the change in every cycle, so the record latency (13 cycles, equal for every channel) and the 1,024-cycle point are unchanged.
+     - none
+     - none needed
+     - ``make issue-select-equiv`` (proof passed by k-induction in 44 s)
+   * - P2
+     - ``issue_pick`` is reset to entry 0 of bank 0, which is the decode of the reset values, and is a plain clocked register with a synchronous reset outside every clock gate, so its 26 flops are scanned like the others and need no test multiplexer.
+     - none
+     - none needed
+     - reading of the RTL against Test structures and Resets, ``make issue-select-equiv`` (the equality from the first edge after reset)
+   * - P3
+     - Each ``issue_pick`` bit gates all 30 bits of its entry, about 31 loads before buffering. The flop reaches the ``issue_up_bin`` and ``issue_up_power`` registers before any register of the pair array or selector, so it is outside the 24-load limit, as was ``issue_step``, whose bits drove the whole multiplexer tree before. The flops that do feed the pair array are unchanged.
+     - low
+     - none needed. The fanout check decides this on the next placed database.
+     - reading of Register cloning and of the fanout check's scope (not run)
+   * - P4
+     - ``step_next`` and ``bank_next`` repeat the next-state logic of ``issue_step`` and ``issue_bank`` in a second place. An edit to the issue counter that misses them would select the wrong entry without any other symptom.
+     - low
+     - The proof is the guard. It must be rerun after any change to the issue counter.
+     - ``make issue-select-equiv``
+   * - P5
+     - The new path from ``channel`` through ``complete`` into the ``issue_pick`` inputs, and the timing gain at the 27 endpoints, have not been measured.
+     - open
+     - synthesis and timing on the revised RTL
+     - whole sign-off run of the next database (not run)
+
+The proof fails as it must on bad inputs. ``tests/issue_select_equiv.sh --bad-reset`` proves a copy whose ``issue_pick`` leaves reset on entry 12 of bank 1, and the base case fails one step after the first edge, with a trace, on the ``issue_pick`` decode. A copy in which the first entry of the two banks was swapped was also run by hand: the base case passed and the induction failed on the equality of the outputs, so sby gave an undecided result, which the script counts as a failure.
+
+Not run for this change: the bench, synthesis, the flow, timing at any corner, the fanout and scan checks on a database, and the proof at any other ``PEAKS`` than 13. The four-state Icarus run ``scripts/fourstate_check.sh`` was repeated on the revised RTL and passed, with 2,107 ``clk`` cycles checked and none with an unknown output.
