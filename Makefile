@@ -269,7 +269,7 @@ signoff: own-checks route-bad-inputs views check-views-bad
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff -j $(SIGNOFF_JOBS) | tee build/signoff.log
 	! grep -q "^SIGNOFF FAIL" build/signoff.log
 
-ci: model-test cases fourstate ci-function ci-place check-floorplan-bad-pin early
+ci: model-test cases fourstate issue-select-equiv ci-function ci-place check-floorplan-bad-pin early
 
 # figures of the integration notes, from the final database
 .PHONY: integration-figures
