@@ -66,6 +66,115 @@ foreach {inst gated_net} $sram_clocks {
 global_connect
 detailed_placement
 
+# port registers
+set port_registers {}
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^scan_(en|mode)$} [get_full_name $port]]} {
+    lappend inputs $port
+  }
+}
+foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 5000] {
+  set cell [get_cells -of_objects [$path_end pin]]
+  dict set port_registers [get_full_name $cell] $cell
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000] {
+  set cell [get_cells -of_objects [[[$path_end path] start_path] pin]]
+  dict set port_registers [get_full_name $cell] $cell
+}
+
+# port register clock
+# The port registers are ungated, so they sit on the tree builder's register tree, whose root
+# hangs below a chain of delay buffers that balances it against the gated branches of the
+# macro tree. Most registers are gated, and that chain left every port register late, 7 to
+# 25 ps after the register mean at the slow corner. The register tree's root is therefore
+# moved along the chain, one buffer at a time, until the port registers straddle the mean.
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return NULL
+  }
+  return [[$net getFirstOutput] getInst]
+}
+
+proc single_load {inst} {
+  set net [[$inst findITerm Y] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getITerms]] == 2}]
+}
+
+proc port_register_offsets {} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set mean [dict get $means slow]
+  set low Inf
+  set high -Inf
+  dict for {pin corners} $latencies {
+    if {![dict exists $::port_registers [get_full_name [$pin instance]]]} continue
+    set offset [expr {([dict get $corners slow] - $mean) * 1e12}]
+    set low [expr {min($low, $offset)}]
+    set high [expr {max($high, $offset)}]
+  }
+  return [list $low $high]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set roots {}
+dict for {name cell} $port_registers {
+  if {$cell eq ""} continue
+  set inst [sta::sta_to_db_inst $cell]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set path {}
+  set driver [clock_driver $clock_pin]
+  while {$driver ne "NULL" && [$driver findITerm A] ne "NULL" && [$driver findITerm Y] ne "NULL"} {
+    lappend path $driver
+    set driver [clock_driver [$driver findITerm A]]
+  }
+  while {[llength $path] > 1 && [single_load [lindex $path end]]} {
+    set path [lrange $path 0 end-1]
+  }
+  if {[llength $path]} {
+    dict incr roots [lindex $path end]
+  }
+}
+set register_root [lindex [lsort -stride 2 -index 1 -integer -decreasing $roots] 0]
+puts "register tree root [$register_root getName], above [dict get $roots $register_root] port registers"
+
+set chain_master [$register_root getMaster]
+for {set round 0} {$round < 4} {incr round} {
+  lassign [port_register_offsets] low high
+  set centre [expr {($low + $high) / 2}]
+  set root_input [$register_root findITerm A]
+  set upper [clock_driver $root_input]
+  set step_inst [expr {$upper ne "NULL" && [single_load $upper] ? $upper : $register_root}]
+  set step [expr {([get_property [get_pins [$step_inst getName]/Y] arrival_max_rise] \
+    - [get_property [get_pins [$step_inst getName]/A] arrival_max_rise])}]
+  puts [format "port registers %+.1f to %+.1f ps from the register mean, chain buffer %.1f ps" $low $high $step]
+  if {$centre > $step / 2 && $step_inst eq $upper} {
+    set upper_output [[$upper findITerm Y] getNet]
+    set net [[$upper findITerm A] getNet]
+    $root_input disconnect
+    odb::dbInst_destroy $upper
+    odb::dbNet_destroy $upper_output
+    $root_input connect $net
+  } elseif {$centre < -$step / 2} {
+    set net [$root_input getNet]
+    set delay [odb::dbInst_create $block $chain_master [$register_root getName]_delay$round]
+    set delay_net [odb::dbNet_create $block [$delay getName]_out]
+    $delay_net setSigType CLOCK
+    $root_input disconnect
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delay_net
+    $root_input connect $delay_net
+    lassign [$register_root getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+  } else {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 # timing after the tree
 # Port delays count from the registers' mean clock arrival, so the SDC is read again now
 # that the tree exists. Reading it also restores the platform's wire values.
@@ -156,6 +265,12 @@ detailed_placement
 # legalizing the hold cells costs setup
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# The first hold pass can leave a few shift paths of the ungated registers unrepaired
+# (RSZ-0064). A second pass on the legalized database repairs them with a few dozen cells.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 global_connect
 detailed_placement
 optimize_mirroring
@@ -195,20 +310,6 @@ foreach pin [get_pins -hierarchical */clk] {
 close $out
 
 # port register arrivals
-set port_registers {}
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![regexp {^scan_(en|mode)$} [get_full_name $port]]} {
-    lappend inputs $port
-  }
-}
-foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 5000] {
-  dict set port_registers [get_full_name [get_cells -of_objects [$path_end pin]]] 1
-}
-foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000] {
-  set start [[[$path_end path] start_path] pin]
-  dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
-}
 lassign [::clock_arrival::measure clk] name latencies means
 set out [open $reports/cts_port_skew.rpt w]
 dict for {corner mean} $means {
