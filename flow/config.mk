@@ -76,4 +76,7 @@ export MAX_POWER_LAYER = M9
 
 # placement
 export PLACE_DENSITY = 0.60
-export SETUP_SLACK_MARGIN = 0
+# Repair before routing aims 15 ps past zero, because the previous build's extracted setup
+# after detailed routing came out below its global-route figure on the same paths, and the
+# fitted wire values (flow/layer_rc.tcl) take out the capacitance part of that gap only.
+export SETUP_SLACK_MARGIN = 15

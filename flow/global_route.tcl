@@ -105,6 +105,10 @@ scale_signal_wires $wire_scale
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# Setup repair resized and removed buffers after the electrical repair, which left one
+# 89-load net at 359 ps of slew against the 320 ps limit, so the electrical repair runs again.
+repair_design
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
