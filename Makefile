@@ -61,7 +61,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.hash
 synth: $(BUILD_DIR)/1_synth.v
 
 # own stages after synthesis: name, script, stage before, its result
-STAGE_FILES = flow/config.mk flow/load.tcl constraints/func.sdc constraints/interfaces.sdc
+STAGE_FILES = flow/config.mk flow/load.tcl flow/layer_rc.tcl constraints/func.sdc constraints/interfaces.sdc
 
 define stage
 $(BUILD_DIR)/$(1).hash: $(BUILD_DIR)/$(3).hash
