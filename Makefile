@@ -265,7 +265,7 @@ own-checks: $(BUILD_DIR)/6_final.gds check-port-skew check-port-skew-bad
 	SCAN_ODB=$(BUILD_DIR)/6_final.odb SCAN_WORK=build/scan_shift_final scripts/scan_shift_check.sh
 	scripts/fourstate_check.sh
 
-signoff: own-checks route-bad-inputs views check-views-bad
+signoff: own-checks route-bad-inputs views check-views-bad integration-figures
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff -j $(SIGNOFF_JOBS) | tee build/signoff.log
 	! grep -q "^SIGNOFF FAIL" build/signoff.log
 

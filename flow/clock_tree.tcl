@@ -38,6 +38,114 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -no_obstruction_aware -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# registers on branch nets
+# A few registers sit on a branch net of a gated tree beside its leaf buffers, on a wire that
+# spans the whole subtree (u_pair_selector.group_first at 80 ps of slew at SS). Each moves to
+# the nearest leaf buffer's net on the same branch, a level down like its neighbours.
+set moved_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf_buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend leaf_buffers [$iterm getInst]
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $leaf_buffers] || ![llength $registers]} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best NULL
+    set best_distance Inf
+    foreach buffer $leaf_buffers {
+      set output [[$buffer findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] >= 30} continue
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+      if {$distance < $best_distance} {
+        set best $output
+        set best_distance $distance
+      }
+    }
+    if {$best ne "NULL"} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_registers
+    }
+  }
+}
+puts "registers moved from branch nets to leaf nets: $moved_registers"
+
+# far leaf sinks
+# The gated trees of the pair selector leave some leaf buffers up to 85 um from part of their
+# sinks, at up to 92 ps of clock slew at SS. Sinks over 30 um from their leaf buffer get a
+# copy of that buffer at their centre, on the same input net, so their depth stays the same.
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set leaf [$driver getInst]
+  set leaf_input [$leaf findITerm A]
+  if {$leaf_input eq "NULL" || [$leaf_input getNet] eq "NULL"} continue
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {[ord::dbu_to_microns [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]] > 30} {
+      lappend far $iterm
+    }
+  }
+  # far sinks in groups of at most 25 um from each group's first sink
+  set groups {}
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] seed_x seed_y members
+      if {[ord::dbu_to_microns [expr {abs($x - $seed_x) + abs($y - $seed_y)}]] <= 25} {
+        lset groups $index 2 [concat $members [list $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  set count 0
+  foreach group $groups {
+    set members [lindex $group 2]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set copy [odb::dbInst_create $block $leaf_master [$leaf getName]_far$count]
+    set copy_net [odb::dbNet_create $block [$net getName]_far$count]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [$leaf_input getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+    incr count
+    incr split_leaves
+  }
+}
+puts "leaf buffers copied for far sinks: $split_leaves"
+
 # SRAM clock buffers
 # Each bank's clock gate is a sink of the register tree and drives one strong buffer placed
 # in the channel beside the SRAM's clock pin, to keep the 25 fF pin off a shared leaf.
