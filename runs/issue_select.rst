@@ -116,7 +116,27 @@ The global-route congestion map of the trial (``global_route_congestion.png`` in
 What was not run
 ----------------
 
-The trial stopped at detailed routing. The flow of the later commits (fitted wire values, the 15 ps setup margin, the port-register step and the clock-pin slew steps of the clock-tree stage) reached detailed placement in a clean clone of 61fedac and the clock-tree stage in a scratch folder on the trial's placement (below). No routed database, routed repair, fill, GDS, hand-off view or whole ``signoff`` run of the new RTL exists.
+The trial stopped at detailed routing. The flow of the later commits (fitted wire values, the 15 ps setup margin, the port-register step and the clock-pin slew steps of the clock-tree stage) reached global route in a clean clone of 61fedac (run ``clean_61fedac``, ``make signoff`` on 8 threads), whose detailed routing was stopped when the session ended, and the clock-tree stage in a scratch folder on the trial's placement. No routed database, routed repair, fill, GDS, hand-off view or whole ``signoff`` run of the new RTL exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of ``clean_61fedac``
+     - Setup at SS
+     - Hold at SS, TT, FF
+     - Other
+   * - detailed placement
+     - +4.1 ps
+     -
+     - 35,152 standard cells, 0.4% SLVT
+   * - clock tree (315 s, 1.8 GB)
+     - +15.0 ps
+     -
+     - worst clock-pin slew 35.8 ps at SS; port registers within 16.8, 15.2, 14.1 ps of the mean at SS, TT, FF
+   * - global route (176 s, 2.1 GB)
+     - +0.7 ps (TNS 0)
+     - -0.4, -13.8, -21.4 ps
+     - no overflow, no slew or capacitance violation, routed-to-estimated wire ratio 1.037 on the 300 worst paths
 
 Clock tree of the later commits, on the trial's scan-stitched database (estimate on placement wires, 4 threads):
 

@@ -107,5 +107,24 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      - 0 (``signoff`` drc, routing)
      - 7,222
      - 40,947 after buffers and ties, per ``signoff``
-
-Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), ``cts_groute.rst`` (the first clock tree), ``clock_tree.rst`` (the second tree, with clones and chains), ``global_route.rst`` (layer adjustments and repair at global route), ``detail_route.rst`` (the first detailed route), ``signoff_routed.rst`` (the first whole ``signoff`` run) and ``eco_timing.rst`` (the repair stages on the routed database and the final whole run).
+   * - ``trial_issue_select``
+     - RTL of ba7fd37, flow of ba7fd37, scratch folder
+     - detailed routing (flow extraction, no routed repair)
+     - -2.0 (extracted; -15.0 at global route)
+     - -2.4
+     - -47.3 ps (FF), -72.4 ps (SS)
+     - 0
+     - 0 (router)
+     - 10,797 after placement
+     - 34,429 standard cells before the tree
+   * - ``clean_61fedac``
+     - RTL of ba7fd37, flow of 61fedac, clean clone
+     - global route (detailed routing stopped at the session's end)
+     - +0.7 (global-route estimate, fitted wire values; +4.1 after placement)
+     - 0.0
+     - -21.4 ps (FF), -0.4 ps (SS)
+     - 0
+     -
+     - 11,402 after global route
+     - 35,152 standard cells before the tree
+Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), ``cts_groute.rst`` (the first clock tree), ``clock_tree.rst`` (the second tree, with clones and chains), ``global_route.rst`` (layer adjustments and repair at global route), ``detail_route.rst`` (the first detailed route), ``signoff_routed.rst`` (the first whole ``signoff`` run), ``eco_timing.rst`` (the repair stages on the routed database and the final whole run), ``issue_select.rst`` (the RTL change after the freeze and its trial build), ``rc_correlation.rst`` (the wire values fitted to extraction) and ``port_clock.rst`` (the port registers' clock in the tree).

@@ -16,14 +16,14 @@ Figures come from the whole `signoff` run on the final database of the frozen RT
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | frozen RTL: -48.2 ps, 27 endpoints, TNS -665 ps. *New RTL*: -2.0 ps (TNS -2.4 ps) extracted after detailed routing, before the routed repair | open |
+| compute clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | frozen RTL: -48.2 ps, 27 endpoints, TNS -665 ps. *New RTL*: -2.0 ps (TNS -2.4 ps) extracted after detailed routing of the trial, before the routed repair; +0.7 ps at global route of commit 61fedac (run `clean_61fedac`) | open |
 | compute clock, hold at FF | 10 ps uncertainty | frozen RTL: +2.2 ps. *New RTL*: -47.3 ps at FF, -72.4 ps at SS, on scan paths before the routed repair | open |
 | config clock | 5.0 ns, asynchronous | met; crossings pass | met (frozen RTL) |
 | modes | functional and scan shift at 100 MHz | every port constrained in both; setup and hold met in shift | met (frozen RTL) |
 | point rate | 1,024 cycles per point | 1,024 (bench `workload`, new RTL in CI) | met |
 | record latency | at most 14 cycles, the same for every channel | 13 for every channel and point (bench, new RTL in CI) | met |
-| clock-pin slew | 60 ps at the typical corner | frozen RTL: 47.6 ps. *New RTL*: 68.7 ps at TT after the tree of the trial; 42.5 ps at SS after the tree of commit 61fedac (placement estimate) | open on the new RTL |
-| port registers | within 30 ps of the mean arrival | frozen RTL: 29.8 ps SS, 21.5 ps TT, 20.2 ps FF (`scripts/check_port_skew.tcl`), 43.9 ps in `signoff` against its 50 ps. *New RTL*: 9.6 ps SS, 6.4 ps TT, 5.7 ps FF after the tree of commit 61fedac (placement estimate) | met on the frozen RTL; not measured routed on the new RTL |
+| clock-pin slew | 60 ps at the typical corner | frozen RTL: 47.6 ps. *New RTL*: 68.7 ps at TT after the tree of the trial; 35.8 ps at SS after the tree of commit 61fedac in a clean clone (run `clean_61fedac`, placement estimate) | open on the new RTL |
+| port registers | within 30 ps of the mean arrival | frozen RTL: 29.8 ps SS, 21.5 ps TT, 20.2 ps FF (`scripts/check_port_skew.tcl`), 43.9 ps in `signoff` against its 50 ps. *New RTL*: 16.8 ps SS, 15.2 ps TT, 14.1 ps FF after the tree of commit 61fedac (run `clean_61fedac`, placement estimate) | met on the frozen RTL; not measured routed on the new RTL |
 | slew, capacitance, port buffers | Liberty limits, 320 ps and 23.04 fF | 271 ps and 17.5 fF at worst; every port buffered | met (frozen RTL) |
 | fanout in pair array and selector | at most 24 loads on the routed database | 22 (`scripts/check_fanout.tcl` on the final database); placed new RTL passes in CI | met (frozen RTL) |
 | SLVT share | at most 25% of cells | 6.5% of 54,773 cells; new RTL 0.4% after placement | met (frozen RTL) |
@@ -41,7 +41,7 @@ Figures come from the whole `signoff` run on the final database of the frozen RT
 Closed: the specification (`doc/`), the reference model and generated cases, the RTL at `PEAKS` = 13 with one reviewed change after the freeze and its equivalence proof, the self-checking testbench with mutants and coverage in CI, the constraints of both modes with budgets on every port, and the flow to GDS with a database saved after every stage: scan flops and eight stitched chains, broadcast-register cloning with its clone map (`runs/clone_map.tsv`, of the frozen RTL), a clock tree with balanced SRAM clocks, a planned port-register clock and clock-pin slew steps, global and detailed routing, and three repair stages on the routed database. The flow's wire values are fitted per layer to the kit's extraction (`flow/layer_rc.tcl`, record `runs/rc_correlation.rst`), repair before routing aims at a 15 ps setup margin, and every stage line in `build/flow/logs/times.txt` carries its wall time and peak memory. The integration notes (*Echo validator integration*) and their figure generator (`make integration-figures`) are written, from the frozen RTL's final database. On the frozen RTL's final database the whole `signoff` run passed 27 checks, and the own checks passed (floorplan and densities, SLVT share, fanout, port-register arrivals, scan chains and shift simulation, four-state simulation), each with its bad-input test.
 
 Open:
-- the whole chain of the new RTL: routed repair, final database, GDS, views and one `make signoff` from a clean checkout. Its trial reached detailed routing; a clean clone of commit 61fedac reached the clock tree when the session ended. The release has not been made.
+- the whole chain of the new RTL: routed repair, final database, GDS, views and one `make signoff` from a clean checkout. Its trial reached detailed routing; a clean clone of commit 61fedac (run `clean_61fedac`) passed global route with +0.7 ps setup at SS and no overflow, and was stopped in detailed routing when the session ended. The release has not been made.
 - setup and hold at the slow and fast corners on the new RTL, and its clock-pin slew at TT, as `signoff/pending` lists; the routed repair stages (`5_3_eco_timing`, `5_4_eco_fix`, `5_5_vt_swap`) are made to mend such misses but have not run on it.
 - the estimate's gap to extraction: with the fitted wire values the sum of wire R and C per net matches extraction to about 1%, but on the frozen RTL's worst paths the global-route estimate still read 28 to 74 ps more slack than extraction, from coupling and long buffer nets (`runs/rc_correlation.rst`). On the new RTL the trial's extracted setup (-2.0 ps) was better than its global-route figure (-15.0 ps). The 15 ps margin is set from the trial and is not proven on a routed database.
 - the DRC deck ran on 45 of the die's 221 windows, as `signoff` draws them; other windows and mutant draws need `--seed`, on a released database.
