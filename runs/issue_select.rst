@@ -137,6 +137,10 @@ The trial stopped at detailed routing. The flow of the later commits (fitted wir
      - +0.7 ps (TNS 0)
      - -0.4, -13.8, -21.4 ps
      - no overflow, no slew or capacitance violation, routed-to-estimated wire ratio 1.037 on the 300 worst paths
+   * - detailed route (stopped)
+     -
+     -
+     - 14,321, 2,064 and 1,432 violations after iterations 0 to 2 (the trial had 13,082, 2,022 and 1,258), stopped in iteration 3 when the session ended
 
 Clock tree of the later commits, on the trial's scan-stitched database (estimate on placement wires, 4 threads):
 
