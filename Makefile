@@ -44,7 +44,7 @@ SYNTH_PERIOD := $(shell sed -nE 's/.*-period\s+(\S+).*/\1/p' constraints/func.sd
 
 $(BUILD_DIR)/synth.hash: HASH_FILES = $(VERILOG_FILES) flow/synth_hook.tcl
 $(BUILD_DIR)/synth.hash: HASH_SETTINGS = $(YOSYS_VERSION) $(SYNTH_PERIOD) $(ASAP7_USE_VT) $(CORNER) \
-  $(SYNTH_ARGS) [$(ADDER_MAP_FILE)] $(SYNTH_DONT_USE) $(ADDITIONAL_LIBS)
+  $(SYNTH_ARGS) [$(ADDER_MAP_FILE)] $(SYNTH_DONT_USE) $(ADDITIONAL_LIBS) $(VERILOG_DEFINES)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.hash
 	mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports

@@ -4,6 +4,11 @@ export DESIGN_NAME = echo_validator
 export DESIGN_NICKNAME = echo_validator
 export PLATFORM = asap7
 
+# peaks per chirp and channel: 13 for echo_validator; a configuration's own settings file
+# sets it before including this one
+export PEAKS ?= 13
+export VERILOG_DEFINES = -DECHO_VALIDATOR_PEAKS=$(PEAKS)
+
 # synthesis
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc

@@ -1,5 +1,12 @@
+// PEAKS, the peaks per chirp and channel that the block pairs, is set by the configuration:
+// its design description defines ECHO_VALIDATOR_PEAKS (13 for echo_validator, the full
+// configuration's value for echo_validator_full), and 13 stands when nothing defines it.
+`ifndef ECHO_VALIDATOR_PEAKS
+`define ECHO_VALIDATOR_PEAKS 13
+`endif
+
 module echo_validator #(
-    parameter PEAKS = 13
+    parameter PEAKS = `ECHO_VALIDATOR_PEAKS
 ) (
     input clk,
     input rst_n,
