@@ -216,17 +216,31 @@ module peak_buffer #(
     endgenerate
 
     // down peaks of the channel being paired
-    reg pair_bank;
-
+    // The bank select is kept as two copies per down peak, one for the bin and one for the
+    // power, so that no copy drives more than 16 multiplexers into the pair units. keep
+    // stops synthesis from merging the copies back into one register.
     genvar j;
     generate
         for (j = 0; j < PEAKS; j = j + 1) begin : down
             wire [29:0] bank_0 = entries[30*(PEAKS+j)+29:30*(PEAKS+j)];
             wire [29:0] bank_1 = entries[30*(SLOTS+PEAKS+j)+29:30*(SLOTS+PEAKS+j)];
-            wire [29:0] selected = pair_bank ? bank_1 : bank_0;
+            reg bin_bank;
+            reg power_bank;
 
-            assign down_bin[14*j+13:14*j] = selected[13:0];
-            assign down_power[16*j+15:16*j] = selected[29:14];
+            (* keep *)
+            always @(posedge clk) begin
+                if (!reset_n) begin
+                    bin_bank <= 1'b0;
+                    power_bank <= 1'b0;
+                end
+                else if (complete) begin
+                    bin_bank <= write_pointer;
+                    power_bank <= write_pointer;
+                end
+            end
+
+            assign down_bin[14*j+13:14*j] = bin_bank ? bank_1[13:0] : bank_0[13:0];
+            assign down_power[16*j+15:16*j] = power_bank ? bank_1[29:14] : bank_0[29:14];
         end
     endgenerate
 
@@ -279,7 +293,6 @@ module peak_buffer #(
             issue_bank <= 1'b0;
             issue_set_tag <= 1'b0;
             issue_end <= 1'b0;
-            pair_bank <= 1'b0;
         end
         else if (complete) begin
             issue_running <= 1'b1;
@@ -287,7 +300,6 @@ module peak_buffer #(
             issue_bank <= write_pointer;
             issue_set_tag <= set_tag;
             issue_end <= set_end;
-            pair_bank <= write_pointer;
         end
         else if (issue_running) begin
             issue_step <= issue_step + 6'd1;
