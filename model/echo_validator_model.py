@@ -6,9 +6,10 @@ compute reset. Time is not modelled, so the caller must apply events in
 an order that the stream timing makes certain.
 """
 
-PEAKS = 13
+# peaks per chirp and channel: 13 in release 1.0, 12 to 20 are legal
+DEFAULT_PEAKS = 13
+PEAKS_RANGE = range(12, 21)
 BEATS_PER_POINT = 1024
-BEATS_PER_SET = 8 * PEAKS
 
 CONTROL = 0x00
 STATUS = 0x01
@@ -259,7 +260,11 @@ class OrderError(Exception):
 
 
 class EchoValidator:
-    def __init__(self):
+    def __init__(self, peaks=DEFAULT_PEAKS):
+        if peaks not in PEAKS_RANGE:
+            raise ValueError(f"PEAKS of {peaks} is outside 12 to 20")
+        self.peaks = peaks
+        self.set_beats = 8 * peaks
         self.records = []
         self.reset_compute()
 
@@ -293,7 +298,7 @@ class EchoValidator:
         if address == STATUS:
             return self.status
         if address == INFO:
-            return PEAKS
+            return self.peaks
         return self.registers.get(address, 0)
 
     # spectrum intake
@@ -391,14 +396,15 @@ class EchoValidator:
         position = self.peak_count
         self.peak_count += 1
         self.peak_words.append(word)
-        channel = position // (2 * PEAKS)
-        final = position == BEATS_PER_SET - 1
+        channel_beats = 2 * self.peaks
+        channel = position // channel_beats
+        final = position == self.set_beats - 1
         error = (last and not final) or (final and not last)
 
-        if not error and position % (2 * PEAKS) == 2 * PEAKS - 1:
-            words = self.peak_words[channel * 2 * PEAKS:(channel + 1) * 2 * PEAKS]
-            ups = [Peak.from_word(w) for w in words[:PEAKS]]
-            downs = [Peak.from_word(w) for w in words[PEAKS:]]
+        if not error and position % channel_beats == channel_beats - 1:
+            words = self.peak_words[channel * channel_beats:(channel + 1) * channel_beats]
+            ups = [Peak.from_word(w) for w in words[:self.peaks]]
+            downs = [Peak.from_word(w) for w in words[self.peaks:]]
             buffer = self.peak_buffer
             for record in channel_records(channel, ups, downs, buffer.spectrum, buffer.settings):
                 self.records.append((tag, record))

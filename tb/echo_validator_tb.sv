@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef ECHO_VALIDATOR_PEAKS
+`define ECHO_VALIDATOR_PEAKS 13
+`endif
+
 module echo_validator_tb;
 
   localparam int OP_END = 0;
@@ -27,7 +31,12 @@ module echo_validator_tb;
   localparam int ALT_ANY = 2;
   localparam int PRE_BEFORE_RELEASE = 4;
 
-  localparam int PEAKS = 13;
+  localparam int PEAKS = `ECHO_VALIDATOR_PEAKS;
+`ifdef ECHO_VALIDATOR_CASES_FULL
+  localparam string CASES = "tests/cases/full";
+`else
+  localparam string CASES = "tests/cases";
+`endif
   localparam int CFG_PERIOD_PS = 5000;
   localparam int STALL_LIMIT = 20000;
   localparam int CYCLE_LIMIT = 200000;
@@ -218,11 +227,11 @@ module echo_validator_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     trace = $test$plusargs("trace");
     if (test_name != "") begin
-      $readmemh($sformatf("tests/cases/%s/spectrum.hex", test_name), spec_program);
-      $readmemh($sformatf("tests/cases/%s/peaks.hex", test_name), peak_program);
-      $readmemh($sformatf("tests/cases/%s/registers.hex", test_name), reg_program);
-      $readmemh($sformatf("tests/cases/%s/resets.hex", test_name), reset_program);
-      $readmemh($sformatf("tests/cases/%s/records.hex", test_name), records);
+      $readmemh($sformatf("%s/%s/spectrum.hex", CASES, test_name), spec_program);
+      $readmemh($sformatf("%s/%s/peaks.hex", CASES, test_name), peak_program);
+      $readmemh($sformatf("%s/%s/registers.hex", CASES, test_name), reg_program);
+      $readmemh($sformatf("%s/%s/resets.hex", CASES, test_name), reset_program);
+      $readmemh($sformatf("%s/%s/records.hex", CASES, test_name), records);
     end
     #0.001;
     if (test_name == "") fail("no +test= given");
@@ -892,8 +901,8 @@ module echo_validator_tb;
       $display("FIGURE cycles_per_point %0.2f", per_point);
       $display("FIGURE record_latency_cycles %0d", latency_max);
       if (per_point > 1024.0) fail($sformatf("%0.2f cycles per point", per_point));
-      if (latency_max > 14) fail($sformatf("record latency %0d cycles", latency_max));
     end
+    if (latency_max > 14) fail($sformatf("record latency %0d cycles", latency_max));
     if (latency_max >= 0 && latency_max != latency_min)
       fail($sformatf("record latency from %0d to %0d cycles", latency_min, latency_max));
     $display("%0d records checked in %0d cycles", record_head - 1, cycle);

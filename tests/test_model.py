@@ -89,8 +89,44 @@ assert block.read(m.STATUS) == m.PEAK_DISCARD
 block.write(m.SHIFTS, 0xFFFFFFFF)
 assert block.read(m.SHIFTS) == 0x0F0F
 block.write(m.INFO, 0)
-assert block.read(m.INFO) == m.PEAKS
+assert block.read(m.INFO) == 13
 block.write(0x47, 5)
 assert block.read(0x47) == 0
+
+# both configurations: full sets, the last slots and a short set
+for peaks in (13, 20):
+    block = m.EchoValidator(peaks)
+    assert block.read(m.INFO) == peaks
+    block.spectrum_beat(0, 0, True)
+    block.peak_beat(0, 0, True, None)
+    for beat in range(m.BEATS_PER_POINT):
+        block.spectrum_beat(0, 5, beat == m.BEATS_PER_POINT - 1)
+    ups = [m.Peak(100 * i, 1000 + 10 * i) for i in range(peaks)]
+    downs = list(reversed([m.Peak(100 * i + 50, 1000 + 10 * i) for i in range(peaks)]))
+    words = [p.word() for p in ups + downs] * 4
+    for position, word in enumerate(words):
+        block.peak_beat(word, 5, position == len(words) - 1, 1)
+    fields = [m.unpack_record(record) for tag, record in block.records]
+    assert len(fields) == 4 * peaks
+    assert [f["channel"] for f in fields] == [c for c in range(4) for _ in range(peaks)]
+    assert [f["up_index"] for f in fields] == list(range(peaks)) * 4
+    assert [f["down_index"] for f in fields] == list(reversed(range(peaks))) * 4
+    assert not any(f["unpaired"] for f in fields)
+    assert block.free_buffers() == 2
+
+    for beat in range(m.BEATS_PER_POINT):
+        block.spectrum_beat(0, 6, beat == m.BEATS_PER_POINT - 1)
+    for position, word in enumerate(words[:-1]):
+        block.peak_beat(word, 6, position == len(words) - 2, 2)
+    assert len(block.records) == 4 * peaks + 3 * peaks
+    assert block.read(m.STATUS) & m.PEAK_FRAMING
+    assert block.free_buffers() == 2
+
+for peaks in (11, 21):
+    try:
+        m.EchoValidator(peaks)
+    except ValueError:
+        continue
+    raise AssertionError(f"PEAKS of {peaks} accepted")
 
 print("model checks passed")
