@@ -4,11 +4,24 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-include flow/config.mk
+
+# configuration: echo_validator (PEAKS = 13, release 1.0's) or echo_validator_full
+CONFIG ?= echo_validator
+export CONFIG
+ifeq ($(CONFIG),echo_validator)
+CONFIG_MK := flow/config.mk
+CONFIG_BUILD := build
+RUNS_DIR := runs
+else
+CONFIG_MK := flow/$(CONFIG).mk
+CONFIG_BUILD := build/$(CONFIG)
+RUNS_DIR := runs/$(CONFIG)
+endif
+include $(CONFIG_MK)
 
 THREADS ?= 8
 export THREADS
-export BUILD_DIR := $(CURDIR)/build/flow
+export BUILD_DIR := $(CURDIR)/$(CONFIG_BUILD)/flow
 LOG_DIR := $(BUILD_DIR)/logs
 
 .PHONY: all
@@ -38,7 +51,7 @@ run_openroad = mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports; \
 # synthesis
 ORFS_WORK := $(BUILD_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NICKNAME)/base
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(CONFIG_MK) \
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 SYNTH_PERIOD := $(shell sed -nE 's/.*-period\s+(\S+).*/\1/p' constraints/func.sdc | head -1)
 
@@ -61,7 +74,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.hash
 synth: $(BUILD_DIR)/1_synth.v
 
 # own stages after synthesis: name, script, stage before, its result
-STAGE_FILES = flow/config.mk flow/load.tcl flow/layer_rc.tcl constraints/func.sdc constraints/interfaces.sdc
+STAGE_FILES = $(sort flow/config.mk $(CONFIG_MK)) flow/load.tcl flow/layer_rc.tcl constraints/func.sdc constraints/interfaces.sdc
 
 define stage
 $(BUILD_DIR)/$(1).hash: $(BUILD_DIR)/$(3).hash
@@ -154,11 +167,12 @@ images: $(BUILD_DIR)/reports/3_1_global_place.png $(BUILD_DIR)/reports/3_4_detai
 # run records: the clone map and the routed picture
 .PHONY: records
 records: $(BUILD_DIR)/3_2_clone.odb $(BUILD_DIR)/6_final.odb
+	mkdir -p $(RUNS_DIR)
 	{ echo "# written by flow/clone_registers.tcl (stage 3_2_clone) and copied here by make records"; \
-	  cat $(BUILD_DIR)/reports/clone_map.tsv; } > runs/clone_map.tsv
-	IMAGE_ODB=$(BUILD_DIR)/6_final.odb IMAGE_PNG=runs/routed.png \
+	  cat $(BUILD_DIR)/reports/clone_map.tsv; } > $(RUNS_DIR)/clone_map.tsv
+	IMAGE_ODB=$(BUILD_DIR)/6_final.odb IMAGE_PNG=$(RUNS_DIR)/routed.png \
 	  openroad -no_init -no_splash -exit flow/routed_image.tcl > $(LOG_DIR)/routed_image.log 2>&1
-	IMAGE_ODB=$(BUILD_DIR)/6_final.odb IMAGE_PNG=runs/routed_small.png IMAGE_RESOLUTION=0.4 \
+	IMAGE_ODB=$(BUILD_DIR)/6_final.odb IMAGE_PNG=$(RUNS_DIR)/routed_small.png IMAGE_RESOLUTION=0.4 \
 	  openroad -no_init -no_splash -exit flow/routed_image.tcl > $(LOG_DIR)/routed_image_small.log 2>&1
 
 .PHONY: floorplan place cts route final
@@ -220,7 +234,7 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 # verification
-SIGNOFF_CONFIG := signoff/echo_validator.toml
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: cases model-test bench fourstate ci-function early ci
@@ -232,20 +246,20 @@ model-test:
 	python3 tests/test_model.py
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CONFIG_BUILD)/signoff_bench -j $(SIGNOFF_JOBS)
 
 fourstate:
 	scripts/fourstate_check.sh
 	tests/fourstate_check_bad_reset.sh
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(SIGNOFF_JOBS) \
-	  | tee build/signoff_function.log
-	! grep -q "^SIGNOFF FAIL" build/signoff_function.log
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CONFIG_BUILD)/signoff_function -j $(SIGNOFF_JOBS) \
+	  | tee $(CONFIG_BUILD)/signoff_function.log
+	! grep -q "^SIGNOFF FAIL" $(CONFIG_BUILD)/signoff_function.log
 
 early: $(BUILD_DIR)/3_1_global_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early -j $(SIGNOFF_JOBS) | tee build/signoff_early.log
-	! grep -q "^SIGNOFF FAIL" build/signoff_early.log
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(CONFIG_BUILD)/signoff_early -j $(SIGNOFF_JOBS) | tee $(CONFIG_BUILD)/signoff_early.log
+	! grep -q "^SIGNOFF FAIL" $(CONFIG_BUILD)/signoff_early.log
 
 # issue select against the RTL before its change, then a mutant that the proof must refute
 .PHONY: issue-select-equiv
@@ -264,7 +278,7 @@ own-checks: $(BUILD_DIR)/6_final.gds check-port-skew check-port-skew-bad
 	CHECK_ODB=$(BUILD_DIR)/6_final.odb openroad -no_init -no_splash -exit scripts/check_fanout.tcl 2>&1 \
 	  | tee $(LOG_DIR)/check_fanout.log
 	python3 scripts/check_scan_chains.py $(BUILD_DIR)/reports/scan_chains.rpt $(BUILD_DIR)/reports/scan_chain_order.txt
-	SCAN_ODB=$(BUILD_DIR)/6_final.odb SCAN_WORK=build/scan_shift_final scripts/scan_shift_check.sh
+	SCAN_ODB=$(BUILD_DIR)/6_final.odb SCAN_WORK=$(CONFIG_BUILD)/scan_shift_final scripts/scan_shift_check.sh
 	scripts/fourstate_check.sh
 
 # The release run compares its figures with runs/signoff.csv, so it can't record them too:
@@ -273,10 +287,16 @@ own-checks: $(BUILD_DIR)/6_final.gds check-port-skew check-port-skew-bad
 SIGNOFF_MODE ?= --record
 
 signoff: own-checks route-bad-inputs views check-views-bad integration-figures
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_MODE) --out build/signoff -j $(SIGNOFF_JOBS) | tee build/signoff.log
-	! grep -q "^SIGNOFF FAIL" build/signoff.log
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_MODE) --out $(CONFIG_BUILD)/signoff -j $(SIGNOFF_JOBS) | tee $(CONFIG_BUILD)/signoff.log
+	! grep -q "^SIGNOFF FAIL" $(CONFIG_BUILD)/signoff.log
 
-ci: model-test cases fourstate issue-select-equiv ci-function ci-place check-floorplan-bad-pin early
+# CI: the checks of both configurations, each flow through scan stitching
+.PHONY: ci-config
+ci-config: ci-function ci-place check-floorplan-bad-pin early
+
+ci: model-test cases fourstate issue-select-equiv
+	$(MAKE) --no-print-directory ci-config CONFIG=echo_validator
+	$(MAKE) --no-print-directory ci-config CONFIG=echo_validator_full
 
 # figures of the integration notes, from the final database
 .PHONY: integration-figures

@@ -51,22 +51,22 @@ export TAP_CELL = TAPCELL_ASAP7_75t_L
 # the outline fixed at RTL freeze (168.48 x 129.60 um, 21,835 um2), from 53% starting
 # utilization of the synthesized cells and SRAMs at an aspect of 1.3; the utilization and
 # aspect stay as the targets that the floorplan check holds the outline to
-export DIE_WIDTH = 168.48
-export DIE_HEIGHT = 129.60
+export DIE_WIDTH ?= 168.48
+export DIE_HEIGHT ?= 129.60
 export CORE_UTILIZATION = 53
 export DIE_ASPECT_RATIO = 1.3
 export CORE_MARGIN = 1.08
 
 # regions, in um from the core's south-west corner
-export BAND_HEIGHT = 26
-export SRAM_BLOCK_X = 48
-export SRAM_BLOCK_Y = 26
-export SRAM_CHANNEL = 8
-export SRAM_PAIR_GAP = 10
-export SRAM_ROW_GAP = 8
+export BAND_HEIGHT ?= 26
+export SRAM_BLOCK_X ?= 48
+export SRAM_BLOCK_Y ?= 26
+export SRAM_CHANNEL ?= 8
+export SRAM_PAIR_GAP ?= 10
+export SRAM_ROW_GAP ?= 8
 export SRAM_HALO = 1
-export PASSTHROUGH_STAGE_WIDTH = 12
-export REGION_DENSITY_LIMIT = 0.65
+export PASSTHROUGH_STAGE_WIDTH ?= 12
+export REGION_DENSITY_LIMIT ?= 0.65
 
 # pins
 export PASSTHROUGH_PIN_PITCH = 0.096
@@ -80,7 +80,7 @@ export MAX_ROUTING_LAYER = M7
 export MAX_POWER_LAYER = M9
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY ?= 0.60
 # Repair before routing aims 15 ps past zero, because the previous build's extracted setup
 # after detailed routing came out below its global-route figure on the same paths, and the
 # fitted wire values (flow/layer_rc.tcl) take out the capacitance part of that gap only.

@@ -70,10 +70,18 @@ set aspect [expr {$die_width / $die_height}]
 rule "die [format {%.3f x %.3f um, aspect %.4f} $die_width $die_height $aspect]" \
   [expr {[setting DIE_ASPECT_RATIO] == 1.3 && $aspect >= 1.29 && $aspect <= 1.31}] \
   "must be 1.3:1 with the long side east-west"
+# outlines fixed at each configuration's RTL freeze
+set frozen [dict create echo_validator {168.48 129.60} echo_validator_full {167.778 129.06}]
+set config [setting CONFIG]
+if {![dict exists $frozen $config]} {
+  puts "FAIL  settings: no frozen outline for configuration $config"
+  exit 1
+}
+lassign [dict get $frozen $config] frozen_width frozen_height
 rule "outline as frozen ([setting DIE_WIDTH] x [setting DIE_HEIGHT] um)" \
   [expr {abs($die_width - [setting DIE_WIDTH]) < 0.001 && abs($die_height - [setting DIE_HEIGHT]) < 0.001 \
-         && abs([setting DIE_WIDTH] - 168.48) < 0.001 && abs([setting DIE_HEIGHT] - 129.60) < 0.001}] \
-  "must be the outline fixed at RTL freeze, 168.48 x 129.60 um"
+         && abs([setting DIE_WIDTH] - $frozen_width) < 0.001 && abs([setting DIE_HEIGHT] - $frozen_height) < 0.001}] \
+  "must be the outline fixed at RTL freeze, $frozen_width x $frozen_height um"
 
 # macros
 set macros {}
