@@ -149,3 +149,106 @@ The issue ends with ``issue_step`` at 25, not 24, because the step is counted on
 The proof fails as it must on bad inputs. ``tests/issue_select_equiv.sh --bad-reset`` proves a copy whose ``issue_pick`` leaves reset on entry 12 of bank 1, and the base case fails one step after the first edge, with a trace, on the ``issue_pick`` decode. A copy in which the first entry of the two banks was swapped was also run by hand: the base case passed and the induction failed on the equality of the outputs, so sby gave an undecided result, which the script counts as a failure.
 
 Not run for this change: the bench, synthesis, the flow, timing at any corner, the fanout and scan checks on a database, and the proof at any other ``PEAKS`` than 13. The four-state Icarus run ``scripts/fourstate_check.sh`` was repeated on the revised RTL and passed, with 2,107 ``clk`` cycles checked and none with an unknown output.
+
+Bank select copies and the full configuration
+---------------------------------------------
+
+Two RTL changes precede the build of ``echo_validator_full`` at ``PEAKS`` = 20. The top now takes the default of ``PEAKS`` from the define ``ECHO_VALIDATOR_PEAKS`` (13 when nothing defines it), which the full configuration's design description sets to 20. In ``peak_buffer`` the down-bank select ``pair_bank``, one register that switched all ``30 x PEAKS`` multiplexers between the two banks, is replaced by two registers for every down peak (``down[j].bin_bank`` and ``down[j].power_bank``). Each is reset to 0 and loaded from ``write_pointer`` on ``complete``, as ``pair_bank`` was, and the ``keep`` attribute on their block stops synthesis from merging them. A copy drives 14 or 16 multiplexers. The placed trial at ``PEAKS`` = 16 had the single select into every consistency bit at -467 ps before repair.
+
+The RTL was read at ``PEAKS`` = 20 against the requirements, the plan, this specification and the interface document, every module in full except ``recalibration``, ``multiplier`` and ``sync_2ff``, which take nothing from ``PEAKS`` and were only searched for it. The widths and constants that depend on ``PEAKS`` hold at 20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value at ``PEAKS`` = 20
+     - Width or limit
+   * - ``slot`` and the entry slot of the peak banks
+     - 0 to 39
+     - 6 bits
+   * - ``issue_step``, last load and final value
+     - 38 and 39
+     - 6 bits
+   * - ``issue_up_index``, ``select_up_index``, ``select_down_index`` and the record's index fields
+     - 0 to 19
+     - 5 bits
+   * - ``issue_pick``
+     - one of 40 entries, never a down entry
+     - 40 bits
+   * - selector groups and the group base in ``select_down_index``
+     - 5 groups, base 0 to 16
+     - ``BASE[4:2]`` of 3 bits
+   * - peak set
+     - 160 beats, 40 a channel
+     - the last load of a channel 38 cycles after its ``complete``, the next ``complete`` at least 40 cycles after it
+   * - ``INFO`` register
+     - 20
+     - 8 bits
+   * - end-of-set marker
+     - 11 stages behind the last issued up peak
+     - independent of ``PEAKS``
+   * - peak-set deadline
+     - ``1013 - 2 x PEAKS`` = 973 cycles
+     - stated as a formula, used as one by the case generator
+
+No literal 13 or fixed width in the RTL depends on ``PEAKS``. The record latency stays 13 cycles and equal for every channel, because no stage between ``complete`` and the record register depends on ``PEAKS``, and the point stays at 1,024 cycles.
+
+The revised ``peak_buffer`` was proven equivalent to the one before the change (``rtl/peak_buffer.v`` at ce6bc37) at ``PEAKS`` = 13 and 20, by the same kind of miter as the issue-select proof: both versions with shared inputs, SymbiYosys with yices, k-induction of depth 6. Every input is free after a reset edge, so ``rst_n`` in mid-traffic, ``complete`` while the issue runs, framing errors and back-to-back sets are covered. The following hold in every reachable state at both values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Result
+   * - every output of the two versions, ``down_bin`` and ``down_power`` included, in every cycle
+     - equal
+   * - every register of the old version and its counterpart in the new one, ``issue_pick`` and the entries included
+     - equal
+   * - each of the ``2 x PEAKS`` copies ``bin_bank`` and ``power_bank`` against the old ``pair_bank``
+     - equal
+   * - ``issue_step``
+     - at most ``2 x PEAKS - 1``, and at most ``2 x (PEAKS - 1)`` while ``issue_running``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - B1
+     - Every bank select copy equals the old ``pair_bank`` in every reachable state, so ``down_bin`` and ``down_power`` and every other output of ``peak_buffer`` are unchanged cycle for cycle at ``PEAKS`` = 13 and 20.
+     - none
+     - none needed
+     - ``tests/bank_select_equiv.sh`` (proven by k-induction in 41 s at 13 and 134 s at 20)
+   * - B2
+     - The issue-select proof ties ``after.pair_bank``, which the revised module no longer has, so ``make issue-select-equiv`` and with it ``make ci`` stop at the proof script with ``Failed to parse set rhs expression `after.pair_bank'`` before any proof is run.
+     - high
+     - The issue-select proof must tie that flag to one copy (``after.down[0].bin_bank``) or drop it. The copies themselves are covered by B1.
+     - ``tests/issue_select_equiv.sh`` on the revised RTL (fails as described)
+   * - B3
+     - The copies are kept apart by the ``keep`` attribute alone. A generic Yosys synthesis of ``peak_buffer`` at 20 (``synth -flatten``, then ``opt -full`` and ``opt_merge -share_all``) kept 20 ``bin_bank`` and 20 ``power_bank`` flops, and the same run without the attribute merged all 40 into one.
+     - low
+     - none needed. The flow's own synthesis must show the copies in its netlist.
+     - generic Yosys run by hand, synthesis of the full configuration (not run)
+   * - B4
+     - The copies add ``2 x PEAKS - 1`` flops (39 at 20, 25 at 13). Each is a plain clocked flop with a synchronous reset to 0 outside every clock gate, so it is scanned like the others and needs no test multiplexer. Its 14 or 16 multiplexer selects are inside the 24-load limit before buffering.
+     - none
+     - none needed
+     - reading of the RTL against Resets, Test structures and Register cloning, the fanout check on the next placed database (not run)
+   * - B5
+     - Register cloning in this specification still names ``pair_bank`` as a down-bank select with several hundred loads.
+     - low
+     - The section is to name the copies and their 14 or 16 loads.
+     - reading of this document
+   * - B6
+     - The interface document gives the peak set (104 beats) and the peak-set deadline (987 cycles) at ``PEAKS`` = 13 only. At 20 they are 160 beats and 973 cycles.
+     - low
+     - The figures for the full configuration are to be stated beside them.
+     - reading of the interface document
+
+The proof fails as it must on bad inputs. ``tests/bank_select_equiv.sh --bad-load`` loads the last ``power_bank`` copy (``down[PEAKS-1]``) from the inverted ``write_pointer``. The base case cannot reach a ``complete`` in depth 6 and passes, and the induction fails on that copy and on the outputs, so sby ends undecided at both values, which the script counts as a failure. ``tests/bank_select_equiv.sh --bad-reset`` resets every ``power_bank`` copy to 1, and the base case fails one step after the first edge with a trace at both values.
+
+Not run for these changes: the bench at either value, the flow's synthesis, placement and timing at any corner, the fanout and scan checks on a database, and the four-state run. The gain at the -467 ps path is therefore not measured.
