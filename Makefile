@@ -268,6 +268,13 @@ issue-select-equiv:
 	! tests/issue_select_equiv.sh --bad-reset | tee build/issue_select_equiv/bad_reset.out
 	grep -q "counterexample trace" build/issue_select_equiv/bad_reset.out
 
+# bank select copies against the single select, at PEAKS = 13 and 20, then a mutant
+.PHONY: bank-select-equiv
+bank-select-equiv:
+	tests/bank_select_equiv.sh
+	! tests/bank_select_equiv.sh --bad-reset | tee build/bank_select_equiv/bad_reset.out
+	grep -q "counterexample trace" build/bank_select_equiv/bad_reset.out
+
 # whole sign-off: the flow to GDS, the views, the own checks on the final database, then the
 # command itself
 .PHONY: own-checks signoff
@@ -294,7 +301,7 @@ signoff: own-checks route-bad-inputs views check-views-bad integration-figures
 .PHONY: ci-config
 ci-config: ci-function ci-place check-floorplan-bad-pin early
 
-ci: model-test cases fourstate issue-select-equiv
+ci: model-test cases fourstate issue-select-equiv bank-select-equiv
 	$(MAKE) --no-print-directory ci-config CONFIG=echo_validator
 	$(MAKE) --no-print-directory ci-config CONFIG=echo_validator_full
 

@@ -85,3 +85,7 @@ export PLACE_DENSITY ?= 0.60
 # after detailed routing came out below its global-route figure on the same paths, and the
 # fitted wire values (flow/layer_rc.tcl) take out the capacitance part of that gap only.
 export SETUP_SLACK_MARGIN = 15
+# Hold on the routed database is repaired to 10 ps: the release build's final database held
+# at FF by +0.9 ps in the flow's extraction and +1.1 ps in sign-off after a 5 ps repair on
+# estimated parasitics, so 5 ps of the margin goes to that spread and 5 ps is kept.
+export HOLD_SLACK_MARGIN = 10

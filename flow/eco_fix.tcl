@@ -165,7 +165,7 @@ proc on_placement_estimates {body} {
 repair_design -slew_margin 15 -cap_margin 10
 on_placement_estimates {
   unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 }
 global_connect
@@ -189,12 +189,14 @@ check_placement -verbose
 
 # nets to route again
 set changed_cells 0
+set changed_names {}
 set dirty [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getOrigin]]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
   incr changed_cells
+  lappend changed_names $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -209,6 +211,10 @@ foreach net [$block getNets] {
     dict set dirty $name 1
   }
 }
+set changed_nets [dict size $dirty]
+foreach name [neighbor_nets $block $changed_names 0.3] {
+  dict set dirty $name 1
+}
 set destroyed 0
 foreach name [dict keys $dirty] {
   set net [$block findNet $name]
@@ -219,27 +225,33 @@ foreach name [dict keys $dirty] {
     incr destroyed
   }
 }
-puts "eco fix: $changed_cells cells new, resized or moved; [dict size $dirty] nets to route again\
-  ($destroyed wires removed)"
+puts "eco fix: $changed_cells cells new, resized or moved; $changed_nets nets changed and\
+  [expr {[dict size $dirty] - $changed_nets}] nets around them to route again ($destroyed wires removed)"
 
-# The global router takes only the nets without wires.
-global_route -congestion_iterations 50 -verbose
+# With nothing changed the routed database stands, and the router's passes over the whole die
+# are not run.
+if {[dict size $dirty] > 0} {
+  # The global router takes only the nets without wires.
+  global_route -congestion_iterations 50 -verbose
 
-set drc_report $reports/eco_fix_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-if {![file exists $drc_report]} {
-  error "no DRC report from the router"
-}
-set file [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-puts "eco fix detailed route: $violations violations"
-if {$violations > 0} {
-  error "$violations violations remain after the fix's detailed routing, see $drc_report"
-}
-if {![design_is_routed -verbose]} {
-  error "nets left unrouted after the fix's detailed routing"
+  set drc_report $reports/eco_fix_drc.rpt
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  if {![file exists $drc_report]} {
+    error "no DRC report from the router"
+  }
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  puts "eco fix detailed route: $violations violations"
+  if {$violations > 0} {
+    error "$violations violations remain after the fix's detailed routing, see $drc_report"
+  }
+  if {![design_is_routed -verbose]} {
+    error "nets left unrouted after the fix's detailed routing"
+  }
+} else {
+  puts "eco fix: no cell or net changed, routing kept"
 }
 check_antennas -report_file $reports/eco_fix_antennas.rpt
 report_design_area

@@ -147,7 +147,7 @@ repair_design -slew_margin 10 -cap_margin 10
 on_placement_estimates {
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 }
 report_slack $reports/eco_timing_repaired_slack.rpt
@@ -172,12 +172,14 @@ check_placement -verbose
 
 # nets to route again: those of new, resized or moved cells, and those whose pins changed
 set changed_cells 0
+set changed_names {}
 set dirty [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getOrigin]]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
   incr changed_cells
+  lappend changed_names $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -192,6 +194,10 @@ foreach net [$block getNets] {
     dict set dirty $name 1
   }
 }
+set changed_nets [dict size $dirty]
+foreach name [neighbor_nets $block $changed_names 0.3] {
+  dict set dirty $name 1
+}
 set destroyed 0
 foreach name [dict keys $dirty] {
   set net [$block findNet $name]
@@ -202,8 +208,8 @@ foreach name [dict keys $dirty] {
     incr destroyed
   }
 }
-puts "eco: $changed_cells cells new, resized or moved; [dict size $dirty] nets to route again\
-  ($destroyed wires removed)"
+puts "eco: $changed_cells cells new, resized or moved; $changed_nets nets changed and\
+  [expr {[dict size $dirty] - $changed_nets}] nets around them to route again ($destroyed wires removed)"
 # The global router takes only the nets without wires.
 global_route -congestion_iterations 50 -verbose
 

@@ -87,3 +87,60 @@ proc report_vt_mix {file} {
   }
   close $out
 }
+
+# signal nets of the cells next to the given ones
+# An ECO cell lands between routed neighbours. Their short nets are routed again with the
+# changed ones, so that the router can move them instead of working round them, which had
+# left several hundred violations for three more passes over the whole die. Clock nets, nets
+# with a routing rule, on an SRAM or clock pin, and nets of over 12 pins keep their wires.
+proc neighbor_nets {block names bloat} {
+  set bin 2.0
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    for {set x [expr {int([um [$box xMin]] / $bin)}]} {$x <= int([um [$box xMax]] / $bin)} {incr x} {
+      for {set y [expr {int([um [$box yMin]] / $bin)}]} {$y <= int([um [$box yMax]] / $bin)} {incr y} {
+        dict lappend bins "$x $y" $inst
+      }
+    }
+  }
+  set nets [dict create]
+  foreach name $names {
+    set center [$block findInst $name]
+    if {$center eq "NULL"} continue
+    set box [$center getBBox]
+    set x1 [expr {[um [$box xMin]] - $bloat}]
+    set y1 [expr {[um [$box yMin]] - $bloat}]
+    set x2 [expr {[um [$box xMax]] + $bloat}]
+    set y2 [expr {[um [$box yMax]] + $bloat}]
+    for {set x [expr {int($x1 / $bin)}]} {$x <= int($x2 / $bin)} {incr x} {
+      for {set y [expr {int($y1 / $bin)}]} {$y <= int($y2 / $bin)} {incr y} {
+        if {![dict exists $bins "$x $y"]} continue
+        foreach inst [dict get $bins "$x $y"] {
+          set other [$inst getBBox]
+          if {[um [$other xMax]] < $x1 || [um [$other xMin]] > $x2 \
+              || [um [$other yMax]] < $y1 || [um [$other yMin]] > $y2} continue
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            if {[$net getNonDefaultRule] ne "NULL" || [$net getITermCount] + [$net getBTermCount] > 12} continue
+            set name [$net getName]
+            if {[string match clknet* $name] || [dict exists $nets $name]} continue
+            set macro 0
+            foreach pin [$net getITerms] {
+              if {[[[$pin getInst] getMaster] getType] eq "BLOCK" || [[$pin getMTerm] getSigType] eq "CLOCK"} {
+                set macro 1
+                break
+              }
+            }
+            if {!$macro} {
+              dict set nets $name 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}

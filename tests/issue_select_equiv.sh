@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 
 build=build/issue_select_equiv
 reference=9690f3a
+revised=ce6bc37
 case "${1:-}" in
   "") run=proof ;;
   --bad-reset) run=bad_reset ;;
@@ -32,12 +33,17 @@ sed 's/^module peak_buffer /module peak_buffer_before /' "$build/peak_buffer_ref
 grep -q "^module peak_buffer_before " "$build/peak_buffer_before.v" || fail "no peak_buffer module at $reference"
 
 # revised module, or its mutant
+# The revision is taken as committed with the issue select change. The bank select copies
+# that came after it have a proof of their own (tests/bank_select_equiv.sh), and the two
+# proofs together reach the present RTL.
+git show "$revised:rtl/peak_buffer.v" > "$build/peak_buffer_revised.v" 2> /dev/null \
+  || fail "cannot read rtl/peak_buffer.v at $revised"
 if [ "$run" = bad_reset ]; then
   sed "s/issue_pick <= {{(2\*PEAKS-1){1'b0}}, 1'b1};/issue_pick <= {1'b1, {(2*PEAKS-1){1'b0}}};/" \
-    rtl/peak_buffer.v > "$build/peak_buffer_after.v"
-  cmp -s rtl/peak_buffer.v "$build/peak_buffer_after.v" && fail "the mutant edit matched nothing"
+    "$build/peak_buffer_revised.v" > "$build/peak_buffer_after.v"
+  cmp -s "$build/peak_buffer_revised.v" "$build/peak_buffer_after.v" && fail "the mutant edit matched nothing"
 else
-  cp rtl/peak_buffer.v "$build/peak_buffer_after.v"
+  cp "$build/peak_buffer_revised.v" "$build/peak_buffer_after.v"
 fi
 
 rm -rf "${build:?}/$run"
