@@ -112,3 +112,25 @@ reason = "every scanned flop has a synchronous reset and the reset synchronizers
 what = "constant_output"
 names = ["rec_data[57]"]
 reason = "the down index field is five bits wide and reaches PEAKS - 1 = 12, so its top bit is always zero at PEAKS = 13"
+
+# hand-off views of release 1.0, written by make views from its final database; every whole
+# run compares them with the views that it has just built
+[[rebuilt]]
+committed = "views/echo_validator/echo_validator.lef"
+built = "build/flow/views/echo_validator.lef"
+
+[[rebuilt]]
+committed = "views/echo_validator/echo_validator_ss.lib"
+built = "build/flow/views/echo_validator_ss.lib"
+
+[[rebuilt]]
+committed = "views/echo_validator/echo_validator_ff.lib"
+built = "build/flow/views/echo_validator_ff.lib"
+
+[[rebuilt]]
+committed = "views/echo_validator/echo_validator.sdc"
+built = "build/flow/views/echo_validator.sdc"
+
+[[rebuilt]]
+committed = "views/echo_validator/echo_validator_shift.sdc"
+built = "build/flow/views/echo_validator_shift.sdc"
