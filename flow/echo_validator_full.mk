@@ -2,9 +2,9 @@
 # README, Sizing)
 export PEAKS = 20
 
-# outline, derived at this configuration's RTL freeze: the smallest die of aspect 1.3 on the
-# placement grid that gives the synthesized cells and SRAMs (11,066.7 um2) at most 53%
-# of the core, 167.778 x 129.06 um (21,653.4 um2, 52.66%)
+# outline, fixed at this configuration's RTL freeze: the die of aspect 1.3 on the placement
+# grid whose core the synthesized cells and SRAMs (11,180.9 um2) fill nearest 53%, which is
+# 167.778 x 129.06 um (21,653.4 um2) at 53.20%; the next larger die gives 52.75%
 export DIE_WIDTH = 167.778
 export DIE_HEIGHT = 129.06
 
