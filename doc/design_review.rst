@@ -242,11 +242,13 @@ The revised ``peak_buffer`` was proven equivalent to the one before the change (
      - Register cloning in this specification still names ``pair_bank`` as a down-bank select with several hundred loads.
      - low
      - The section is to name the copies and their 14 or 16 loads.
+       Closed: Register cloning in the specification now names the copies and their loads, and RTL freeze gives the change and its proof.
      - reading of this document
    * - B6
      - The interface document gives the peak set (104 beats) and the peak-set deadline (987 cycles) at ``PEAKS`` = 13 only. At 20 they are 160 beats and 973 cycles.
      - low
      - The figures for the full configuration are to be stated beside them.
+       Closed: Peak stream, Records, Register map and Matching, buffers and framing in the interface document now give the values at 13 and 20.
      - reading of the interface document
 
 The proof fails as it must on bad inputs. ``tests/bank_select_equiv.sh --bad-load`` loads the last ``power_bank`` copy (``down[PEAKS-1]``) from the inverted ``write_pointer``. The base case cannot reach a ``complete`` in depth 6 and passes, and the induction fails on that copy and on the outputs, so sby ends undecided at both values, which the script counts as a failure. ``tests/bank_select_equiv.sh --bad-reset`` resets every ``power_bank`` copy to 1, and the base case fails one step after the first edge with a trace at both values.

@@ -1,7 +1,7 @@
 Echo validator interface
 ========================
 
-The echo validator takes the beat spectra of four adjacent lidar channels on one AXI4-Stream and their CFAR peaks on a second, pairs every up-chirp peak with a down-chirp peak, checks both against the stored spectra, and emits one 64-bit record for each up peak. Thresholds, gains and offsets are set through a request/acknowledge register port. A 257-bit raw-sample bus passes through the block on two register stages. This document gives everything that is seen at the ports and registers. Numbers are for the parameter ``PEAKS`` (peaks per chirp per channel), which is 13 in the delivered block.
+The echo validator takes the beat spectra of four adjacent lidar channels on one AXI4-Stream and their CFAR peaks on a second, pairs every up-chirp peak with a down-chirp peak, checks both against the stored spectra, and emits one 64-bit record for each up peak. Thresholds, gains and offsets are set through a request/acknowledge register port. A 257-bit raw-sample bus passes through the block on two register stages. This document gives everything that is seen at the ports and registers. The block is built in two configurations, which differ at the ports and registers only in the parameter ``PEAKS`` (peaks per chirp per channel): 13 in ``echo_validator`` (release 1.0) and 20 in ``echo_validator_full``. Numbers that depend on ``PEAKS`` are given as a rule with their values at 13 and 20.
 
 Clocks and resets
 -----------------
@@ -181,7 +181,7 @@ The block holds two spectra. A point is loaded into a free buffer, and ``spec_tr
 Peak stream
 -----------
 
-A peak set is ``8 x PEAKS`` beats (104): for channel 0, then 1, 2 and 3, its ``PEAKS`` up peaks (up index 0 to ``PEAKS``-1) and then its ``PEAKS`` down peaks, with ``peak_tlast`` on the last beat only.
+A peak set is ``8 x PEAKS`` beats (104 at 13, 160 at 20): for channel 0, then 1, 2 and 3, its ``PEAKS`` up peaks (up index 0 to ``PEAKS``-1) and then its ``PEAKS`` down peaks, with ``peak_tlast`` on the last beat only.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +200,7 @@ A peak set is ``8 x PEAKS`` beats (104): for channel 0, then 1, 2 and 3, its ``P
 Records
 -------
 
-Every accepted up peak of a matched set gives exactly one record, in stream order (channel 0 up peak 0 first). ``rec_valid`` is high for one cycle per record, and ``rec_data`` is then:
+Every accepted up peak of a matched set gives exactly one record, in stream order (channel 0 up peak 0 first), so a complete set gives ``4 x PEAKS`` records (52 at 13, 80 at 20). ``rec_valid`` is high for one cycle per record, and ``rec_data`` is then:
 
 .. list-table::
    :header-rows: 1
@@ -222,10 +222,10 @@ Every accepted up peak of a matched set gives exactly one record, in stream orde
      - 0 to 3
    * - 52:48
      - up index
-     - 0 to ``PEAKS``-1
+     - 0 to ``PEAKS``-1 (12 at 13, 19 at 20)
    * - 57:53
      - down index
-     - 0 to ``PEAKS``-1; 0 when unpaired
+     - 0 to ``PEAKS``-1 (12 at 13, 19 at 20); 0 when unpaired
    * - 58
      - unpaired
      - no down peak was paired
@@ -318,7 +318,7 @@ When a peak set's first beat arrives with number ``p``, the loaded buffers are c
 - if every loaded buffer is newer than the set (difference -128 to -1), the set is taken and discarded without records and sets ``STATUS.peak_dropped``;
 - otherwise (no loaded buffer) the set waits with ``peak_tready`` low.
 
-A checked buffer is freed once the last record of its set has been emitted. With set ``n``'s last beat transferred in cycle ``m`` and no other cause to wait, ``spec_tready`` is high for that buffer's next point from cycle ``m + 2 x PEAKS + 12``. The spectrum stream is therefore never stalled when each peak set's last beat is transferred no more than ``1013 - 2 x PEAKS`` cycles (987) after its spectrum's last beat.
+A checked buffer is freed once the last record of its set has been emitted. With set ``n``'s last beat transferred in cycle ``m`` and no other cause to wait, ``spec_tready`` is high for that buffer's next point from cycle ``m + 2 x PEAKS + 12``. The spectrum stream is therefore never stalled when each peak set's last beat is transferred no more than ``1013 - 2 x PEAKS`` cycles (987 at 13, 973 at 20) after its spectrum's last beat.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -382,7 +382,7 @@ Addresses are word addresses. Unlisted addresses read as zero and ignore writes,
      - ``INFO``
      - 7:0 ``PEAKS``
      - read only
-     - 0x0000_000D
+     - ``PEAKS`` (0x0000_000D at 13, 0x0000_0014 at 20)
      - peaks per chirp
    * - 0x08 + c
      - ``CHANNEL0`` to ``CHANNEL3``

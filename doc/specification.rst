@@ -15,8 +15,8 @@ Parameters and sizes
      - Value
      - Meaning
    * - ``PEAKS``
-     - 13
-     - peaks per chirp per channel (12 to 20 are legal), set from the trial synthesis (see Size)
+     - 13 or 20
+     - peaks per chirp per channel (12 to 20 are legal), set by the configuration from the trial counts (see Configurations and Size)
    * - ``clk``
      - 1.0 ns
      - compute clock
@@ -29,6 +29,37 @@ Parameters and sizes
    * - record latency
      - 13 cycles
      - from a channel's last peak beat to its first record (bound 14)
+
+Configurations
+--------------
+
+The block is built in two configurations from one RTL source. They differ in ``PEAKS`` and the outline only. The ports, formats, pipeline stages and record latency are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``PEAKS``
+     - Outline
+     - Area
+     - RTL freeze
+     - Selected by
+   * - ``echo_validator``
+     - 13
+     - 168.48 x 129.60 um
+     - 21,835 um2
+     - b89e8ab (release 1.0 is 1a8c1b5)
+     - ``make ...`` (the default)
+   * - ``echo_validator_full``
+     - 20
+     - 167.778 x 129.06 um
+     - 21,653.4 um2
+     - 1820f84
+     - ``make CONFIG=echo_validator_full ...``
+
+``CONFIG`` selects the flow settings, the build folder, the run records and the sign-off configuration. ``echo_validator`` uses ``flow/config.mk``, builds into ``build/flow`` and signs off with ``signoff/echo_validator.toml``. ``echo_validator_full`` uses ``flow/echo_validator_full.mk``, which sets ``PEAKS`` and the outline and includes ``flow/config.mk``, builds into ``build/echo_validator_full/flow`` and signs off with ``signoff/echo_validator_full.toml``. The design description of the full configuration defines ``ECHO_VALIDATOR_PEAKS`` = 20 for the RTL and the testbench, and the testbench then reads its cases from ``tests/cases/full``. The top level sets ``PEAKS`` to 13 when the define is absent.
+
+Where a number in this document depends on ``PEAKS``, the rule is given with its values at 13 and 20.
 
 Units
 -----
@@ -85,12 +116,14 @@ The plan estimated about 24,000 cells before buffering, scan and the clock tree,
      - 45,135
      - 57,768 (placed)
 
-``PEAKS`` is set to 13, which comes nearest 48,000 placed cells. The placed count at 13 is given with the run records in ``runs/``.
+``echo_validator`` sets ``PEAKS`` to 13, which came nearest 48,000 placed cells on the RTL of its freeze. The placed count at 13 is given with the run records in ``runs/``. The issue-select change after that freeze (see RTL freeze) removed about 13,700 cells, so release 1.0 is well below the plan.
+
+``echo_validator_full`` takes ``PEAKS`` from trial counts of the flow's own synthesis and placement. Every value from 16 to 20 was synthesized and 18, 19 and 20 were placed, and the placed count grows with ``PEAKS``, so 20 comes nearest 48,000. The frozen RTL at 20 places 44,777 cells, 6.7% short of the plan. This is within the 10% that the plan allows before its size is corrected, so the planned size stands and no logic was added. The trials and the per-module split are recorded in *Sizing of the full configuration*.
 
 Pipeline
 --------
 
-The peak stream at one beat per cycle and the pair array at one up peak every other cycle take the same ``2 x PEAKS`` cycles per channel, so the up peaks of one channel are paired while the next channel loads. In the table, T is the clock edge that accepts a channel's last peak beat. Up peak ``i`` of the channel follows the same stages ``2i`` edges later.
+The peak stream at one beat per cycle and the pair array at one up peak every other cycle take the same ``2 x PEAKS`` cycles per channel (26 at 13, 40 at 20), so the up peaks of one channel are paired while the next channel loads. In the table, T is the clock edge that accepts a channel's last peak beat. Up peak ``i`` of the channel follows the same stages ``2i`` edges later.
 
 .. list-table::
    :header-rows: 1
@@ -109,10 +142,10 @@ The peak stream at one beat per cycle and the pair array at one up peak every ot
      - range, Doppler, tests and absolute difference for every down peak
    * - T+3
      - ``pair_selector``
-     - consistency and claim mask, least difference within groups of four
+     - consistency and claim mask, least difference within each group of four down peaks
    * - T+4
      - ``pair_selector``
-     - least of the four, ties to the lower index, claim set, winner's operands and lookup bins
+     - least of the ``(PEAKS + 3) / 4`` groups (4 at 13, 5 at 20), ties to the lower index, claim set, winner's operands and lookup bins
    * - T+5
      - ``spectrum_store``
      - four addresses sampled by the SRAMs of the set's buffer
@@ -158,7 +191,7 @@ Buffer states
 
 Each buffer has its own state (free, loading, loaded, checking) and point number. The matching rules of the interface document decide which buffer a peak set is checked against. The peak buffer sends an end-of-set marker down a shift register as deep as the pipeline behind the set's last issued up peak, or alone after a framing error, and the marker frees the buffer at the edge that loads the set's last record. Freeing at the last lookup would let the next spectrum reload the buffer's active set while the set's last up peaks still read its gain and offset. A marker that does not depend on a lookup also frees the buffer of a set that was cut short before any up peak was issued.
 
-With set ``n``'s last beat transferred in cycle ``m``, its last record leaves in cycle ``m + 2 x PEAKS + 11``, and ``spec_tready`` can be high for the freed buffer in the cycle after that. The spectrum of point ``n + 2`` wants that buffer 1,025 cycles after point ``n``'s last beat, so the stream is never stalled when a peak set ends at most ``1013 - 2 x PEAKS`` cycles (987) after its spectrum.
+With set ``n``'s last beat transferred in cycle ``m``, its last record leaves in cycle ``m + 2 x PEAKS + 11``, and ``spec_tready`` can be high for the freed buffer in the cycle after that. The spectrum of point ``n + 2`` wants that buffer 1,025 cycles after point ``n``'s last beat, so the stream is never stalled when a peak set ends at most ``1013 - 2 x PEAKS`` cycles (987 at 13, 973 at 20) after its spectrum.
 
 Register port and crossings
 ---------------------------
@@ -184,12 +217,33 @@ Clock structure
 
 ``clk`` enters at the centre of the north edge and drives one tree of ``BUFx12_ASAP7_75t_L`` buffers. Gated groups hang from it behind ``ICGx1_ASAP7_75t_R`` cells whose test enable is ``scan_en``. The tree builder places the clock gates on a tree of their own that arrives early by the gate's delay and its subtree, so that gated and ungated registers are balanced. The tree's buffers are not kept off the SRAMs during synthesis of the tree but legalized afterwards, because buffers moved off the SRAM outlines ended up to 40 um from their sinks and broke the 60 ps clock-slew limit.
 
-Each SRAM clock pin is driven by its bank's clock gate and a ``BUFx12_ASAP7_75t_L`` placed in its channel beside the pin, because the SRAM's 25 fF clock pin on a shared leaf would break the clock-slew limit. The pin is then balanced with the registers: delay buffers ahead of the pin's buffer, or a move of the bank's gate one level up the tree, bring its arrival to within 12 ps of the registers' mean arrival at the slow corner. The SRAM's 50 ps hold on every input is then met by delay cells (``HB1xp67`` to ``HB4xp67``) in the channels, which are used for hold repair only. Port registers on the west and east edges are balanced within 30 ps of the mean arrival. ``cfg_clk`` has a small tree at the north-east corner.
+Each SRAM clock pin is driven by its bank's clock gate and a ``BUFx12_ASAP7_75t_L`` placed in its channel beside the pin, because the SRAM's 25 fF clock pin on a shared leaf would break the clock-slew limit. The pin is then balanced with the registers: delay buffers ahead of the pin's buffer, or a move of the bank's gate one level up the tree, bring its arrival to within 12 ps of the registers' mean arrival at the slow corner. The SRAM's 50 ps hold on every input is then met by delay cells (``HB1xp67`` to ``HB4xp67``) in the channels, which are used for hold repair only. Hold on the routed database is repaired to 10 ps past zero. Release 1.0's final database, repaired to 5 ps on estimated parasitics, held at FF by only +0.9 ps in the flow's extraction and +1.1 ps in sign-off, so 5 ps of the margin covers the spread between estimated and extracted parasitics and 5 ps is kept. Port registers on the west and east edges are balanced within 30 ps of the mean arrival. ``cfg_clk`` has a small tree at the north-east corner.
 
 Floorplan
 ---------
 
-The die is a rectangle of 1.3:1 with the long side east-west, sized at 53% utilization from the first synthesized netlist and the SRAMs. The regions are derived from the data flow: the pass-through band along the south edge, the intake, peak buffer, pair array and selector in the west, the eight SRAMs in the middle as four mirrored bank pairs (up banks north, down banks south) with the address, write-data and read-capture registers in the shared channel of each pair, and the reject check, recalibration, record output and register port in the east. The ``pt_`` pins are placed in bit order at a pitch of two M4 tracks (0.096 um), at the same heights on the west and east edges, which sets the band's height. The streams' pins are in the middle of the west edge, the ``rec_`` pins in the middle of the east edge, and the register port, scan, clocks and resets on the north edge. Signals route on M2 to M7, and M8 and M9 carry power. The flow scripts hold the coordinates, and the placed design is checked against them in CI.
+The die is a rectangle of 1.3:1 with the long side east-west and a core margin of 1.08 um. Its height is a multiple of 0.54 um, so that the width falls on the 0.054 um placement grid. Each configuration's outline is the die on that grid whose core the synthesized cells and SRAMs of its frozen RTL fill nearest 53%, as the floorplan reads them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Cells and SRAMs
+     - Die
+     - Core
+     - Utilization
+   * - ``echo_validator``
+     - 11,234 um2 (trial placement at b89e8ab)
+     - 168.48 x 129.60 um
+     - 166.32 x 127.44 um
+     - 53.00%
+   * - ``echo_validator_full``
+     - 11,180.9 um2 (1820f84)
+     - 167.778 x 129.06 um
+     - 165.618 x 126.90 um
+     - 53.20%, against 52.75% on the next larger die
+
+Both outlines are frozen. The floorplan reads its configuration's outline as its input (``DIE_WIDTH`` and ``DIE_HEIGHT``) and only reports the utilization, and the floorplan check fails on any other outline. The regions are derived from the data flow: the pass-through band along the south edge, the intake, peak buffer, pair array and selector in the west, the eight SRAMs in the middle as four mirrored bank pairs (up banks north, down banks south) with the address, write-data and read-capture registers in the shared channel of each pair, and the reject check, recalibration, record output and register port in the east. The ``pt_`` pins are placed in bit order at a pitch of two M4 tracks (0.096 um), at the same heights on the west and east edges, which sets the band's height. The streams' pins are in the middle of the west edge, the ``rec_`` pins in the middle of the east edge, and the register port, scan, clocks and resets on the north edge. Signals route on M2 to M7, and M8 and M9 carry power. The flow scripts hold the coordinates, and the placed design is checked against them in CI.
 
 Test structures
 ---------------
@@ -217,11 +271,15 @@ The ``clk`` chains differ in length by at most one flop. No chain ends on a flop
 Register cloning
 ----------------
 
-The issue stage broadcasts each up peak to all ``PEAKS`` pair units, so its registers (``issue_up_bin``, ``issue_up_power``, the active window thresholds, ``issue_ratio_shift``) and the down-bank select ``pair_bank`` drive several hundred loads after synthesis. No flop of the pair array or selector, and no flop feeding them, may drive more than 24 loads. The flow clones such flops after global placement: the loads (counted through buffers, each inverter counted once) are split by location into groups of at most 20, and each copy is placed between the original and its group's centre according to the placed slack on its input and output. The clone map lists every copy with its loads and place.
+The issue stage broadcasts each up peak to all ``PEAKS`` pair units (13 or 20), so its registers (``issue_up_bin``, ``issue_up_power``, the active window thresholds, ``issue_ratio_shift``) drive several hundred loads after synthesis. No flop of the pair array or selector, and no flop feeding them, may drive more than 24 loads. The flow clones such flops after global placement: the loads (counted through buffers, each inverter counted once) are split by location into groups of at most 20, and each copy is placed between the original and its group's centre according to the placed slack on its input and output. The clone map lists every copy with its loads and place.
+
+The down-peak bank select is copied in the RTL instead. Each down peak has two registers of its own in ``peak_buffer``, ``down[j].bin_bank`` for the bin and ``down[j].power_bank`` for the power, which drive 14 and 16 multiplexer selects respectively. A ``keep`` attribute stops synthesis from merging them back into one register. They replace the single ``pair_bank``, which switched all ``30 x PEAKS`` multiplexers, so the flow's cloning no longer needs to copy the bank select.
 
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that the README names. The frozen outline is a die of 168.48 x 129.60 um (21,835 um2, aspect 1.3000) at 53% starting utilization. Later RTL changes need a reason from a report, a review or a failing test. The floorplan takes the outline as its input, so a later change moves the utilization and not the outline.
+Each configuration's RTL is frozen together with its outline. ``echo_validator`` was frozen at commit b89e8ab with a die of 168.48 x 129.60 um (21,835 um2, aspect 1.3000) at 53% starting utilization. ``echo_validator_full`` was frozen at commit 1820f84 with a die of 167.778 x 129.06 um (21,653.4 um2, aspect 1.3000) at 53.20%. Later RTL changes need a reason from a report, a review or a failing test. The floorplan takes the outline as its input, so a later change moves the utilization and not the outline.
 
-One change was made after the freeze. The whole sign-off run of the frozen design missed setup at SS by 48.2 ps, every miss running from the peak buffer's ``channel`` register through the entry select and the issue multiplexer (30 logic levels) into ``issue_up_bin`` and ``issue_up_power``. The select had been computed from ``complete`` in the same cycle and indexed the 26 up entries through a shifter. The up-entry select is now a one-hot register (``issue_pick``) loaded from the next state of ``issue_bank`` and ``issue_step``, so the step multiplexer is an AND-OR of flops, and ``complete`` drives only the final 2:1 multiplexer between it and entry 0 of the bank being written. No port sees the change: the cycle timing, the record latency (13 cycles) and the throughput are unchanged. The shifter had been about 13,700 of the 45,223 synthesized cells, so the placed count fell well below the planned 48,000 (see the README), and the outline stayed as frozen.
+Two changes after the freeze of ``echo_validator`` reach its netlist. The first (commit ba7fd37) is in release 1.0. The whole sign-off run of the frozen design missed setup at SS by 48.2 ps, every miss running from the peak buffer's ``channel`` register through the entry select and the issue multiplexer (30 logic levels) into ``issue_up_bin`` and ``issue_up_power``. The select had been computed from ``complete`` in the same cycle and indexed the 26 up entries through a shifter. The up-entry select is now a one-hot register (``issue_pick``) loaded from the next state of ``issue_bank`` and ``issue_step``, so the step multiplexer is an AND-OR of flops, and ``complete`` drives only the final 2:1 multiplexer between it and entry 0 of the bank being written. No port sees the change: the cycle timing, the record latency (13 cycles) and the throughput are unchanged. The shifter had been about 13,700 of the 45,223 synthesized cells, so the placed count fell well below the planned 48,000 (see the README), and the outline stayed as frozen.
+
+The second (commit 8124a4e) came with the full configuration, which was frozen after it, and is not in release 1.0. The placed trial at ``PEAKS`` = 16 had the single down-peak bank select ``pair_bank`` into every consistency bit over 28 levels. The select is now held as two kept copies per down peak (see Register cloning). A k-induction proof at ``PEAKS`` = 13 and 20 (``make bank-select-equiv``, in CI) shows every copy equal to the single select in every reachable state and every output of ``peak_buffer`` unchanged in every cycle, so no port sees the change.
