@@ -305,6 +305,17 @@ ci: model-test cases fourstate issue-select-equiv bank-select-equiv
 	$(MAKE) --no-print-directory ci-config CONFIG=echo_validator
 	$(MAKE) --no-print-directory ci-config CONFIG=echo_validator_full
 
+# hold at FF: sign-off's worst endpoints against the flow's own extraction of the same database
+SIGNOFF_TSV ?= $(CONFIG_BUILD)/signoff/timing/func/FF/sta.tsv
+.PHONY: hold-spread hold-spread-bad
+hold-spread: $(BUILD_DIR)/6_final.odb
+	CHECK_ODB=$< CHECK_SPEF=$(BUILD_DIR)/6_final.spef SIGNOFF_TSV=$(SIGNOFF_TSV) \
+	  openroad -no_init -no_splash -exit scripts/hold_spread.tcl 2>&1 | grep -v '^\[' | tee $(BUILD_DIR)/reports/hold_spread.txt
+	! grep -q "^FAIL\|^Error" $(BUILD_DIR)/reports/hold_spread.txt
+
+hold-spread-bad: $(BUILD_DIR)/6_final.odb
+	CHECK_ODB=$< CHECK_SPEF=$(BUILD_DIR)/6_final.spef SIGNOFF_TSV=$(SIGNOFF_TSV) tests/hold_spread_bad.sh
+
 # figures of the integration notes, from the final database
 .PHONY: integration-figures
 integration-figures: $(BUILD_DIR)/6_final.odb

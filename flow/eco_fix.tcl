@@ -212,8 +212,14 @@ foreach net [$block getNets] {
   }
 }
 set changed_nets [dict size $dirty]
-foreach name [neighbor_nets $block $changed_names 0.3] {
-  dict set dirty $name 1
+# Routing the neighbours' nets again as well (ECO_NEIGHBOR_BLOAT, in um) is left off: at 0.3 um
+# on release 1.0's routed database it added 2,977 nets to the 579 changed ones and the first
+# pass ended with 4,641 violations instead of 895.
+set bloat [expr {[info exists ::env(ECO_NEIGHBOR_BLOAT)] ? $::env(ECO_NEIGHBOR_BLOAT) : 0}]
+if {$bloat > 0} {
+  foreach name [neighbor_nets $block $changed_names $bloat] {
+    dict set dirty $name 1
+  }
 }
 set destroyed 0
 foreach name [dict keys $dirty] {

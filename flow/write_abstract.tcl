@@ -108,8 +108,8 @@ set failures 0
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-if {abs($die_width - 168.48) > 0.001 || abs($die_height - 129.60) > 0.001} {
-  puts "FAIL  die is $die_width x $die_height um, not 168.48 x 129.60"
+if {abs($die_width - $::env(DIE_WIDTH)) > 0.001 || abs($die_height - $::env(DIE_HEIGHT)) > 0.001} {
+  puts "FAIL  die is $die_width x $die_height um, not $::env(DIE_WIDTH) x $::env(DIE_HEIGHT)"
   incr failures
 }
 

@@ -1,6 +1,8 @@
 """Print which of the die's DRC windows a signoff run drew.
 
-Usage: $PYTHON_EXE scripts/drc_windows.py build/signoff [build/signoff_seed3 ...]
+Usage: $PYTHON_EXE scripts/drc_windows.py [--die WIDTH,HEIGHT] build/signoff [build/signoff_seed3 ...]
+
+The die defaults to echo_validator's 168.48 x 129.60 um.
 
 signoff cuts the die into 17 x 13 windows and runs the deck on a drawn subset, each as
 drc/windowN.gds. A window is named by its column and row from the south-west corner, found
@@ -37,10 +39,16 @@ def windows(folder):
     return drawn
 
 
-if len(sys.argv) < 2:
-    sys.exit("FAIL  usage: drc_windows.py FOLDER...")
+arguments = sys.argv[1:]
+if arguments[:1] == ["--die"]:
+    if len(arguments) < 2:
+        sys.exit("FAIL  usage: drc_windows.py [--die WIDTH,HEIGHT] FOLDER...")
+    DIE = tuple(float(value) for value in arguments[1].split(","))
+    arguments = arguments[2:]
+if not arguments or len(DIE) != 2:
+    sys.exit("FAIL  usage: drc_windows.py [--die WIDTH,HEIGHT] FOLDER...")
 union = set()
-for folder in sys.argv[1:]:
+for folder in arguments:
     drawn = windows(folder)
     union |= set(drawn)
     print(f"{folder}: {len(drawn)} windows ({len(set(drawn))} distinct)")
