@@ -145,7 +145,9 @@ proc on_placement_estimates {body} {
 set setup_margin 10
 repair_design -slew_margin 10 -cap_margin 10
 on_placement_estimates {
-  repair_timing -setup -setup_margin $setup_margin
+  # Buffer removal is skipped, because it changes routed nets that need no repair, and in
+  # release 1.0 it took the port buffer off scan_in[7], which the fix stage had to put back.
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
