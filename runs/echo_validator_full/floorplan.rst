@@ -5,7 +5,7 @@ The full configuration keeps the specification's floorplan on its frozen outline
 
 .. image:: placed.png
 
-The picture is the placed database after scan stitching (stage ``3_5_scan_chains`` input, ``3_4_detail_place.odb``) of the clean build at commit 1820f84. Flops are orange, other cells blue, the fences red and the SRAMs green. The densities come from ``scripts/region_density.tcl`` on the same database, with taps and fillers not counted and the SRAMs' area taken out of the free area::
+The picture is the placed database after timing repair and detailed placement (``3_4_detail_place.odb``) of the clean build at commit 1820f84. Flops are orange, other cells blue, the fences red and the SRAMs green. The densities come from ``scripts/region_density.tcl`` on the same database, with taps and fillers not counted and the SRAMs' area taken out of the free area::
 
     region box_um                          free_um2 cells_um2    cells  density
     band   1.1 1.1 166.7 27.1                4306.1    1772.9    12672    41.2%
