@@ -228,16 +228,22 @@ The revised ``peak_buffer`` was proven equivalent to the one before the change (
      - high
      - The issue-select proof must tie that flag to one copy (``after.down[0].bin_bank``) or drop it. The copies themselves are covered by B1.
      - ``tests/issue_select_equiv.sh`` on the revised RTL (fails as described)
+
+       Closed: the issue-select proof now takes the peak buffer as committed with the issue-select change (ce6bc37), and the bank-select proof carries it to the present RTL. ``make issue-select-equiv`` passes, and both proofs run in CI.
    * - B3
      - The copies are kept apart by the ``keep`` attribute alone. A generic Yosys synthesis of ``peak_buffer`` at 20 (``synth -flatten``, then ``opt -full`` and ``opt_merge -share_all``) kept 20 ``bin_bank`` and 20 ``power_bank`` flops, and the same run without the attribute merged all 40 into one.
      - low
      - none needed. The flow's own synthesis must show the copies in its netlist.
-     - generic Yosys run by hand, synthesis of the full configuration (not run)
+     - generic Yosys run by hand, synthesis of the full configuration
+
+       The flow's synthesis of the full configuration (commit 1820f84) keeps all 40 copies (``down[0..19].bin_bank`` and ``power_bank`` in ``1_synth.v``).
    * - B4
      - The copies add ``2 x PEAKS - 1`` flops (39 at 20, 25 at 13). Each is a plain clocked flop with a synchronous reset to 0 outside every clock gate, so it is scanned like the others and needs no test multiplexer. Its 14 or 16 multiplexer selects are inside the 24-load limit before buffering.
      - none
      - none needed
-     - reading of the RTL against Resets, Test structures and Register cloning, the fanout check on the next placed database (not run)
+     - reading of the RTL against Resets, Test structures and Register cloning, the fanout check on the next placed database
+
+       On the full configuration's placed database (commit 1820f84) the mapped multiplexers gave the copies 21 to 35 loads, so the flow's cloning still split 16 of the 40 into two. The largest fanout after cloning is 22 (``scripts/check_fanout.tcl``, no flop over 24).
    * - B5
      - Register cloning in this specification still names ``pair_bank`` as a down-bank select with several hundred loads.
      - low
