@@ -246,6 +246,7 @@ model-test:
 	python3 tests/test_model.py
 
 bench:
+	mkdir -p $(CONFIG_BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CONFIG_BUILD)/signoff_bench -j $(SIGNOFF_JOBS)
 
 fourstate:
@@ -253,11 +254,13 @@ fourstate:
 	tests/fourstate_check_bad_reset.sh
 
 ci-function:
+	mkdir -p $(CONFIG_BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CONFIG_BUILD)/signoff_function -j $(SIGNOFF_JOBS) \
 	  | tee $(CONFIG_BUILD)/signoff_function.log
 	! grep -q "^SIGNOFF FAIL" $(CONFIG_BUILD)/signoff_function.log
 
 early: $(BUILD_DIR)/3_1_global_place.odb
+	mkdir -p $(CONFIG_BUILD)
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(CONFIG_BUILD)/signoff_early -j $(SIGNOFF_JOBS) | tee $(CONFIG_BUILD)/signoff_early.log
 	! grep -q "^SIGNOFF FAIL" $(CONFIG_BUILD)/signoff_early.log
 
@@ -294,6 +297,7 @@ own-checks: $(BUILD_DIR)/6_final.gds check-port-skew check-port-skew-bad
 SIGNOFF_MODE ?= --record
 
 signoff: own-checks route-bad-inputs views check-views-bad integration-figures
+	mkdir -p $(CONFIG_BUILD)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_MODE) --out $(CONFIG_BUILD)/signoff -j $(SIGNOFF_JOBS) | tee $(CONFIG_BUILD)/signoff.log
 	! grep -q "^SIGNOFF FAIL" $(CONFIG_BUILD)/signoff.log
 
