@@ -165,7 +165,10 @@ proc on_placement_estimates {body} {
 repair_design -slew_margin 15 -cap_margin 10
 on_placement_estimates {
   unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  # The timing stage repaired hold to the full margin on estimated parasitics. Here, on the
+  # extraction, only endpoints under half of it are repaired, so that the spread between the
+  # two does not start another detailed route for endpoints that keep the 5 ps aimed at.
+  repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) / 2.0}]
   set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 }
 global_connect
