@@ -1,12 +1,54 @@
 # Echo validator
 
-The echo validator is the interference-rejecting stage of an FMCW lidar SoC's receive path, for one group of four adjacent channels. It stores each point's up- and down-chirp beat spectra in eight `fakeram_256x64` SRAMs, pairs every up-chirp peak with a down-chirp peak in a 13-unit pair array, rejects images and crosstalk from the stored spectra, recalibrates the reflectivity, and emits one 64-bit record for each up peak. A 257-bit raw-sample bus passes through on two register stages. It is built as one flat ASAP7 hard macro for 1.0 GHz.
+The echo validator is the interference-rejecting stage of an FMCW lidar SoC's receive path, for one group of four adjacent channels. It stores each point's up- and down-chirp beat spectra in eight `fakeram_256x64` SRAMs, pairs every up-chirp peak with a down-chirp peak in a pair array of `PEAKS` units, rejects images and crosstalk from the stored spectra, recalibrates the reflectivity, and emits one 64-bit record for each up peak. A 257-bit raw-sample bus passes through on two register stages. It is built as one flat ASAP7 hard macro for 1.0 GHz.
 
 ![Routed layout of release 1.0](runs/routed_small.png)
 
-Release 1.0 is **signed off**. One `make signoff` from a clean checkout built every stage of the flow, and its `signoff` run with the release bars (`make signoff SIGNOFF_MODE=--release`, run `release_1a8c1b5`) ended SIGNOFF PASS with 28 checks passed and nothing pending. The record of the run is `runs/release.rst`, and its figures are in `runs/signoff.csv`.
+## Configurations
 
-## Targets and results
+One RTL source is built in two configurations. The top module is `echo_validator` in both, with the same ports. They differ in `PEAKS`, the peaks per chirp and channel that the block pairs, and in the outline.
+
+| Configuration | `PEAKS` | Outline | RTL freeze | State |
+|---|---|---|---|---|
+| `echo_validator` | 13 | 168.48 x 129.60 um, 21,835 um2 | b89e8ab, one change after it in release 1.0 | release 1.0 (commit 1a8c1b5) **signed off**, run `release_1a8c1b5` |
+| `echo_validator_full` | 20 | 167.778 x 129.06 um, 21,653.4 um2 | 1820f84 | first whole pass, detailed routing reached; no whole `signoff` run yet |
+
+`make` selects a configuration with `CONFIG` (default `echo_validator`):
+
+| | `echo_validator` | `echo_validator_full` |
+|---|---|---|
+| flow settings | `flow/config.mk` | `flow/echo_validator_full.mk` (sets `PEAKS` and the outline, then includes `flow/config.mk`) |
+| design description | `design.json` | `designs/echo_validator_full.json` (defines `ECHO_VALIDATOR_PEAKS` = 20 for the RTL and the bench) |
+| sign-off configuration and locked limits | `signoff/echo_validator.toml`, `signoff/echo_validator.limits.toml` | `signoff/echo_validator_full.toml`, `signoff/echo_validator_full.limits.toml` |
+| bench cases | `tests/cases` | `tests/cases/full` |
+| build folder | `build/flow`, `build/signoff*` | `build/echo_validator_full/` |
+| run records | `runs/` | `runs/echo_validator_full/` |
+
+`rtl/echo_validator.v` sets `PEAKS` from the define and falls back to 13, so a tool that reads the RTL without a design description gets `echo_validator`.
+
+Main's `echo_validator` now differs from release 1.0 in one RTL change and in the routed repair stages, none of which any port sees. The down-peak bank select `pair_bank` is held as two kept copies per down peak (commit 8124a4e), proven equal to the single select at `PEAKS` = 13 and 20 by k-induction (`make bank-select-equiv`, in CI). The routed repair stages repair hold to 10 ps instead of 5, skip buffer removal, and keep the routed database when the fix stage changes nothing. Release 1.0 stays buildable from its commit, 1a8c1b5, and its hand-off views are committed in `views/echo_validator/`. `echo_validator` has not been routed again on main, so its record and views are still release 1.0's, and its next whole run will compare its new views with them.
+
+## Full configuration (`echo_validator_full`)
+
+### Sizing
+
+`PEAKS` = 20 is the value nearest the planned 48,000 placed cells (*Sizing of the full configuration*, `runs/echo_validator_full/sizing.rst`). Cells are counted as standard cells after placement and its repair, taps and fillers not counted (`scripts/count_cells.tcl`). Synthesized counts rise from 35,879 at 16 to 39,024 at 20, and placed counts from 42,605 at 18 to 44,350 at 20 on the RTL before the bank select copies. The frozen RTL places 44,777 cells at 20, 6.7% short of the plan and within the 10% that the plan allows, so the planned size stands and nothing was padded. The pair array is 45% of the cells in a hierarchical synthesis.
+
+### RTL freeze
+
+The full configuration's RTL is frozen at commit 1820f84, whose RTL is that of 8124a4e. Its outline is 167.778 x 129.06 um (21,653.4 um2, aspect 1.3000): the die of aspect 1.3 on the placement grid whose core the synthesized cells and SRAMs (11,180.9 um2) fill nearest 53%, which is 53.20%. The floorplan reads it from `flow/echo_validator_full.mk`, and `scripts/check_floorplan.tcl` holds the database to it. Both changes that led to the freeze were reviewed before the build (*Echo validator design review*, bank select copies).
+
+Long paths were read at placement at SS with scan flops, clock gates, 5% OCV and 30 ps uncertainty. On the RTL before the change, the single bank select reached every pair unit's consistency bit at -285.4 ps over 22 levels at `PEAKS` = 19. With the copies that path is gone, and the worst before repair is -129.9 ps in the selector's group stage (a 16-bit comparison within each group of four, the claim test and the four-way selection, 22 levels), which does not grow with `PEAKS`. Repair at placement ends at +15.2 ps against its 15 ps margin. The largest fanout in the pair array and selector after cloning is 22 (`runs/echo_validator_full/clone_map.tsv`).
+
+The placed floorplan and the density of each region are in *Floorplan of the full configuration* (`runs/echo_validator_full/floorplan.rst`, west 46.2%, band 41.2%, SRAM block 36.5%, east 49.4%).
+
+### First whole pass
+
+The first whole pass of the full configuration was built from a clean checkout beside the locked limits (*First whole pass of the full configuration*, `runs/echo_validator_full/first_pass.rst`). Global routing had no overflow, with -13.3 ps of setup and -15.5 ps of hold at SS left to the routed repair stages. Detailed routing came down from 21,488 violations after its first pass to 3 after its fifteenth, in one congested spot of the west region. The routed repair stages, fill, GDS, views and the whole `signoff` run of this configuration have not been made, so its pending list is not written yet.
+
+## Release 1.0 (`echo_validator`)
+
+### Targets and results
 
 Figures come from the release run `release_1a8c1b5` (commit 1a8c1b5, RTL of ba7fd37, flow of 61fedac) on its final database, unless the row names an own check. Figures that rest on the SRAM's typical-only timing and power views are estimates.
 
@@ -32,33 +74,50 @@ Figures come from the release run `release_1a8c1b5` (commit 1a8c1b5, RTL of ba7f
 | size | about 48,000 placed cells | 31,507 synthesized, 39,402 placed with taps, buffers and the tree | deviation, see RTL freeze |
 | testbench | every record against the model | 12 runs pass on the RTL and on the final netlist; 100% of lines and branches; every mutant of the default draw caught | met |
 
-## RTL freeze
+### RTL freeze
 
 The RTL was frozen at commit b89e8ab with the outline 168.48 x 129.60 um (21,835 um2, aspect 1.3000) at 53% starting utilization and `PEAKS` = 13. The floorplan takes that outline as its input (`DIE_WIDTH` and `DIE_HEIGHT` in `flow/config.mk`) and only reports the utilization, and the locked limits hold the die area between 21,830 and 21,840 um2. One change was made after the freeze: commit ba7fd37 in `rtl/peak_buffer.v`, because the whole `signoff` run on the frozen RTL's final database (run `signoff_final`) missed setup at SS by 48.2 ps, every miss through the peak buffer's issue multiplexer. The up-entry select is now decoded a cycle ahead into a one-hot register, so the multiplexer selects from flops. A k-induction proof (`make issue-select-equiv`, in CI) shows that every port of the changed peak buffer equals the frozen one in every cycle, and the review of the change is in the design review (*Echo validator design review*, issue select). The change removed a shifter of about 13,700 cells, so the released block has 31,507 synthesized cells against the plan's 48,000 placed. `PEAKS` and the outline stay as frozen, and no logic was added to reach a size.
 
-## Release notes
+### Release notes
 
 Release 1.0 is commit 1a8c1b5.
 
 - Outline 168.48 x 129.60 um as frozen, `PEAKS` = 13, eight `fakeram_256x64` SRAMs.
 - Signed off by run `release_1a8c1b5`: `make signoff SIGNOFF_MODE=--release` in a clean clone, SIGNOFF PASS, 28 checks. The database was built in that clone by `make signoff` over two working sessions, and no stage was redone between the clone's commits (`runs/release.rst`).
 - Two further draws, `--seed 3` and `--seed 4`, on the released database passed as well. Together the three draws ran the DRC deck on 99 of the die's 221 windows with no violation.
-- Hand-off views are built by `make views` from the released database and are not committed. They are listed below, and the integration notes (*Echo validator integration*) are written from the same database.
+- Hand-off views are built by `make views` from the released database. The abstract, the Liberty models and the SDC of each mode were committed afterwards in `views/echo_validator/` and are named under `[[rebuilt]]`; the netlist, GDS and SPEF are built and not committed. The integration notes (*Echo validator integration*) are written from the same database.
 - Changes since the frozen RTL's database: the issue select of commit ba7fd37, wire values fitted per layer to extraction, a setup margin of 15 ps before routing, and a clock tree with the port registers' root moved along its delay chain and leaf-buffer copies beside far sinks.
+
+## Review of release 1.0
+
+A review of release 1.0 from this README, `runs/`, the Makefile, `.ci/run`, the constraints and the routed picture raised six findings. Each is answered here with the run that shows it.
+
+| Finding | Severity | Answer | Run |
+|---|---|---|---|
+| size: 35,200 placed cells at `PEAKS` = 13 against the planned 48,000 | high | the full configuration at `PEAKS` = 20, 44,777 placed cells | the table of counts by `PEAKS` in `runs/echo_validator_full/sizing.rst` |
+| hold at FF held by +1.1 ps in `signoff` and +0.9 ps in the flow | medium | hold on the routed database is repaired to 10 ps (`HOLD_SLACK_MARGIN`), and the fix stage repairs on the extraction whatever is left under 5 ps. On release 1.0's final database the flow's own extraction and `signoff` agree within 0.2 ps on the twenty worst hold endpoints at FF, so the 1.1 ps came from the repair on estimated parasitics and not from the extraction | `make hold-spread` on the release database (`runs/hold_spread_release.txt`); hold at FF in the full configuration's whole run is not made yet |
+| the routed repair stages took 46 and 47 minutes for 292 and 34 changed cells | medium | the timing stage no longer removes buffers, and the fix stage skips routing when it changes nothing. Routing the neighbours' nets again was tried and left off (it raised the first pass's violations from 895 to 4,641 on release 1.0's database). Each incremental detailed route still passes over the whole die | the neighbour trial on release 1.0's database (`runs/echo_validator_full/first_pass.rst`); the full configuration's repair stages are not run yet |
+| hand-off views not committed, so `rebuilt` had nothing to judge | medium | release 1.0's abstract, Liberty at SS and FF and the SDC of each mode are in `views/echo_validator/` and named under `[[rebuilt]]` (`signoff --only rebuilt` passed 5 of 5 on the release build); the full configuration's views follow its first whole pass | `signoff --only rebuilt` on release 1.0's build; the full configuration's whole run is not made yet |
+| the release run's lock check was not applicable in its clone | low | whole runs are made in a clone beside the locked limits, so one run judges the lock too | the full configuration's whole run, not made yet |
+| `.ci/run` ended with a fixed line "ci: 8 passed, 0 failed" | low | the line is gone; `.ci/run` prints only what the checks print | the CI rehearsal below |
 
 ## Closed and open
 
-Closed: the specification (`doc/`), the reference model and generated cases, the RTL at `PEAKS` = 13 with one reviewed change after the freeze and its equivalence proof, the self-checking testbench with mutants and coverage in CI, the constraints of both modes with budgets on every port, and the flow to GDS with a database saved after every stage: scan flops and eight stitched chains, broadcast-register cloning with its clone map (`runs/clone_map.tsv`, from the released database), a clock tree with balanced SRAM clocks and a planned port-register clock, global and detailed routing, and three scripted repair stages on the routed database. The whole chain took 2 h 59 min of stage time on eight threads, with wall time and peak memory of each stage in `build/flow/logs/times.txt`. The hand-off views, their check and the integration notes are written from the released database, and the whole `signoff` run passed with the release bars.
-
-Open: nothing is pending. Known weaknesses:
-- hold at FF has 1.1 ps of slack. Hold inside a block can read a few picoseconds worse in flat timing at a top level, which has not been run.
+`echo_validator` (release 1.0): signed off, nothing pending. Its known weaknesses stand as released:
+- hold at FF has 1.1 ps of slack in the released database. The routed repair stages now repair to 10 ps, which the next build of this configuration will show. Flat timing at a top level has not been run.
 - the DRC deck has run on 99 of the 221 windows, and never on the other 122.
-- two survivors of the `--seed 3` mutant draw cannot be caught at the ports (`runs/release.rst`): `rtl/recalibration.v` line 135, the reset of `valid`, whose flags clear during any reset of the specified length, and `rtl/peak_buffer.v` line 292, an issue step that changes fields only while `issue_valid` is low. The first rests on reasoning, because its proof did not finish. Two survivors of `--seed 2` on the frozen RTL are of the same kind (`rtl/spectrum_store.v` line 205 and `rtl/pair_selector.v` line 91).
+- two survivors of the `--seed 3` mutant draw cannot be caught at the ports (`runs/release.rst`): `rtl/recalibration.v` line 135, the reset of `valid`, and `rtl/peak_buffer.v`, an issue step that changes fields only while `issue_valid` is low (line 304 since the bank select copies). The first rests on reasoning, because its proof did not finish. Two survivors of `--seed 2` on the frozen RTL are of the same kind (`rtl/spectrum_store.v` line 205 and `rtl/pair_selector.v` line 91).
 - the bench's check of `scan_out` asks only for a known value, so a mutant of the RTL's constant `scan_out` would survive.
-- on the frozen RTL's worst paths the global-route estimate read 28 to 74 ps more slack than extraction (`runs/rc_correlation.rst`). On the released database the gap was 5.3 ps (+0.7 ps at global route, -4.6 ps extracted), which the 15 ps margin covered.
-- each repair stage on the routed database takes about 46 minutes for a few hundred changed cells, because the incremental detailed route passes over the whole die.
 - the stream and record pins lie on the west and east edges under a full M1 to M7 obstruction, so eight instances cannot abut. The integration notes propose a 172.80 um pitch with a 4.32 um channel, which has not been routed.
 - the SRAM has only typical timing and power views, so every figure that rests on it is an estimate.
+
+`echo_validator_full`: closed are the sizing with its recorded counts, the configuration (settings, design description, locked limits, sign-off configuration, bench cases, build folder and records), the RTL freeze with its reviewed changes and proofs, the outline in the specification and the floorplan, the placed floorplan with its region densities, the bench, coverage and mutant draws (`runs/bench_full.rst`: 12 runs pass, 100% of lines and branches, mutants 30 of 30 and 20 of 20 by default, three survivors over seeds 2 to 4 argued unreachable), and CI through scan stitching with `signoff run --early`. Open: the routed repair stages, fill, GDS, views and the whole `signoff` run of the first pass, and with them this configuration's pending list, its record rows and its routed picture.
+
+Known weaknesses of the full configuration:
+- before repair at placement the selector's group stage misses by 129.9 ps over 22 levels. It does not grow with `PEAKS`, and repair at placement closes it, but no RTL change splits it across the spare latency cycle (13 of the 14 allowed are used).
+- the bank select copies are still cloned once more by the flow for 16 of the 40, because the mapped multiplexers give each copy 21 to 35 loads.
+- detailed routing is slower than release 1.0's and its last violations sit in one congested spot of the west region (`runs/echo_validator_full/first_pass.rst`).
+- the routed repair stages still pass over the whole die on each incremental detailed route. Routing the changed cells' neighbours again as well was tried on release 1.0's database and raised the first pass's violations from 895 to 4,641, so it is left off.
 
 ## Tools
 
@@ -68,20 +127,23 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` from a clean checkout |
-| `make ci` | model test, case regeneration check, four-state check, the issue-select equivalence proof and its bad-reset case, `signoff` lock, design, bench, coverage and mutants, the flow through scan stitching with the floorplan, chain, shift and fanout checks and their bad-input tests, and `signoff run --early` |
-| `make place` | synthesis through scan stitching into `build/flow/` |
+| `bash .ci/run` | the test command: `make ci` from a clean checkout; a rehearsal on a clean clone with an empty `HOME` (commit bac5b19) took 1,989 s, at a lowered priority beside a routing run |
+| `make ci` | model test, case regeneration check for both `PEAKS` values, four-state check, the issue-select and bank-select equivalence proofs with their bad-input cases, then for each configuration: `signoff` lock, design, bench, coverage and mutants, the flow through scan stitching with the floorplan, chain, shift and fanout checks and their bad-input tests, and `signoff run --early` |
+| `make place` | synthesis through scan stitching into the configuration's build folder |
 | `make route`, `make final`, `make gds` | the flow through detailed routing and the three repair stages on the routed database, the final database, and the GDS |
 | `make views` | GDS, abstract LEF, final netlist, SPEF, the SDC of each mode and Liberty models at SS and FF, each model in its own session |
 | `make signoff` | everything from a clean checkout to GDS and views, the own checks on the final database, then the whole `signoff` run, whose figures go to `runs/signoff.csv`; `SIGNOFF_MODE=--release` applies the release bars and compares with that record instead; not part of CI |
-| `make records` | the clone map and the routed pictures in `runs/`, from the final database |
+| `make records` | the clone map and the routed pictures in the configuration's run records, from the final database |
+| `make hold-spread` | sign-off's twenty worst hold endpoints at FF against the flow's own extraction of the same database (`scripts/hold_spread.tcl`, with `make hold-spread-bad`) |
 | `make bench` | the twelve bench runs through `signoff` |
 
-`build/` is the only output folder, and every stage is redone when the content of its inputs changes.
+Every target takes `CONFIG=echo_validator_full` for the full configuration. Whole `signoff` runs are made in a checkout that has the locked limits beside it, so that the lock is judged in the same run.
+
+`build/` is the only output folder, and every stage is redone when the content of its inputs changes. The thread count is part of every stage's inputs, so a run with another `THREADS` starts again from synthesis.
 
 ## Hand-off views
 
-`make views` builds the hand-off views from the final database (`build/flow/6_final.odb`), each in an OpenROAD session of its own, and then checks them against the RTL's ports with `scripts/check_views.sh`. The GDS is written to `build/flow/6_final.gds` and every other view to `build/flow/views/`. A view is rebuilt when the final database, the constraints or the script that writes it changes. The figures of the integration notes (*Echo validator integration*) are printed by `make integration-figures` into `build/flow/reports/integration_figures.txt`.
+`make views` builds the hand-off views from the final database (`build/flow/6_final.odb`, or `build/echo_validator_full/flow/6_final.odb`), each in an OpenROAD session of its own, and then checks them against the RTL's ports with `scripts/check_views.sh`. The GDS is written to `build/flow/6_final.gds` and every other view to `build/flow/views/`. A view is rebuilt when the final database, the constraints or the script that writes it changes. Release 1.0's abstract, Liberty models and SDC files are committed in `views/echo_validator/` (generated, see `views/README.rst`) and named under `[[rebuilt]]` in `signoff/echo_validator.toml`, so every whole run of that configuration compares them with the views that it has just built. The netlist, GDS and SPEF are built and not committed. The table below describes release 1.0's views. The figures of the integration notes (*Echo validator integration*) are printed by `make integration-figures` into `build/flow/reports/integration_figures.txt`.
 
 | View | File | Contents |
 |---|---|---|
