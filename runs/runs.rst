@@ -139,4 +139,25 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      - 5,696
      - 39,402 placed, 31,507 synthesized
 
-Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), ``cts_groute.rst`` (the first clock tree), ``clock_tree.rst`` (the second tree, with clones and chains), ``global_route.rst`` (layer adjustments and repair at global route), ``detail_route.rst`` (the first detailed route), ``signoff_routed.rst`` (the first whole ``signoff`` run), ``eco_timing.rst`` (the repair stages on the routed database and the final whole run), ``issue_select.rst`` (the RTL change after the freeze and its trial build), ``rc_correlation.rst`` (the wire values fitted to extraction) ``port_clock.rst`` (the port registers' clock in the tree) and ``release.rst`` (the clean chain and the release run).
+   * - ``full_sizing``
+     - ``PEAKS`` = 18, 19, 20, RTL of ce6bc37, flow of 233d099
+     - detailed placement
+     - +15.2, +15.6, +15.3 (-145.3, -285.4, -252.5 before repair)
+     - 0.0
+     -
+     -
+     -
+     - not recorded
+     - 42,605, 44,183, 44,350 placed
+   * - ``full_1820f84``
+     - ``echo_validator_full``, ``PEAKS`` = 20, RTL frozen at 1820f84, repair stages of 3ffdbb1, clean clone
+     - detailed routing (0 violations after 19 passes); repair on the routed database in progress at the end of the session
+     - -16.9 (extracted after detailed routing; -13.3 at global route)
+     - -16.9
+     - -25.3 ps (FF), -29.2 ps (SS), extracted
+     - 0
+     - 0 (router)
+     - not recorded
+     - 44,777 placed, 40,723 synthesized
+
+Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), ``cts_groute.rst`` (the first clock tree), ``clock_tree.rst`` (the second tree, with clones and chains), ``global_route.rst`` (layer adjustments and repair at global route), ``detail_route.rst`` (the first detailed route), ``signoff_routed.rst`` (the first whole ``signoff`` run), ``eco_timing.rst`` (the repair stages on the routed database and the final whole run), ``issue_select.rst`` (the RTL change after the freeze and its trial build), ``rc_correlation.rst`` (the wire values fitted to extraction) ``port_clock.rst`` (the port registers' clock in the tree) and ``release.rst`` (the clean chain and the release run). The full configuration's records are in ``echo_validator_full/``: ``sizing.rst``, ``floorplan.rst`` and ``first_pass.rst``.

@@ -65,8 +65,12 @@ The router's passes, each over the whole die (violations after the pass, wall ti
     13th guides tiles iteration        4   00:02:35
     14th guides tiles iteration        3   00:01:53
     15th guides tiles iteration        3   00:01:53
+    16th stubborn tiles iteration      1   00:14:32
+    17th optimization iteration        1   00:04:10
+    18th guides tiles iteration        1   00:01:00
+    19th stubborn tiles iteration      0   00:07:24
 
-Release 1.0 routed clean after 8 passes (14,321 violations after the first). The full configuration starts with half as many violations again, and the last ones sit in one spot of the west region, about x 23 to 25 um and y 67 to 70 um, a little north of the stream pins (the pass-5 marker report). The global-route congestion map shows a horizontal band of high M2 use there. When this record was written the router was in its sixteenth pass (stubborn tiles) with 3 violations.
+Release 1.0 routed clean after 8 passes (14,321 violations after the first). The full configuration starts with half as many violations again, and the last ones sit in one spot of the west region, about x 23 to 25 um and y 67 to 70 um, a little north of the stream pins (the pass-5 marker report). The global-route congestion map shows a horizontal band of high M2 use there. The router ended clean after 19 passes, in 3 h 30 min of router time and 12,829 s for the stage (peak 19.6 GB), with 434,528 um of wire against release 1.0's 312,138 um.
 
 Routed repair stages
 --------------------
