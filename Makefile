@@ -101,9 +101,9 @@ $(eval $(call stage,4_1_cts,flow/clock_tree.tcl,3_5_scan_chains,3_5_scan_chains.
 $(eval $(call stage,5_1_global_route,flow/global_route.tcl,4_1_cts,4_1_cts.odb))
 $(eval $(call stage,5_2_detail_route,flow/detail_route.tcl,5_1_global_route,5_1_global_route.odb))
 $(eval $(call stage,5_3_eco_timing,flow/eco_timing.tcl,5_2_detail_route,5_2_detail_route.odb))
-$(BUILD_DIR)/5_3_eco_timing.hash: HASH_FILES += flow/extract.tcl constraints/func_scan.sdc
+$(BUILD_DIR)/5_3_eco_timing.hash: HASH_FILES += flow/extract.tcl flow/eco_route.tcl constraints/func_scan.sdc
 $(eval $(call stage,5_4_eco_fix,flow/eco_fix.tcl,5_3_eco_timing,5_3_eco_timing.odb))
-$(BUILD_DIR)/5_4_eco_fix.hash: HASH_FILES += flow/extract.tcl constraints/func_scan.sdc
+$(BUILD_DIR)/5_4_eco_fix.hash: HASH_FILES += flow/extract.tcl flow/eco_route.tcl constraints/func_scan.sdc
 $(eval $(call stage,5_5_vt_swap,flow/eco_vt_swap.tcl,5_4_eco_fix,5_4_eco_fix.odb))
 $(BUILD_DIR)/5_5_vt_swap.hash: HASH_FILES += flow/extract.tcl constraints/func_scan.sdc
 $(eval $(call stage,6_1_fill,flow/fill.tcl,5_5_vt_swap,5_5_vt_swap.odb))

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 # parasitics of the repaired database
 # Extraction drops the router's patches from the database in memory, so it runs in a session
@@ -244,8 +245,7 @@ if {[dict size $dirty] > 0} {
   global_route -congestion_iterations 50 -verbose
 
   set drc_report $reports/eco_fix_drc.rpt
-  file delete $drc_report
-  detailed_route -output_drc $drc_report -verbose 1
+  eco_detailed_route $drc_report
   if {![file exists $drc_report]} {
     error "no DRC report from the router"
   }

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 # Timing repair on the routed database (engineering change order)
 #
@@ -223,8 +224,7 @@ global_route -congestion_iterations 50 -verbose
 
 # detailed routing of the changed nets
 set drc_report $reports/eco_timing_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+eco_detailed_route $drc_report
 if {![file exists $drc_report]} {
   error "no DRC report from the router"
 }
