@@ -75,6 +75,14 @@ Release 1.0 routed clean after 8 passes (14,321 violations after the first). The
 Routed repair stages
 --------------------
 
+The timing stage (``5_3_eco_timing``) read the extracted routed database at -16.9 ps of setup at SS, and -29.2 ps (SS) and -25.3 ps (FF) of hold. It repaired setup to 0.0 ps and hold to +15.0 ps at SS and -3.0 ps at FF on estimated parasitics, changing 1,343 cells, most of them hold buffers for the 10 ps margin. Its incremental detailed route then stopped 19 minutes into the first pass, with 2,495 violations at 90% of it, on DRT-1231::
+
+    [ERROR DRT-1231] Pin u_peak_buffer.entry\[63\].value\[19\]$_DFF_P_/SE does not have access point
+
+The stage now removes the wires of the nets on the named pins' cells and routes again, up to three times (``flow/eco_route.tcl``, commit f674a0d). The stage was started again on the same routed database at 05:09 and had not finished when this record was written, so the fix stage, fill, final database, GDS, views and the whole ``signoff`` run were not made.
+
+The first restart found every stage stamp out of date, because commit 1820f84 changed a comment in ``flow/echo_validator_full.mk`` after the build had stamped its stages. That restart stamped every stage anew and ran stages 2_1 to 2_6 again (in seconds) before it was stopped. The databases of stages 3_1 to 5_2 were then touched to stand newer than their new stamps, without running those stages again, since their inputs differ from the stamped ones in that comment only.
+
 Release 1.0's repair stages on the routed database took 2,831 s and 2,741 s for 292 and 34 changed cells, because each incremental detailed route passed over the whole die four or five times (895 and 559 violations after the first pass). Routing the nets of each changed cell's neighbours (within 0.3 um) again with it was tried on release 1.0's routed database, with the same repair (``make script SCRIPT=flow/eco_timing.tcl`` on ``5_2_detail_route.odb``, hold margin 5 ps)::
 
     eco: 292 cells new, resized or moved; 579 nets changed and 2977 nets around them to route again (3265 wires removed)

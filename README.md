@@ -11,7 +11,7 @@ One RTL source is built in two configurations. The top module is `echo_validator
 | Configuration | `PEAKS` | Outline | RTL freeze | State |
 |---|---|---|---|---|
 | `echo_validator` | 13 | 168.48 x 129.60 um, 21,835 um2 | b89e8ab, one change after it in release 1.0 | release 1.0 (commit 1a8c1b5) **signed off**, run `release_1a8c1b5` |
-| `echo_validator_full` | 20 | 167.778 x 129.06 um, 21,653.4 um2 | 1820f84 | first whole pass, detailed routing reached; no whole `signoff` run yet |
+| `echo_validator_full` | 20 | 167.778 x 129.06 um, 21,653.4 um2 | 1820f84 | first whole pass routed clean; repair on the routed database not finished, no whole `signoff` run yet |
 
 `make` selects a configuration with `CONFIG` (default `echo_validator`):
 
@@ -44,7 +44,7 @@ The placed floorplan and the density of each region are in *Floorplan of the ful
 
 ### First whole pass
 
-The first whole pass of the full configuration was built from a clean checkout beside the locked limits (*First whole pass of the full configuration*, `runs/echo_validator_full/first_pass.rst`). Global routing had no overflow, with -13.3 ps of setup and -15.5 ps of hold at SS left to the routed repair stages. Detailed routing came down from 21,488 violations after its first pass to 3 after its fifteenth, in one congested spot of the west region. The routed repair stages, fill, GDS, views and the whole `signoff` run of this configuration have not been made, so its pending list is not written yet.
+The first whole pass of the full configuration was built from a clean checkout beside the locked limits (*First whole pass of the full configuration*, `runs/echo_validator_full/first_pass.rst`). Global routing had no overflow, with -13.3 ps of setup and -15.5 ps of hold at SS left to the routed repair stages. Detailed routing ended with 0 violations after 19 passes (12,829 s, 434,528 um of wire), the last ones in one congested spot of the west region. The extracted routed database reads -16.9 ps of setup at SS and -25.3 ps of hold at FF. The timing stage on it changed 1,343 cells, most of them hold buffers, and its incremental detailed route stopped on DRT-1231 (a scan flop's SE pin left without an access point). The stage now removes the wires on the named cells and routes again (commit f674a0d), and was started again at the end of the session without finishing. So the fix stage, fill, GDS, views and the whole `signoff` run of this configuration have not been made, and its pending list is not written yet.
 
 ## Release 1.0 (`echo_validator`)
 
@@ -96,7 +96,7 @@ A review of release 1.0 from this README, `runs/`, the Makefile, `.ci/run`, the 
 |---|---|---|---|
 | size: 35,200 placed cells at `PEAKS` = 13 against the planned 48,000 | high | the full configuration at `PEAKS` = 20, 44,777 placed cells | the table of counts by `PEAKS` in `runs/echo_validator_full/sizing.rst` |
 | hold at FF held by +1.1 ps in `signoff` and +0.9 ps in the flow | medium | hold on the routed database is repaired to 10 ps (`HOLD_SLACK_MARGIN`), and the fix stage repairs on the extraction whatever is left under 5 ps. On release 1.0's final database the flow's own extraction and `signoff` agree within 0.2 ps on the twenty worst hold endpoints at FF, so the 1.1 ps came from the repair on estimated parasitics and not from the extraction | `make hold-spread` on the release database (`runs/hold_spread_release.txt`); hold at FF in the full configuration's whole run is not made yet |
-| the routed repair stages took 46 and 47 minutes for 292 and 34 changed cells | medium | the timing stage no longer removes buffers, and the fix stage skips routing when it changes nothing. Routing the neighbours' nets again was tried and left off (it raised the first pass's violations from 895 to 4,641 on release 1.0's database). Each incremental detailed route still passes over the whole die | the neighbour trial on release 1.0's database (`runs/echo_validator_full/first_pass.rst`); the full configuration's repair stages are not run yet |
+| the routed repair stages took 46 and 47 minutes for 292 and 34 changed cells | medium | the timing stage no longer removes buffers, and the fix stage skips routing when it changes nothing. Routing the neighbours' nets again was tried and left off (it raised the first pass's violations from 895 to 4,641 on release 1.0's database). Each incremental detailed route still passes over the whole die | the neighbour trial on release 1.0's database (`runs/echo_validator_full/first_pass.rst`); the full configuration's timing stage changed 1,343 cells and stopped on DRT-1231 before its first pass ended, so there is no after figure yet |
 | hand-off views not committed, so `rebuilt` had nothing to judge | medium | release 1.0's abstract, Liberty at SS and FF and the SDC of each mode are in `views/echo_validator/` and named under `[[rebuilt]]` (`signoff --only rebuilt` passed 5 of 5 on the release build); the full configuration's views follow its first whole pass | `signoff --only rebuilt` on release 1.0's build; the full configuration's whole run is not made yet |
 | the release run's lock check was not applicable in its clone | low | whole runs are made in a clone beside the locked limits, so one run judges the lock too | the full configuration's whole run, not made yet |
 | `.ci/run` ended with a fixed line "ci: 8 passed, 0 failed" | low | the line is gone; `.ci/run` prints only what the checks print | the CI rehearsal below |
