@@ -79,7 +79,12 @@ The timing stage (``5_3_eco_timing``) read the extracted routed database at -16.
 
     [ERROR DRT-1231] Pin u_peak_buffer.entry\[63\].value\[19\]$_DFF_P_/SE does not have access point
 
-The stage now removes the wires of the nets on the named pins' cells and routes again, up to three times (``flow/eco_route.tcl``, commit f674a0d). The stage was started again on the same routed database at 05:09 and had not finished when this record was written, so the fix stage, fill, final database, GDS, views and the whole ``signoff`` run were not made.
+The stage now removes the wires of the nets on the named pins' cells and routes again, up to three times (``flow/eco_route.tcl``, commit f674a0d). The stage was started again on the same routed database. It repeated the repair (the same 1,343 cells) and met the same DRT-1231 on the same pin 19 minutes into the first pass, and the retry took over::
+
+    [ERROR DRT-1231] Pin u_peak_buffer.entry\[63\].value\[19\]$_DFF_P_/SE does not have access point
+    eco route: DRT-1231 on 1 pins in attempt 1, 5 wires of their cells' nets removed
+
+The second attempt was routing when this record was written, so the fix stage, fill, final database, GDS, views and the whole ``signoff`` run were not made.
 
 The first restart found every stage stamp out of date, because commit 1820f84 changed a comment in ``flow/echo_validator_full.mk`` after the build had stamped its stages. That restart stamped every stage anew and ran stages 2_1 to 2_6 again (in seconds) before it was stopped. The databases of stages 3_1 to 5_2 were then touched to stand newer than their new stamps, without running those stages again, since their inputs differ from the stamped ones in that comment only.
 
