@@ -100,9 +100,24 @@ $(eval $(call stage,3_5_scan_chains,flow/scan_chains.tcl,3_4_detail_place,3_4_de
 $(eval $(call stage,4_1_cts,flow/clock_tree.tcl,3_5_scan_chains,3_5_scan_chains.odb))
 $(eval $(call stage,5_1_global_route,flow/global_route.tcl,4_1_cts,4_1_cts.odb))
 $(eval $(call stage,5_2_detail_route,flow/detail_route.tcl,5_1_global_route,5_1_global_route.odb))
-$(eval $(call stage,5_3_eco_timing,flow/eco_timing.tcl,5_2_detail_route,5_2_detail_route.odb))
+# ROUTED_REPAIR = 0 leaves the two repair stages on the routed database out: each keeps its
+# input (flow/keep_routed.tcl), so that a pass whose repair can't route still reaches a final
+# database. Its stamps then name that script, so the default build runs the repair again.
+ROUTED_REPAIR ?= 1
+ifeq ($(ROUTED_REPAIR),0)
+ECO_TIMING_SCRIPT = flow/keep_routed.tcl
+ECO_FIX_SCRIPT = flow/keep_routed.tcl
+else
+ECO_TIMING_SCRIPT = flow/eco_timing.tcl
+ECO_FIX_SCRIPT = flow/eco_fix.tcl
+endif
+$(BUILD_DIR)/5_3_eco_timing.odb: export KEEP_FROM = 5_2_detail_route
+$(BUILD_DIR)/5_3_eco_timing.odb: export KEEP_TO = 5_3_eco_timing
+$(BUILD_DIR)/5_4_eco_fix.odb: export KEEP_FROM = 5_3_eco_timing
+$(BUILD_DIR)/5_4_eco_fix.odb: export KEEP_TO = 5_4_eco_fix
+$(eval $(call stage,5_3_eco_timing,$(ECO_TIMING_SCRIPT),5_2_detail_route,5_2_detail_route.odb))
 $(BUILD_DIR)/5_3_eco_timing.hash: HASH_FILES += flow/extract.tcl flow/eco_route.tcl constraints/func_scan.sdc
-$(eval $(call stage,5_4_eco_fix,flow/eco_fix.tcl,5_3_eco_timing,5_3_eco_timing.odb))
+$(eval $(call stage,5_4_eco_fix,$(ECO_FIX_SCRIPT),5_3_eco_timing,5_3_eco_timing.odb))
 $(BUILD_DIR)/5_4_eco_fix.hash: HASH_FILES += flow/extract.tcl flow/eco_route.tcl constraints/func_scan.sdc
 $(eval $(call stage,5_5_vt_swap,flow/eco_vt_swap.tcl,5_4_eco_fix,5_4_eco_fix.odb))
 $(BUILD_DIR)/5_5_vt_swap.hash: HASH_FILES += flow/extract.tcl constraints/func_scan.sdc
