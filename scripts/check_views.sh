@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 views=${1:-${BUILD_DIR:?}/views}
 exec python3 - "$views" rtl/echo_validator.v <<'PYTHON'
+import os
 import re
 import sys
 from pathlib import Path
@@ -12,6 +13,10 @@ from pathlib import Path
 views = Path(sys.argv[1])
 rtl = Path(sys.argv[2])
 design = "echo_validator"
+if "PEAKS" not in os.environ or not os.environ["PEAKS"].isdigit():
+    print("FAIL  PEAKS is not set: run this through make, which takes it from the configuration")
+    sys.exit(1)
+peaks = int(os.environ["PEAKS"])
 failures = 0
 
 
@@ -153,8 +158,11 @@ arc_exceptions = {
     "cfg_rst_n": {"setup_rising"},   # asynchronous reset, no hold relation
     "peak_tdata[30]": set(),  # unread by the peak buffer
     "peak_tdata[31]": set(),  # unread by the peak buffer
-    "rec_data[57]": set(),    # constant in the synthesized netlist
 }
+# The down index (rec_data[57:53]) counts to PEAKS - 1, so its top bit is constant in the
+# synthesized netlist while PEAKS is at most 16 (echo_validator), and a register output above.
+if peaks <= 16:
+    arc_exceptions["rec_data[57]"] = set()
 
 
 def pin_groups(text):

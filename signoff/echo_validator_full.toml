@@ -107,3 +107,25 @@ reason = "bits 31:30 of a peak beat are sent as zero and ignored, as the interfa
 what = "unread_input"
 names = ["scan_mode"]
 reason = "every scanned flop has a synchronous reset and the reset synchronizers are not scanned, so no test multiplexer needs scan_mode; the port is kept for the test controller's connection"
+
+# hand-off views of the first whole pass, written by make views from its final database; every
+# whole run compares them with the views that it has just built
+[[rebuilt]]
+committed = "views/echo_validator_full/echo_validator.lef"
+built = "build/echo_validator_full/flow/views/echo_validator.lef"
+
+[[rebuilt]]
+committed = "views/echo_validator_full/echo_validator_ss.lib"
+built = "build/echo_validator_full/flow/views/echo_validator_ss.lib"
+
+[[rebuilt]]
+committed = "views/echo_validator_full/echo_validator_ff.lib"
+built = "build/echo_validator_full/flow/views/echo_validator_ff.lib"
+
+[[rebuilt]]
+committed = "views/echo_validator_full/echo_validator.sdc"
+built = "build/echo_validator_full/flow/views/echo_validator.sdc"
+
+[[rebuilt]]
+committed = "views/echo_validator_full/echo_validator_shift.sdc"
+built = "build/echo_validator_full/flow/views/echo_validator_shift.sdc"
