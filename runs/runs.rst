@@ -151,7 +151,7 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      - 42,605, 44,183, 44,350 placed
    * - ``full_1820f84``
      - ``echo_validator_full``, ``PEAKS`` = 20, RTL frozen at 1820f84, repair stages of 3ffdbb1, clean clone
-     - detailed routing (0 violations after 19 passes); repair on the routed database in progress at the end of the session
+     - detailed routing (0 violations after 19 passes); the timing stage on the routed database stalled at 3,201 router violations and was stopped
      - -16.9 (extracted after detailed routing; -13.3 at global route)
      - -16.9
      - -25.3 ps (FF), -29.2 ps (SS), extracted
@@ -159,5 +159,15 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      - 0 (router)
      - not recorded
      - 44,777 placed, 40,723 synthesized
+   * - ``full_first_pass``
+     - ``echo_validator_full``, the database of ``full_1820f84`` through detailed routing, then ``ROUTED_REPAIR=0`` (flow of 57dc1d1), whole ``signoff`` run at efee7b0
+     - final database, GDS, views, whole ``signoff`` run: SIGNOFF OPEN, 27 checks pass, slack and electrical pending
+     - -2.0 (sign-off; -2.1 in the flow's extraction after the Vt stage)
+     - -2.0
+     - -35.5 ps (FF), -48.8 ps (SS), sign-off
+     - 0
+     - 0 on the 45 windows of the default draw
+     - 7,278.8 (sign-off's cell area)
+     - 44,777 placed before the tree, 40,715 synthesized (sign-off's count)
 
-Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), ``cts_groute.rst`` (the first clock tree), ``clock_tree.rst`` (the second tree, with clones and chains), ``global_route.rst`` (layer adjustments and repair at global route), ``detail_route.rst`` (the first detailed route), ``signoff_routed.rst`` (the first whole ``signoff`` run), ``eco_timing.rst`` (the repair stages on the routed database and the final whole run), ``issue_select.rst`` (the RTL change after the freeze and its trial build), ``rc_correlation.rst`` (the wire values fitted to extraction) ``port_clock.rst`` (the port registers' clock in the tree) and ``release.rst`` (the clean chain and the release run). The full configuration's records are in ``echo_validator_full/``: ``sizing.rst``, ``floorplan.rst`` and ``first_pass.rst``.
+Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), ``cts_groute.rst`` (the first clock tree), ``clock_tree.rst`` (the second tree, with clones and chains), ``global_route.rst`` (layer adjustments and repair at global route), ``detail_route.rst`` (the first detailed route), ``signoff_routed.rst`` (the first whole ``signoff`` run), ``eco_timing.rst`` (the repair stages on the routed database and the final whole run), ``issue_select.rst`` (the RTL change after the freeze and its trial build), ``rc_correlation.rst`` (the wire values fitted to extraction) ``port_clock.rst`` (the port registers' clock in the tree) and ``release.rst`` (the clean chain and the release run). The full configuration's records are in ``echo_validator_full/``: ``sizing.rst``, ``floorplan.rst``, ``first_pass.rst`` (with the whole run ``full_first_pass``) and ``hold_spread.txt``.

@@ -84,7 +84,102 @@ The stage now removes the wires of the nets on the named pins' cells and routes 
     [ERROR DRT-1231] Pin u_peak_buffer.entry\[63\].value\[19\]$_DFF_P_/SE does not have access point
     eco route: DRT-1231 on 1 pins in attempt 1, 5 wires of their cells' nets removed
 
-The second attempt was routing when this record was written, so the fix stage, fill, final database, GDS, views and the whole ``signoff`` run were not made.
+The stage was resumed once more from the saved routed database (log of that run, ``5_3_eco_timing.log``), with the same repair and the same 1,343 cells. Its three attempts, each a global route of the nets without wires and a detailed route over the whole die (violations after each pass, wall time)::
+
+    attempt 1   0th pass                 DRT-1231 on u_peak_buffer.entry\[63\].value\[19\]$_DFF_P_/SE, 19 min in
+                eco route: DRT-1231 on 1 pins in attempt 1, 5 wires of their cells' nets removed
+    attempt 2   0th pass     5536        00:18:17
+                1st pass     3243        00:17:35
+                2nd pass                 DRT-1231 on u_register_port.channel\[0\].channel_offset\[1\]$_DFF_P_/SE
+                eco route: DRT-1231 on 1 pins in attempt 2, 4 wires of their cells' nets removed
+    attempt 3   0th pass     6236        00:17:21
+                1st pass     3922        00:16:23
+                2nd pass     3864        00:08:03
+                3rd pass     3253        00:08:34
+                4th pass     3207        00:06:18
+                5th pass     3203        00:05:41
+                6th pass     3201        00:06:14
+
+From the 4th pass on the router worked on about one thread (cpu time 7 min in 6 min of wall time) and the count stayed near 3,200 (the 6th pass: 683 metal spacing and 525 shorts on M2, 408 shorts on M3, 411 end-of-line keep-outs on M2, 325 metal spacing on M1). The first whole pass's detailed route had fallen from 3,018 to 541 at the same pass. The stage was stopped in its 7th pass, 2 h 24 min after it started, as not converging.
+
+Two probes on copies of the databases, outside the build, looked at DRT-1231:
+
+- the repair replayed in a scratch folder up to its legalization (same scripts, four threads) gave the same 1,343 cells. The first failing flop has no new cell within 1 um in its row; the second has four new hold buffers in the rows just above and below it.
+- ``pin_access`` on that database, with the changed nets' wires removed as the stage removes them, found a preferred access point on every standard-cell pin; the 1,112 pins without one are the SRAMs' pins. A detailed route of the same database stopped on DRT-1231 at the same pin (``u_peak_buffer.entry\[63\].value\[19\]$_DFF_P_/SE``) 22 minutes into its 0th pass, so the error is repeatable, and it is raised inside the router after pin access has found that pin's access point. Its cause inside the router was not found.
+
+Whole run without the routed repair
+-----------------------------------
+
+So that the pass reaches a final database and a whole ``signoff`` run, ``ROUTED_REPAIR=0`` (commit 57dc1d1) lets the two repair stages on the routed database keep their input (``flow/keep_routed.tcl``); their stamps then name that script, so a default build runs the repair again. The Vt stage, which swaps cell flavours and changes no wire, fill and the final database ran as usual. This was built in a second clone of the same build at the same path, so that the stage stamps held (``make final CONFIG=echo_validator_full ROUTED_REPAIR=0``, flow of 57dc1d1; the stamps of stages up to ``5_2_detail_route`` were kept, and only the stages from ``5_3_eco_timing`` on ran):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (s)
+     - Peak memory (MB)
+     - Result (flow extraction)
+   * - ``5_3_eco_timing``, ``5_4_eco_fix``
+     - 2, 1
+     - 209
+     - routed database kept
+   * - ``5_5_vt_swap``
+     - 270
+     - 5,401
+     - setup -16.9 to -2.1 ps at SS; hold -29.3 ps at SS, -25.3 ps at FF
+   * - ``6_1_fill``, ``6_final``
+     - 7, 169
+     - 829, 3,619
+     -
+   * - views (extraction, abstract, Liberty SS and FF, shift SDC)
+     - 22, 36, 37, 37, 24
+     - 1,586 at most
+     - ``check_views``: all rules hold, once the down index's top bit is taken as a register output at ``PEAKS`` = 20
+
+The whole run ``full_first_pass`` (``make signoff CONFIG=echo_validator_full ROUTED_REPAIR=0``, then the same ``signoff run ... --record`` with the pending list, at commit efee7b0, in the clone beside the locked limits) judged everything, the lock and the committed views among them. 27 checks pass and two fail, each item of both on the pending list:
+
+- slack: setup -2.0 ps at SS on one endpoint (a bank select copy into a pair unit's consistency bit); hold -48.8 ps at SS, -41.4 ps at TT and -35.5 ps at FF. At SS and TT the six misses are scan_in ports straight into the first flop of their chains; at FF eight register paths follow, six into SI and two into D, by 7.9 ps at most.
+- electrical: slew over 0.32 ns on 18 pins at SS (worst 0.342 ns), 3 at TT and 13 at FF, on the scan enable tree into clock gates and SI pins; and the eight scan_in ports without their port buffers. The timing stage repairs slew first, and the fix stage puts the port buffers back after timing repair, and both were left out.
+
+Everything else passes: lock (2 of 2), rebuilt (5 of 5, the views of ``views/echo_validator_full``), bench (16 of 16), coverage, mutants, gatesim (24 of 24), equiv, rtl, structure, crossings, placement, macros, grid, routing, LVS, DRC (on the 45 windows of the default draw), power (27.2 mW at TT on the workload, an estimate, since the SRAM has typical views only), IR drop (an estimate for the same reason), corners, parasitics, clocks, constrained, exceptions, sdc and goals. The figures are the ``echo_validator_full`` rows of ``runs/signoff.csv``.
+
+Hold at FF by endpoint count, from sign-off's timing of that database (``timing/func/FF/sta.tsv``)::
+
+    endpoints   below 0 ps   below 2 ps   below 5 ps   below 10 ps
+    15,108      14           107          439          1,334
+
+At 10 ps the timing stage repaired 1,314 endpoints, which matches sign-off's 1,334 under 10 ps. ``make hold-spread`` on this database compares sign-off and the flow's own extraction on sign-off's 20 worst hold endpoints at FF (``hold_spread.txt`` here). Thirteen agree within 0.3 ps. The other seven read about 10 ps worse in sign-off (+10.0 to +10.4 ps); six are the scan_in paths into their chains' first flops and one is a register input from a port (``u_spectrum_store.port_data[40]/D``). So on paths from ports the flow reads hold about 10 ps better than sign-off, and a repair to the flow's margin leaves them that much short in sign-off. The cause is not found yet: the difference equals the 10 ps hold uncertainty, and it would also follow from another reference register for the port budgets, which count from the registers' mean clock arrival (``scripts/hold_spread.tcl`` reads the constraints before the parasitics, as the flow does). The release database's 20 worst endpoints were register paths and agreed within 0.2 ps::
+
+    endpoint                                                     signoff_ps   flow_ps   diff_ps
+    u_peak_buffer.issue_range_min[1]$_SDFF_PN0_/SI                   -35.5     -25.4     +10.1
+    u_spectrum_store.port_user[4]$_SDFF_PN0_/SI                      -25.6     -15.6     +10.0
+    u_recalibration.power_product.saved_carry[8]$_SDFF_PN0_/SI       -23.2     -13.1     +10.1
+    u_register_port.active_1[67]$_DFF_P_/SI                          -14.7      -4.5     +10.1
+    u_register_port.write_value[30]$_SDFF_PN0_/SI                    -10.6      -0.5     +10.1
+    u_recalibration.power_product.saved_sum[23]$_SDFF_PN0_/SI        -10.0       0.0     +10.1
+    u_pair_selector.select_doppler[5]$_SDFF_PN0_/SI                   -7.9      -8.0      -0.1
+    u_pair_selector.group_difference[4]$_SDFF_PN0_/SI                 -5.0      -5.3      -0.2
+    u_pair_selector.group_difference[14]$_SDFF_PN0_/SI                -2.7      -3.0      -0.3
+    u_spectrum_store.port_data[40]$_SDFF_PN0_/D                       -2.4       8.0     +10.4
+    u_pair_array.units[0].unit.pair_range[1]$_SDFF_PN0_/SI            -2.3      -2.5      -0.2
+    u_spectrum_store.read_down_negative[16]$_SDFF_PN0_/SI             -2.0      -2.0      -0.1
+    u_pair_selector.group_doppler[28]$_SDFF_PN0_/D                    -0.8      -1.0      -0.2
+    u_pair_array.units[10].unit.pair_difference[8]$_SDFF_PN0_/SI      -0.2      -0.4      -0.2
+    u_register_port.active_0[184]$_DFF_P_/SI                           0.2       0.1      -0.1
+    u_peak_buffer.entry[60].value[15]$_DFF_P_/SI                       0.2       0.2      +0.0
+    u_pair_selector.group_range[26]$_SDFF_PN0_/D                       0.2       0.0      -0.2
+    u_register_port.active_0[194]$_DFF_P_/SI                           0.2       0.1      -0.1
+    u_pair_selector.group_slot[7]$_SDFF_PN0_/SI                        0.3       0.2      -0.1
+    u_pair_selector.group_range[14]$_SDFF_PN0_/D                       0.4       0.1      -0.2
+    largest difference 10.4 ps over 20 endpoints
+
+The routed picture of this database is ``routed.png`` and ``routed_small.png`` here.
+
+Repair with a 5 ps margin
+-------------------------
+
+The hold margin of the repair stages on the routed database moved to ``flow/routed_repair.mk``, an input of those two stages only, and is 5 ps for the full configuration (commit 16caaed): 439 endpoints lie under 5 ps at FF against 1,334 under 10 ps. The full configuration's build was started again from its saved routed database with it (``make final CONFIG=echo_validator_full``).
+The timing stage changed 542 cells (hold buffers for the 499 endpoints that the flow found under 5 ps, 27 slew buffers and three resized cells), with 1,083 nets to route again, against 1,343 cells and 2,685 nets at 10 ps. Its detailed route was running when this record was written.
 
 The first restart found every stage stamp out of date, because commit 1820f84 changed a comment in ``flow/echo_validator_full.mk`` after the build had stamped its stages. That restart stamped every stage anew and ran stages 2_1 to 2_6 again (in seconds) before it was stopped. The databases of stages 3_1 to 5_2 were then touched to stand newer than their new stamps, without running those stages again, since their inputs differ from the stamped ones in that comment only.
 

@@ -11,7 +11,7 @@ One RTL source is built in two configurations. The top module is `echo_validator
 | Configuration | `PEAKS` | Outline | RTL freeze | State |
 |---|---|---|---|---|
 | `echo_validator` | 13 | 168.48 x 129.60 um, 21,835 um2 | b89e8ab, one change after it in release 1.0 | release 1.0 (commit 1a8c1b5) **signed off**, run `release_1a8c1b5` |
-| `echo_validator_full` | 20 | 167.778 x 129.06 um, 21,653.4 um2 | 1820f84 | first whole pass routed clean; repair on the routed database not finished, no whole `signoff` run yet |
+| `echo_validator_full` | 20 | 167.778 x 129.06 um, 21,653.4 um2 | 1820f84 | first whole pass routed clean; its repair on the routed database stalled, and the whole `signoff` run `full_first_pass` on the routed database without that repair ends SIGNOFF OPEN: 27 checks pass, slack and electrical are pending |
 
 `make` selects a configuration with `CONFIG` (default `echo_validator`):
 
@@ -44,7 +44,17 @@ The placed floorplan and the density of each region are in *Floorplan of the ful
 
 ### First whole pass
 
-The first whole pass of the full configuration was built from a clean checkout beside the locked limits (*First whole pass of the full configuration*, `runs/echo_validator_full/first_pass.rst`). Global routing had no overflow, with -13.3 ps of setup and -15.5 ps of hold at SS left to the routed repair stages. Detailed routing ended with 0 violations after 19 passes (12,829 s, 434,528 um of wire), the last ones in one congested spot of the west region. The extracted routed database reads -16.9 ps of setup at SS and -25.3 ps of hold at FF. The timing stage on it changed 1,343 cells, most of them hold buffers, and its incremental detailed route stopped on DRT-1231 (a scan flop's SE pin left without an access point). The stage now removes the wires on the named cells and routes again (commit f674a0d), and was started again at the end of the session without finishing. So the fix stage, fill, GDS, views and the whole `signoff` run of this configuration have not been made, and its pending list is not written yet.
+The first whole pass of the full configuration was built from a clean checkout beside the locked limits (*First whole pass of the full configuration*, `runs/echo_validator_full/first_pass.rst`). Global routing had no overflow, with -13.3 ps of setup and -15.5 ps of hold at SS left to the routed repair stages. Detailed routing ended with 0 violations after 19 passes (12,829 s, 434,528 um of wire), the last ones in one congested spot of the west region. The extracted routed database reads -16.9 ps of setup at SS and -25.3 ps of hold at FF.
+
+The timing stage on the routed database did not finish. Its repair to the 10 ps hold margin changed 1,343 cells, nearly all hold buffers, since 1,314 endpoints lay under the margin at FF. Its detailed route stopped twice on DRT-1231, each time on an untouched scan flop's SE pin. The retry in `flow/eco_route.tcl` removed those cells' wires and routed again. The third attempt then stalled at 3,201 violations after seven passes over the whole die (6,236 after the first) and was stopped 2 h 24 min into the stage. Probes on copies of the database showed that the DRT-1231 repeats on the same pin, and that pin access finds that pin's access point, so it is raised inside the router; its cause there was not found.
+
+So that the pass reaches a whole run, `ROUTED_REPAIR=0` lets the two repair stages keep the routed database (`flow/keep_routed.tcl`, commit 57dc1d1). The Vt stage (setup -16.9 to -2.1 ps at SS, no wire changed), fill, the final database, GDS and views were built from it. The whole run `full_first_pass` on that database (`signoff run --record`, commit efee7b0, in a clone beside the locked limits) ends **SIGNOFF OPEN**. 27 checks pass, the lock, `rebuilt` (5 of 5, `views/echo_validator_full/`), DRC, LVS, gatesim and mutants among them. Two checks fail, and each failing item is on the pending list with its cause:
+- slack: setup -2.0 ps at SS on one endpoint. Hold misses by -48.8 ps at SS and -35.5 ps at FF: six scan_in ports straight into their chains' first flops, and at FF eight register paths by 7.9 ps at most.
+- electrical: slew over 0.32 ns on 18 pins at SS (worst 0.342 ns) on the scan enable tree, and the eight scan_in ports without port buffers.
+
+Both follow from the left-out repair stages, which repair slew and hold and put the port buffers back. Power is 27.2 mW at TT on the workload (an estimate, since the SRAM has typical views only). The figures are the `echo_validator_full` rows of `runs/signoff.csv`, and the routed picture is `runs/echo_validator_full/routed.png`.
+
+On that database sign-off counts 1,334 endpoints under 10 ps of hold at FF, 439 under 5 ps and 14 below zero. The repair margin is therefore set per configuration in `flow/routed_repair.mk`, an input of the two repair stages only: 5 ps for the full configuration, the aim at FF, and 10 ps for `echo_validator` (commit 16caaed). `make hold-spread` on the same database shows the flow's extraction within 0.3 ps of sign-off on 13 of the 20 worst hold endpoints at FF. The seven paths from ports read about 10 ps worse in sign-off, and the cause is not found yet (`runs/echo_validator_full/hold_spread.txt`). A new start of the full configuration's repair stages with the 5 ps margin, from the saved routed database, changed 542 cells instead of 1,343; its result is in the first pass's record.
 
 ## Release 1.0 (`echo_validator`)
 
@@ -95,10 +105,10 @@ A review of release 1.0 from this README, `runs/`, the Makefile, `.ci/run`, the 
 | Finding | Severity | Answer | Run |
 |---|---|---|---|
 | size: 35,200 placed cells at `PEAKS` = 13 against the planned 48,000 | high | the full configuration at `PEAKS` = 20, 44,777 placed cells | the table of counts by `PEAKS` in `runs/echo_validator_full/sizing.rst` |
-| hold at FF held by +1.1 ps in `signoff` and +0.9 ps in the flow | medium | hold on the routed database is repaired to 10 ps (`HOLD_SLACK_MARGIN`), and the fix stage repairs on the extraction whatever is left under 5 ps. On release 1.0's final database the flow's own extraction and `signoff` agree within 0.2 ps on the twenty worst hold endpoints at FF, so the 1.1 ps came from the repair on estimated parasitics and not from the extraction | `make hold-spread` on the release database (`runs/hold_spread_release.txt`); hold at FF in the full configuration's whole run is not made yet |
-| the routed repair stages took 46 and 47 minutes for 292 and 34 changed cells | medium | the timing stage no longer removes buffers, and the fix stage skips routing when it changes nothing. Routing the neighbours' nets again was tried and left off (it raised the first pass's violations from 895 to 4,641 on release 1.0's database). Each incremental detailed route still passes over the whole die | the neighbour trial on release 1.0's database (`runs/echo_validator_full/first_pass.rst`); the full configuration's timing stage changed 1,343 cells and stopped on DRT-1231 before its first pass ended, so there is no after figure yet |
-| hand-off views not committed, so `rebuilt` had nothing to judge | medium | release 1.0's abstract, Liberty at SS and FF and the SDC of each mode are in `views/echo_validator/` and named under `[[rebuilt]]` (`signoff --only rebuilt` passed 5 of 5 on the release build); the full configuration's views follow its first whole pass | `signoff --only rebuilt` on release 1.0's build; the full configuration's whole run is not made yet |
-| the release run's lock check was not applicable in its clone | low | whole runs are made in a clone beside the locked limits, so one run judges the lock too | the full configuration's whole run, not made yet |
+| hold at FF held by +1.1 ps in `signoff` and +0.9 ps in the flow | medium | hold on the routed database is repaired to 10 ps (`HOLD_SLACK_MARGIN`), and the fix stage repairs on the extraction whatever is left under 5 ps. On release 1.0's final database the flow's own extraction and `signoff` agree within 0.2 ps on the twenty worst hold endpoints at FF, so the 1.1 ps came from the repair on estimated parasitics and not from the extraction | `make hold-spread` on the release database (`runs/hold_spread_release.txt`). Hold at FF in the full configuration's whole run `full_first_pass`: -35.5 ps, because its repair stages were left out. On that database paths from ports read about 10 ps worse in sign-off than in the flow, which no margin of the flow covers yet (`runs/echo_validator_full/hold_spread.txt`). Open |
+| the routed repair stages took 46 and 47 minutes for 292 and 34 changed cells | medium | the timing stage no longer removes buffers, and the fix stage skips routing when it changes nothing. Routing the neighbours' nets again was tried and left off (it raised the first pass's violations from 895 to 4,641 on release 1.0's database). Each incremental detailed route still passes over the whole die | the neighbour trial on release 1.0's database, and the full configuration's timing stage (`runs/echo_validator_full/first_pass.rst`). At a 10 ps margin that stage changed 1,343 cells, stopped twice on DRT-1231, and its third attempt stalled at 3,201 violations after seven whole-die passes (17 to 6 minutes each). The margin is now 5 ps for that configuration. Open: no stage routes only the changed nets and their surroundings |
+| hand-off views not committed, so `rebuilt` had nothing to judge | medium | release 1.0's abstract, Liberty at SS and FF and the SDC of each mode are in `views/echo_validator/` and named under `[[rebuilt]]` (`signoff --only rebuilt` passed 5 of 5 on the release build); the full configuration's views follow its first whole pass | `signoff --only rebuilt` on release 1.0's build, and `rebuilt` 5 of 5 in the full configuration's whole run `full_first_pass`, against `views/echo_validator_full/` |
+| the release run's lock check was not applicable in its clone | low | whole runs are made in a clone beside the locked limits, so one run judges the lock too | the full configuration's whole run `full_first_pass`: lock 2 of 2 in the same run |
 | `.ci/run` ended with a fixed line "ci: 8 passed, 0 failed" | low | the line is gone; `.ci/run` prints only what the checks print | the CI rehearsal below |
 
 ## Closed and open
@@ -111,12 +121,17 @@ A review of release 1.0 from this README, `runs/`, the Makefile, `.ci/run`, the 
 - the stream and record pins lie on the west and east edges under a full M1 to M7 obstruction, so eight instances cannot abut. The integration notes propose a 172.80 um pitch with a 4.32 um channel, which has not been routed.
 - the SRAM has only typical timing and power views, so every figure that rests on it is an estimate.
 
-`echo_validator_full`: closed are the sizing with its recorded counts, the configuration (settings, design description, locked limits, sign-off configuration, bench cases, build folder and records), the RTL freeze with its reviewed changes and proofs, the outline in the specification and the floorplan, the placed floorplan with its region densities, the bench, coverage and mutant draws (`runs/bench_full.rst`: 12 runs pass, 100% of lines and branches, mutants 30 of 30 and 20 of 20 by default, three survivors over seeds 2 to 4 argued unreachable), and CI through scan stitching with `signoff run --early`. Open: the routed repair stages, fill, GDS, views and the whole `signoff` run of the first pass, and with them this configuration's pending list, its record rows and its routed picture.
+`echo_validator_full`: closed are the sizing with its recorded counts, the configuration (settings, design description, locked limits, sign-off configuration, bench cases, build folder and records), the RTL freeze with its reviewed changes and proofs, the outline in the specification and the floorplan, the placed floorplan with its region densities, the bench, coverage and mutant draws (`runs/bench_full.rst`: 12 runs pass, 100% of lines and branches, mutants 30 of 30 and 20 of 20 by default, three survivors over seeds 2 to 4 argued unreachable), CI through scan stitching with `signoff run --early`, and the first whole pass to a final database, GDS, views and a whole `signoff` run (`full_first_pass`, SIGNOFF OPEN), with its pending list, record rows, routed picture and committed views. Open:
+- the routed repair stages. At the 10 ps margin the timing stage's detailed route stalled at 3,201 violations, so the whole run was made without them (`ROUTED_REPAIR=0`), and its slack and electrical items are pending. A new start with the 5 ps margin is described in the first pass's record.
+- the locked limits of this configuration do not yet carry the frozen outline's area as a goal; the outline is in this README and the specification.
 
 Known weaknesses of the full configuration:
 - before repair at placement the selector's group stage misses by 129.9 ps over 22 levels. It does not grow with `PEAKS`, and repair at placement closes it, but no RTL change splits it across the spare latency cycle (13 of the 14 allowed are used).
 - the bank select copies are still cloned once more by the flow for 16 of the 40, because the mapped multiplexers give each copy 21 to 35 loads.
 - detailed routing is slower than release 1.0's and its last violations sit in one congested spot of the west region (`runs/echo_validator_full/first_pass.rst`).
+- the incremental detailed route on the routed database stops on DRT-1231 on untouched scan flops' SE pins, repeatably, although pin access finds those pins' access points. The retry removes the named cells' wires and starts again, which costs a whole-die pass each time.
+- on paths from ports, the flow's hold reads about 10 ps better than sign-off's, so the routed repair's margin does not cover them, and the cause is not found yet.
+- the committed views of the full configuration come from the database without the routed repair, so they carry its hold misses and are not for integration.
 - the routed repair stages still pass over the whole die on each incremental detailed route. Routing the changed cells' neighbours again as well was tried on release 1.0's database and raised the first pass's violations from 895 to 4,641, so it is left off.
 
 ## Tools
@@ -130,7 +145,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `bash .ci/run` | the test command: `make ci` from a clean checkout; the last rehearsal on a clean clone with an empty `HOME` (commit 6aa9160) passed in 2,486 s at the lowest priority beside a routing run (1,989 s at bac5b19), within the 180 minutes allowed |
 | `make ci` | model test, case regeneration check for both `PEAKS` values, four-state check, the issue-select and bank-select equivalence proofs with their bad-input cases, then for each configuration: `signoff` lock, design, bench, coverage and mutants, the flow through scan stitching with the floorplan, chain, shift and fanout checks and their bad-input tests, and `signoff run --early` |
 | `make place` | synthesis through scan stitching into the configuration's build folder |
-| `make route`, `make final`, `make gds` | the flow through detailed routing and the three repair stages on the routed database, the final database, and the GDS |
+| `make route`, `make final`, `make gds` | the flow through detailed routing and the three repair stages on the routed database, the final database, and the GDS; `ROUTED_REPAIR=0` keeps the routed database through the two repair stages that route (their stamps then name `flow/keep_routed.tcl`, so it must be given to every later `make` in that build) |
 | `make views` | GDS, abstract LEF, final netlist, SPEF, the SDC of each mode and Liberty models at SS and FF, each model in its own session |
 | `make signoff` | everything from a clean checkout to GDS and views, the own checks on the final database, then the whole `signoff` run, whose figures go to `runs/signoff.csv`; `SIGNOFF_MODE=--release` applies the release bars and compares with that record instead; not part of CI |
 | `make records` | the clone map and the routed pictures in the configuration's run records, from the final database |
@@ -143,7 +158,7 @@ Every target takes `CONFIG=echo_validator_full` for the full configuration. Whol
 
 ## Hand-off views
 
-`make views` builds the hand-off views from the final database (`build/flow/6_final.odb`, or `build/echo_validator_full/flow/6_final.odb`), each in an OpenROAD session of its own, and then checks them against the RTL's ports with `scripts/check_views.sh`. The GDS is written to `build/flow/6_final.gds` and every other view to `build/flow/views/`. A view is rebuilt when the final database, the constraints or the script that writes it changes. Release 1.0's abstract, Liberty models and SDC files are committed in `views/echo_validator/` (generated, see `views/README.rst`) and named under `[[rebuilt]]` in `signoff/echo_validator.toml`, so every whole run of that configuration compares them with the views that it has just built. The netlist, GDS and SPEF are built and not committed. The table below describes release 1.0's views. The figures of the integration notes (*Echo validator integration*) are printed by `make integration-figures` into `build/flow/reports/integration_figures.txt`.
+`make views` builds the hand-off views from the final database (`build/flow/6_final.odb`, or `build/echo_validator_full/flow/6_final.odb`), each in an OpenROAD session of its own, and then checks them against the RTL's ports with `scripts/check_views.sh`. The GDS is written to `build/flow/6_final.gds` and every other view to `build/flow/views/`. A view is rebuilt when the final database, the constraints or the script that writes it changes. Release 1.0's abstract, Liberty models and SDC files are committed in `views/echo_validator/` (generated, see `views/README.rst`) and named under `[[rebuilt]]` in `signoff/echo_validator.toml`, so every whole run of that configuration compares them with the views that it has just built. The full configuration's views of its first whole pass are committed in `views/echo_validator_full/` and named in `signoff/echo_validator_full.toml` the same way; they come from the database without the routed repair. The netlist, GDS and SPEF are built and not committed. The table below describes release 1.0's views. The figures of the integration notes (*Echo validator integration*) are printed by `make integration-figures` into `build/flow/reports/integration_figures.txt`.
 
 | View | File | Contents |
 |---|---|---|
