@@ -29,10 +29,9 @@ foreach file [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)] {
 read_db $input
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints
-read_sdc $::env(PROJECT_ROOT)/constraints/func_scan.sdc
-free_scan_enable
-set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
+set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-M4 0.15
@@ -54,8 +53,23 @@ proc report_slack {file} {
 
 # Nets that the resizer changes are estimated from placement with the wire values fitted to
 # the extraction (flow/layer_rc.tcl); every other net keeps its extracted parasitics.
+#
+# The port budgets count from the register nearest the clock's mean arrival, which the
+# constraints pick when they are read (constraints/interfaces.sdc). Read before the extracted
+# parasitics, as the other stages read them, they picked a register about 10 ps later than
+# sign-off does, so hold on the paths from ports read 10 ps better here than in sign-off
+# (the full configuration's first pass, runs/echo_validator_full/hold_spread.txt). Here the
+# constraints are read on the extracted clock tree, and the parasitics once more after them,
+# since a port load set after them is timed wrongly until they are read again.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $spef
+}
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::env(PROJECT_ROOT)/constraints/func_scan.sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
 foreach corner {slow fast typical} {
   read_spef -corner $corner $spef
 }
