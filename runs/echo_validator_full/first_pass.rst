@@ -148,7 +148,14 @@ Hold at FF by endpoint count, from sign-off's timing of that database (``timing/
     endpoints   below 0 ps   below 2 ps   below 5 ps   below 10 ps
     15,108      14           107          439          1,334
 
-At 10 ps the timing stage repaired 1,314 endpoints, which matches sign-off's 1,334 under 10 ps. ``make hold-spread`` on this database compares sign-off and the flow's own extraction on sign-off's 20 worst hold endpoints at FF (``hold_spread.txt`` here). Thirteen agree within 0.3 ps. The other seven read about 10 ps worse in sign-off (+10.0 to +10.4 ps); six are the scan_in paths into their chains' first flops and one is a register input from a port (``u_spectrum_store.port_data[40]/D``). So on paths from ports the flow reads hold about 10 ps better than sign-off, and a repair to the flow's margin leaves them that much short in sign-off. The cause is not found yet: the difference equals the 10 ps hold uncertainty, and it would also follow from another reference register for the port budgets, which count from the registers' mean clock arrival (``scripts/hold_spread.tcl`` reads the constraints before the parasitics, as the flow does). The release database's 20 worst endpoints were register paths and agreed within 0.2 ps::
+At 10 ps the timing stage repaired 1,314 endpoints, which matches sign-off's 1,334 under 10 ps. ``make hold-spread`` on this database compares sign-off and the flow's own extraction on sign-off's 20 worst hold endpoints at FF (``hold_spread.txt`` here). Thirteen agree within 0.3 ps. The other seven read about 10 ps worse in sign-off (+10.0 to +10.4 ps); six are the scan_in paths into their chains' first flops and one is a register input from a port (``u_spectrum_store.port_data[40]/D``). So on paths from ports the flow reads hold about 10 ps better than sign-off, and a repair to the flow's margin leaves them that much short in sign-off. The release database's 20 worst endpoints were register paths and agreed within 0.2 ps. The cause is the port budgets' reference. They count from the register nearest the clock's mean arrival, which the constraints pick when they are read. ``scripts/hold_spread.tcl`` and the repair stages read the constraints before the extracted parasitics, and then picked a register whose clock arrives about 10 ps later than sign-off's (``u_peak_buffer.entry[69].value[0]`` at 232.3 ps at FF, against sign-off's ``u_record_output.stage[6].fields[30]`` at 222.0 ps). Probes on this database, with the path from ``scan_in[3]`` at FF:
+
+- constraints read before the parasitics, one corner (as ``scripts/hold_spread.tcl``): -25.4 ps;
+- parasitics, then the constraints, then the parasitics again, one corner: -35.9 ps;
+- the same with the three corners of the repair stages: -34.6 ps at FF and -44.6 ps at SS;
+- sign-off: -35.5 ps at FF and -48.8 ps at SS.
+
+The fix stage now reads the constraints in that order (commit 4b1d706). The timing stage and ``make hold-spread`` still read them first, because changing the timing stage's script would rerun it. ``hold_spread.txt``::
 
     endpoint                                                     signoff_ps   flow_ps   diff_ps
     u_peak_buffer.issue_range_min[1]$_SDFF_PN0_/SI                   -35.5     -25.4     +10.1

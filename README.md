@@ -54,7 +54,7 @@ So that the pass reaches a whole run, `ROUTED_REPAIR=0` lets the two repair stag
 
 Both follow from the left-out repair stages, which repair slew and hold and put the port buffers back. Power is 27.2 mW at TT on the workload (an estimate, since the SRAM has typical views only). The figures are the `echo_validator_full` rows of `runs/signoff.csv`, and the routed picture is `runs/echo_validator_full/routed.png`.
 
-On that database sign-off counts 1,334 endpoints under 10 ps of hold at FF, 439 under 5 ps and 14 below zero. The repair margin is therefore set per configuration in `flow/routed_repair.mk`, an input of the two repair stages only: 5 ps for the full configuration, the aim at FF, and 10 ps for `echo_validator` (commit 16caaed). `make hold-spread` on the same database shows the flow's extraction within 0.3 ps of sign-off on 13 of the 20 worst hold endpoints at FF. The seven paths from ports read about 10 ps worse in sign-off, and the cause is not found yet (`runs/echo_validator_full/hold_spread.txt`). A new start of the full configuration's repair stages with the 5 ps margin, from the saved routed database, changed 542 cells instead of 1,343; its result is in the first pass's record.
+On that database sign-off counts 1,334 endpoints under 10 ps of hold at FF, 439 under 5 ps and 14 below zero. The repair margin is therefore set per configuration in `flow/routed_repair.mk`, an input of the two repair stages only: 5 ps for the full configuration, the aim at FF, and 10 ps for `echo_validator` (commit 16caaed). `make hold-spread` on the same database shows the flow's extraction within 0.3 ps of sign-off on 13 of the 20 worst hold endpoints at FF. The seven paths from ports read about 10 ps worse in sign-off. The cause is the port budgets' reference register, which the constraints pick from the clock arrivals when they are read. Read before the extracted parasitics, they picked one about 10 ps later than sign-off's. The fix stage now reads the constraints after the parasitics (commit 4b1d706), which brought the worst port path at FF to -34.6 ps against sign-off's -35.5 ps (`runs/echo_validator_full/hold_spread.txt`, first pass record). A new start of the full configuration's repair stages with the 5 ps margin, from the saved routed database, changed 542 cells instead of 1,343; its result is in the first pass's record.
 
 ## Release 1.0 (`echo_validator`)
 
@@ -105,7 +105,7 @@ A review of release 1.0 from this README, `runs/`, the Makefile, `.ci/run`, the 
 | Finding | Severity | Answer | Run |
 |---|---|---|---|
 | size: 35,200 placed cells at `PEAKS` = 13 against the planned 48,000 | high | the full configuration at `PEAKS` = 20, 44,777 placed cells | the table of counts by `PEAKS` in `runs/echo_validator_full/sizing.rst` |
-| hold at FF held by +1.1 ps in `signoff` and +0.9 ps in the flow | medium | hold on the routed database is repaired to 10 ps (`HOLD_SLACK_MARGIN`), and the fix stage repairs on the extraction whatever is left under 5 ps. On release 1.0's final database the flow's own extraction and `signoff` agree within 0.2 ps on the twenty worst hold endpoints at FF, so the 1.1 ps came from the repair on estimated parasitics and not from the extraction | `make hold-spread` on the release database (`runs/hold_spread_release.txt`). Hold at FF in the full configuration's whole run `full_first_pass`: -35.5 ps, because its repair stages were left out. On that database paths from ports read about 10 ps worse in sign-off than in the flow, which no margin of the flow covers yet (`runs/echo_validator_full/hold_spread.txt`). Open |
+| hold at FF held by +1.1 ps in `signoff` and +0.9 ps in the flow | medium | hold on the routed database is repaired to 10 ps (`HOLD_SLACK_MARGIN`), and the fix stage repairs on the extraction whatever is left under 5 ps. On release 1.0's final database the flow's own extraction and `signoff` agree within 0.2 ps on the twenty worst hold endpoints at FF, so the 1.1 ps came from the repair on estimated parasitics and not from the extraction | `make hold-spread` on the release database (`runs/hold_spread_release.txt`). Hold at FF in the full configuration's whole run `full_first_pass`: -35.5 ps, because its repair stages were left out. On that database paths from ports read about 10 ps worse in sign-off than in the flow, because the flow read the constraints before the extracted parasitics and so took another reference register for the port budgets. The fix stage now reads them after (`runs/echo_validator_full/hold_spread.txt`). Open until a repaired whole run shows hold at FF |
 | the routed repair stages took 46 and 47 minutes for 292 and 34 changed cells | medium | the timing stage no longer removes buffers, and the fix stage skips routing when it changes nothing. Routing the neighbours' nets again was tried and left off (it raised the first pass's violations from 895 to 4,641 on release 1.0's database). Each incremental detailed route still passes over the whole die | the neighbour trial on release 1.0's database, and the full configuration's timing stage (`runs/echo_validator_full/first_pass.rst`). At a 10 ps margin that stage changed 1,343 cells, stopped twice on DRT-1231, and its third attempt stalled at 3,201 violations after seven whole-die passes (17 to 6 minutes each). The margin is now 5 ps for that configuration. Open: no stage routes only the changed nets and their surroundings |
 | hand-off views not committed, so `rebuilt` had nothing to judge | medium | release 1.0's abstract, Liberty at SS and FF and the SDC of each mode are in `views/echo_validator/` and named under `[[rebuilt]]` (`signoff --only rebuilt` passed 5 of 5 on the release build); the full configuration's views follow its first whole pass | `signoff --only rebuilt` on release 1.0's build, and `rebuilt` 5 of 5 in the full configuration's whole run `full_first_pass`, against `views/echo_validator_full/` |
 | the release run's lock check was not applicable in its clone | low | whole runs are made in a clone beside the locked limits, so one run judges the lock too | the full configuration's whole run `full_first_pass`: lock 2 of 2 in the same run |
@@ -130,7 +130,7 @@ Known weaknesses of the full configuration:
 - the bank select copies are still cloned once more by the flow for 16 of the 40, because the mapped multiplexers give each copy 21 to 35 loads.
 - detailed routing is slower than release 1.0's and its last violations sit in one congested spot of the west region (`runs/echo_validator_full/first_pass.rst`).
 - the incremental detailed route on the routed database stops on DRT-1231 on untouched scan flops' SE pins, repeatably, although pin access finds those pins' access points. The retry removes the named cells' wires and starts again, which costs a whole-die pass each time.
-- on paths from ports, the flow's hold reads about 10 ps better than sign-off's, so the routed repair's margin does not cover them, and the cause is not found yet.
+- the timing stage on the routed database and `make hold-spread` still read the constraints before the extracted parasitics, so on paths from ports they read hold about 10 ps better than sign-off; only the fix stage reads them after.
 - the committed views of the full configuration come from the database without the routed repair, so they carry its hold misses and are not for integration.
 - the routed repair stages still pass over the whole die on each incremental detailed route. Routing the changed cells' neighbours again as well was tried on release 1.0's database and raised the first pass's violations from 895 to 4,641, so it is left off.
 
