@@ -143,6 +143,8 @@ The whole run ``full_first_pass`` (``make signoff CONFIG=echo_validator_full ROU
 
 Everything else passes: lock (2 of 2), rebuilt (5 of 5, the views of ``views/echo_validator_full``), bench (16 of 16), coverage, mutants, gatesim (24 of 24), equiv, rtl, structure, crossings, placement, macros, grid, routing, LVS, DRC (on the 45 windows of the default draw), power (27.2 mW at TT on the workload, an estimate, since the SRAM has typical views only), IR drop (an estimate for the same reason), corners, parasitics, clocks, constrained, exceptions, sdc and goals. The figures are the ``echo_validator_full`` rows of ``runs/signoff.csv``.
 
+Two more draws of the DRC deck on the same GDS (``signoff run --only drc --seed 2`` and ``--seed 3``, each with its own output folder) passed, 3 of 3 items each. With the whole run's draw the deck has run on 100 of the die's 221 windows (``scripts/drc_windows.py --die 167.778,129.06`` on the three output folders), and never on the other 121.
+
 Hold at FF by endpoint count, from sign-off's timing of that database (``timing/func/FF/sta.tsv``)::
 
     endpoints   below 0 ps   below 2 ps   below 5 ps   below 10 ps

@@ -48,7 +48,7 @@ The first whole pass of the full configuration was built from a clean checkout b
 
 The timing stage on the routed database did not finish. Its repair to the 10 ps hold margin changed 1,343 cells, nearly all hold buffers, since 1,314 endpoints lay under the margin at FF. Its detailed route stopped twice on DRT-1231, each time on an untouched scan flop's SE pin. The retry in `flow/eco_route.tcl` removed those cells' wires and routed again. The third attempt then stalled at 3,201 violations after seven passes over the whole die (6,236 after the first) and was stopped 2 h 24 min into the stage. Probes on copies of the database showed that the DRT-1231 repeats on the same pin, and that pin access finds that pin's access point, so it is raised inside the router; its cause there was not found.
 
-So that the pass reaches a whole run, `ROUTED_REPAIR=0` lets the two repair stages keep the routed database (`flow/keep_routed.tcl`, commit 57dc1d1). The Vt stage (setup -16.9 to -2.1 ps at SS, no wire changed), fill, the final database, GDS and views were built from it. The whole run `full_first_pass` on that database (`signoff run --record`, commit efee7b0, in a clone beside the locked limits) ends **SIGNOFF OPEN**. 27 checks pass, the lock, `rebuilt` (5 of 5, `views/echo_validator_full/`), DRC, LVS, gatesim and mutants among them. Two checks fail, and each failing item is on the pending list with its cause:
+So that the pass reaches a whole run, `ROUTED_REPAIR=0` lets the two repair stages keep the routed database (`flow/keep_routed.tcl`, commit 57dc1d1). The Vt stage (setup -16.9 to -2.1 ps at SS, no wire changed), fill, the final database, GDS and views were built from it. The whole run `full_first_pass` on that database (`signoff run --record`, commit efee7b0, in a clone beside the locked limits) ends **SIGNOFF OPEN**. 27 checks pass, the lock, `rebuilt` (5 of 5, `views/echo_validator_full/`), DRC, LVS, gatesim and mutants among them. Two more DRC draws (`--seed 2` and `--seed 3`) passed too. The deck has run on 100 of the 221 windows of this GDS. Two checks fail, and each failing item is on the pending list with its cause:
 - slack: setup -2.0 ps at SS on one endpoint. Hold misses by -48.8 ps at SS and -35.5 ps at FF: six scan_in ports straight into their chains' first flops, and at FF eight register paths by 7.9 ps at most.
 - electrical: slew over 0.32 ns on 18 pins at SS (worst 0.342 ns) on the scan enable tree, and the eight scan_in ports without port buffers.
 
