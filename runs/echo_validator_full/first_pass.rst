@@ -187,8 +187,26 @@ The routed picture of this database is ``routed.png`` and ``routed_small.png`` h
 Repair with a 5 ps margin
 -------------------------
 
-The hold margin of the repair stages on the routed database moved to ``flow/routed_repair.mk``, an input of those two stages only, and is 5 ps for the full configuration (commit 16caaed): 439 endpoints lie under 5 ps at FF against 1,334 under 10 ps. The full configuration's build was started again from its saved routed database with it (``make final CONFIG=echo_validator_full``).
-The timing stage changed 542 cells (hold buffers for the 499 endpoints that the flow found under 5 ps, 27 slew buffers and three resized cells), with 1,083 nets to route again, against 1,343 cells and 2,685 nets at 10 ps. Its detailed route was running when this record was written.
+The hold margin of the repair stages on the routed database moved to ``flow/routed_repair.mk``, an input of those two stages only, and is 5 ps for the full configuration (commit 16caaed): 439 endpoints lie under 5 ps at FF against 1,334 under 10 ps. The full configuration's build was started again from its saved routed database with it (``make final CONFIG=echo_validator_full``). The timing stage changed 542 cells (hold buffers for the 499 endpoints that the flow found under 5 ps, 27 slew buffers and three resized cells), with 1,083 nets to route again, against 1,343 cells and 2,685 nets at 10 ps. Its detailed route met DRT-1231 on the same SE pin as before, 20 minutes into the first pass, and again on another scan flop's SE pin in its second attempt. Each retry starts the route over the whole die again::
+
+    attempt 1   0th pass                 DRT-1231 on u_peak_buffer.entry\[63\].value\[19\]$_DFF_P_/SE
+                eco route: DRT-1231 on 1 pins in attempt 1, 5 wires of their cells' nets removed
+    attempt 2   0th pass     3513        00:20:21
+                1st pass     2188        00:20:52
+                2nd pass                 DRT-1231 on u_peak_buffer.entry\[27\].value\[14\]$_DFF_P_/SE
+                eco route: DRT-1231 on 1 pins in attempt 2, 5 wires of their cells' nets removed
+    attempt 3   0th pass     4094        00:20:06
+                1st pass     2772        00:19:44
+                2nd pass     2712        00:10:28
+                3rd pass     2181        00:09:30
+                4th pass     2151        00:05:56
+                5th pass     2149        00:02:59
+                6th pass     2148        00:01:32
+                7th to 64th  2148        00:00:00 each
+
+From the 7th pass on the router worked on nothing, and it ended at its last pass with 2,148 violations (on M1 320 metal spacing; on M2 620 metal spacing and 307 shorts; on M3 204 shorts). It wrote no marker report, so the stage failed on that (``no DRC report from the router``), 1 h 10 min into its third attempt. No repaired database exists. The M1 spacing markers can't be mended by routing from M2 up. The flow sets no placement padding, so the repair's new cells are legalized against their routed neighbours with nothing between them. Padding the new cells at the repair's legalization is the first thing to try; it has not been run.
+
+All five DRT-1231 stops so far were on the SE pin of an SDFH scan flop that the repair did not touch. The timing stage's slew repair buffers the scan enable tree (27 buffers in 18 nets), so the nets to many SE pins are routed again. When the router then stops on a pin, removing the wires of that cell's other nets lets it pass, so the pin is likely left without a legal access among the kept wires above the cell. Other next steps, not yet tried: remove those wires ahead of the route for every unchanged cell whose SE net is routed again, or leave the scan enable tree to the repair before detailed routing. With any of them, hold should be repaired before detailed routing as well, so that the routed stages change tens of cells and not hundreds.
 
 The first restart found every stage stamp out of date, because commit 1820f84 changed a comment in ``flow/echo_validator_full.mk`` after the build had stamped its stages. That restart stamped every stage anew and ran stages 2_1 to 2_6 again (in seconds) before it was stopped. The databases of stages 3_1 to 5_2 were then touched to stand newer than their new stamps, without running those stages again, since their inputs differ from the stamped ones in that comment only.
 
@@ -198,4 +216,4 @@ Release 1.0's repair stages on the routed database took 2,831 s and 2,741 s for 
     0th optimization iteration   4641 violations   00:17:33
     1st optimization iteration    587 violations   00:25:12
 
-The first pass left five times the violations of the release run (895), so the trial was stopped and the setting (``ECO_NEIGHBOR_BLOAT``) is left off. The stages now skip buffer removal, which changed routed nets that needed no repair, and the fix stage repairs hold on the extraction only under 5 ps and keeps the routed database when it changes nothing. Not yet run on the full configuration.
+The first pass left five times the violations of the release run (895), so the trial was stopped and the setting (``ECO_NEIGHBOR_BLOAT``) is left off. The stages now skip buffer removal, which changed routed nets that needed no repair, and the fix stage repairs hold on the extraction only under 5 ps and keeps the routed database when it changes nothing. On the full configuration the timing stage ran with these changes, as recorded above, and the fix stage has not run.

@@ -54,7 +54,7 @@ So that the pass reaches a whole run, `ROUTED_REPAIR=0` lets the two repair stag
 
 Both follow from the left-out repair stages, which repair slew and hold and put the port buffers back. Power is 27.2 mW at TT on the workload (an estimate, since the SRAM has typical views only). The figures are the `echo_validator_full` rows of `runs/signoff.csv`, and the routed picture is `runs/echo_validator_full/routed.png`.
 
-On that database sign-off counts 1,334 endpoints under 10 ps of hold at FF, 439 under 5 ps and 14 below zero. The repair margin is therefore set per configuration in `flow/routed_repair.mk`, an input of the two repair stages only: 5 ps for the full configuration, the aim at FF, and 10 ps for `echo_validator` (commit 16caaed). `make hold-spread` on the same database shows the flow's extraction within 0.3 ps of sign-off on 13 of the 20 worst hold endpoints at FF. The seven paths from ports read about 10 ps worse in sign-off. The cause is the port budgets' reference register, which the constraints pick from the clock arrivals when they are read. Read before the extracted parasitics, they picked one about 10 ps later than sign-off's. The fix stage now reads the constraints after the parasitics (commit 4b1d706), which brought the worst port path at FF to -34.6 ps against sign-off's -35.5 ps (`runs/echo_validator_full/hold_spread.txt`, first pass record). A new start of the full configuration's repair stages with the 5 ps margin, from the saved routed database, changed 542 cells instead of 1,343; its result is in the first pass's record.
+On that database sign-off counts 1,334 endpoints under 10 ps of hold at FF, 439 under 5 ps and 14 below zero. The repair margin is therefore set per configuration in `flow/routed_repair.mk`, an input of the two repair stages only: 5 ps for the full configuration, the aim at FF, and 10 ps for `echo_validator` (commit 16caaed). `make hold-spread` on the same database shows the flow's extraction within 0.3 ps of sign-off on 13 of the 20 worst hold endpoints at FF. The seven paths from ports read about 10 ps worse in sign-off. The cause is the port budgets' reference register, which the constraints pick from the clock arrivals when they are read. Read before the extracted parasitics, they picked one about 10 ps later than sign-off's. The fix stage now reads the constraints after the parasitics (commit 4b1d706). A probe of that reading order on this database reads the worst port path at FF at -34.6 ps, against sign-off's -35.5 ps (`runs/echo_validator_full/hold_spread.txt` and the first pass's record). A new start of the repair stages with the 5 ps margin changed 542 cells instead of 1,343. Its detailed route again stopped twice on DRT-1231 at SE pins. The third attempt ended after 64 passes with 2,148 violations that the router no longer worked on, among them 320 M1 spacing markers that routing can't mend. So no repaired database exists. The flow sets no placement padding, so the repair's new cells are legalized hard against their routed neighbours. Padding them is the next attempt, with hold repaired before detailed routing so that the routed stages change far fewer cells.
 
 ## Release 1.0 (`echo_validator`)
 
@@ -122,7 +122,7 @@ A review of release 1.0 from this README, `runs/`, the Makefile, `.ci/run`, the 
 - the SRAM has only typical timing and power views, so every figure that rests on it is an estimate.
 
 `echo_validator_full`: closed are the sizing with its recorded counts, the configuration (settings, design description, locked limits, sign-off configuration, bench cases, build folder and records), the RTL freeze with its reviewed changes and proofs, the outline in the specification and the floorplan, the placed floorplan with its region densities, the bench, coverage and mutant draws (`runs/bench_full.rst`: 12 runs pass, 100% of lines and branches, mutants 30 of 30 and 20 of 20 by default, three survivors over seeds 2 to 4 argued unreachable), CI through scan stitching with `signoff run --early`, and the first whole pass to a final database, GDS, views and a whole `signoff` run (`full_first_pass`, SIGNOFF OPEN), with its pending list, record rows, routed picture and committed views. Open:
-- the routed repair stages. At the 10 ps margin the timing stage's detailed route stalled at 3,201 violations, so the whole run was made without them (`ROUTED_REPAIR=0`), and its slack and electrical items are pending. A new start with the 5 ps margin is described in the first pass's record.
+- the routed repair stages. At the 10 ps margin the timing stage's detailed route stalled at 3,201 violations, so the whole run was made without them (`ROUTED_REPAIR=0`), and its slack and electrical items are pending. A new start with the 5 ps margin ended with 2,148 violations that the router no longer worked on. Both starts met DRT-1231 on untouched SE pins.
 - the locked limits of this configuration do not yet carry the frozen outline's area as a goal; the outline is in this README and the specification.
 
 Known weaknesses of the full configuration:
