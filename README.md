@@ -26,7 +26,7 @@ One RTL source is built in two configurations. The top module is `echo_validator
 
 `rtl/echo_validator.v` sets `PEAKS` from the define and falls back to 13, so a tool that reads the RTL without a design description gets `echo_validator`.
 
-Main's `echo_validator` now differs from release 1.0 in one RTL change and in the routed repair stages, none of which any port sees. The down-peak bank select `pair_bank` is held as two kept copies per down peak (commit 8124a4e), proven equal to the single select at `PEAKS` = 13 and 20 by k-induction (`make bank-select-equiv`, in CI). The routed repair stages repair hold to 10 ps instead of 5, skip buffer removal, and keep the routed database when the fix stage changes nothing. Release 1.0 stays buildable from its commit, 1a8c1b5, and its hand-off views are committed in `views/echo_validator/`. `echo_validator` has not been routed again on main, so its record and views are still release 1.0's, and its next whole run will compare its new views with them.
+Main's `echo_validator` now differs from release 1.0 in one RTL change and in the routed repair stages, none of which any port sees. The down-peak bank select `pair_bank` is held as two kept copies per down peak (commit 8124a4e), proven equal to the single select at `PEAKS` = 13 and 20 by k-induction (`make bank-select-equiv`, in CI). The routed repair stages repair hold to 10 ps instead of 5 (`flow/routed_repair.mk`), skip buffer removal, keep the routed database when the fix stage changes nothing, and in the fix stage read the constraints after the extracted parasitics, so that the port budgets take sign-off's reference register. Release 1.0 stays buildable from its commit, 1a8c1b5, and its hand-off views are committed in `views/echo_validator/`. `echo_validator` has not been routed again on main, so its record and views are still release 1.0's, and its next whole run will compare its new views with them.
 
 ## Full configuration (`echo_validator_full`)
 
@@ -132,6 +132,7 @@ Known weaknesses of the full configuration:
 - the incremental detailed route on the routed database stops on DRT-1231 on untouched scan flops' SE pins, repeatably, although pin access finds those pins' access points. The retry removes the named cells' wires and starts again, which costs a whole-die pass each time.
 - the timing stage on the routed database and `make hold-spread` still read the constraints before the extracted parasitics, so on paths from ports they read hold about 10 ps better than sign-off; only the fix stage reads them after.
 - the committed views of the full configuration come from the database without the routed repair, so they carry its hold misses and are not for integration.
+- the DRC deck has run on 100 of the 221 windows of the full configuration's GDS (three draws), and never on the other 121.
 - the routed repair stages still pass over the whole die on each incremental detailed route. Routing the changed cells' neighbours again as well was tried on release 1.0's database and raised the first pass's violations from 895 to 4,641, so it is left off.
 
 ## Tools
