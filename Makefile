@@ -19,6 +19,7 @@ RUNS_DIR := runs/$(CONFIG)
 endif
 include $(CONFIG_MK)
 include flow/routed_repair.mk
+include flow/preroute_repair.mk
 
 THREADS ?= 8
 export THREADS
@@ -100,6 +101,8 @@ $(eval $(call stage,3_4_detail_place,flow/detail_place.tcl,3_3_repair_timing,3_3
 $(eval $(call stage,3_5_scan_chains,flow/scan_chains.tcl,3_4_detail_place,3_4_detail_place.odb))
 $(eval $(call stage,4_1_cts,flow/clock_tree.tcl,3_5_scan_chains,3_5_scan_chains.odb))
 $(eval $(call stage,5_1_global_route,flow/global_route.tcl,4_1_cts,4_1_cts.odb))
+$(BUILD_DIR)/5_1_global_route.hash: HASH_FILES += constraints/func_scan.sdc flow/port_buffers.tcl \
+  flow/preroute_repair.mk
 $(eval $(call stage,5_2_detail_route,flow/detail_route.tcl,5_1_global_route,5_1_global_route.odb))
 # ROUTED_REPAIR = 0 leaves the two repair stages on the routed database out: each keeps its
 # input (flow/keep_routed.tcl), so that a pass whose repair can't route still reaches a final
@@ -121,7 +124,7 @@ $(BUILD_DIR)/5_3_eco_timing.hash: HASH_FILES += flow/extract.tcl flow/eco_route.
   flow/routed_repair.mk
 $(eval $(call stage,5_4_eco_fix,$(ECO_FIX_SCRIPT),5_3_eco_timing,5_3_eco_timing.odb))
 $(BUILD_DIR)/5_4_eco_fix.hash: HASH_FILES += flow/extract.tcl flow/eco_route.tcl constraints/func_scan.sdc \
-  flow/routed_repair.mk
+  flow/routed_repair.mk flow/port_buffers.tcl
 $(eval $(call stage,5_5_vt_swap,flow/eco_vt_swap.tcl,5_4_eco_fix,5_4_eco_fix.odb))
 $(BUILD_DIR)/5_5_vt_swap.hash: HASH_FILES += flow/extract.tcl constraints/func_scan.sdc
 $(eval $(call stage,6_1_fill,flow/fill.tcl,5_5_vt_swap,5_5_vt_swap.odb))

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # parasitics of the repaired database
 # Extraction drops the router's patches from the database in memory, so it runs in a session
@@ -96,35 +97,10 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
-# port buffers
-# The repair stage's buffer removal took the buffer off scan_in[7], which then met its flop's
-# scan input directly and missed hold by 5 ps at FF. Every input port whose net reaches a
-# cell other than a buffer or delay cell gets a buffer again.
-set buffered {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  set logic 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      set logic 1
-    }
-  }
-  if {!$logic} continue
-  set name [$bterm getName]
-  if {[$bterm getIoType] eq "INPUT"} {
-    set sta_net [get_nets -quiet [$net getName]]
-    if {![llength $sta_net]} {
-      set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
-    }
-    if {[llength $sta_net] != 1} {
-      error "port net [$net getName] not found by the timer"
-    }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $sta_net \
-      -buffer_name port_buffer_[regsub -all {\W} $name _]
-    lappend buffered $name
-  }
-}
+# port buffers (flow/port_buffers.tcl)
+# The global route stage buffers the ports; this catches a port whose buffer a later repair
+# removed.
+set buffered [buffer_input_ports $block]
 puts "eco fix: buffers put on the ports [join $buffered {, }]"
 
 # clock pin slew

@@ -34,7 +34,18 @@ foreach file [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)] {
 read_db $input
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
+set_dont_use $::env(PLACE_DONT_USE)
+
+# The port budgets count from the register nearest the clock's mean arrival, which the
+# constraints pick when they are read (constraints/interfaces.sdc). So they are read on the
+# extracted clock tree, as in the fix stage and sign-off, and the parasitics once more after
+# them, since a port load set after them is timed wrongly until they are read again.
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $spef
+}
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 read_sdc $::env(PROJECT_ROOT)/constraints/func_scan.sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
@@ -158,18 +169,37 @@ global_connect
 
 # legalization of the new and resized cells only
 # Every cell that kept its master is locked, so that the placer moves no routed neighbour.
+# The new and resized cells are padded by ECO_PADDING sites on each side: unpadded, the
+# full configuration's repair at 5 ps put them hard against routed neighbours, and its
+# detailed route ended with 320 M1 spacing markers that routing from M2 up can't mend
+# (runs/echo_validator_full/first_pass.rst).
+set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 1}]
 set locked {}
+set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } else {
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $cell] != 1} {
+      error "new or resized cell $name not found by the timer"
+    }
+    lappend padded $cell
   }
+}
+if {$padding > 0 && [llength $padded]} {
+  set_placement_padding -instances $padded -left $padding -right $padding
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {$padding > 0 && [llength $padded]} {
+  set_placement_padding -instances $padded -left 0 -right 0
 }
 check_placement -verbose
 

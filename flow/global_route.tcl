@@ -12,10 +12,19 @@ foreach file [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)] {
   read_liberty -corner typical $file
 }
 read_db $build/4_1_cts.odb
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
+read_sdc $::env(PROJECT_ROOT)/constraints/func_scan.sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
+
+# port buffers (flow/port_buffers.tcl)
+# The scan inputs, stitched after synthesis's port buffers, reach their chains' first flops
+# directly until here.
+source [file join [file dirname [info script]] port_buffers.tcl]
+puts "global route: buffers put on the ports [join [buffer_input_ports $block] {, }]"
+detailed_placement
 
 # routing layers
 # M8 and M9 carry the grid alone.
@@ -64,10 +73,25 @@ route_and_report $overflow_report -congestion_report_file $reports/global_route_
 # negative edge usage (GRT-0228 at usage 65535) after 18 minutes of congestion passes. The
 # nets are routed afresh after each repair instead, which takes about five minutes.
 estimate_parasitics -global_routing
+
+# port budgets on the routed clock tree
+# The port budgets count from the register nearest the clock's mean arrival, picked when the
+# constraints are read (constraints/interfaces.sdc). Read before any parasitics, they picked
+# a register whose clock arrives about 10 ps from sign-off's, and hold on the paths from ports
+# read that much better in the flow (runs/echo_validator_full/hold_spread.txt). So they are
+# read again here, on the routed clock tree, and the parasitics once more after them, since
+# a port load set after the parasitics is timed wrongly until they are estimated again.
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::env(PROJECT_ROOT)/constraints/func_scan.sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 report_paths $reports/global_route_before_repair_paths.rpt 3
 
 # electrical repair on the routed wires
-repair_design
+# The slew margin (flow/preroute_repair.mk) covers most of the rise from these wires to the
+# extraction of the routed database.
+repair_design -slew_margin $::env(PREROUTE_SLEW_MARGIN)
 detailed_placement
 
 # setup and hold repair on scaled placement wires
@@ -108,14 +132,25 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 # Setup repair resized and removed buffers after the electrical repair, which left one
 # 89-load net at 359 ps of slew against the 320 ps limit, so the electrical repair runs again.
-repair_design
+repair_design -slew_margin $::env(PREROUTE_SLEW_MARGIN)
+global_connect
+detailed_placement
+
+# hold repair on the routed wires
+# Hold on placement estimates read up to 23 ps better than the extraction of the routed
+# database at the 99th percentile, against 14 ps on global-route parasitics, since the clock
+# tree's wires decide it (flow/preroute_repair.mk). The nets are routed afresh and hold is
+# repaired on their parasitics, to the margin of flow/preroute_repair.mk.
+route_and_report $overflow_report \
+  -congestion_report_file $reports/global_route_congestion_repair_timing.rpt
+estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $::env(PREROUTE_HOLD_MARGIN)
 set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 global_connect
 detailed_placement
 route_and_report $overflow_report \
-  -congestion_report_file $reports/global_route_congestion_repair_timing.rpt
+  -congestion_report_file $reports/global_route_congestion_repair_hold.rpt
 check_placement -verbose
 
 # antennas
