@@ -8,7 +8,10 @@ proc eco_detailed_route {drc_report} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     file delete $drc_report
-    set code [catch {tee -variable output {detailed_route -output_drc $drc_report -verbose 1}} message]
+    # The command is built as a list: in braces the report's name reached the router
+    # unsubstituted, so the marker report was written to a file named "$drc_report" and the
+    # stage failed on a missing report.
+    set code [catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1]} message]
     if {!$code} {
       return
     }

@@ -228,6 +228,15 @@ foreach net [$block getNets] {
   }
 }
 set changed_nets [dict size $dirty]
+set out [open $reports/eco_timing_changes.txt w]
+foreach name [lsort $changed_names] {
+  set inst [$block findInst $name]
+  puts $out "cell $name [[$inst getMaster] getName]"
+}
+foreach name [lsort [dict keys $dirty]] {
+  puts $out "net $name"
+}
+close $out
 # Routing the neighbours' nets again as well (ECO_NEIGHBOR_BLOAT, in um) is left off: at 0.3 um
 # on release 1.0's routed database it added 2,977 nets to the 579 changed ones and the first
 # pass ended with 4,641 violations instead of 895.

@@ -12,14 +12,17 @@
 #
 # Slew (percent below the limit, on global-route parasitics). On the pins over 220 ps on
 # global-route parasitics, the extracted slew is 0.97 times it at the median, 1.12 at the
-# 95th percentile and 1.32 at the 99th. 20% leaves the pins up to 1.25 times over.
+# 95th percentile and 1.32 at the 99th; the 37 pins over the 320 ps limit after routing, on
+# the scan enable tree and a few long nets, rose by up to 1.5 times. A repair to 20% below
+# the limit would have reached 15 of them, 30% 32 (with 2,785 pins over it on global-route
+# parasitics) and 35% all 37 (3,618 pins).
 #
 # echo_validator keeps the values that it was built with (hold 5 ps, no slew margin); it has
 # not been built again since the hold repair of this stage moved to global-route parasitics.
 PREROUTE_HOLD_MARGIN_echo_validator = 5
 PREROUTE_SLEW_MARGIN_echo_validator = 0
 PREROUTE_HOLD_MARGIN_echo_validator_full = 10
-PREROUTE_SLEW_MARGIN_echo_validator_full = 20
+PREROUTE_SLEW_MARGIN_echo_validator_full = 30
 ifeq ($(PREROUTE_HOLD_MARGIN_$(CONFIG)),)
 $(error flow/preroute_repair.mk has no margins for the configuration $(CONFIG))
 endif
