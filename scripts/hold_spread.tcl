@@ -44,6 +44,12 @@ foreach file $::env(FAST_LIB_FILES) {
 }
 read_db $::env(CHECK_ODB)
 set ::clock_tree_built 1
+# The port budgets count from the register nearest the clock's mean arrival, picked when the
+# constraints are read (constraints/interfaces.sdc), so they are read on the extracted clock
+# tree, as in sign-off, and the parasitics once more after them. Read before the parasitics,
+# they put the paths from ports about 10 ps better than sign-off on the full configuration's
+# first pass.
+read_spef $::env(CHECK_SPEF)
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 read_sdc $::env(PROJECT_ROOT)/constraints/func_scan.sdc
 set_propagated_clock [all_clocks]
