@@ -184,22 +184,20 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   } else {
-    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
-    if {[llength $cell] != 1} {
-      error "new or resized cell $name not found by the timer"
-    }
-    lappend padded $cell
+    lappend padded $inst
   }
 }
-if {$padding > 0 && [llength $padded]} {
-  set_placement_padding -instances $padded -left $padding -right $padding
+# set_placement_padding -instances looks cells up by name, which the escaped names of the
+# cloned registers defeat, so the padding is set on the database's instances directly.
+foreach inst $padded {
+  dpl::set_padding_inst $inst $padding $padding
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-if {$padding > 0 && [llength $padded]} {
-  set_placement_padding -instances $padded -left 0 -right 0
+foreach inst $padded {
+  dpl::set_padding_inst $inst 0 0
 }
 check_placement -verbose
 
