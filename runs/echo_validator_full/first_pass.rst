@@ -204,7 +204,9 @@ The hold margin of the repair stages on the routed database moved to ``flow/rout
                 6th pass     2148        00:01:32
                 7th to 64th  2148        00:00:00 each
 
-From the 7th pass on the router worked on nothing, and it ended at its last pass with 2,148 violations (on M1 320 metal spacing; on M2 620 metal spacing and 307 shorts; on M3 204 shorts). It wrote no marker report, so the stage failed on that (``no DRC report from the router``), 1 h 10 min into its third attempt. No repaired database exists. The M1 spacing markers can't be mended by routing from M2 up. The flow sets no placement padding, so the repair's new cells are legalized against their routed neighbours with nothing between them. Padding the new cells at the repair's legalization is the first thing to try; it has not been run.
+From the 7th pass on the router worked on nothing, and it ended at its last pass with 2,148 violations (on M1 320 metal spacing; on M2 620 metal spacing and 307 shorts; on M3 204 shorts). The stage failed 1 h 10 min into its third attempt on ``no DRC report from the router``. The router had written its marker report, but to a file named ``$drc_report`` in the clone's top folder: ``flow/eco_route.tcl`` passed the router's command to ``tee`` in braces, which ``tee`` runs without substitution. The retry proc brought that in (commit f674a0d), so neither repair stage could have passed since then, even on a clean route. The command is now built as a list (commit d93e2cb). No repaired database exists.
+
+The marker report found there (2,148 markers) names, besides signal nets, the power rails and the peak buffer's gated clock nets: on M1, 140 markers name VSS, 132 VDD, 133 a ``clknet_*_u_peak_buffer.entry[*].entry_clk`` net and 66 a clock gate's output net ``u_peak_buffer.entry[*].entry_clk``; on M2, 304 name such a clock net. So clock nets of many entries were routed again in that stage, which the stage's log does not show, since it printed only the count of changed nets. The timing stage now lists its changed cells and nets (``eco_timing_changes.txt`` in the build's reports). The M1 spacing markers can't be mended by routing from M2 up. The flow sets no placement padding, so the repair's new cells are legalized against their routed neighbours with nothing between them. Padding the new cells at the repair's legalization is the first thing to try; it has not been run.
 
 All five DRT-1231 stops so far were on the SE pin of an SDFH scan flop that the repair did not touch. The timing stage's slew repair buffers the scan enable tree (27 buffers in 18 nets), so the nets to many SE pins are routed again. When the router then stops on a pin, removing the wires of that cell's other nets lets it pass, so the pin is likely left without a legal access among the kept wires above the cell. Other next steps, not yet tried: remove those wires ahead of the route for every unchanged cell whose SE net is routed again, or leave the scan enable tree to the repair before detailed routing. With any of them, hold should be repaired before detailed routing as well, so that the routed stages change tens of cells and not hundreds.
 
