@@ -77,25 +77,8 @@ foreach corner {slow fast typical} {
 report_slack $reports/eco_fix_before_slack.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_fix_before_electrical.rpt
 
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  dict set nets_before [$net getName] [net_pins $net]
-}
+set cells_before [eco_cells $block]
+set nets_before [eco_nets $block]
 
 # port buffers (flow/port_buffers.tcl)
 # The global route stage buffers the ports; this catches a port whose buffer a later repair
@@ -165,72 +148,16 @@ on_placement_estimates {
 global_connect
 report_slack $reports/eco_fix_repaired_slack.rpt
 
-# legalization of the new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# nets to route again
-set changed_cells 0
-set changed_names {}
-set dirty [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getOrigin]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
-  incr changed_cells
-  lappend changed_names $name
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set dirty [$net getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    dict set dirty $name 1
-  }
-}
-set changed_nets [dict size $dirty]
-# Routing the neighbours' nets again as well (ECO_NEIGHBOR_BLOAT, in um) is left off: at 0.3 um
-# on release 1.0's routed database it added 2,977 nets to the 579 changed ones and the first
-# pass ended with 4,641 violations instead of 895.
-set bloat [expr {[info exists ::env(ECO_NEIGHBOR_BLOAT)] ? $::env(ECO_NEIGHBOR_BLOAT) : 0}]
-if {$bloat > 0} {
-  foreach name [neighbor_nets $block $changed_names $bloat] {
-    dict set dirty $name 1
-  }
-}
-set destroyed 0
-foreach name [dict keys $dirty] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco fix: $changed_cells cells new, resized or moved; $changed_nets nets changed and\
-  [expr {[dict size $dirty] - $changed_nets}] nets around them to route again ($destroyed wires removed)"
+# legalization of the new and resized cells only, and the nets to route again
+# (flow/eco_route.tcl)
+eco_legalize $block $cells_before
+lassign [eco_changes $block $cells_before $nets_before] changed_cells changed_nets
+eco_write_changes $reports/eco_fix_changes.txt $block $changed_cells $changed_nets
+set to_route [eco_remove_wires $block $changed_cells $changed_nets "eco fix"]
 
 # With nothing changed the routed database stands, and the router's passes over the whole die
 # are not run.
-if {[dict size $dirty] > 0} {
+if {$to_route > 0} {
   # The global router takes only the nets without wires.
   global_route -congestion_iterations 50 -verbose
 

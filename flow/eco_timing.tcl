@@ -75,26 +75,9 @@ proc report_slack {file} {
 report_slack $reports/eco_timing_before_slack.rpt
 report_paths $reports/eco_timing_before_paths.rpt 3
 
-# state before the repair: each cell's master and origin, and each net's pins
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  dict set nets_before [$net getName] [net_pins $net]
-}
+# state before the repair (flow/eco_route.tcl)
+set cells_before [eco_cells $block]
+set nets_before [eco_nets $block]
 
 # parasitics of the changed nets
 # A global route on the routed database routes no net, since every net has its wires, and the
@@ -167,113 +150,37 @@ on_placement_estimates {
 report_slack $reports/eco_timing_repaired_slack.rpt
 global_connect
 
-# legalization of the new and resized cells only
-# Every cell that kept its master is locked, so that the placer moves no routed neighbour.
-# The new and resized cells are padded by ECO_PADDING sites on each side: unpadded, the
-# full configuration's repair at 5 ps put them hard against routed neighbours, and its
-# detailed route ended with 320 M1 spacing markers that routing from M2 up can't mend
-# (runs/echo_validator_full/first_pass.rst).
-set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 1}]
-set locked {}
-set padded {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } else {
-    lappend padded $inst
-  }
-}
-# set_placement_padding -instances looks cells up by name, which the escaped names of the
-# cloned registers defeat, so the padding is set on the database's instances directly.
-foreach inst $padded {
-  dpl::set_padding_inst $inst $padding $padding
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst $padded {
-  dpl::set_padding_inst $inst 0 0
-}
-check_placement -verbose
+# legalization of the new and resized cells only, and the nets to route again
+# (flow/eco_route.tcl)
+eco_legalize $block $cells_before
+lassign [eco_changes $block $cells_before $nets_before] changed_cells changed_nets
+eco_write_changes $reports/eco_timing_changes.txt $block $changed_cells $changed_nets
+set to_route [eco_remove_wires $block $changed_cells $changed_nets eco]
 
-# nets to route again: those of new, resized or moved cells, and those whose pins changed
-set changed_cells 0
-set changed_names {}
-set dirty [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getOrigin]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
-  incr changed_cells
-  lappend changed_names $name
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set dirty [$net getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    dict set dirty $name 1
-  }
-}
-set changed_nets [dict size $dirty]
-set out [open $reports/eco_timing_changes.txt w]
-foreach name [lsort $changed_names] {
-  set inst [$block findInst $name]
-  puts $out "cell $name [[$inst getMaster] getName]"
-}
-foreach name [lsort [dict keys $dirty]] {
-  puts $out "net $name"
-}
-close $out
-# Routing the neighbours' nets again as well (ECO_NEIGHBOR_BLOAT, in um) is left off: at 0.3 um
-# on release 1.0's routed database it added 2,977 nets to the 579 changed ones and the first
-# pass ended with 4,641 violations instead of 895.
-set bloat [expr {[info exists ::env(ECO_NEIGHBOR_BLOAT)] ? $::env(ECO_NEIGHBOR_BLOAT) : 0}]
-if {$bloat > 0} {
-  foreach name [neighbor_nets $block $changed_names $bloat] {
-    dict set dirty $name 1
-  }
-}
-set destroyed 0
-foreach name [dict keys $dirty] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: $changed_cells cells new, resized or moved; $changed_nets nets changed and\
-  [expr {[dict size $dirty] - $changed_nets}] nets around them to route again ($destroyed wires removed)"
-# The global router takes only the nets without wires.
-global_route -congestion_iterations 50 -verbose
+# With nothing to route again the routed database stands, and the router's passes over the
+# whole die are not run.
+if {$to_route > 0} {
+  # The global router takes only the nets without wires.
+  global_route -congestion_iterations 50 -verbose
 
-# detailed routing of the changed nets
-set drc_report $reports/eco_timing_drc.rpt
-eco_detailed_route $drc_report
-if {![file exists $drc_report]} {
-  error "no DRC report from the router"
-}
-set file [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-puts "eco detailed route: $violations violations"
-if {$violations > 0} {
-  error "$violations violations remain after the repair's detailed routing, see $drc_report"
-}
-if {![design_is_routed -verbose]} {
-  error "nets left unrouted after the repair's detailed routing"
+  # detailed routing of the changed nets
+  set drc_report $reports/eco_timing_drc.rpt
+  eco_detailed_route $drc_report
+  if {![file exists $drc_report]} {
+    error "no DRC report from the router"
+  }
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  puts "eco detailed route: $violations violations"
+  if {$violations > 0} {
+    error "$violations violations remain after the repair's detailed routing, see $drc_report"
+  }
+  if {![design_is_routed -verbose]} {
+    error "nets left unrouted after the repair's detailed routing"
+  }
+} else {
+  puts "eco: no net to route again, routing kept"
 }
 check_antennas -report_file $reports/eco_timing_antennas.rpt
 report_design_area
