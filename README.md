@@ -54,7 +54,17 @@ So that the pass reaches a whole run, `ROUTED_REPAIR=0` lets the two repair stag
 
 Both follow from the left-out repair stages, which repair slew and hold and put the port buffers back. Power is 27.2 mW at TT on the workload (an estimate, since the SRAM has typical views only). The figures are the `echo_validator_full` rows of `runs/signoff.csv`, and the routed picture is `runs/echo_validator_full/routed.png`.
 
-On that database sign-off counts 1,334 endpoints under 10 ps of hold at FF, 439 under 5 ps and 14 below zero. The repair margin is therefore set per configuration in `flow/routed_repair.mk`, an input of the two repair stages only: 5 ps for the full configuration, the aim at FF, and 10 ps for `echo_validator` (commit 16caaed). `make hold-spread` on the same database shows the flow's extraction within 0.3 ps of sign-off on 13 of the 20 worst hold endpoints at FF. The seven paths from ports read about 10 ps worse in sign-off. The cause is the port budgets' reference register, which the constraints pick from the clock arrivals when they are read. Read before the extracted parasitics, they picked one about 10 ps later than sign-off's. The fix stage now reads the constraints after the parasitics (commit 4b1d706). A probe of that reading order on this database reads the worst port path at FF at -34.6 ps, against sign-off's -35.5 ps (`runs/echo_validator_full/hold_spread.txt` and the first pass's record). A new start of the repair stages with the 5 ps margin changed 542 cells instead of 1,343. Its detailed route again stopped twice on DRT-1231 at SE pins. The third attempt ended after 64 passes with 2,148 violations that the router no longer worked on, among them 320 M1 spacing markers that routing can't mend. So no repaired database exists. The flow sets no placement padding, so the repair's new cells are legalized hard against their routed neighbours. Padding them is the next attempt, with hold repaired before detailed routing so that the routed stages change far fewer cells.
+On that database sign-off counts 1,334 endpoints under 10 ps of hold at FF, 439 under 5 ps and 14 below zero. The repair margin is therefore set per configuration in `flow/routed_repair.mk`, an input of the two repair stages only: 5 ps for the full configuration, the aim at FF, and 10 ps for `echo_validator` (commit 16caaed). `make hold-spread` on the same database shows the flow's extraction within 0.3 ps of sign-off on 13 of the 20 worst hold endpoints at FF. The seven paths from ports read about 10 ps worse in sign-off. The cause is the port budgets' reference register, which the constraints pick from the clock arrivals when they are read. Read before the extracted parasitics, they picked one about 10 ps later than sign-off's. The fix stage now reads the constraints after the parasitics (commit 4b1d706). A probe of that reading order on this database reads the worst port path at FF at -34.6 ps, against sign-off's -35.5 ps (`runs/echo_validator_full/hold_spread.txt` and the first pass's record). A new start of the repair stages with the 5 ps margin changed 542 cells instead of 1,343. Its detailed route again stopped twice on DRT-1231 at SE pins. The third attempt ended after 64 passes with 2,148 violations that the router no longer worked on, among them 320 M1 spacing markers. So no repaired database exists. The stage's failure line, "no DRC report from the router", came from a fault in `flow/eco_route.tcl`: the router's command reached `tee` in braces, so the marker report was written under the literal name `$drc_report`, and neither repair stage could have passed since the retry was added (commit f674a0d). The command is now a list (commit d93e2cb).
+
+With `scripts/hold_spread.tcl` reading the parasitics before and after the constraints (commit 8d142cf), the flow and sign-off agree within 0.8 ps on all 20 worst hold endpoints of this database at FF (`runs/echo_validator_full/hold_spread.txt`).
+
+### Second pass: repair before detailed routing
+
+The routed stages were given hundreds of cells because the global route stage repaired too little. Its hold repair ran on placement estimates, which read hold on the routed clock tree up to 23 ps too well at the 99th percentile, and it did not read the scan ports' budgets, so the scan inputs reached the routed stages unrepaired and unbuffered. Its slew repair had no margin. The spread between that stage's views and the extraction of the routed database was measured endpoint by endpoint on the first pass's databases (*Repair margins before detailed routing*, `runs/echo_validator_full/preroute_margins.rst`, with `scripts/estimate_spread.tcl` and `scripts/estimate_spread.py`). Global-route parasitics read hold within 14.3 ps of the extraction at the 99th percentile. A 10 ps hold repair on them reaches 475 of the 500 endpoints that routing left under 5 ps, and a slew repair 30% below the limit reaches 32 of the 37 pins over it. Those are the full configuration's margins in `flow/preroute_repair.mk`.
+
+The global route stage now buffers the scan inputs, reads their budgets, reads the port budgets again on the routed clock tree, repairs slew to the margin and hold on global-route parasitics (commits 951b4cb and d93e2cb). In the full configuration's build, from its saved clock tree, it put in 930 hold buffers and 491 slew buffers and ended at -2.6 ps of setup at SS and -11.0 ps of hold at FF on one endpoint (TNS -17.2 ps), against -13.3 ps and -13.2 ps (TNS -193.8 ps) in the first pass, with 50,897 cells and no overflow. Detailed routing of that netlist is running.
+
+The repair stages on the routed database now read the constraints after the extraction, pad their new and resized cells by one site at legalization, keep the wires of cells that only change their threshold-voltage flavour, and skip routing when nothing is to be routed (`flow/eco_route.tcl`, commits f0dda06 and ea798ea).
 
 ## Release 1.0 (`echo_validator`)
 
@@ -122,7 +132,7 @@ A review of release 1.0 from this README, `runs/`, the Makefile, `.ci/run`, the 
 - the SRAM has only typical timing and power views, so every figure that rests on it is an estimate.
 
 `echo_validator_full`: closed are the sizing with its recorded counts, the configuration (settings, design description, locked limits, sign-off configuration, bench cases, build folder and records), the RTL freeze with its reviewed changes and proofs, the outline in the specification and the floorplan, the placed floorplan with its region densities, the bench, coverage and mutant draws (`runs/bench_full.rst`: 12 runs pass, 100% of lines and branches, mutants 30 of 30 and 20 of 20 by default, three survivors over seeds 2 to 4 argued unreachable), CI through scan stitching with `signoff run --early`, and the first whole pass to a final database, GDS, views and a whole `signoff` run (`full_first_pass`, SIGNOFF OPEN), with its pending list, record rows, routed picture and committed views. Open:
-- the routed repair stages. At the 10 ps margin the timing stage's detailed route stalled at 3,201 violations, so the whole run was made without them (`ROUTED_REPAIR=0`), and its slack and electrical items are pending. A new start with the 5 ps margin ended with 2,148 violations that the router no longer worked on. Both starts met DRT-1231 on untouched SE pins.
+- the routed repair stages. At the 10 ps margin the timing stage's detailed route stalled at 3,201 violations, so the whole run was made without them (`ROUTED_REPAIR=0`), and its slack and electrical items are pending. A new start with the 5 ps margin ended with 2,148 violations that the router no longer worked on. Both starts met DRT-1231 on untouched SE pins. The second pass, with hold, slew and the scan inputs repaired before detailed routing, is being routed; its repair stages and whole run are open.
 - the locked limits of this configuration do not yet carry the frozen outline's area as a goal; the outline is in this README and the specification.
 
 Known weaknesses of the full configuration:
@@ -130,7 +140,6 @@ Known weaknesses of the full configuration:
 - the bank select copies are still cloned once more by the flow for 16 of the 40, because the mapped multiplexers give each copy 21 to 35 loads.
 - detailed routing is slower than release 1.0's and its last violations sit in one congested spot of the west region (`runs/echo_validator_full/first_pass.rst`).
 - the incremental detailed route on the routed database stops on DRT-1231 on untouched scan flops' SE pins, repeatably, although pin access finds those pins' access points. The retry removes the named cells' wires and starts again, which costs a whole-die pass each time.
-- the timing stage on the routed database and `make hold-spread` still read the constraints before the extracted parasitics, so on paths from ports they read hold about 10 ps better than sign-off; only the fix stage reads them after.
 - the committed views of the full configuration come from the database without the routed repair, so they carry its hold misses and are not for integration.
 - the DRC deck has run on 100 of the 221 windows of the full configuration's GDS (three draws), and never on the other 121.
 - the routed repair stages still pass over the whole die on each incremental detailed route. Routing the changed cells' neighbours again as well was tried on release 1.0's database and raised the first pass's violations from 895 to 4,641, so it is left off.
@@ -151,6 +160,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make signoff` | everything from a clean checkout to GDS and views, the own checks on the final database, then the whole `signoff` run, whose figures go to `runs/signoff.csv`; `SIGNOFF_MODE=--release` applies the release bars and compares with that record instead; not part of CI |
 | `make records` | the clone map and the routed pictures in the configuration's run records, from the final database |
 | `make hold-spread` | sign-off's twenty worst hold endpoints at FF against the flow's own extraction of the same database (`scripts/hold_spread.tcl`, with `make hold-spread-bad`) |
+| `make script SCRIPT=scripts/estimate_spread.tcl` | hold, setup and slew of the global route stage's database on placement estimates or global-route parasitics, or of the routed database on its extraction (`SPREAD_VIEW`, `SPREAD_OUT`); `scripts/estimate_spread.py` compares two views and the margins that reach what routing left short |
 | `make bench` | the twelve bench runs through `signoff` |
 
 Every target takes `CONFIG=echo_validator_full` for the full configuration. Whole `signoff` runs are made in a checkout that has the locked limits beside it, so that the lock is judged in the same run.
