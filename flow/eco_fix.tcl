@@ -158,28 +158,12 @@ set to_route [eco_remove_wires $block $changed_cells $changed_nets "eco fix"]
 # With nothing changed the routed database stands, and the router's passes over the whole die
 # are not run.
 if {$to_route > 0} {
-  # The global router takes only the nets without wires.
+  # The global router takes only the nets without wires; the detailed route writes the stage's
+  # database if it is clean (flow/eco_route.tcl).
   global_route -congestion_iterations 50 -verbose
-
-  set drc_report $reports/eco_fix_drc.rpt
-  eco_detailed_route $drc_report
-  if {![file exists $drc_report]} {
-    error "no DRC report from the router"
-  }
-  set file [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-  puts "eco fix detailed route: $violations violations"
-  if {$violations > 0} {
-    error "$violations violations remain after the fix's detailed routing, see $drc_report"
-  }
-  if {![design_is_routed -verbose]} {
-    error "nets left unrouted after the fix's detailed routing"
-  }
+  eco_detailed_route 5_4_eco_fix $reports/eco_fix_drc.rpt $reports/eco_fix_antennas.rpt
 } else {
   puts "eco fix: no cell or net changed, routing kept"
+  check_antennas -report_file $reports/eco_fix_antennas.rpt
+  write_db $build/5_4_eco_fix.odb
 }
-check_antennas -report_file $reports/eco_fix_antennas.rpt
-report_design_area
-
-write_db $build/5_4_eco_fix.odb

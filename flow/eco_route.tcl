@@ -1,37 +1,59 @@
 # detailed routing of the nets without wires
-# On a routed block the router can stop with DRT-1231, a pin left without an access point by
-# the new cells and wires, on a net that the repair did not touch (the full configuration's
-# first pass: a scan flop's SE pin, 19 minutes into the first pass). The wires of every net
-# on the named pins' cells are then removed as well, and both routers run again, three
-# attempts at most.
-proc eco_detailed_route {drc_report} {
+# The router runs in a session of its own (flow/eco_detail_route.tcl) on the database written
+# here after the global route, and that session writes the stage's database if the route is
+# clean. On a routed block the router can stop with DRT-1231, a pin left without an access
+# point, on a net that the repair did not touch (the full configuration's first pass: the SE
+# pin of the same scan flop in every start, 15 to 20 minutes into the first pass). The wires
+# of the named pins' cells' signal nets are then removed as well, and both routers run again,
+# three attempts at most; a pin named twice has its cell's clock net removed too. The retry
+# used to run the router again in the same session, where the second attempt started its first
+# pass from the first one's 1,558 markers and ended it at 3,513 (the 5 ps repair of the first
+# pass), so each attempt now starts from the written database.
+proc eco_detailed_route {stage drc_report antenna_report} {
   set block [ord::get_db_block]
+  set build $::env(BUILD_DIR)
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+  set named [dict create]
   for {set attempt 1} {1} {incr attempt} {
-    file delete $drc_report
-    # The command is built as a list: in braces the report's name reached the router
-    # unsubstituted, so the marker report was written to a file named "$drc_report" and the
-    # stage failed on a missing report.
-    set code [catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1]} message]
-    if {!$code} {
+    file delete $drc_report $build/$stage.odb
+    set unrouted $build/${stage}_unrouted.odb
+    write_db $unrouted
+    set log $build/logs/${stage}_route_$attempt.log
+    set code [catch {exec env ECO_ROUTE_IN=$unrouted ECO_ROUTE_OUT=$build/$stage.odb \
+        ECO_ROUTE_DRC=$drc_report ECO_ROUTE_ANTENNAS=$antenna_report \
+        openroad -no_init -no_splash -exit -threads $threads \
+        [file join [file dirname [info script]] eco_detail_route.tcl] > $log 2>@1} message]
+    file delete $unrouted
+    set file [open $log]
+    set output [read $file]
+    close $file
+    foreach line [split $output \n] {
+      if {[regexp {^(eco detailed route|\s*Completing 100|\[INFO DRT-0199\]|\[ERROR)} $line]} {
+        puts $line
+      }
+    }
+    if {!$code && [file exists $build/$stage.odb]} {
       return
     }
-    if {$attempt == 3 || ![string match *DRT-1231* $message] || ![info exists output]} {
-      error $message
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt == 3 || ![llength $pins]} {
+      error "the detailed route of attempt $attempt failed, see $log"
     }
 
     set removed 0
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {![llength $pins]} {
-      error "DRT-1231 without a pin named in the router's output"
-    }
     foreach {line pin} $pins {
       set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
       if {$inst eq "NULL"} {
         error "DRT-1231 on $pin, whose cell is not in the database"
       }
+      set types {POWER GROUND CLOCK}
+      if {[dict exists $named $pin]} {
+        set types {POWER GROUND}
+      }
+      dict set named $pin 1
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in $types} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
           odb::dbWire_destroy $wire

@@ -160,33 +160,15 @@ set to_route [eco_remove_wires $block $changed_cells $changed_nets eco]
 # With nothing to route again the routed database stands, and the router's passes over the
 # whole die are not run.
 if {$to_route > 0} {
-  # The global router takes only the nets without wires.
+  # The global router takes only the nets without wires; the detailed route writes the stage's
+  # database if it is clean (flow/eco_route.tcl).
   global_route -congestion_iterations 50 -verbose
-
-  # detailed routing of the changed nets
-  set drc_report $reports/eco_timing_drc.rpt
-  eco_detailed_route $drc_report
-  if {![file exists $drc_report]} {
-    error "no DRC report from the router"
-  }
-  set file [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-  puts "eco detailed route: $violations violations"
-  if {$violations > 0} {
-    error "$violations violations remain after the repair's detailed routing, see $drc_report"
-  }
-  if {![design_is_routed -verbose]} {
-    error "nets left unrouted after the repair's detailed routing"
-  }
+  eco_detailed_route 5_3_eco_timing $reports/eco_timing_drc.rpt $reports/eco_timing_antennas.rpt
 } else {
   puts "eco: no net to route again, routing kept"
+  check_antennas -report_file $reports/eco_timing_antennas.rpt
+  write_db $build/5_3_eco_timing.odb
 }
-check_antennas -report_file $reports/eco_timing_antennas.rpt
-report_design_area
-report_wire_length -detailed_route -summary
-
-write_db $build/5_3_eco_timing.odb
 
 # timing after the repair, with the changed nets on global-route estimates
 report_slack $reports/eco_timing_slack.rpt
