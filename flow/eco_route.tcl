@@ -9,6 +9,7 @@
 # used to run the router again in the same session, where the second attempt started its first
 # pass from the first one's 1,558 markers and ended it at 3,513 (the 5 ps repair of the first
 # pass), so each attempt now starts from the written database.
+set ::eco_route_dir [file dirname [file normalize [info script]]]
 proc eco_detailed_route {stage drc_report antenna_report} {
   set block [ord::get_db_block]
   set build $::env(BUILD_DIR)
@@ -22,7 +23,7 @@ proc eco_detailed_route {stage drc_report antenna_report} {
     set code [catch {exec env ECO_ROUTE_IN=$unrouted ECO_ROUTE_OUT=$build/$stage.odb \
         ECO_ROUTE_DRC=$drc_report ECO_ROUTE_ANTENNAS=$antenna_report \
         openroad -no_init -no_splash -exit -threads $threads \
-        [file join [file dirname [info script]] eco_detail_route.tcl] > $log 2>@1} message]
+        [file join $::eco_route_dir eco_detail_route.tcl] > $log 2>@1} message]
     file delete $unrouted
     set file [open $log]
     set output [read $file]
