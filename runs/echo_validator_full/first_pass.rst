@@ -219,3 +219,10 @@ Release 1.0's repair stages on the routed database took 2,831 s and 2,741 s for 
     1st optimization iteration    587 violations   00:25:12
 
 The first pass left five times the violations of the release run (895), so the trial was stopped and the setting (``ECO_NEIGHBOR_BLOAT``) is left off. The stages now skip buffer removal, which changed routed nets that needed no repair, and the fix stage repairs hold on the extraction only under 5 ps and keeps the routed database when it changes nothing. On the full configuration the timing stage ran with these changes, as recorded above, and the fix stage has not run.
+
+Padding trial
+-------------
+
+The timing stage with the constraints read after the extraction and its new and resized cells padded by one site (commit f0dda06) was run on the same routed database outside the build (``make script SCRIPT=flow/eco_timing.tcl CONFIG=echo_validator_full THREADS=6``, in a clone whose build folder held a copy of ``5_2_detail_route.odb``). The repair changed 547 cells: 514 hold buffers (HB4), 27 slew buffers, four scan flops swapped to another threshold-voltage flavour by the setup repair, and two resized gates, with 1,093 nets to route again. The four swapped flops put four leaf clock nets among them (``eco_timing_changes.txt``). The first pass of the detailed route counted 734 violations at 30% and 1,258 at 60%, against 717 and 1,178 without padding, and stopped on DRT-1231 on the same SE pin (``u_peak_buffer.entry[63].value[19]``) 20 minutes in. So padding changed neither the first pass's count nor the stop, and the trial was stopped there.
+
+What followed from it (commits ea798ea and f1fa397): a swap between threshold-voltage flavours, which share one layout, no longer puts the cell's nets among those to route again; each detailed-route attempt of the repair stages runs in a session of its own on the written database, since in one session the second attempt had started from the first one's markers; and the repair before detailed routing (``preroute_margins.rst``) is to leave the routed stages tens of cells.
