@@ -152,7 +152,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` from a clean checkout; the last rehearsal on a clean clone with an empty `HOME` (commit 2fdcc46) passed in 1,991 s at the lowest priority beside a routing run (2,486 s at 6aa9160), within the 180 minutes allowed; later commits change the fix stage, which CI does not run, and records |
+| `bash .ci/run` | the test command: `make ci` from a clean checkout; the last rehearsal on a clean clone with an empty `HOME` (commit 92a0c15) passed in 1,795 s at low priority beside a detailed route and a routing trial (1,991 s at 2fdcc46), within the 180 minutes allowed; later commits change the repair stages on the routed database, which CI does not run, and records |
 | `make ci` | model test, case regeneration check for both `PEAKS` values, four-state check, the issue-select and bank-select equivalence proofs with their bad-input cases, then for each configuration: `signoff` lock, design, bench, coverage and mutants, the flow through scan stitching with the floorplan, chain, shift and fanout checks and their bad-input tests, and `signoff run --early` |
 | `make place` | synthesis through scan stitching into the configuration's build folder |
 | `make route`, `make final`, `make gds` | the flow through detailed routing and the three repair stages on the routed database, the final database, and the GDS; `ROUTED_REPAIR=0` keeps the routed database through the two repair stages that route (their stamps then name `flow/keep_routed.tcl`, so it must be given to every later `make` in that build) |
