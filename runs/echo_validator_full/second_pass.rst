@@ -1,0 +1,24 @@
+Second pass of the full configuration
+=====================================
+
+The second pass rebuilds the full configuration from its saved clock tree (``4_1_cts``, unchanged since the first pass) with the global route stage that repairs hold, slew and the scan inputs before detailed routing (``preroute_margins.rst``), and with the repair stages on the routed database changed as the first pass's trials showed (``first_pass.rst``). It runs in the first pass's build folder with ``make final CONFIG=echo_validator_full`` and eight threads, so that the stamps of the stages up to ``4_1_cts`` hold.
+
+Global route
+------------
+
+``5_1_global_route`` (commit d93e2cb) took 503 s and is recorded in ``preroute_margins.rst``: 930 hold buffers on global-route parasitics, 491 slew buffers, setup -2.6 ps at SS and hold -11.0 ps at FF on one endpoint (TNS -17.2 ps), 50,897 cells, no overflow.
+
+Detailed route
+--------------
+
+The first start of ``5_2_detail_route`` ended its first pass with 22,111 violations (21,488 in the first pass) and its second with 4,038. It was then killed by the kernel's out-of-memory killer, 55 minutes in, when a probe beside it (the router's own check of the first pass's routed database, ``drt::check_drc``, which grew to 28.7 GB) took the machine's memory. The probe was killed as well. The stage was started again (``make final``, commit 37a45d9, whose stage inputs up to ``5_2_detail_route`` are those of d93e2cb) and its first pass again ended with 22,111 violations, in 20 minutes. Probes beside a build now run with the kernel's out-of-memory score raised, so that they are killed first.
+
+Routing trial of the repair stages on the first pass's routed database
+-----------------------------------------------------------------------
+
+To see what the repair stages' detailed route costs apart from the repair, the first pass's ``5_2_detail_route.odb`` (a copy, outside the build) was given the smallest change: one NAND2 gate resized (``_71110_``, NAND2x2 to NAND2x1p5), which put 3 nets among those to route again. The stages' own procedures did the rest (``flow/eco_route.tcl`` of commit f1fa397 with the script's folder fixed in the next commit: legalization with padding, the change list, the global route of the nets without wires, and each detailed-route attempt in a session of its own, six threads).
+
+- Attempt 1 stopped on DRT-1231 on the same SE pin as every earlier start (``u_peak_buffer.entry[63].value[19]``), 22 minutes into its first pass, at 417 violations. So that stop does not come from the repair's cells or nets: the router stops on this pin of its own routing whenever it routes this database again.
+- The retry removed that flop's four signal nets' wires and started a new session. Its first pass ran through, in 23 min 41 s, and ended with 496 violations: on M1 170 metal spacing, on M2 300 metal spacing, 3 recheck and 2 shorts, on M3 4 metal spacing, 7 end-of-line keep-outs, 5 recheck, 2 end-of-line and 1 short, one cut spacing on V3 and one recheck on M4. The new session started from zero markers, where the retry within one session had started from the aborted attempt's 1,558.
+
+So about 500 violations appear when the router reads this routed database again, whatever is changed, against 2,495 to 3,513 after the first pass with the 542 to 1,343 cells of the earlier repairs. The first three passes of an incremental route only route the nets without wires, so these can go only from the fourth pass on, and every pass takes about 20 minutes over the whole die. The trial is still running.
