@@ -21,4 +21,4 @@ To see what the repair stages' detailed route costs apart from the repair, the f
 - Attempt 1 stopped on DRT-1231 on the same SE pin as every earlier start (``u_peak_buffer.entry[63].value[19]``), 22 minutes into its first pass, at 417 violations. So that stop does not come from the repair's cells or nets: the router stops on this pin of its own routing whenever it routes this database again.
 - The retry removed that flop's four signal nets' wires and started a new session. Its first pass ran through, in 23 min 41 s, and ended with 496 violations: on M1 170 metal spacing, on M2 300 metal spacing, 3 recheck and 2 shorts, on M3 4 metal spacing, 7 end-of-line keep-outs, 5 recheck, 2 end-of-line and 1 short, one cut spacing on V3 and one recheck on M4. The new session started from zero markers, where the retry within one session had started from the aborted attempt's 1,558.
 
-So about 500 violations appear when the router reads this routed database again, whatever is changed, against 2,495 to 3,513 after the first pass with the 542 to 1,343 cells of the earlier repairs. The first three passes of an incremental route only route the nets without wires, so these can go only from the fourth pass on, and every pass takes about 20 minutes over the whole die. The trial is still running.
+So about 500 violations appear when the router reads this routed database again, whatever is changed, against 2,495 to 3,513 after the first pass with the 542 to 1,343 cells of the earlier repairs. The first pass of an incremental route routes only the nets without wires and keeps every other wire as it is; the later passes rip up and route again around the markers, and each pass takes about 20 minutes over the whole die. The trial is still running.
