@@ -160,6 +160,7 @@ set to_route [eco_remove_wires $block $changed_cells $changed_nets "eco fix"]
 if {$to_route > 0} {
   # The global router takes only the nets without wires; the detailed route writes the stage's
   # database if it is clean (flow/eco_route.tcl).
+  eco_default_rules $block
   global_route -congestion_iterations 50 -verbose
   eco_detailed_route 5_4_eco_fix $reports/eco_fix_drc.rpt $reports/eco_fix_antennas.rpt
 } else {

@@ -213,3 +213,23 @@ proc eco_remove_wires {block cells nets label} {
     [expr {[dict size $dirty] - [llength $nets]}] nets around them to route again ($destroyed wires removed)"
   return [dict size $dirty]
 }
+
+# The clock tree stage puts a non-default rule of double spacing on the upper clock nets (257
+# nets in the full configuration), with the default rule kept at the pins (TAPER). Read back
+# from the routed database, the router finds about 470 spacing markers on M1 and M2 at those
+# tapers, on wires that it had left clean: routing one resized gate again on the first pass's
+# database ended its first pass with 496 violations, and 6 with the rule taken off
+# (runs/echo_validator_full/second_pass.rst). So the rule is taken off before a repair stage
+# routes. The kept clock wires keep their double-spaced geometry; a clock net that a repair
+# routes again is routed at the default spacing. Returns the number of nets.
+proc eco_default_rules {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  puts "eco route: non-default rule taken off $count nets"
+  return $count
+}
