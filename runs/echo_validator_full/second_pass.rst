@@ -21,4 +21,8 @@ To see what the repair stages' detailed route costs apart from the repair, the f
 - Attempt 1 stopped on DRT-1231 on the same SE pin as every earlier start (``u_peak_buffer.entry[63].value[19]``), 22 minutes into its first pass, at 417 violations. So that stop does not come from the repair's cells or nets: the router stops on this pin of its own routing whenever it routes this database again.
 - The retry removed that flop's four signal nets' wires and started a new session. Its first pass ran through, in 23 min 41 s, and ended with 496 violations: on M1 170 metal spacing, on M2 300 metal spacing, 3 recheck and 2 shorts, on M3 4 metal spacing, 7 end-of-line keep-outs, 5 recheck, 2 end-of-line and 1 short, one cut spacing on V3 and one recheck on M4. The new session started from zero markers, where the retry within one session had started from the aborted attempt's 1,558.
 
-So about 500 violations appear when the router reads this routed database again, whatever is changed, against 2,495 to 3,513 after the first pass with the 542 to 1,343 cells of the earlier repairs. The first pass of an incremental route routes only the nets without wires and keeps every other wire as it is; the later passes rip up and route again around the markers, and each pass takes about 20 minutes over the whole die. The trial is still running.
+So about 500 violations appear when the router reads this routed database again, whatever is changed, against 2,495 to 3,513 after the first pass with the 542 to 1,343 cells of the earlier repairs. The first pass of an incremental route routes only the nets without wires and keeps every other wire as it is; the later passes rip up and route again around the markers, and each pass takes about 20 minutes over the whole die. This trial was stopped in its second pass (489 violations at 30%), for the next one.
+
+Many of the earlier repairs' markers named clock nets (``first_pass.rst``). The clock tree stage puts a non-default rule of double spacing on 257 upper clock nets (``CTS_NDR_*`` in the DEF), with the default rule kept near the pins (``TAPER``). One marker of the 5 ps repair on M1 (``(9.738, 49.419)`` to ``(9.774, 49.437)``, VDD and ``clknet_0_u_peak_buffer.entry[11].entry_clk``) lies between a tapered M1-M2 via on a clock buffer's input and the row's VDD rail, 18 nm apart: clean at the default spacing and short of the rule's 36 nm. The same trial was run again with the non-default rule taken off every net before the global route (257 nets): its first attempt counted 6 violations at 80% of the first pass, against 417 with the rule, and stopped on DRT-1231 on the same SE pin. So the markers that appear on reading the database back come from the clock rule at the tapers, and the DRT-1231 on that pin does not.
+
+The repair stages now take the rule off before they route (``eco_default_rules`` in ``flow/eco_route.tcl``, commit 4d976e9). The kept clock wires keep their double-spaced geometry, and a clock net that a repair routes again is routed at the default spacing.
