@@ -64,7 +64,9 @@ The routed stages were given hundreds of cells because the global route stage re
 
 The global route stage now buffers the scan inputs, reads their budgets, reads the port budgets again on the routed clock tree, repairs slew to the margin and hold on global-route parasitics (commits 951b4cb and d93e2cb). In the full configuration's build, from its saved clock tree, it put in 930 hold buffers and 491 slew buffers and ended at -2.6 ps of setup at SS and -11.0 ps of hold at FF on one endpoint (TNS -17.2 ps), against -13.3 ps and -13.2 ps (TNS -193.8 ps) in the first pass, with 50,897 cells and no overflow. Detailed routing of that netlist is running.
 
-The repair stages on the routed database now read the constraints after the extraction, pad their new and resized cells by one site at legalization, keep the wires of cells that only change their threshold-voltage flavour, and skip routing when nothing is to be routed (`flow/eco_route.tcl`, commits f0dda06 and ea798ea).
+Trials of the repair stages' routing on the first pass's routed database (*Second pass of the full configuration*, `runs/echo_validator_full/second_pass.rst`) showed where their violations came from. With a single resized gate (3 nets to route) the router's first pass still counted about 500 violations, nearly all M1 and M2 spacing at the tapers of the clock nets' non-default rule (double spacing, put on 257 clock nets by the clock tree stage), on wires that the router had left clean. With the rule taken off before routing, 6 remained. The DRT-1231 stop came on the same SE pin in every start, with or without the rule and whatever the repair changed, so it comes from reading the routed database back, not from the repair.
+
+The repair stages on the routed database now read the constraints after the extraction, pad their new and resized cells by one site at legalization, keep the wires of cells that only change their threshold-voltage flavour, skip routing when nothing is to be routed, take the clock nets' non-default rule off before they route, and run each detailed-route attempt in a session of its own on the written database (`flow/eco_route.tcl`, `flow/eco_detail_route.tcl`, commits f0dda06, ea798ea, f1fa397 and 4d976e9).
 
 ## Release 1.0 (`echo_validator`)
 
@@ -139,7 +141,8 @@ Known weaknesses of the full configuration:
 - before repair at placement the selector's group stage misses by 129.9 ps over 22 levels. It does not grow with `PEAKS`, and repair at placement closes it, but no RTL change splits it across the spare latency cycle (13 of the 14 allowed are used).
 - the bank select copies are still cloned once more by the flow for 16 of the 40, because the mapped multiplexers give each copy 21 to 35 loads.
 - detailed routing is slower than release 1.0's and its last violations sit in one congested spot of the west region (`runs/echo_validator_full/first_pass.rst`).
-- the incremental detailed route on the routed database stops on DRT-1231 on untouched scan flops' SE pins, repeatably, although pin access finds those pins' access points. The retry removes the named cells' wires and starts again, which costs a whole-die pass each time.
+- the incremental detailed route on the routed database stops on DRT-1231 on an untouched scan flop's SE pin (`u_peak_buffer.entry[63].value[19]` in the first pass), whatever the repair changed. In the router's source the error is raised when none of a pin's access points lies in the routing window being worked on, so a pin on a window's edge is the likely case; this was read, not proven. The retry removes that cell's signal nets' wires and starts a new session, which costs about 20 minutes each time.
+- a clock net that a repair stage routes again is routed at the default spacing, since the stages take the clock nets' non-default rule off before they route; the kept clock wires keep their double spacing.
 - the committed views of the full configuration come from the database without the routed repair, so they carry its hold misses and are not for integration.
 - the DRC deck has run on 100 of the 221 windows of the full configuration's GDS (three draws), and never on the other 121.
 - the routed repair stages still pass over the whole die on each incremental detailed route. Routing the changed cells' neighbours again as well was tried on release 1.0's database and raised the first pass's violations from 895 to 4,641, so it is left off.
