@@ -25,4 +25,14 @@ So about 500 violations appear when the router reads this routed database again,
 
 Many of the earlier repairs' markers named clock nets (``first_pass.rst``). The clock tree stage puts a non-default rule of double spacing on 257 upper clock nets (``CTS_NDR_*`` in the DEF), with the default rule kept near the pins (``TAPER``). One marker of the 5 ps repair on M1 (``(9.738, 49.419)`` to ``(9.774, 49.437)``, VDD and ``clknet_0_u_peak_buffer.entry[11].entry_clk``) lies between a tapered M1-M2 via on a clock buffer's input and the row's VDD rail, 18 nm apart: clean at the default spacing and short of the rule's 36 nm. The same trial was run again with the non-default rule taken off every net before the global route (257 nets): its first attempt counted 6 violations at 80% of the first pass, against 417 with the rule, and stopped on DRT-1231 on the same SE pin. So the markers that appear on reading the database back come from the clock rule at the tapers, and the DRT-1231 on that pin does not.
 
+That second trial ran on. After the DRT-1231 stop its retry removed the flop's four signal nets' wires and started a new session, whose passes over the whole die ran as follows (violations after the pass, wall time)::
+
+    1st attempt  0th pass    6 at 80%    stopped on DRT-1231 at 90%, 5 min 53 s in
+    2nd attempt  0th pass   25           00:06:23
+                 1st pass    6           00:06:27
+                 2nd pass    0           00:00:02
+                 route clean, 12 min 54 s in the router, database written
+
+The whole trial, from the global route of the nets without wires to the written database, took 1,520 s. A pass over the whole die took about 6 minutes without the rule's markers, against 20 to 23 minutes with them.
+
 The repair stages now take the rule off before they route (``eco_default_rules`` in ``flow/eco_route.tcl``, commit 4d976e9). The kept clock wires keep their double-spaced geometry, and a clock net that a repair routes again is routed at the default spacing.
