@@ -117,7 +117,7 @@ A review of release 1.0 from this README, `runs/`, the Makefile, `.ci/run`, the 
 | Finding | Severity | Answer | Run |
 |---|---|---|---|
 | size: 35,200 placed cells at `PEAKS` = 13 against the planned 48,000 | high | the full configuration at `PEAKS` = 20, 44,777 placed cells | the table of counts by `PEAKS` in `runs/echo_validator_full/sizing.rst` |
-| hold at FF held by +1.1 ps in `signoff` and +0.9 ps in the flow | medium | hold on the routed database is repaired to 10 ps (`HOLD_SLACK_MARGIN`), and the fix stage repairs on the extraction whatever is left under 5 ps. On release 1.0's final database the flow's own extraction and `signoff` agree within 0.2 ps on the twenty worst hold endpoints at FF, so the 1.1 ps came from the repair on estimated parasitics and not from the extraction | `make hold-spread` on the release database (`runs/hold_spread_release.txt`). Hold at FF in the full configuration's whole run `full_first_pass`: -35.5 ps, because its repair stages were left out. On that database paths from ports read about 10 ps worse in sign-off than in the flow, because the flow read the constraints before the extracted parasitics and so took another reference register for the port budgets. The fix stage now reads them after (`runs/echo_validator_full/hold_spread.txt`). Open until a repaired whole run shows hold at FF |
+| hold at FF held by +1.1 ps in `signoff` and +0.9 ps in the flow | medium | hold on the routed database is repaired to 10 ps (`HOLD_SLACK_MARGIN`), and the fix stage repairs on the extraction whatever is left under 5 ps. On release 1.0's final database the flow's own extraction and `signoff` agree within 0.2 ps on the twenty worst hold endpoints at FF, so the 1.1 ps came from the repair on estimated parasitics and not from the extraction | `make hold-spread` on the release database (`runs/hold_spread_release.txt`). Hold at FF in the full configuration's whole run `full_first_pass`: -35.5 ps, because its repair stages were left out. On that database paths from ports read about 10 ps worse in sign-off than in the flow, because the flow read the constraints before the extracted parasitics and so took another reference register for the port budgets. The repair stages and `make hold-spread` now read them after; the flow and sign-off then agree within 0.8 ps on all 20 worst endpoints of that database (`runs/echo_validator_full/hold_spread.txt`). Hold is now also repaired before detailed routing, on global-route parasitics, to a margin set from the measured spread (`runs/echo_validator_full/preroute_margins.rst`). Open until a repaired whole run shows hold at FF |
 | the routed repair stages took 46 and 47 minutes for 292 and 34 changed cells | medium | the timing stage no longer removes buffers, both stages skip routing when nothing is to be routed, keep the wires of cells that only change flavour, and take the clock nets' non-default rule off before they route, which was the source of most of their violations. Hold, slew and the scan inputs are repaired before detailed routing, so that the routed stages get tens of cells, not hundreds. Routing the neighbours' nets again was tried and left off (it raised the first pass's violations from 895 to 4,641 on release 1.0's database). Each incremental pass still runs over the whole die | `runs/echo_validator_full/second_pass.rst`: one resized gate on the full configuration's first-pass database routed clean in three passes of about 6 minutes with the rule off (1,520 s with one DRT-1231 retry), where with the rule the first pass alone took 23 minutes and left 496 violations. `runs/echo_validator_full/preroute_margins.rst`: the margins before routing. Open until the stages run in the second pass |
 | hand-off views not committed, so `rebuilt` had nothing to judge | medium | release 1.0's abstract, Liberty at SS and FF and the SDC of each mode are in `views/echo_validator/` and named under `[[rebuilt]]` (`signoff --only rebuilt` passed 5 of 5 on the release build); the full configuration's views follow its first whole pass | `signoff --only rebuilt` on release 1.0's build, and `rebuilt` 5 of 5 in the full configuration's whole run `full_first_pass`, against `views/echo_validator_full/` |
 | the release run's lock check was not applicable in its clone | low | whole runs are made in a clone beside the locked limits, so one run judges the lock too | the full configuration's whole run `full_first_pass`: lock 2 of 2 in the same run |
