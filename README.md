@@ -142,6 +142,7 @@ Known weaknesses of the full configuration:
 - the bank select copies are still cloned once more by the flow for 16 of the 40, because the mapped multiplexers give each copy 21 to 35 loads.
 - detailed routing is slower than release 1.0's and its last violations sit in one congested spot of the west region (`runs/echo_validator_full/first_pass.rst`).
 - the incremental detailed route on the routed database stops on DRT-1231 on an untouched scan flop's SE pin (`u_peak_buffer.entry[63].value[19]` in the first pass), whatever the repair changed. In the router's source the error is raised when none of a pin's access points lies in the routing window being worked on, so a pin on a window's edge is the likely case; this was read, not proven. The retry removes that cell's signal nets' wires and starts a new session, which costs about 20 minutes each time.
+- the reading of the three corners' libraries is repeated in seven scripts (`duplicates` lists them), and the count of router markers in two; folding them into `flow/load.tcl` would rerun every stage, so it waits for the next change there.
 - a clock net that a repair stage routes again is routed at the default spacing, since the stages take the clock nets' non-default rule off before they route; the kept clock wires keep their double spacing.
 - the committed views of the full configuration come from the database without the routed repair, so they carry its hold misses and are not for integration.
 - the DRC deck has run on 100 of the 221 windows of the full configuration's GDS (three draws), and never on the other 121.
