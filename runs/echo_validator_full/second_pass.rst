@@ -13,6 +13,23 @@ Detailed route
 
 The first start of ``5_2_detail_route`` ended its first pass with 22,111 violations (21,488 in the first pass) and its second with 4,038. It was then killed by the kernel's out-of-memory killer, 55 minutes in, when a probe beside it (the router's own check of the first pass's routed database, ``drt::check_drc``, which grew to 28.7 GB) took the machine's memory. The probe was killed as well. The stage was started again (``make final``, commit 37a45d9, whose stage inputs up to ``5_2_detail_route`` are those of d93e2cb) and its first pass again ended with 22,111 violations, in 20 minutes. Probes beside a build now run with the kernel's out-of-memory score raised, so that they are killed first.
 
+The restarted stage's passes over the whole die (violations after the pass, wall time), as far as they had run when this record was written::
+
+    0th optimization iteration     22111   00:19:58
+    1st optimization iteration      4038   00:27:23
+    2nd optimization iteration      3143   00:20:25
+    3rd optimization iteration       536   00:14:45
+    4th optimization iteration       271   00:10:32
+    5th optimization iteration       150   00:08:54
+    6th optimization iteration       142   00:08:45
+    7th optimization iteration        71   00:07:51
+    8th guides tiles iteration        32   00:15:10
+    9th guides tiles iteration         5   00:07:39
+    10th guides tiles iteration        1   00:01:40
+    11th to 26th passes                1   1 to 12 minutes each
+
+From the 10th pass on one marker stays: M2 metal spacing between a signal net (``_33345_``, then ``_33351_``) and the upper clock net of a peak buffer entry, ``clknet_0_u_peak_buffer.entry[17].entry_clk``, at about (24.1, 67.4) um (the report of every fifth pass, ``detail_route_drc.rpt-25.rpt``). That is the spot in the west region, north of the stream pins, where the first pass's last markers sat too, and the clock net carries the double-spacing rule. The first pass cleared its last marker there at its 19th pass; this stage had not cleared it by its 26th, 3 h 20 min in, and the session ended with it running, so no routed database of the second pass exists. The next attempt should take the cause away rather than wait: the clock tree stage's non-default rule on the upper clock nets (which the repair stages already take off, see below), or the M2 crowding at that spot.
+
 Routing trial of the repair stages on the first pass's routed database
 -----------------------------------------------------------------------
 
