@@ -13,7 +13,7 @@ Detailed route
 
 The first start of ``5_2_detail_route`` ended its first pass with 22,111 violations (21,488 in the first pass) and its second with 4,038. It was then killed by the kernel's out-of-memory killer, 55 minutes in, when a probe beside it (the router's own check of the first pass's routed database, ``drt::check_drc``, which grew to 28.7 GB) took the machine's memory. The probe was killed as well. The stage was started again (``make final``, commit 37a45d9, whose stage inputs up to ``5_2_detail_route`` are those of d93e2cb) and its first pass again ended with 22,111 violations, in 20 minutes. Probes beside a build now run with the kernel's out-of-memory score raised, so that they are killed first.
 
-The restarted stage's passes over the whole die (violations after the pass, wall time), as far as they had run when this record was written::
+The restarted stage's passes over the whole die (violations after the pass, wall time)::
 
     0th optimization iteration     22111   00:19:58
     1st optimization iteration      4038   00:27:23
@@ -26,9 +26,10 @@ The restarted stage's passes over the whole die (violations after the pass, wall
     8th guides tiles iteration        32   00:15:10
     9th guides tiles iteration         5   00:07:39
     10th guides tiles iteration        1   00:01:40
-    11th to 26th passes                1   1 to 12 minutes each
+    11th to 34th passes                1   1 to 12 minutes each
+    35th stubborn tiles iteration      0   00:07:56
 
-From the 10th pass on one marker stays: M2 metal spacing between a signal net (``_33345_``, then ``_33351_``) and the upper clock net of a peak buffer entry, ``clknet_0_u_peak_buffer.entry[17].entry_clk``, at about (24.1, 67.4) um (the report of every fifth pass, ``detail_route_drc.rpt-25.rpt``). That is the spot in the west region, north of the stream pins, where the first pass's last markers sat too, and the clock net carries the double-spacing rule. The first pass cleared its last marker there at its 19th pass; this stage had not cleared it by its 26th, 3 h 20 min in, and the session ended with it running, so no routed database of the second pass exists. The next attempt should take the cause away rather than wait: the clock tree stage's non-default rule on the upper clock nets (which the repair stages already take off, see below), or the M2 crowding at that spot.
+From the 10th pass to the 34th one marker stayed: M2 metal spacing between a signal net (``_33345_``, then ``_33351_``) and the upper clock net of a peak buffer entry, ``clknet_0_u_peak_buffer.entry[17].entry_clk``, at about (24.1, 67.4) um (``detail_route_drc.rpt-25.rpt``). That is the spot in the west region, north of the stream pins, where the first pass's last markers sat too, and the clock net carries the double-spacing rule. The stage ended clean after 35 passes, in 14,042 s (peak 19,479 MB), with 436,756 um of wire (434,528 um in the first pass); about 1 h 40 min of it went on that one marker. Taking its cause away (the clock nets' non-default rule, or the M2 crowding at that spot) would save that time in the next routing of this configuration.
 
 Routing trial of the repair stages on the first pass's routed database
 -----------------------------------------------------------------------

@@ -11,7 +11,7 @@ One RTL source is built in two configurations. The top module is `echo_validator
 | Configuration | `PEAKS` | Outline | RTL freeze | State |
 |---|---|---|---|---|
 | `echo_validator` | 13 | 168.48 x 129.60 um, 21,835 um2 | b89e8ab, one change after it in release 1.0 | release 1.0 (commit 1a8c1b5) **signed off**, run `release_1a8c1b5` |
-| `echo_validator_full` | 20 | 167.778 x 129.06 um, 21,653.4 um2 | 1820f84 | first whole pass routed clean; its repair on the routed database stalled, and the whole `signoff` run `full_first_pass` on the routed database without that repair ends SIGNOFF OPEN: 27 checks pass, slack and electrical are pending. Second pass, with hold, slew and the scan inputs repaired before routing: global route done, detailed route left one marker after 26 passes |
+| `echo_validator_full` | 20 | 167.778 x 129.06 um, 21,653.4 um2 | 1820f84 | first whole pass routed clean; its repair on the routed database stalled, and the whole `signoff` run `full_first_pass` on the routed database without that repair ends SIGNOFF OPEN: 27 checks pass, slack and electrical are pending. Second pass, with hold, slew and the scan inputs repaired before routing: routed clean; its repair stages on the routed database are open |
 
 `make` selects a configuration with `CONFIG` (default `echo_validator`):
 
@@ -62,7 +62,7 @@ With `scripts/hold_spread.tcl` reading the parasitics before and after the const
 
 The routed stages were given hundreds of cells because the global route stage repaired too little. Its hold repair ran on placement estimates, which read hold on the routed clock tree up to 23 ps too well at the 99th percentile, and it did not read the scan ports' budgets, so the scan inputs reached the routed stages unrepaired and unbuffered. Its slew repair had no margin. The spread between that stage's views and the extraction of the routed database was measured endpoint by endpoint on the first pass's databases (*Repair margins before detailed routing*, `runs/echo_validator_full/preroute_margins.rst`, with `scripts/estimate_spread.tcl` and `scripts/estimate_spread.py`). Global-route parasitics read hold within 14.3 ps of the extraction at the 99th percentile. A 10 ps hold repair on them reaches 475 of the 500 endpoints that routing left under 5 ps, and a slew repair 30% below the limit reaches 32 of the 37 pins over it. Those are the full configuration's margins in `flow/preroute_repair.mk`.
 
-The global route stage now buffers the scan inputs, reads their budgets, reads the port budgets again on the routed clock tree, repairs slew to the margin and hold on global-route parasitics (commits 951b4cb and d93e2cb). In the full configuration's build, from its saved clock tree, it put in 930 hold buffers and 491 slew buffers and ended at -2.6 ps of setup at SS and -11.0 ps of hold at FF on one endpoint (TNS -17.2 ps), against -13.3 ps and -13.2 ps (TNS -193.8 ps) in the first pass, with 50,897 cells and no overflow. Detailed routing of that netlist went from 22,111 violations after its first pass to one after its 10th, and that one, an M2 spacing marker against a peak buffer entry's upper clock net with the clock tree's double-spacing rule, at the same west spot where the first pass's last markers sat, was still there after the 26th pass (3 h 20 min) when the session ended; the stage was then stopped, so the second pass has no routed database yet. The first pass cleared its last marker there at its 19th pass.
+The global route stage now buffers the scan inputs, reads their budgets, reads the port budgets again on the routed clock tree, repairs slew to the margin and hold on global-route parasitics (commits 951b4cb and d93e2cb). In the full configuration's build, from its saved clock tree, it put in 930 hold buffers and 491 slew buffers and ended at -2.6 ps of setup at SS and -11.0 ps of hold at FF on one endpoint (TNS -17.2 ps), against -13.3 ps and -13.2 ps (TNS -193.8 ps) in the first pass, with 50,897 cells and no overflow. Detailed routing of that netlist ended clean after 35 passes (14,042 s, 436,756 um of wire). From its 10th pass to its 34th one marker stayed, an M2 spacing marker against a peak buffer entry's upper clock net with the clock tree's double-spacing rule, at the same west spot where the first pass's last markers sat.
 
 Trials of the repair stages' routing on the first pass's routed database (*Second pass of the full configuration*, `runs/echo_validator_full/second_pass.rst`) showed where their violations came from. With a single resized gate (3 nets to route) the router's first pass still counted about 500 violations, nearly all M1 and M2 spacing at the tapers of the clock nets' non-default rule (double spacing, put on 257 clock nets by the clock tree stage), on wires that the router had left clean. With the rule taken off before routing, 6 remained. The DRT-1231 stop came on the same SE pin in every start, with or without the rule and whatever the repair changed, so it comes from reading the routed database back, not from the repair.
 
@@ -134,13 +134,13 @@ A review of release 1.0 from this README, `runs/`, the Makefile, `.ci/run`, the 
 - the SRAM has only typical timing and power views, so every figure that rests on it is an estimate.
 
 `echo_validator_full`: closed are the sizing with its recorded counts, the configuration (settings, design description, locked limits, sign-off configuration, bench cases, build folder and records), the RTL freeze with its reviewed changes and proofs, the outline in the specification and the floorplan, the placed floorplan with its region densities, the bench, coverage and mutant draws (`runs/bench_full.rst`: 12 runs pass, 100% of lines and branches, mutants 30 of 30 and 20 of 20 by default, three survivors over seeds 2 to 4 argued unreachable), CI through scan stitching with `signoff run --early`, and the first whole pass to a final database, GDS, views and a whole `signoff` run (`full_first_pass`, SIGNOFF OPEN), with its pending list, record rows, routed picture and committed views. Open:
-- the routed repair stages. At the 10 ps margin the timing stage's detailed route stalled at 3,201 violations, so the whole run was made without them (`ROUTED_REPAIR=0`), and its slack and electrical items are pending. A new start with the 5 ps margin ended with 2,148 violations that the router no longer worked on. Both starts met DRT-1231 on untouched SE pins. The second pass, with hold, slew and the scan inputs repaired before detailed routing, reached one router marker in detailed routing and stopped there (see *Second pass*); its detailed route, repair stages and whole run are open. The next attempt should remove that marker's cause, the clock nets' double-spacing rule or the M2 crowding at the west spot, rather than wait on the router's passes.
+- the routed repair stages. At the 10 ps margin the timing stage's detailed route stalled at 3,201 violations, so the whole run was made without them (`ROUTED_REPAIR=0`), and its slack and electrical items are pending. A new start with the 5 ps margin ended with 2,148 violations that the router no longer worked on. Both starts met DRT-1231 on untouched SE pins. The second pass, with hold, slew and the scan inputs repaired before detailed routing, is routed clean (`5_2_detail_route`); its repair stages on the routed database had started but not ended when this was written, and they and the whole run are open.
 - the locked limits of this configuration do not yet carry the frozen outline's area as a goal; the outline is in this README and the specification.
 
 Known weaknesses of the full configuration:
 - before repair at placement the selector's group stage misses by 129.9 ps over 22 levels. It does not grow with `PEAKS`, and repair at placement closes it, but no RTL change splits it across the spare latency cycle (13 of the 14 allowed are used).
 - the bank select copies are still cloned once more by the flow for 16 of the 40, because the mapped multiplexers give each copy 21 to 35 loads.
-- detailed routing is slower than release 1.0's and its last violations sit in one congested spot of the west region, north of the stream pins, against the peak buffer entries' clock nets with the double-spacing rule (`runs/echo_validator_full/first_pass.rst`, `second_pass.rst`); the first pass cleared it at its 19th pass, the second not by its 26th.
+- detailed routing is slower than release 1.0's and its last violations sit in one congested spot of the west region, north of the stream pins, against the peak buffer entries' clock nets with the double-spacing rule (`runs/echo_validator_full/first_pass.rst`, `second_pass.rst`); the first pass cleared it at its 19th pass, the second at its 35th, after 1 h 40 min on one marker.
 - the incremental detailed route on the routed database stops on DRT-1231 on an untouched scan flop's SE pin (`u_peak_buffer.entry[63].value[19]` in the first pass), whatever the repair changed. In the router's source the error is raised when none of a pin's access points lies in the routing window being worked on, so a pin on a window's edge is the likely case; this was read, not proven. The retry removes that cell's signal nets' wires and starts a new session, which costs about 20 minutes each time.
 - the reading of the three corners' libraries is repeated in seven scripts (`duplicates` lists them), and the count of router markers in two; folding them into `flow/load.tcl` would rerun every stage, so it waits for the next change there.
 - a clock net that a repair stage routes again is routed at the default spacing, since the stages take the clock nets' non-default rule off before they route; the kept clock wires keep their double spacing.
