@@ -31,6 +31,17 @@ The restarted stage's passes over the whole die (violations after the pass, wall
 
 From the 10th pass to the 34th one marker stayed: M2 metal spacing between a signal net (``_33345_``, then ``_33351_``) and the upper clock net of a peak buffer entry, ``clknet_0_u_peak_buffer.entry[17].entry_clk``, at about (24.1, 67.4) um (``detail_route_drc.rpt-25.rpt``). That is the spot in the west region, north of the stream pins, where the first pass's last markers sat too, and the clock net carries the double-spacing rule. The stage ended clean after 35 passes, in 14,042 s (peak 19,479 MB), with 436,756 um of wire (434,528 um in the first pass); about 1 h 40 min of it went on that one marker. Taking its cause away (the clock nets' non-default rule, or the M2 crowding at that spot) would save that time in the next routing of this configuration.
 
+Repair stages on the routed database
+------------------------------------
+
+``5_3_eco_timing`` (commit f0dcfcf, the make restarted on main's newest commit when the detailed route ended) extracted the routed database and read it at::
+
+    slow     setup     8.6 ps (TNS       0.0 ps)  hold    12.9 ps (TNS       0.0 ps)
+    fast     setup   323.3 ps (TNS       0.0 ps)  hold    -8.7 ps (TNS     -24.2 ps)
+    typical  setup   275.1 ps (TNS       0.0 ps)  hold     5.1 ps (TNS       0.0 ps)
+
+against -16.9 ps of setup at SS and -25.3 ps of hold at FF (TNS -330.9 ps) in the first pass. Its repair found one setup endpoint and 74 hold endpoints under the 5 ps margin (499 in the first pass), and changed 87 cells with 173 nets to route again (542 cells and 1,083 nets in the first pass's 5 ps repair). It had taken the clock rule off its 257 nets and begun its global route of those nets when this record was written; its detailed route, the fix stage and the rest of the pass had not run.
+
 Routing trial of the repair stages on the first pass's routed database
 -----------------------------------------------------------------------
 

@@ -62,7 +62,7 @@ With `scripts/hold_spread.tcl` reading the parasitics before and after the const
 
 The routed stages were given hundreds of cells because the global route stage repaired too little. Its hold repair ran on placement estimates, which read hold on the routed clock tree up to 23 ps too well at the 99th percentile, and it did not read the scan ports' budgets, so the scan inputs reached the routed stages unrepaired and unbuffered. Its slew repair had no margin. The spread between that stage's views and the extraction of the routed database was measured endpoint by endpoint on the first pass's databases (*Repair margins before detailed routing*, `runs/echo_validator_full/preroute_margins.rst`, with `scripts/estimate_spread.tcl` and `scripts/estimate_spread.py`). Global-route parasitics read hold within 14.3 ps of the extraction at the 99th percentile. A 10 ps hold repair on them reaches 475 of the 500 endpoints that routing left under 5 ps, and a slew repair 30% below the limit reaches 32 of the 37 pins over it. Those are the full configuration's margins in `flow/preroute_repair.mk`.
 
-The global route stage now buffers the scan inputs, reads their budgets, reads the port budgets again on the routed clock tree, repairs slew to the margin and hold on global-route parasitics (commits 951b4cb and d93e2cb). In the full configuration's build, from its saved clock tree, it put in 930 hold buffers and 491 slew buffers and ended at -2.6 ps of setup at SS and -11.0 ps of hold at FF on one endpoint (TNS -17.2 ps), against -13.3 ps and -13.2 ps (TNS -193.8 ps) in the first pass, with 50,897 cells and no overflow. Detailed routing of that netlist ended clean after 35 passes (14,042 s, 436,756 um of wire). From its 10th pass to its 34th one marker stayed, an M2 spacing marker against a peak buffer entry's upper clock net with the clock tree's double-spacing rule, at the same west spot where the first pass's last markers sat.
+The global route stage now buffers the scan inputs, reads their budgets, reads the port budgets again on the routed clock tree, repairs slew to the margin and hold on global-route parasitics (commits 951b4cb and d93e2cb). In the full configuration's build, from its saved clock tree, it put in 930 hold buffers and 491 slew buffers and ended at -2.6 ps of setup at SS and -11.0 ps of hold at FF on one endpoint (TNS -17.2 ps), against -13.3 ps and -13.2 ps (TNS -193.8 ps) in the first pass, with 50,897 cells and no overflow. Detailed routing of that netlist ended clean after 35 passes (14,042 s, 436,756 um of wire). Its extraction reads +8.6 ps of setup at SS and -8.7 ps of hold at FF (TNS -24.2 ps), against -16.9 ps and -25.3 ps (TNS -330.9 ps) in the first pass, and the timing stage on it changed 87 cells (74 hold endpoints under 5 ps), against 542 to 1,343 before. From its 10th pass to its 34th one marker stayed, an M2 spacing marker against a peak buffer entry's upper clock net with the clock tree's double-spacing rule, at the same west spot where the first pass's last markers sat.
 
 Trials of the repair stages' routing on the first pass's routed database (*Second pass of the full configuration*, `runs/echo_validator_full/second_pass.rst`) showed where their violations came from. With a single resized gate (3 nets to route) the router's first pass still counted about 500 violations, nearly all M1 and M2 spacing at the tapers of the clock nets' non-default rule (double spacing, put on 257 clock nets by the clock tree stage), on wires that the router had left clean. With the rule taken off before routing, 6 remained. The DRT-1231 stop came on the same SE pin in every start, with or without the rule and whatever the repair changed, so it comes from reading the routed database back, not from the repair.
 
