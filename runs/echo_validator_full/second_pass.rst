@@ -40,7 +40,90 @@ Repair stages on the routed database
     fast     setup   323.3 ps (TNS       0.0 ps)  hold    -8.7 ps (TNS     -24.2 ps)
     typical  setup   275.1 ps (TNS       0.0 ps)  hold     5.1 ps (TNS       0.0 ps)
 
-against -16.9 ps of setup at SS and -25.3 ps of hold at FF (TNS -330.9 ps) in the first pass. Its repair found one setup endpoint and 74 hold endpoints under the 5 ps margin (499 in the first pass), and changed 87 cells with 173 nets to route again (542 cells and 1,083 nets in the first pass's 5 ps repair). It had taken the clock rule off its 257 nets and begun its global route of those nets when this record was written; its detailed route, the fix stage and the rest of the pass had not run.
+against -16.9 ps of setup at SS and -25.3 ps of hold at FF (TNS -330.9 ps) in the first pass. Its repair found one setup endpoint and 74 hold endpoints under the 5 ps margin (499 in the first pass). It swapped one gate's threshold-voltage flavour for setup and put in 87 hold buffers (HB4), with 173 nets to route again (542 cells and 1,083 nets in the first pass's 5 ps repair); the repair could not bring every endpoint to the margin (RSZ-0064) and ended at +2.5 ps at FF on its estimates. The change list is the build's ``reports/eco_timing_changes.txt``.
+
+The stage was started on the same saved ``5_2_detail_route.odb`` again in the next working session (``make final CONFIG=echo_validator_full``, commit 9290eb8, whose stage inputs are those of f0dcfcf), and ran from the extraction to the end. It took the clock rule off 257 nets and routed the 173 nets globally (no overflow). Its detailed route (``logs/5_3_eco_timing_route_N.log``)::
+
+    1st attempt  pin access                  00:01:37
+                 0th pass   24 at 30%        stopped on DRT-1231 at 40%, 1 min 46 s in
+    2nd attempt  pin access                  00:01:38
+                 0th pass  197               00:04:34
+                 1st pass   14               00:04:24
+                 2nd pass    6               00:00:08
+                 3rd pass    0               00:00:01
+                 route clean, 9 min 9 s in the router, database written
+
+The DRT-1231 stop named ``u_peak_buffer.entry[35].value[26]`` SE, a pin of the scan enable net ``net11039``, whose wires the repair had removed; the retry removed the wires of that flop's four signal nets and routed clean in a new session. The stage took 1,143 s (peak 17,932 MB).
+
+Its closing report (``reports/eco_timing_slack.rpt``: setup +123.1 ps and hold -46.4 ps at SS, -36.5 ps at FF) is not a figure of the routed database. It is read in the session that ran the repair, after the detailed route had run in a session of its own, so its parasitics are the repair's estimates with the global route of the changed nets only. The fix stage's extraction of the written database, below, is the figure.
+
+``5_4_eco_fix`` extracted the timing stage's database and read it at::
+
+    slow     setup     2.2 ps (TNS       0.0 ps)  hold    14.2 ps (TNS       0.0 ps)
+    fast     setup   323.0 ps (TNS       0.0 ps)  hold     2.0 ps (TNS       0.0 ps)
+    typical  setup   274.9 ps (TNS       0.0 ps)  hold    10.4 ps (TNS       0.0 ps)
+
+The ports were already buffered by the global route stage, so the fix stage put no port buffer in. Its slew and capacitance repair found nothing, and its hold repair, on the extraction under 5 ps, found two endpoints and put in one hold buffer (``reports/eco_fix_changes.txt``: one cell, two nets), for +3.4 ps at FF. Its detailed route ended clean after its first pass (4 min 28 s in the router) and the stage took 540 s (peak 17,692 MB). The worst hold endpoint at FF, ``u_pair_selector.group_range[73]`` D, stays under the 5 ps margin in both stages (RSZ-0064).
+
+``5_5_vt_swap`` read the fix stage's database at +2.1 ps of setup at SS and swapped 27 cells on the three paths under 5 ps to a faster flavour, no cell moved and no wire changed, for +9.0 ps; it took 129 s. Its reading at FF (+281.0 ps setup, +1.5 ps hold) differs from the fix stage's (+323.0 ps, +3.4 ps after repair) on the same wires, so the two stages do not read the fast corner's parasitics alike; which one sign-off agrees with is in the whole run below. ``6_1_fill`` and ``6_final`` took 7 s and 175 s; the final report reads +9.0 ps of setup and +1.5 ps of hold, and an IR drop of 2.39% on VDD and 1.89% on VSS at the typical corner (the flow's own analysis, an estimate, since the SRAM has typical views only).
+
+Time of the repair stages, before and after
+-------------------------------------------
+
+Release 1.0's figures are from ``runs/release.rst``; each pass of the router runs over the whole die (violations after each pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0
+     - Second pass of the full configuration
+   * - ``5_3_eco_timing``
+     - 2,831 s; 292 changed cells; 895, 450, 446, 20, 0 violations
+     - 1,143 s; 87 hold buffers and one flavour swap; 197, 14, 6, 0 after one DRT-1231 retry (9 min 9 s in the router)
+   * - ``5_4_eco_fix``
+     - 2,741 s; 34 changed cells; 559, 285, 261, 14, 0 violations
+     - 540 s; one hold buffer; 0 after the first pass (4 min 28 s in the router)
+
+The full configuration has 30% more cells than release 1.0. What took the time away: the repair before detailed routing, which leaves the routed stages tens of cells (``preroute_margins.rst``); the clock nets' non-default rule taken off before the stages route, which took away about 500 markers that reading the routed database back had raised at the rule's tapers; and each attempt in a session of its own. A pass over the whole die still takes about 4.5 minutes, whatever is changed.
+
+Stage times of the second pass
+------------------------------
+
+Eight threads; the stages up to ``4_1_cts`` are the first pass's (``first_pass.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (s)
+     - Peak memory (MB)
+   * - ``1_synth`` to ``4_1_cts`` (first pass)
+     - 1,334
+     - 1,998
+   * - ``5_1_global_route``
+     - 503
+     - 2,599
+   * - ``5_2_detail_route``
+     - 14,042
+     - 19,479
+   * - ``5_3_eco_timing``
+     - 1,143
+     - 17,932
+   * - ``5_4_eco_fix``
+     - 540
+     - 17,692
+   * - ``5_5_vt_swap``
+     - 129
+     - 3,212
+   * - ``6_1_fill``, ``6_final``
+     - 182
+     - 3,645
+   * - views (extraction, abstract, two models, shift SDC)
+     - 151
+     - 1,591
+
+The stages take 17,873 s (4 h 58 min), 79% of it in detailed routing.
 
 Routing trial of the repair stages on the first pass's routed database
 -----------------------------------------------------------------------
@@ -65,3 +148,50 @@ That second trial ran on. After the DRT-1231 stop its retry removed the flop's f
 The whole trial, from the global route of the nets without wires to the written database, took 1,520 s. A pass over the whole die took about 6 minutes without the rule's markers, against 20 to 23 minutes with them.
 
 The repair stages now take the rule off before they route (``eco_default_rules`` in ``flow/eco_route.tcl``, commit 4d976e9). The kept clock wires keep their double-spaced geometry, and a clock net that a repair routes again is routed at the default spacing.
+
+Whole run ``full_second_pass``
+------------------------------
+
+The final database's views were built (``make views``), copied to ``views/echo_validator_full`` and committed (39dab7a), and ``make signoff CONFIG=echo_validator_full`` was run in the clone beside the locked limits. Its own checks passed: floorplan (densities: band 46.0%, west 54.9%, SRAM region 56.2%, east 58.5%), fanout, port skew (+12.5, +11.8 and +12.4 ps at SS, TT and FF against 30 ps), scan chains and shift, four-state, views, and their bad-input tests. Its ``signoff run --record`` ended SIGNOFF FAIL on one kind of item only: each of the 14 pending rows of the first pass (slack and electrical) had nothing failing under it any more, which sign-off fails so that the row is removed. The rows were removed (17ebac0) and the same ``signoff run signoff/echo_validator_full.toml --record --out build/echo_validator_full/signoff -j 8`` was run again in the same clone (``signoff_second_pass.txt``)::
+
+    SIGNOFF PASS echo_validator_full: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Lock (2 of 2) and ``rebuilt`` (5 of 5, against the views just committed) were judged in the same run. Figures (``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup, functional (ps)
+     - +9.2
+     - +272.2
+     - +323.1
+   * - hold, functional (ps)
+     - +14.2
+     - +10.4
+     - +1.9
+   * - setup, shift (ps)
+     - +156.3
+     - +426.3
+     - +576.3
+   * - hold, shift (ps)
+     - +14.2
+     - +10.4
+     - +1.9
+
+Power is 27.6 mW at TT on the workload and the IR drop check passes (both estimates, since the SRAM has typical views only); cell area 7,503.0 um2, wire 436,871 um, 30,228 timed endpoints.
+
+Hold at FF: four endpoints lie under the +5 ps aimed at, the worst the write enable of an SRAM (``u_spectrum_store.bank[4].u_bank.u_ram/we_in``, +1.9 ps), then ``u_pair_selector.group_range[73]`` D (+3.8 ps), ``u_record_output.stage[2].fields[38]`` SI (+4.7 ps) and ``u_pair_array.units[0].unit.pair_doppler[11]`` SI (+4.9 ps); 267 lie under 10 ps. None is under 5 ps at SS or TT. ``make hold-spread`` on the same database reads the flow's extraction within 0.2 ps of sign-off on all twenty worst endpoints (``hold_spread_second.txt``). The same twenty endpoints timed on each repair stage's extracted input (``scripts/hold_spread.tcl`` with that stage's database and SPEF) show where they stood::
+
+    endpoint                                    5_2 routed   after 5_3   after 5_4   sign-off
+    bank[4].u_bank.u_ram/we_in                        1.4         2.0         2.0        1.9
+    u_pair_selector.group_range[73] D                -0.6         2.0         3.5        3.8
+    u_record_output.stage[2].fields[38] SI            4.8         4.7         4.7        4.7
+    u_pair_array.units[0].unit.pair_doppler[11] SI    7.4         5.0         5.0        4.9
+
+So the timing stage's repair on estimates did not bring the first two to its 5 ps margin, and the fix stage, which repaired only what its extraction showed under half that margin (2.5 ps), left them at 2.0 and 3.5 ps. The setup slack at SS of those endpoints is 668.6, 110.0, 800.1 and 752.5 ps, so hold can be added there without a setup cost.
+
+A probe of the fix stage with a hold margin of 6 ps on the extraction (a copy of ``flow/eco_fix.tcl`` up to its repair, on the timing stage's database, outside the build) put in 32 hold buffers and read, on its estimates, +6.0 ps at FF, with the four endpoints at +9.9, +36.3, +14.6 and +50.2 ps, setup unchanged (+2.2 ps at SS).
