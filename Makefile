@@ -20,6 +20,7 @@ endif
 include $(CONFIG_MK)
 include flow/routed_repair.mk
 include flow/preroute_repair.mk
+include flow/fix_repair.mk
 
 THREADS ?= 8
 export THREADS
@@ -124,7 +125,7 @@ $(BUILD_DIR)/5_3_eco_timing.hash: HASH_FILES += flow/extract.tcl flow/eco_route.
   constraints/func_scan.sdc flow/routed_repair.mk
 $(eval $(call stage,5_4_eco_fix,$(ECO_FIX_SCRIPT),5_3_eco_timing,5_3_eco_timing.odb))
 $(BUILD_DIR)/5_4_eco_fix.hash: HASH_FILES += flow/extract.tcl flow/eco_route.tcl flow/eco_detail_route.tcl \
-  constraints/func_scan.sdc flow/routed_repair.mk flow/port_buffers.tcl
+  constraints/func_scan.sdc flow/routed_repair.mk flow/port_buffers.tcl flow/fix_repair.mk
 $(eval $(call stage,5_5_vt_swap,flow/eco_vt_swap.tcl,5_4_eco_fix,5_4_eco_fix.odb))
 $(BUILD_DIR)/5_5_vt_swap.hash: HASH_FILES += flow/extract.tcl constraints/func_scan.sdc
 $(eval $(call stage,6_1_fill,flow/fill.tcl,5_5_vt_swap,5_5_vt_swap.odb))

@@ -29,6 +29,15 @@ foreach file [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)] {
 read_db $input
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+# The port budgets count from the register nearest the clock's mean arrival, which the
+# constraints pick when they are read (constraints/interfaces.sdc). Read before the extracted
+# parasitics, they gave this stage +281.0 ps of setup at FF in the full configuration's second
+# pass, where sign-off read +323.1 ps on the final database and the fix stage +323.0 ps on the
+# same wires (runs/echo_validator_full/second_pass.rst). As in the fix stage, they are read on
+# the extracted clock tree, and the parasitics once more after them (read_parasitics below).
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $spef
+}
 read_constraints
 read_sdc $::env(PROJECT_ROOT)/constraints/func_scan.sdc
 free_scan_enable
