@@ -173,7 +173,8 @@ proc hold_delay_cells {margin} {
       }
       set net [get_nets -of_objects $pin]
       incr count
-      insert_buffer -buffer_cell [get_lib_cells */$cell] -net $net -load_pins $pin \
+      # one cell of the three corners' libraries, which share the name
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -net $net -load_pins $pin \
         -buffer_name hold_delay_$count -net_name hold_delay_net_$count
       incr inserted
       puts [format "hold delay cell: %s at %.1f ps, setup slack %.1f ps: %s hold_delay_%d" \
