@@ -136,55 +136,6 @@ proc on_placement_estimates {body} {
   rename ::design_is_routed_saved ::design_is_routed
   return -options $options $result
 }
-# endpoints that the hold repair leaves under the margin
-# repair_timing can leave an endpoint under its margin (RSZ-0064). In the full configuration's
-# second pass it left an SRAM's write enable at +2.0 ps and a selector register at +3.5 ps at
-# FF, with 668 and 110 ps of setup slack at SS. Each such load pin gets a hold delay cell of its
-# own in front of it, the largest whose delay its setup slack at SS can take: HB4 above 100 ps,
-# HB2 above 50 ps, HB1 above 30 ps. A pin with less setup slack is left and listed. Up to three
-# rounds, each on the estimates of the cells put in by the round before.
-proc hold_delay_cells {margin} {
-  set count 0
-  for {set round 1} {$round <= 3} {incr round} {
-    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max $margin]
-    if {![llength $ends]} break
-    set pins {}
-    foreach path_end $ends {
-      lappend pins [$path_end pin]
-    }
-    set inserted 0
-    foreach pin $pins {
-      set name [get_full_name $pin]
-      set hold [get_property $pin slack_min]
-      set setup [get_property $pin slack_max]
-      if {![string is double -strict $setup] || $setup > 1e6} {
-        set setup 1e6
-      }
-      if {$setup > 100} {
-        set cell HB4xp67_ASAP7_75t_R
-      } elseif {$setup > 50} {
-        set cell HB2xp67_ASAP7_75t_R
-      } elseif {$setup > 30} {
-        set cell HB1xp67_ASAP7_75t_R
-      } else {
-        puts [format "hold delay cell: %s left at %.1f ps, setup slack %.1f ps" $name $hold $setup]
-        continue
-      }
-      set net [get_nets -of_objects $pin]
-      incr count
-      # one cell of the three corners' libraries, which share the name
-      insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -net $net -load_pins $pin \
-        -buffer_name hold_delay_$count -net_name hold_delay_net_$count
-      incr inserted
-      puts [format "hold delay cell: %s at %.1f ps, setup slack %.1f ps: %s hold_delay_%d" \
-        $name $hold $setup $cell $count]
-    }
-    puts [format "hold delay cells round %d: %d endpoints under %s ps, %d cells, hold %.1f ps" \
-      $round [llength $pins] $margin $inserted [expr {[sta::worst_slack_cmd min] * 1e12}]]
-    if {!$inserted} break
-  }
-}
 repair_design -slew_margin 15 -cap_margin 10
 on_placement_estimates {
   unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
@@ -192,7 +143,6 @@ on_placement_estimates {
   # extraction, the margin is the fix stage's own (flow/fix_repair.mk), set from the spread
   # between the flow's extraction and sign-off's.
   repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN)
-  hold_delay_cells $::env(FIX_HOLD_MARGIN)
   set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 }
 global_connect
