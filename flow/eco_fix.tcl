@@ -136,9 +136,79 @@ proc on_placement_estimates {body} {
   rename ::design_is_routed_saved ::design_is_routed
   return -options $options $result
 }
+# hold delay cells at the endpoints
+# repair_timing puts its hold buffers where it finds room on the path and judges them on
+# placement estimates of every net that it touches. In the full configuration's second pass
+# it read an SRAM's write enable at +9.9 ps after its repair, while the extraction after the
+# route read it at +2.0 ps as before (runs/echo_validator_full/second_pass.rst). So, first,
+# each endpoint that the extraction reads under the margin, with at least 60 ps of setup
+# slack, gets a hold delay cell of its own at its pin, which only the new short net and the
+# driver's net, now ending at that cell, can make the estimates misjudge. The cell is the
+# smallest of HB1 to HB4 that brings the endpoint to the margin, and is kept smaller while
+# the endpoint's setup slack would fall under 20 ps. What is left goes to repair_timing.
+proc hold_delay_cells {margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  set pins {}
+  foreach path_end $ends {
+    lappend pins [$path_end pin]
+  }
+  set count 0
+  set left 0
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup > 1e6} {
+      set setup 1e6
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$setup < 60 || $iterm eq "NULL"} {
+      puts [format "hold delay cell: %s left to the repair at %.1f ps, setup slack %.1f ps" \
+        $name $hold $setup]
+      incr left
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    incr count
+    set buffer hold_delay_$count
+    insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $sizes 0]] 0] \
+      -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer -net_name hold_delay_net_$count
+    set inst [$block findInst $buffer]
+    set chosen [lindex $sizes 0]
+    foreach size [lrange $sizes 1 end] {
+      if {[get_property $pin slack_min] >= $margin} break
+      set before [$inst getMaster]
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      if {[get_property $pin slack_max] < 20} {
+        $inst swapMaster $before
+        break
+      }
+      set chosen $size
+    }
+    puts [format "hold delay cell: %s from %.1f to %.1f ps, setup slack %.1f to %.1f ps: %s %s" \
+      $name $hold [get_property $pin slack_min] $setup [get_property $pin slack_max] \
+      $chosen $buffer]
+  }
+  puts [format "hold delay cells: %d endpoints under %s ps, %d cells, %d left to the repair; hold %.1f ps, setup %.1f ps" \
+    [llength $pins] $margin $count $left [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+
 repair_design -slew_margin 15 -cap_margin 10
 on_placement_estimates {
   unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+  hold_delay_cells $::env(FIX_HOLD_MARGIN)
   # The timing stage repaired hold to its margin on estimated parasitics. Here, on the
   # extraction, the margin is the fix stage's own (flow/fix_repair.mk), set from the spread
   # between the flow's extraction and sign-off's.
