@@ -6,10 +6,20 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 # Extraction drops the router's patches from the database in memory, so it runs in a session
 # of its own and this one reads the database again.
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
-set input $build/5_3_eco_timing.odb
-set spef $build/5_4_eco_fix_input.spef
+# rounds
+# The stage repairs, routes, and then, in a session of its own, extracts its routed database
+# and repairs again what is still under the margin, up to three rounds. In the full
+# configuration a round's route moved an SRAM data input that had read +6.1 ps to +3.4 ps
+# (runs/echo_validator_full/second_pass.rst). Round 1 reads the timing stage's database, the
+# later ones the stage's own; each round's reports carry its number after the first, and its
+# router logs carry it in every round.
+set round [expr {[info exists ::env(FIX_ROUND)] ? $::env(FIX_ROUND) : 1}]
+set ::fix_round $round
+set tag [expr {$round == 1 ? "eco_fix" : "eco_fix_round$round"}]
+set input [expr {$round == 1 ? "$build/5_3_eco_timing.odb" : "$build/5_4_eco_fix.odb"}]
+set spef $build/5_4_${tag}_input.spef
 file delete $spef
-set extract_log $build/logs/5_4_eco_fix_extract.log
+set extract_log $build/logs/5_4_${tag}_extract.log
 if {[catch {exec env EXTRACT_ODB=$input EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit \
       -threads $threads [file join [file dirname [info script]] extract.tcl] > $extract_log 2>@1}]
     || ![file exists $spef]} {
@@ -74,8 +84,8 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast typical} {
   read_spef -corner $corner $spef
 }
-report_slack $reports/eco_fix_before_slack.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_fix_before_electrical.rpt
+report_slack $reports/${tag}_before_slack.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/${tag}_before_electrical.rpt
 
 set cells_before [eco_cells $block]
 set nets_before [eco_nets $block]
@@ -179,11 +189,11 @@ proc hold_delay_cells {margin} {
       set y [$box yMin]
     }
     incr count
-    set buffer hold_delay_$count
+    set buffer hold_delay_${::fix_round}_$count
     insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $sizes 0]] 0] \
       -net [get_nets -of_objects $pin] -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name $buffer -net_name hold_delay_net_$count
+      -buffer_name $buffer -net_name hold_delay_net_${::fix_round}_$count
     set inst [$block findInst $buffer]
     set chosen [lindex $sizes 0]
     foreach size [lrange $sizes 1 end] {
@@ -216,13 +226,13 @@ on_placement_estimates {
   set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 }
 global_connect
-report_slack $reports/eco_fix_repaired_slack.rpt
+report_slack $reports/${tag}_repaired_slack.rpt
 
 # legalization of the new and resized cells only, and the nets to route again
 # (flow/eco_route.tcl)
 eco_legalize $block $cells_before
 lassign [eco_changes $block $cells_before $nets_before] changed_cells changed_nets
-eco_write_changes $reports/eco_fix_changes.txt $block $changed_cells $changed_nets
+eco_write_changes $reports/${tag}_changes.txt $block $changed_cells $changed_nets
 set to_route [eco_remove_wires $block $changed_cells $changed_nets "eco fix"]
 
 # With nothing changed the routed database stands, and the router's passes over the whole die
@@ -232,9 +242,33 @@ if {$to_route > 0} {
   # database if it is clean (flow/eco_route.tcl).
   eco_default_rules $block
   global_route -congestion_iterations 50 -verbose
-  eco_detailed_route 5_4_eco_fix $reports/eco_fix_drc.rpt $reports/eco_fix_antennas.rpt
+  eco_detailed_route 5_4_eco_fix $reports/${tag}_drc.rpt $reports/${tag}_antennas.rpt
 } else {
   puts "eco fix: no cell or net changed, routing kept"
-  check_antennas -report_file $reports/eco_fix_antennas.rpt
+  check_antennas -report_file $reports/${tag}_antennas.rpt
   write_db $build/5_4_eco_fix.odb
+}
+
+# the next round, on this round's routed database, when this one routed anything
+# The router's logs of this round are kept under the round's number.
+if {$to_route > 0} {
+  foreach log [glob -nocomplain $build/logs/5_4_eco_fix_route_*.log] {
+    file rename -force $log [string map [list 5_4_eco_fix_route_ 5_4_eco_fix_round${round}_route_] $log]
+  }
+}
+if {$to_route > 0 && $round < 3} {
+  set next [expr {$round + 1}]
+  set next_log $build/logs/5_4_eco_fix_round$next.log
+  puts "eco fix: round $next, see $next_log"
+  if {[catch {exec env FIX_ROUND=$next openroad -no_init -no_splash -exit -threads $threads \
+        [info script] > $next_log 2>@1} message]} {
+    error "eco fix: round $next failed, see $next_log"
+  }
+  foreach line [split [exec cat $next_log] \n] {
+    if {[regexp {^(eco fix|hold delay cells:|slow |fast |typical |eco detailed route)} $line]} {
+      puts "round $next: $line"
+    }
+  }
+} elseif {$to_route > 0} {
+  puts "eco fix: round $round routed changes and is the last round"
 }
