@@ -195,3 +195,12 @@ Hold at FF: four endpoints lie under the +5 ps aimed at, the worst the write ena
 So the timing stage's repair on estimates did not bring the first two to its 5 ps margin, and the fix stage, which repaired only what its extraction showed under half that margin (2.5 ps), left them at 2.0 and 3.5 ps. The setup slack at SS of those endpoints is 668.6, 110.0, 800.1 and 752.5 ps, so hold can be added there without a setup cost.
 
 A probe of the fix stage with a hold margin of 6 ps on the extraction (a copy of ``flow/eco_fix.tcl`` up to its repair, on the timing stage's database, outside the build) put in 32 hold buffers and read, on its estimates, +6.0 ps at FF, with the four endpoints at +9.9, +36.3, +14.6 and +50.2 ps, setup unchanged (+2.2 ps at SS).
+
+Hold at FF: the fix stage's margin
+----------------------------------
+
+The fix stage got a margin of its own on the extraction, 6 ps for the full configuration (``flow/fix_repair.mk``, commit 73696b0; the aim plus the 0.8 ps largest spread measured between the flow and sign-off), in place of half the routed margin. The Vt stage now reads the constraints on the extracted clock tree, as the fix stage does (same commit). The build was run again from ``5_4_eco_fix`` (``make final``, commit 4ca6fea): the repair put in the same 32 hold buffers as the probe and read +6.0 ps at FF on its estimates; its detailed route ended clean after three passes (54, 2, 0 violations), and the stage took 833 s. The extraction of its routed database, read by the Vt stage, gave +2.0 ps of hold at FF again, and the worst endpoints of that database on the same extraction (``report_checks -path_delay min``, one corner loaded, the constraints read as in sign-off) were the write enable at +1.98 ps, on the same path as before (the flop's QN, one inverter, the SRAM pin, no buffer), and ``u_record_output.stage[2].fields[38]`` SI at +4.74 ps. So the repair had read those endpoints as mended on its estimates of the nets it changed around them, while their own paths were left as they were. This database was not taken to a whole run.
+
+During this work a fallback that put a delay cell before each endpoint the repair left under the margin was written and taken out again before any build used it (commits aca2893 and 4ca6fea): probes at 7 ps showed it choosing HB4 cells that broke setup at one endpoint by 3.1 ps and reading worst setup at SS at -725.6 ps, since the cells were put in with no location and their nets estimated from there.
+
+The third attempt (commit 7236f51) puts, first, a hold delay cell at the pin of each endpoint that the extraction reads under the margin and that has at least 60 ps of setup slack, at the pin's location, sized from HB1 up until the endpoint reaches the margin while its setup slack stays over 20 ps; repair_timing then takes what is left. A probe on the timing stage's database put 31 HB1 cells in front of 31 endpoints (from +2.0 to +5.8 ps before), which then read +15.0 to +49.0 ps of hold at FF on their estimates, and setup at SS stayed at +2.2 ps; nothing was left to the repair.

@@ -68,6 +68,12 @@ Trials of the repair stages' routing on the first pass's routed database (*Secon
 
 The repair stages on the routed database now read the constraints after the extraction, pad their new and resized cells by one site at legalization, keep the wires of cells that only change their threshold-voltage flavour, skip routing when nothing is to be routed, take the clock nets' non-default rule off before they route, and run each detailed-route attempt in a session of its own on the written database (`flow/eco_route.tcl`, `flow/eco_detail_route.tcl`, commits f0dda06, ea798ea, f1fa397 and 4d976e9).
 
+The repair stages then ran on the second pass's routed database (stage inputs of commit 9290eb8). The timing stage put in 87 hold buffers and swapped one gate's flavour, and its detailed route, after one DRT-1231 stop on a scan enable pin whose net it had rerouted, ended clean in a second attempt of four passes (197, 14, 6, 0 violations, 9 min 9 s in the router); the stage took 1,143 s. The fix stage found the ports buffered and put in one hold buffer, its route was clean after the first pass, and it took 540 s. The Vt stage swapped 27 cells for setup. The stages take 17,873 s (4 h 58 min) in all, 79% of it in detailed routing.
+
+The whole run `full_second_pass` on that final database (`make signoff CONFIG=echo_validator_full` at 39dab7a, then `signoff run ... --record` at 17ebac0 once the first pass's 14 pending rows were removed, in the clone beside the locked limits) ends **SIGNOFF PASS**, 29 checks, with nothing pending: lock (2 of 2) and `rebuilt` (5 of 5, against the views committed from this database) among them. Setup is +9.2 ps at SS, hold +1.9 ps at FF, +10.4 ps at TT and +14.2 ps at SS, in both modes. Power is 27.6 mW at TT on the workload (an estimate, since the SRAM has typical views only). Two more DRC draws on its GDS (`--seed 2` and `--seed 3`) passed; the three draws cover 102 of the die's 221 windows. The figures are the `echo_validator_full` rows of `runs/signoff.csv` and the routed picture is `runs/echo_validator_full/routed.png`.
+
+Hold at FF is +1.9 ps, under the +5 ps aimed at, on four endpoints: an SRAM's write enable (+1.9 ps), a selector register (+3.8 ps) and two SI pins (+4.7 and +4.9 ps). The flow's extraction reads all twenty worst endpoints within 0.2 ps of sign-off (`runs/echo_validator_full/hold_spread_second.txt`). The timing stage's repair on estimates left the first two at 2.0 ps, and the fix stage repaired on its extraction only what was under 2.5 ps, half the routed margin. The fix stage now has its own margin on the extraction, 6 ps for the full configuration (`flow/fix_repair.mk`, commit 73696b0); a probe of it on the timing stage's database put in 32 hold buffers and read +6.0 ps at FF on its estimates, setup unchanged.
+
 ## Release 1.0 (`echo_validator`)
 
 ### Targets and results
@@ -118,8 +124,8 @@ A review of release 1.0 from this README, `runs/`, the Makefile, `.ci/run`, the 
 |---|---|---|---|
 | size: 35,200 placed cells at `PEAKS` = 13 against the planned 48,000 | high | the full configuration at `PEAKS` = 20, 44,777 placed cells | the table of counts by `PEAKS` in `runs/echo_validator_full/sizing.rst` |
 | hold at FF held by +1.1 ps in `signoff` and +0.9 ps in the flow | medium | hold on the routed database is repaired to 10 ps (`HOLD_SLACK_MARGIN`), and the fix stage repairs on the extraction whatever is left under 5 ps. On release 1.0's final database the flow's own extraction and `signoff` agree within 0.2 ps on the twenty worst hold endpoints at FF, so the 1.1 ps came from the repair on estimated parasitics and not from the extraction | `make hold-spread` on the release database (`runs/hold_spread_release.txt`). Hold at FF in the full configuration's whole run `full_first_pass`: -35.5 ps, because its repair stages were left out. On that database paths from ports read about 10 ps worse in sign-off than in the flow, because the flow read the constraints before the extracted parasitics and so took another reference register for the port budgets. The repair stages and `make hold-spread` now read them after; the flow and sign-off then agree within 0.8 ps on all 20 worst endpoints of that database (`runs/echo_validator_full/hold_spread.txt`). Hold is now also repaired before detailed routing, on global-route parasitics, to a margin set from the measured spread (`runs/echo_validator_full/preroute_margins.rst`). Open until a repaired whole run shows hold at FF |
-| the routed repair stages took 46 and 47 minutes for 292 and 34 changed cells | medium | the timing stage no longer removes buffers, both stages skip routing when nothing is to be routed, keep the wires of cells that only change flavour, and take the clock nets' non-default rule off before they route, which was the source of most of their violations. Hold, slew and the scan inputs are repaired before detailed routing, so that the routed stages get tens of cells, not hundreds. Routing the neighbours' nets again was tried and left off (it raised the first pass's violations from 895 to 4,641 on release 1.0's database). Each incremental pass still runs over the whole die | `runs/echo_validator_full/second_pass.rst`: one resized gate on the full configuration's first-pass database routed clean in three passes of about 6 minutes with the rule off (1,520 s with one DRT-1231 retry), where with the rule the first pass alone took 23 minutes and left 496 violations. `runs/echo_validator_full/preroute_margins.rst`: the margins before routing. Open until the stages run in the second pass |
-| hand-off views not committed, so `rebuilt` had nothing to judge | medium | release 1.0's abstract, Liberty at SS and FF and the SDC of each mode are in `views/echo_validator/` and named under `[[rebuilt]]` (`signoff --only rebuilt` passed 5 of 5 on the release build); the full configuration's views follow its first whole pass | `signoff --only rebuilt` on release 1.0's build, and `rebuilt` 5 of 5 in the full configuration's whole run `full_first_pass`, against `views/echo_validator_full/` |
+| the routed repair stages took 46 and 47 minutes for 292 and 34 changed cells | medium | the timing stage no longer removes buffers, both stages skip routing when nothing is to be routed, keep the wires of cells that only change flavour, take the clock nets' non-default rule off before they route, which was the source of most of their violations, and run each detailed-route attempt in a session of its own. Hold, slew and the scan inputs are repaired before detailed routing, so that the routed stages get tens of cells, not hundreds. Routing the neighbours' nets again was tried and left off (it raised the first pass's violations from 895 to 4,641 on release 1.0's database). Each incremental pass still runs over the whole die, in about 4.5 minutes on the full configuration | `runs/echo_validator_full/second_pass.rst`, the full configuration's second pass: `5_3_eco_timing` 1,143 s for 87 hold buffers (197, 14, 6, 0 violations after one DRT-1231 retry) and `5_4_eco_fix` 540 s for one (0 after the first pass), against 2,831 s (895, 450, 446, 20, 0) and 2,741 s (559, 285, 261, 14, 0) in release 1.0 (`runs/release.rst`), on 30% more cells. Closed |
+| hand-off views not committed, so `rebuilt` had nothing to judge | medium | release 1.0's abstract, Liberty at SS and FF and the SDC of each mode are in `views/echo_validator/` and named under `[[rebuilt]]` (`signoff --only rebuilt` passed 5 of 5 on the release build); the full configuration's views are in `views/echo_validator_full/`, from the final database of its second pass | `signoff --only rebuilt` on release 1.0's build; `rebuilt` 5 of 5 in the full configuration's whole runs `full_first_pass` and `full_second_pass`, each against the views committed from its own database. Closed |
 | the release run's lock check was not applicable in its clone | low | whole runs are made in a clone beside the locked limits, so one run judges the lock too | the full configuration's whole run `full_first_pass`: lock 2 of 2 in the same run |
 | `.ci/run` ended with a fixed line "ci: 8 passed, 0 failed" | low | the line is gone; `.ci/run` prints only what the checks print | the CI rehearsal below |
 
@@ -156,7 +162,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` from a clean checkout; the last rehearsal on a clean clone with an empty `HOME` (commit 92a0c15) passed in 1,795 s at low priority beside a detailed route and a routing trial (1,991 s at 2fdcc46), within the 180 minutes allowed; later commits change the repair stages on the routed database, which CI does not run, and records |
+| `bash .ci/run` | the test command: `make ci` from a clean checkout; the last rehearsal on a clean clone with an empty `HOME` (commit 4ca6fea) passed in 1,370 s at low priority beside a repair stage of the flow, within the 180 minutes allowed; later commits change the fix stage on the routed database, which CI does not run, the committed views and records |
 | `make ci` | model test, case regeneration check for both `PEAKS` values, four-state check, the issue-select and bank-select equivalence proofs with their bad-input cases, then for each configuration: `signoff` lock, design, bench, coverage and mutants, the flow through scan stitching with the floorplan, chain, shift and fanout checks and their bad-input tests, and `signoff run --early` |
 | `make place` | synthesis through scan stitching into the configuration's build folder |
 | `make route`, `make final`, `make gds` | the flow through detailed routing and the three repair stages on the routed database, the final database, and the GDS; `ROUTED_REPAIR=0` keeps the routed database through the two repair stages that route (their stamps then name `flow/keep_routed.tcl`, so it must be given to every later `make` in that build) |
