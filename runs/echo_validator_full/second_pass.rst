@@ -85,6 +85,8 @@ Release 1.0's figures are from ``runs/release.rst``; each pass of the router run
      - 2,741 s; 34 changed cells; 559, 285, 261, 14, 0 violations
      - 540 s; one hold buffer; 0 after the first pass (4 min 28 s in the router)
 
+With the rounds and endpoint delay cells of the hold work below, the fix stage took 1,596 s in three rounds, two of them routed (route 44, 2, 0 and 0 violations).
+
 The full configuration has 30% more cells than release 1.0. What took the time away: the repair before detailed routing, which leaves the routed stages tens of cells (``preroute_margins.rst``); the clock nets' non-default rule taken off before the stages route, which took away about 500 markers that reading the routed database back had raised at the rule's tapers; and each attempt in a session of its own. A pass over the whole die still takes about 4.5 minutes, whatever is changed.
 
 Stage times of the second pass
@@ -204,3 +206,55 @@ The fix stage got a margin of its own on the extraction, 6 ps for the full confi
 During this work a fallback that put a delay cell before each endpoint the repair left under the margin was written and taken out again before any build used it (commits aca2893 and 4ca6fea): probes at 7 ps showed it choosing HB4 cells that broke setup at one endpoint by 3.1 ps and reading worst setup at SS at -725.6 ps, since the cells were put in with no location and their nets estimated from there.
 
 The third attempt (commit 7236f51) puts, first, a hold delay cell at the pin of each endpoint that the extraction reads under the margin and that has at least 60 ps of setup slack, at the pin's location, sized from HB1 up until the endpoint reaches the margin while its setup slack stays over 20 ps; repair_timing then takes what is left. A probe on the timing stage's database put 31 HB1 cells in front of 31 endpoints (from +2.0 to +5.8 ps before), which then read +15.0 to +49.0 ps of hold at FF on their estimates, and setup at SS stayed at +2.2 ps; nothing was left to the repair.
+
+The build was run again from ``5_4_eco_fix`` with it (commit 7236f51): 31 HB1 cells and one repair_timing buffer, route clean after three passes (44, 2, 0), stage 819 s. The Vt stage's extraction read +3.4 ps of hold at FF, and on that extraction one endpoint stood under 5 ps: ``u_spectrum_store.bank[0].u_bank.u_ram/wd_in[43]`` at +3.39 ps, which the fix stage's extraction had read over its 6 ps margin. The route of the new cells had moved it. So the fix stage now runs in rounds (commit 8d45332): after its route it starts itself again in a session of its own, extracts its own routed database and repairs what is under the margin, up to three rounds, each with its own reports (``eco_fix_roundN_*``) and router logs (``5_4_eco_fix_roundN_route_M.log``).
+
+The build from ``5_4_eco_fix`` with the rounds (``make final``, commit 8d45332)::
+
+    round 1  extraction: hold +2.0 ps at FF; 31 hold delay cells (HB1) at their endpoints,
+             one repair_timing hold buffer; route 44, 2, 0 violations (9 min 22 s in the router)
+    round 2  extraction: hold +3.4 ps at FF; one HB1 at bank[0] wd_in[43] (+3.4 to +42.0 ps on
+             estimates); route 0 violations after the first pass (4 min 38 s)
+    round 3  extraction: hold +6.0 ps at FF, setup +2.2 ps at SS; nothing under the margin,
+             routing kept
+
+The stage took 1,596 s (peak 17,884 MB): 14 minutes for the first round, 9 for the second and 3 for the third. The Vt stage's extraction read hold +6.0 ps at FF and, after swapping 27 cells, setup +9.0 ps at SS; it took 169 s, and fill and the final database 188 s.
+
+Whole run ``full_fix_rounds``
+-----------------------------
+
+The views of this final database were committed (ad4f481) and ``make signoff CONFIG=echo_validator_full`` was run at that commit in the clone beside the locked limits, with the pending list empty (``signoff_fix_rounds.txt``)::
+
+    SIGNOFF PASS echo_validator_full: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The own checks before it passed: floorplan (band 46.0%, west 54.9%, SRAM region 56.2%, east 58.5%), fanout (22 loads at most), port skew (-12.6, +11.8 and +12.4 ps at SS, TT and FF, against 30 ps), scan chains (seven ``clk`` chains of 990 or 991 flops and 78 on ``cfg_clk``) and shift, four-state, views, and their bad-input tests. Lock (2 of 2) and ``rebuilt`` (5 of 5) were judged in the run. Figures (``runs/signoff.csv``, report of the run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup, functional (ps)
+     - +9.2
+     - +275.0
+     - +321.0
+   * - hold, functional (ps)
+     - +14.2
+     - +11.2
+     - +5.7
+   * - setup, shift (ps)
+     - +156.3
+     - +426.3
+     - +576.4
+   * - hold, shift (ps)
+     - +14.2
+     - +11.2
+     - +5.7
+
+No endpoint is under 5 ps of hold at any corner; 237 are under 10 ps at FF. The worst at FF is ``u_spectrum_store.port_data[37]`` D at +5.7 ps, and ``make hold-spread`` reads the flow's extraction within 0.3 ps of sign-off on the twenty worst (``hold_spread_rounds.txt``). Other figures: 51,531 placed cells, cell area 7,504.9 um2, 63.0% utilization, 436,896 um of wire, clock-pin slew 37.3 ps at TT, port register skew 33.1 ps in sign-off, power 27.6 mW at TT on the workload (16.2 mW of it in the SRAMs) and IR drop 1.03% (both estimates, since the SRAM has typical views only), 0 router and 0 DRC violations on the drawn windows.
+
+Against ``full_second_pass``, the same routed database up to ``5_3_eco_timing``: hold at FF from +1.9 to +5.7 ps, setup at SS unchanged at +9.2 ps, 34 more cells, the fix stage 1,596 s instead of 540 s.
+
+Six more draws of the DRC deck on the same GDS (``signoff run --only drc --seed N`` for N = 2 to 7, each with its own output folder) passed, 3 of 3 items each. With the run's own draw the deck has run on 149 of the die's 221 windows (``scripts/drc_windows.py --die 167.778,129.06`` on the seven output folders), and never on the other 72.

@@ -11,7 +11,7 @@ One RTL source is built in two configurations. The top module is `echo_validator
 | Configuration | `PEAKS` | Outline | RTL freeze | State |
 |---|---|---|---|---|
 | `echo_validator` | 13 | 168.48 x 129.60 um, 21,835 um2 | b89e8ab, one change after it in release 1.0 | release 1.0 (commit 1a8c1b5) **signed off**, run `release_1a8c1b5` |
-| `echo_validator_full` | 20 | 167.778 x 129.06 um, 21,653.4 um2 | 1820f84 | first whole pass routed clean; its repair on the routed database stalled, and the whole `signoff` run `full_first_pass` on the routed database without that repair ends SIGNOFF OPEN: 27 checks pass, slack and electrical are pending. Second pass, with hold, slew and the scan inputs repaired before routing: routed clean; its repair stages on the routed database are open |
+| `echo_validator_full` | 20 | 167.778 x 129.06 um, 21,653.4 um2 | 1820f84 | **SIGNOFF PASS** in record mode: whole run `full_fix_rounds` (29 checks, nothing pending; setup +9.2 ps at SS, hold +5.7 ps at FF) on the second pass with the routed repair stages. Not yet released: the outline's area is not yet a goal of its locked limits |
 
 `make` selects a configuration with `CONFIG` (default `echo_validator`):
 
@@ -26,7 +26,7 @@ One RTL source is built in two configurations. The top module is `echo_validator
 
 `rtl/echo_validator.v` sets `PEAKS` from the define and falls back to 13, so a tool that reads the RTL without a design description gets `echo_validator`.
 
-Main's `echo_validator` now differs from release 1.0 in one RTL change and in the routed repair stages, none of which any port sees. The down-peak bank select `pair_bank` is held as two kept copies per down peak (commit 8124a4e), proven equal to the single select at `PEAKS` = 13 and 20 by k-induction (`make bank-select-equiv`, in CI). The routed repair stages repair hold to 10 ps instead of 5 (`flow/routed_repair.mk`), skip buffer removal, keep the routed database when the fix stage changes nothing, and in the fix stage read the constraints after the extracted parasitics, so that the port budgets take sign-off's reference register. Release 1.0 stays buildable from its commit, 1a8c1b5, and its hand-off views are committed in `views/echo_validator/`. `echo_validator` has not been routed again on main, so its record and views are still release 1.0's, and its next whole run will compare its new views with them.
+Main's `echo_validator` now differs from release 1.0 in one RTL change and in the flow from global routing on, none of which any port sees. The down-peak bank select `pair_bank` is held as two kept copies per down peak (commit 8124a4e), proven equal to the single select at `PEAKS` = 13 and 20 by k-induction (`make bank-select-equiv`, in CI). The routed repair stages repair hold to 10 ps instead of 5 (`flow/routed_repair.mk`), skip buffer removal, keep the routed database when the fix stage changes nothing, and read the constraints after the extracted parasitics, so that the port budgets take sign-off's reference register, as the Vt stage now does too. The fix stage puts hold delay cells at the pins of endpoints under its 5 ps margin on the extraction (`flow/fix_repair.mk`) and repairs in up to three rounds. The global route stage buffers the scan inputs, reads their budgets and repairs hold on global-route parasitics to 5 ps (`flow/preroute_repair.mk`), and the repair stages take the clock nets' non-default rule off before they route. Release 1.0 stays buildable from its commit, 1a8c1b5, and its hand-off views are committed in `views/echo_validator/`. `echo_validator` has not been routed again on main, so its record and views are still release 1.0's, and its next whole run will compare its new views with them.
 
 ## Full configuration (`echo_validator_full`)
 
@@ -70,9 +70,13 @@ The repair stages on the routed database now read the constraints after the extr
 
 The repair stages then ran on the second pass's routed database (stage inputs of commit 9290eb8). The timing stage put in 87 hold buffers and swapped one gate's flavour, and its detailed route, after one DRT-1231 stop on a scan enable pin whose net it had rerouted, ended clean in a second attempt of four passes (197, 14, 6, 0 violations, 9 min 9 s in the router); the stage took 1,143 s. The fix stage found the ports buffered and put in one hold buffer, its route was clean after the first pass, and it took 540 s. The Vt stage swapped 27 cells for setup. The stages take 17,873 s (4 h 58 min) in all, 79% of it in detailed routing.
 
-The whole run `full_second_pass` on that final database (`make signoff CONFIG=echo_validator_full` at 39dab7a, then `signoff run ... --record` at 17ebac0 once the first pass's 14 pending rows were removed, in the clone beside the locked limits) ends **SIGNOFF PASS**, 29 checks, with nothing pending: lock (2 of 2) and `rebuilt` (5 of 5, against the views committed from this database) among them. Setup is +9.2 ps at SS, hold +1.9 ps at FF, +10.4 ps at TT and +14.2 ps at SS, in both modes. Power is 27.6 mW at TT on the workload (an estimate, since the SRAM has typical views only). Two more DRC draws on its GDS (`--seed 2` and `--seed 3`) passed; the three draws cover 102 of the die's 221 windows. The figures are the `echo_validator_full` rows of `runs/signoff.csv` and the routed picture is `runs/echo_validator_full/routed.png`.
+The whole run `full_second_pass` on that final database (`make signoff CONFIG=echo_validator_full` at 39dab7a, then `signoff run ... --record` at 17ebac0 once the first pass's 14 pending rows were removed, in the clone beside the locked limits) ends **SIGNOFF PASS**, 29 checks, with nothing pending: lock (2 of 2) and `rebuilt` (5 of 5, against the views committed from this database) among them. Setup is +9.2 ps at SS, hold +1.9 ps at FF, +10.4 ps at TT and +14.2 ps at SS, in both modes. Power is 27.6 mW at TT on the workload (an estimate, since the SRAM has typical views only). Two more DRC draws on its GDS (`--seed 2` and `--seed 3`) passed; the three draws cover 102 of the die's 221 windows. Its figures are in `runs/echo_validator_full/signoff_second_pass.txt`; `runs/signoff.csv` now holds those of the later run below.
 
-Hold at FF is +1.9 ps, under the +5 ps aimed at, on four endpoints: an SRAM's write enable (+1.9 ps), a selector register (+3.8 ps) and two SI pins (+4.7 and +4.9 ps). The flow's extraction reads all twenty worst endpoints within 0.2 ps of sign-off (`runs/echo_validator_full/hold_spread_second.txt`). The timing stage's repair on estimates left the first two at 2.0 ps, and the fix stage repaired on its extraction only what was under 2.5 ps, half the routed margin. The fix stage now has its own margin on the extraction, 6 ps for the full configuration (`flow/fix_repair.mk`, commit 73696b0); a probe of it on the timing stage's database put in 32 hold buffers and read +6.0 ps at FF on its estimates, setup unchanged.
+Hold at FF is +1.9 ps, under the +5 ps aimed at, on four endpoints: an SRAM's write enable (+1.9 ps), a selector register (+3.8 ps) and two SI pins (+4.7 and +4.9 ps). The flow's extraction reads all twenty worst endpoints within 0.2 ps of sign-off (`runs/echo_validator_full/hold_spread_second.txt`). The timing stage's repair on estimates left the first two at 2.0 ps, and the fix stage repaired on its extraction only what was under 2.5 ps, half the routed margin.
+
+Three attempts on the fix stage followed, each rebuilt from `5_4_eco_fix` (`runs/echo_validator_full/second_pass.rst`). A margin of its own on the extraction, 6 ps for the full configuration (`flow/fix_repair.mk`, commit 73696b0), put in 32 hold buffers that read +6.0 ps on the repair's estimates, but the extraction after their route read +2.0 ps again: the repair had read the write enable as mended on its estimates of the nets it changed nearby, and its path was left as it was. Hold delay cells placed at the pins of the endpoints that the extraction reads under the margin, sized from HB1 up within their setup slack, ahead of the repair (commit 7236f51), took it to +3.4 ps, with one SRAM data input moved under 5 ps by the route of the new cells. The fix stage now also runs in rounds (commit 8d45332): after its route it extracts its own database in a new session and repairs again what is under the margin, up to three rounds. In the build it put 31 delay cells and one buffer in the first round, one delay cell in the second, and found nothing under 6 ps in the third; the stage took 1,596 s.
+
+The whole run `full_fix_rounds` on that final database (`make signoff CONFIG=echo_validator_full` at commit ad4f481, stage inputs of 8d45332, in the clone beside the locked limits) ends **SIGNOFF PASS**, 29 checks, nothing pending, with lock and `rebuilt` judged in the run. Setup is +9.2 ps at SS; hold is +5.7 ps at FF, +11.2 ps at TT and +14.2 ps at SS in both modes, with no endpoint under 5 ps at any corner. The flow's extraction reads the twenty worst hold endpoints within 0.3 ps of sign-off (`runs/echo_validator_full/hold_spread_rounds.txt`). Power is 27.6 mW at TT on the workload and IR drop 1.03% (estimates, since the SRAM has typical views only). The figures are the `echo_validator_full` rows of `runs/signoff.csv`, the routed picture is `runs/echo_validator_full/routed.png`, and the committed views in `views/echo_validator_full/` are this database's.
 
 ## Release 1.0 (`echo_validator`)
 
@@ -123,9 +127,9 @@ A review of release 1.0 from this README, `runs/`, the Makefile, `.ci/run`, the 
 | Finding | Severity | Answer | Run |
 |---|---|---|---|
 | size: 35,200 placed cells at `PEAKS` = 13 against the planned 48,000 | high | the full configuration at `PEAKS` = 20, 44,777 placed cells | the table of counts by `PEAKS` in `runs/echo_validator_full/sizing.rst` |
-| hold at FF held by +1.1 ps in `signoff` and +0.9 ps in the flow | medium | hold on the routed database is repaired to 10 ps (`HOLD_SLACK_MARGIN`), and the fix stage repairs on the extraction whatever is left under 5 ps. On release 1.0's final database the flow's own extraction and `signoff` agree within 0.2 ps on the twenty worst hold endpoints at FF, so the 1.1 ps came from the repair on estimated parasitics and not from the extraction | `make hold-spread` on the release database (`runs/hold_spread_release.txt`). Hold at FF in the full configuration's whole run `full_first_pass`: -35.5 ps, because its repair stages were left out. On that database paths from ports read about 10 ps worse in sign-off than in the flow, because the flow read the constraints before the extracted parasitics and so took another reference register for the port budgets. The repair stages and `make hold-spread` now read them after; the flow and sign-off then agree within 0.8 ps on all 20 worst endpoints of that database (`runs/echo_validator_full/hold_spread.txt`). Hold is now also repaired before detailed routing, on global-route parasitics, to a margin set from the measured spread (`runs/echo_validator_full/preroute_margins.rst`). Open until a repaired whole run shows hold at FF |
-| the routed repair stages took 46 and 47 minutes for 292 and 34 changed cells | medium | the timing stage no longer removes buffers, both stages skip routing when nothing is to be routed, keep the wires of cells that only change flavour, take the clock nets' non-default rule off before they route, which was the source of most of their violations, and run each detailed-route attempt in a session of its own. Hold, slew and the scan inputs are repaired before detailed routing, so that the routed stages get tens of cells, not hundreds. Routing the neighbours' nets again was tried and left off (it raised the first pass's violations from 895 to 4,641 on release 1.0's database). Each incremental pass still runs over the whole die, in about 4.5 minutes on the full configuration | `runs/echo_validator_full/second_pass.rst`, the full configuration's second pass: `5_3_eco_timing` 1,143 s for 87 hold buffers (197, 14, 6, 0 violations after one DRT-1231 retry) and `5_4_eco_fix` 540 s for one (0 after the first pass), against 2,831 s (895, 450, 446, 20, 0) and 2,741 s (559, 285, 261, 14, 0) in release 1.0 (`runs/release.rst`), on 30% more cells. Closed |
-| hand-off views not committed, so `rebuilt` had nothing to judge | medium | release 1.0's abstract, Liberty at SS and FF and the SDC of each mode are in `views/echo_validator/` and named under `[[rebuilt]]` (`signoff --only rebuilt` passed 5 of 5 on the release build); the full configuration's views are in `views/echo_validator_full/`, from the final database of its second pass | `signoff --only rebuilt` on release 1.0's build; `rebuilt` 5 of 5 in the full configuration's whole runs `full_first_pass` and `full_second_pass`, each against the views committed from its own database. Closed |
+| hold at FF held by +1.1 ps in `signoff` and +0.9 ps in the flow | medium | hold is repaired before detailed routing on global-route parasitics to a margin set from the measured spread (10 ps for the full configuration), on the routed database to 10 ps (`echo_validator`) or 5 ps (full) on estimates, and then by the fix stage on the extraction to a margin of its own (5 ps and 6 ps, `flow/fix_repair.mk`), first with hold delay cells at the endpoints' pins, in rounds that extract the stage's own routed database again until nothing is under the margin. Every stage that reads the port budgets reads the constraints on the extracted clock tree, as sign-off does | `make hold-spread`: the flow's extraction and `signoff` agree within 0.2 ps on release 1.0's database (`runs/hold_spread_release.txt`) and within 0.3 ps on the full configuration's final database (`runs/echo_validator_full/hold_spread_rounds.txt`). Hold at FF in the full configuration's whole runs: -35.5 ps in `full_first_pass` (repair stages left out), +1.9 ps in `full_second_pass` and **+5.7 ps** in `full_fix_rounds` (`runs/echo_validator_full/second_pass.rst`). Closed for the full configuration; `echo_validator` has not been rebuilt with it |
+| the routed repair stages took 46 and 47 minutes for 292 and 34 changed cells | medium | the timing stage no longer removes buffers, both stages skip routing when nothing is to be routed, keep the wires of cells that only change flavour, take the clock nets' non-default rule off before they route, which was the source of most of their violations, and run each detailed-route attempt in a session of its own. Hold, slew and the scan inputs are repaired before detailed routing, so that the routed stages get tens of cells, not hundreds. Routing the neighbours' nets again was tried and left off (it raised the first pass's violations from 895 to 4,641 on release 1.0's database). Each incremental pass still runs over the whole die, in about 4.5 minutes on the full configuration | `runs/echo_validator_full/second_pass.rst`, the full configuration's second pass: `5_3_eco_timing` 1,143 s for 87 hold buffers (197, 14, 6, 0 violations after one DRT-1231 retry) and `5_4_eco_fix` 540 s for one (0 after the first pass; 1,596 s in three rounds, two routed, with the hold delay cells of `full_fix_rounds`), against 2,831 s (895, 450, 446, 20, 0) and 2,741 s (559, 285, 261, 14, 0) in release 1.0 (`runs/release.rst`), on 30% more cells. Closed |
+| hand-off views not committed, so `rebuilt` had nothing to judge | medium | release 1.0's abstract, Liberty at SS and FF and the SDC of each mode are in `views/echo_validator/` and named under `[[rebuilt]]` (`signoff --only rebuilt` passed 5 of 5 on the release build); the full configuration's views are in `views/echo_validator_full/`, from the final database of its whole run `full_fix_rounds` | `signoff --only rebuilt` on release 1.0's build; `rebuilt` 5 of 5 in the full configuration's whole runs `full_first_pass`, `full_second_pass` and `full_fix_rounds`, each against the views committed from its own database. Closed |
 | the release run's lock check was not applicable in its clone | low | whole runs are made in a clone beside the locked limits, so one run judges the lock too | the full configuration's whole run `full_first_pass`: lock 2 of 2 in the same run |
 | `.ci/run` ended with a fixed line "ci: 8 passed, 0 failed" | low | the line is gone; `.ci/run` prints only what the checks print | the CI rehearsal below |
 
@@ -139,20 +143,23 @@ A review of release 1.0 from this README, `runs/`, the Makefile, `.ci/run`, the 
 - the stream and record pins lie on the west and east edges under a full M1 to M7 obstruction, so eight instances cannot abut. The integration notes propose a 172.80 um pitch with a 4.32 um channel, which has not been routed.
 - the SRAM has only typical timing and power views, so every figure that rests on it is an estimate.
 
-`echo_validator_full`: closed are the sizing with its recorded counts, the configuration (settings, design description, locked limits, sign-off configuration, bench cases, build folder and records), the RTL freeze with its reviewed changes and proofs, the outline in the specification and the floorplan, the placed floorplan with its region densities, the bench, coverage and mutant draws (`runs/bench_full.rst`: 12 runs pass, 100% of lines and branches, mutants 30 of 30 and 20 of 20 by default, three survivors over seeds 2 to 4 argued unreachable), CI through scan stitching with `signoff run --early`, and the first whole pass to a final database, GDS, views and a whole `signoff` run (`full_first_pass`, SIGNOFF OPEN), with its pending list, record rows, routed picture and committed views. Open:
-- the routed repair stages. At the 10 ps margin the timing stage's detailed route stalled at 3,201 violations, so the whole run was made without them (`ROUTED_REPAIR=0`), and its slack and electrical items are pending. A new start with the 5 ps margin ended with 2,148 violations that the router no longer worked on. Both starts met DRT-1231 on untouched SE pins. The second pass, with hold, slew and the scan inputs repaired before detailed routing, is routed clean (`5_2_detail_route`); its repair stages on the routed database had started but not ended when this was written, and they and the whole run are open.
-- the locked limits of this configuration do not yet carry the frozen outline's area as a goal; the outline is in this README and the specification.
+`echo_validator_full`: closed are the sizing with its recorded counts, the configuration (settings, design description, locked limits, sign-off configuration, bench cases, build folder and records), the RTL freeze with its reviewed changes and proofs, the outline in the specification and the floorplan, the placed floorplan with its region densities, the bench, coverage and mutant draws (`runs/bench_full.rst`: 12 runs pass, 100% of lines and branches, mutants 30 of 30 and 20 of 20 by default, three survivors over seeds 2 to 4 argued unreachable), CI through scan stitching with `signoff run --early`, the first whole pass (`full_first_pass`, SIGNOFF OPEN, its repair stages left out), and the second pass with the routed repair stages to a final database, GDS and views, whose whole run `full_fix_rounds` ends SIGNOFF PASS in record mode with nothing pending, hold +5.7 ps at FF, its record rows, routed picture and committed views. Open:
+- the locked limits of this configuration do not yet carry the frozen outline's area as a goal; the outline is in this README and the specification. The release of this configuration, with `SIGNOFF_MODE=--release`, waits for it.
+- DRC has run on part of the die's windows only (below).
+- the integration notes (*Echo validator integration*) describe release 1.0. The full configuration's figures are printed by `make integration-figures CONFIG=echo_validator_full` from its final database, and the notes follow it at its release.
 
 Known weaknesses of the full configuration:
-- before repair at placement the selector's group stage misses by 129.9 ps over 22 levels. It does not grow with `PEAKS`, and repair at placement closes it, but no RTL change splits it across the spare latency cycle (13 of the 14 allowed are used).
+- before repair at placement the selector's group stage misses by 129.9 ps over 22 levels. It does not grow with `PEAKS`, and repair at placement closes it, but no RTL change splits it across the spare latency cycle (13 of the 14 allowed are used). After routing it is still the worst setup path, +9.2 ps at SS.
 - the bank select copies are still cloned once more by the flow for 16 of the 40, because the mapped multiplexers give each copy 21 to 35 loads.
-- detailed routing is slower than release 1.0's and its last violations sit in one congested spot of the west region, north of the stream pins, against the peak buffer entries' clock nets with the double-spacing rule (`runs/echo_validator_full/first_pass.rst`, `second_pass.rst`); the first pass cleared it at its 19th pass, the second at its 35th, after 1 h 40 min on one marker.
-- the incremental detailed route on the routed database stops on DRT-1231 on an untouched scan flop's SE pin (`u_peak_buffer.entry[63].value[19]` in the first pass), whatever the repair changed. In the router's source the error is raised when none of a pin's access points lies in the routing window being worked on, so a pin on a window's edge is the likely case; this was read, not proven. The retry removes that cell's signal nets' wires and starts a new session, which costs about 20 minutes each time.
-- the reading of the three corners' libraries is repeated in seven scripts (`duplicates` lists them), and the count of router markers in two; folding them into `flow/load.tcl` would rerun every stage, so it waits for the next change there.
+- detailed routing takes 14,042 s, 79% of the stages' 4 h 58 min, and its last violations sit in one congested spot of the west region, north of the stream pins, against the peak buffer entries' clock nets with the double-spacing rule (`runs/echo_validator_full/first_pass.rst`, `second_pass.rst`); the first pass cleared it at its 19th pass, the second at its 35th, after 1 h 40 min on one marker.
+- the incremental detailed route on the routed database can stop on DRT-1231 on a scan flop's SE pin: in the first pass on a pin that the repair did not touch, whatever it changed, and in the second pass on a pin of a scan enable net that the repair had rerouted (`runs/echo_validator_full/second_pass.rst`). In the router's source the error is raised when none of a pin's access points lies in the routing window being worked on, so a pin on a window's edge is the likely case; this was read, not proven. The retry removes that cell's signal nets' wires and starts a new session, which cost about 2 to 20 minutes each time.
+- the routed repair stages still pass over the whole die on each incremental detailed route, about 4.5 minutes a pass. Routing the changed cells' neighbours again as well was tried on release 1.0's database and raised the first pass's violations from 895 to 4,641, so it is left off. The fix stage's rounds each cost such a route.
+- the timing stage's closing slack report (`eco_timing_slack.rpt`) is read in the session that ran the repair, after the route has run in a session of its own, so it is not a figure of the routed database (it read -46.4 ps of hold at SS in the second pass); the fix stage's extraction is the figure.
+- the comment in `flow/routed_repair.mk` still says that the fix stage repairs on the extraction under half the margin; that margin is now `flow/fix_repair.mk`'s. The file is an input of both repair stages, so the comment is corrected with their next change.
 - a clock net that a repair stage routes again is routed at the default spacing, since the stages take the clock nets' non-default rule off before they route; the kept clock wires keep their double spacing.
-- the committed views of the full configuration come from the database without the routed repair, so they carry its hold misses and are not for integration.
-- the DRC deck has run on 100 of the 221 windows of the full configuration's GDS (three draws), and never on the other 121.
-- the routed repair stages still pass over the whole die on each incremental detailed route. Routing the changed cells' neighbours again as well was tried on release 1.0's database and raised the first pass's violations from 895 to 4,641, so it is left off.
+- the reading of the three corners' libraries is repeated in seven scripts (`duplicates` lists them), and the count of router markers in two; folding them into `flow/load.tcl` would rerun every stage, so it waits for the next change there.
+- a hold delay cell goes in only where the endpoint has at least 60 ps of setup slack, and a larger cell than HB1 only while the endpoint keeps 20 ps; the small load that the cell puts on the endpoint's driver is judged only by the stage's closing timing, the Vt stage and sign-off.
+- the DRC deck has run on 149 of the 221 windows of the final GDS of `full_fix_rounds` (the run's own draw and `--seed 2` to `--seed 7`, all passing; `runs/echo_validator_full/second_pass.rst`), and never on the other 72.
 
 ## Tools
 
@@ -179,7 +186,7 @@ Every target takes `CONFIG=echo_validator_full` for the full configuration. Whol
 
 ## Hand-off views
 
-`make views` builds the hand-off views from the final database (`build/flow/6_final.odb`, or `build/echo_validator_full/flow/6_final.odb`), each in an OpenROAD session of its own, and then checks them against the RTL's ports with `scripts/check_views.sh`. The GDS is written to `build/flow/6_final.gds` and every other view to `build/flow/views/`. A view is rebuilt when the final database, the constraints or the script that writes it changes. Release 1.0's abstract, Liberty models and SDC files are committed in `views/echo_validator/` (generated, see `views/README.rst`) and named under `[[rebuilt]]` in `signoff/echo_validator.toml`, so every whole run of that configuration compares them with the views that it has just built. The full configuration's views of its first whole pass are committed in `views/echo_validator_full/` and named in `signoff/echo_validator_full.toml` the same way; they come from the database without the routed repair. The netlist, GDS and SPEF are built and not committed. The table below describes release 1.0's views. The figures of the integration notes (*Echo validator integration*) are printed by `make integration-figures` into `build/flow/reports/integration_figures.txt`.
+`make views` builds the hand-off views from the final database (`build/flow/6_final.odb`, or `build/echo_validator_full/flow/6_final.odb`), each in an OpenROAD session of its own, and then checks them against the RTL's ports with `scripts/check_views.sh`. The GDS is written to `build/flow/6_final.gds` and every other view to `build/flow/views/`. A view is rebuilt when the final database, the constraints or the script that writes it changes. Release 1.0's abstract, Liberty models and SDC files are committed in `views/echo_validator/` (generated, see `views/README.rst`) and named under `[[rebuilt]]` in `signoff/echo_validator.toml`, so every whole run of that configuration compares them with the views that it has just built. The full configuration's views are committed in `views/echo_validator_full/` and named in `signoff/echo_validator_full.toml` the same way; they come from the final database of its whole run `full_fix_rounds`. The netlist, GDS and SPEF are built and not committed. The table below describes release 1.0's views. The figures of the integration notes (*Echo validator integration*) are printed by `make integration-figures` into `build/flow/reports/integration_figures.txt`.
 
 | View | File | Contents |
 |---|---|---|
