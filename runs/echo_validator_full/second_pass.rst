@@ -257,4 +257,4 @@ No endpoint is under 5 ps of hold at any corner; 237 are under 10 ps at FF. The 
 
 Against ``full_second_pass``, the same routed database up to ``5_3_eco_timing``: hold at FF from +1.9 to +5.7 ps, setup at SS unchanged at +9.2 ps, 34 more cells, the fix stage 1,596 s instead of 540 s.
 
-Six more draws of the DRC deck on the same GDS (``signoff run --only drc --seed N`` for N = 2 to 7, each with its own output folder) passed, 3 of 3 items each. With the run's own draw the deck has run on 149 of the die's 221 windows (``scripts/drc_windows.py --die 167.778,129.06`` on the seven output folders), and never on the other 72.
+Twelve more draws of the DRC deck on the same GDS (``signoff run --only drc --seed N`` for N = 2 to 13, each with its own output folder, three at a time with four jobs each) passed, 3 of 3 items each. With the run's own draw the deck has run on 170 of the die's 221 windows (``scripts/drc_windows.py --die 167.778,129.06`` on the thirteen output folders: 149 after seven draws, 163 after ten), and never on the other 51.

@@ -159,7 +159,7 @@ Known weaknesses of the full configuration:
 - a clock net that a repair stage routes again is routed at the default spacing, since the stages take the clock nets' non-default rule off before they route; the kept clock wires keep their double spacing.
 - the reading of the three corners' libraries is repeated in seven scripts (`duplicates` lists them), and the count of router markers in two; folding them into `flow/load.tcl` would rerun every stage, so it waits for the next change there.
 - a hold delay cell goes in only where the endpoint has at least 60 ps of setup slack, and a larger cell than HB1 only while the endpoint keeps 20 ps; the small load that the cell puts on the endpoint's driver is judged only by the stage's closing timing, the Vt stage and sign-off.
-- the DRC deck has run on 149 of the 221 windows of the final GDS of `full_fix_rounds` (the run's own draw and `--seed 2` to `--seed 7`, all passing; `runs/echo_validator_full/second_pass.rst`), and never on the other 72.
+- the DRC deck has run on 170 of the 221 windows of the final GDS of `full_fix_rounds` (the run's own draw and `--seed 2` to `--seed 13`, all passing; `runs/echo_validator_full/second_pass.rst`), and never on the other 51.
 
 ## Tools
 
