@@ -56,7 +56,7 @@ From ``build/flow/logs/times.txt`` of the clone (GNU time, peak resident memory)
      - 640
      -
 
-The stages take 10,732 s (2 h 59 min) and the chain with views and the sign-off run about 3 h 15 min, plus about ten minutes of own checks. This is inside the five hours aimed at, so a release run fits one working session when it is started early. The two repair stages on the routed database take 46 and 47 minutes, although they change only 292 and 34 cells: each incremental detailed route passes over the whole die four or five times (895, 450, 446, 20, 0 violations in ``5_3_eco_timing``; 559, 285, 261, 14, 0 in ``5_4_eco_fix``), and each pass takes 10 to 15 minutes. Restricting those passes to the changed nets' area was not tried.
+The stages take 10,732 s (2 h 59 min) and the chain with views and the sign-off run about 3 h 15 min, plus about ten minutes of own checks. This is inside the five hours aimed at, so a release run fits one working day when it is started early. The two repair stages on the routed database take 46 and 47 minutes, although they change only 292 and 34 cells: each incremental detailed route passes over the whole die four or five times (895, 450, 446, 20, 0 violations in ``5_3_eco_timing``; 559, 285, 261, 14, 0 in ``5_4_eco_fix``), and each pass takes 10 to 15 minutes. Restricting those passes to the changed nets' area was not tried.
 
 Timing through the chain
 ------------------------

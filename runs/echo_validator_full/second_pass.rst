@@ -42,7 +42,7 @@ Repair stages on the routed database
 
 against -16.9 ps of setup at SS and -25.3 ps of hold at FF (TNS -330.9 ps) in the first pass. Its repair found one setup endpoint and 74 hold endpoints under the 5 ps margin (499 in the first pass). It swapped one gate's threshold-voltage flavour for setup and put in 87 hold buffers (HB4), with 173 nets to route again (542 cells and 1,083 nets in the first pass's 5 ps repair); the repair could not bring every endpoint to the margin (RSZ-0064) and ended at +2.5 ps at FF on its estimates. The change list is the build's ``reports/eco_timing_changes.txt``.
 
-The stage was started on the same saved ``5_2_detail_route.odb`` again in the next working session (``make final CONFIG=echo_validator_full``, commit 9290eb8, whose stage inputs are those of f0dcfcf), and ran from the extraction to the end. It took the clock rule off 257 nets and routed the 173 nets globally (no overflow). Its detailed route (``logs/5_3_eco_timing_route_N.log``)::
+The stage was started on the same saved ``5_2_detail_route.odb`` again later (``make final CONFIG=echo_validator_full``, commit 9290eb8, whose stage inputs are those of f0dcfcf), and ran from the extraction to the end. It took the clock rule off 257 nets and routed the 173 nets globally (no overflow). Its detailed route (``logs/5_3_eco_timing_route_N.log``)::
 
     1st attempt  pin access                  00:01:37
                  0th pass   24 at 30%        stopped on DRT-1231 at 40%, 1 min 46 s in

@@ -115,7 +115,7 @@ The RTL was frozen at commit b89e8ab with the outline 168.48 x 129.60 um (21,835
 Release 1.0 is commit 1a8c1b5.
 
 - Outline 168.48 x 129.60 um as frozen, `PEAKS` = 13, eight `fakeram_256x64` SRAMs.
-- Signed off by run `release_1a8c1b5`: `make signoff SIGNOFF_MODE=--release` in a clean clone, SIGNOFF PASS, 28 checks. The database was built in that clone by `make signoff` over two working sessions, and no stage was redone between the clone's commits (`runs/release.rst`).
+- Signed off by run `release_1a8c1b5`: `make signoff SIGNOFF_MODE=--release` in a clean clone, SIGNOFF PASS, 28 checks. The database was built in that clone by `make signoff` in two parts, and no stage was redone between the clone's commits (`runs/release.rst`).
 - Two further draws, `--seed 3` and `--seed 4`, on the released database passed as well. Together the three draws ran the DRC deck on 99 of the die's 221 windows with no violation.
 - Hand-off views are built by `make views` from the released database. The abstract, the Liberty models and the SDC of each mode were committed afterwards in `views/echo_validator/` and are named under `[[rebuilt]]`; the netlist, GDS and SPEF are built and not committed. The integration notes (*Echo validator integration*) are written from the same database.
 - Changes since the frozen RTL's database: the issue select of commit ba7fd37, wire values fitted per layer to extraction, a setup margin of 15 ps before routing, and a clock tree with the port registers' root moved along its delay chain and leaf-buffer copies beside far sinks.
