@@ -9,6 +9,11 @@ export PLATFORM = asap7
 export PEAKS ?= 13
 export VERILOG_DEFINES = -DECHO_VALIDATOR_PEAKS=$(PEAKS)
 
+# threads of every openroad stage, pinned so that a stage repeats exactly: 7 for
+# echo_validator, so that its flow and the full configuration's (8, set in its own
+# settings file) run side by side on 15 cores
+THREADS ?= 7
+
 # synthesis
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc

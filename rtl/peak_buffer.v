@@ -45,6 +45,7 @@ module peak_buffer #(
     localparam INTAKE_DISCARD = 2'd0;
     localparam INTAKE_WAIT = 2'd1;
     localparam INTAKE_SET = 2'd2;
+    localparam INTAKE_STALE = 2'd3;
 
     // port registers
     reg port_valid;
@@ -102,7 +103,12 @@ module peak_buffer #(
     reg [5:0] slot;
     reg write_pointer;
 
+    // A discarded set (INTAKE_STALE) is counted beat by beat as any other set, so
+    // its framing errors and a missing tlast are flagged alike; its beats are not
+    // written, issue nothing and send no end-of-set marker.
     wire beat_set = port_taken & (intake_state == INTAKE_SET);
+    wire beat_stale = port_taken & (intake_state == INTAKE_STALE);
+    wire beat_counted = beat_set | beat_stale;
     wire slot_last = slot == SLOTS - 1;
     wire channel_last = channel == 2'd3;
     wire set_end = slot_last & channel_last & port_last;
@@ -110,6 +116,7 @@ module peak_buffer #(
     wire early_last = port_last & ~(slot_last & channel_last);
     wire missing_last = slot_last & channel_last & ~port_last;
     wire framing = beat_set & (early_last | missing_last);
+    wire stale_framing = beat_stale & (early_last | missing_last);
     wire complete = beat_set & channel_done;
 
     // discard flag on leaving reset and on a missing tlast
@@ -122,8 +129,8 @@ module peak_buffer #(
             started <= 1'b1;
     end
 
-    assign status_framing = framing;
-    assign status_discard = ~started | (beat_set & missing_last);
+    assign status_framing = framing | stale_framing;
+    assign status_discard = ~started | (beat_counted & missing_last);
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -143,13 +150,14 @@ module peak_buffer #(
                     channel <= 2'd0;
                     slot <= 6'd0;
                     if (set_discarded)
-                        intake_state <= INTAKE_DISCARD;
+                        intake_state <= INTAKE_STALE;
                     else if (match & match_found) begin
                         intake_state <= INTAKE_SET;
                         set_tag <= ~equal[0];
                     end
                 end
                 default: begin
+                    // INTAKE_SET and INTAKE_STALE
                     if (port_taken) begin
                         if (early_last | set_end)
                             intake_state <= INTAKE_WAIT;
@@ -175,7 +183,7 @@ module peak_buffer #(
     // next set is only taken after it has been matched.
     wire end_pin = peak_tvalid & peak_tready & peak_tlast;
     wire ending = port_taken & port_last;
-    wire ready_state = (intake_state == INTAKE_SET) | (intake_state == INTAKE_DISCARD) | decide;
+    wire ready_state = (intake_state != INTAKE_WAIT) | decide;
 
     always @(posedge clk) begin
         if (!reset_n)

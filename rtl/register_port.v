@@ -43,14 +43,24 @@ module register_port #(
     wire ack_synced;
 
     always @(posedge cfg_clk) begin
-        if (!cfg_reset_n) begin
+        if (!cfg_reset_n)
             request <= 1'b0;
-            write <= 1'b0;
-            address <= 8'd0;
-            write_data <= 32'd0;
-        end
-        else begin
+        else
             request <= reg_req;
+    end
+
+    // The qualified data (write, address, write data) have no reset and are loaded
+    // only while the request level has been low for a whole cfg_clk cycle, so they
+    // hold from the level's rise until two cfg_clk edges after its fall, whether
+    // the handshake or cfg_rst_n lowers it. The clk side's synchronized request
+    // falls within three clk edges of that fall, so the clk side never performs
+    // from data that are changing (specification, Register port and crossings).
+    reg request_level_seen;
+    wire capture = ~request_level & ~request_level_seen;
+
+    always @(posedge cfg_clk) begin
+        request_level_seen <= request_level;
+        if (capture) begin
             write <= reg_write;
             address <= reg_addr;
             write_data <= reg_wdata;
@@ -101,50 +111,57 @@ module register_port #(
         .data_out(request_synced)
     );
 
+    // The performing decision is formed from registers only. access_live is the
+    // one register of the access logic that reads the asynchronously asserted
+    // reset_n; it falls at the first clk edge at which reset_n is low and rises
+    // at the first edge after reset_n has risen. Every load of one access
+    // (acknowledge level, read data, write strobe, write copies) therefore sees
+    // the same decision, and an access performed at the edge at which the reset
+    // is first seen reads the registers as they stood before it.
+    reg access_live;
     reg write_strobe;
-    wire perform = reset_n & request_synced & ~ack_level;
+    wire perform = access_live & request_synced & ~ack_level;
     wire [31:0] read_value;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            access_live <= 1'b0;
+        else
+            access_live <= 1'b1;
+    end
 
     // acknowledge level and read data hold across rst_n
     always @(posedge clk) begin
         if (perform)
             ack_level <= 1'b1;
-        else if (reset_n & ~request_synced)
+        else if (access_live & ~request_synced)
             ack_level <= 1'b0;
 
         if (perform & ~write)
             read_hold <= read_value;
     end
 
-    // Writes land one edge after the access is taken, from copies on this side,
-    // because cfg_rst_n may clear the request registers in between.
+    // Writes land one edge after the access is taken, from copies on this side.
+    // The strobe and the copies have no reset: perform is low from the first edge
+    // at which reset_n is seen low, and the programmed registers take their reset
+    // values at every edge while reset_n is low.
     reg [7:0] write_address;
     reg [31:0] write_value;
     wire write_copy_clk;
 
-    always @(posedge clk) begin
-        if (!reset_n)
-            write_strobe <= 1'b0;
-        else
-            write_strobe <= perform & write;
-    end
+    always @(posedge clk)
+        write_strobe <= perform & write;
 
     clock_gate u_write_copy_gate (
         .clk(clk),
-        .enable((perform & write) | ~reset_n),
+        .enable(perform & write),
         .scan_en(scan_en),
         .gated_clk(write_copy_clk)
     );
 
     always @(posedge write_copy_clk) begin
-        if (!reset_n) begin
-            write_address <= 8'd0;
-            write_value <= 32'd0;
-        end
-        else begin
-            write_address <= address;
-            write_value <= write_data;
-        end
+        write_address <= address;
+        write_value <= write_data;
     end
 
     // programmed registers
@@ -288,19 +305,27 @@ module register_port #(
     wire [SET_BITS-1:0] reset_set = {64'd0, {4{16'h8000}}, 4'd3, 4'd4, 15'h3fff, 15'h4000, 15'h3fff, 15'h4000};
     reg [SET_BITS-1:0] active_0;
     reg [SET_BITS-1:0] active_1;
-    reg last_loaded;
 
-    wire [SET_BITS-1:0] held = last_loaded ? active_1 : active_0;
+    // The held set: a copy of the programmed registers taken by the write that
+    // sets CONTROL.hold. While hold is 1 a starting buffer takes this copy, so
+    // every point uses either the values from before hold was set or those
+    // programmed before it is cleared. The copy needs no reset, since it is read
+    // only while hold is 1 and hold is 0 after reset.
+    reg [SET_BITS-1:0] held;
+    wire held_clk;
+    wire hold_set = write_strobe & (write_address == ADDRESS_CONTROL) & write_value[0] & ~control_hold;
+
+    clock_gate u_held_gate (
+        .clk(clk),
+        .enable(hold_set),
+        .scan_en(scan_en),
+        .gated_clk(held_clk)
+    );
+
+    always @(posedge held_clk)
+        held <= programmed;
+
     wire [SET_BITS-1:0] set_source = control_hold ? held : programmed;
-
-    always @(posedge clk) begin
-        if (!reset_n)
-            last_loaded <= 1'b0;
-        else if (set_load[1])
-            last_loaded <= 1'b1;
-        else if (set_load[0])
-            last_loaded <= 1'b0;
-    end
 
     wire active_clk_0;
     wire active_clk_1;

@@ -76,7 +76,7 @@ reason = "the request and acknowledge levels of the register port handshake, eac
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_port.address", "u_register_port.write", "u_register_port.write_data"]
-reason = "the request registers are held from the request level's rise until the acknowledge is seen, and clk samples them only while the synchronized request is high and the acknowledge level is low"
+reason = "the request registers have no reset and are loaded only while the request level has been low for a whole cfg_clk cycle, so they hold from the level's rise until two cfg_clk edges (10 ns) after its fall, whether the handshake or cfg_rst_n lowers it; clk samples them only while the synchronized request is high, and that falls within three clk edges of the level's fall"
 
 [[crossing]]
 scheme = "qualified"
