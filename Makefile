@@ -300,6 +300,24 @@ bank-select-equiv:
 	! tests/bank_select_equiv.sh --bad-reset | tee build/bank_select_equiv/bad_reset.out
 	grep -q "counterexample trace" build/bank_select_equiv/bad_reset.out
 
+# register port resets on every path of the netlist. No register without a reset, and no
+# register loaded by the performing decision, reads reset_n, and no such load reads a cfg_clk
+# register that cfg_reset_n clears. The port before the mend must then fail, naming them.
+.PHONY: register-port-resets
+register-port-resets:
+	tests/register_port_resets.py
+	tests/register_port_resets_bad.sh
+
+# register port handshake. Write, address and write data equal their values at the last rise
+# of the request level at every clk edge that performs and while the clk side can still
+# perform. Unbounded proof by k-induction in steps of 0.5 ns (clk 2 steps, cfg_clk 10 steps at
+# a free phase) with the base case to 100 steps. The port before the mend must then fail.
+.PHONY: register-port-handshake
+register-port-handshake:
+	tests/register_port_handshake.sh
+	! tests/register_port_handshake.sh --before-mend | tee build/register_port_checks/handshake_before_mend.out
+	grep -q "failed assertion .*perform_stable" build/register_port_checks/handshake_before_mend.out
+
 # whole sign-off: the flow to GDS, the views, the own checks on the final database, then the
 # command itself
 .PHONY: own-checks signoff
@@ -327,7 +345,7 @@ signoff: own-checks route-bad-inputs views check-views-bad integration-figures
 .PHONY: ci-config
 ci-config: ci-function ci-place check-floorplan-bad-pin early
 
-ci: model-test cases fourstate issue-select-equiv bank-select-equiv
+ci: model-test cases fourstate issue-select-equiv bank-select-equiv register-port-resets register-port-handshake
 	$(MAKE) --no-print-directory ci-config CONFIG=echo_validator
 	$(MAKE) --no-print-directory ci-config CONFIG=echo_validator_full
 
