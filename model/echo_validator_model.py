@@ -273,7 +273,7 @@ class EchoValidator:
     def reset_compute(self):
         self.registers = dict(RESET_VALUES)
         self.status = 0
-        self.last_settings = Settings(self.registers)
+        self.held_settings = None
         self.buffers = [Buffer(), Buffer()]
         self.spec_state = "discard"
         self.spec_buffer = None
@@ -291,6 +291,8 @@ class EchoValidator:
         if address == STATUS:
             self.status &= ~data & 0x3F
         elif address in WRITE_MASKS:
+            if address == CONTROL and data & 1 and not self.registers[CONTROL] & 1:
+                self.held_settings = Settings(self.registers)
             self.registers[address] = data & WRITE_MASKS[address]
 
     def read(self, address):
@@ -317,10 +319,9 @@ class EchoValidator:
             buffer.state = "loading"
             buffer.number = user & 0xFF
             if self.registers[CONTROL] & 1:
-                buffer.settings = self.last_settings
+                buffer.settings = self.held_settings
             else:
                 buffer.settings = Settings(self.registers)
-            self.last_settings = buffer.settings
             self.spec_buffer = buffer
             self.spec_count = 0
             self.spec_state = "loading"
@@ -388,36 +389,38 @@ class EchoValidator:
                 self.peak_state = "idle"
             return
 
-        if self.peak_state == "dropping":
-            if last:
-                self.peak_state = "idle"
-            return
-
+        # a dropped set is framed like any other but stores nothing
         position = self.peak_count
         self.peak_count += 1
-        self.peak_words.append(word)
-        channel_beats = 2 * self.peaks
-        channel = position // channel_beats
         final = position == self.set_beats - 1
         error = (last and not final) or (final and not last)
 
-        if not error and position % channel_beats == channel_beats - 1:
-            words = self.peak_words[channel * channel_beats:(channel + 1) * channel_beats]
-            ups = [Peak.from_word(w) for w in words[:self.peaks]]
-            downs = [Peak.from_word(w) for w in words[self.peaks:]]
-            buffer = self.peak_buffer
-            for record in channel_records(channel, ups, downs, buffer.spectrum, buffer.settings):
-                self.records.append((tag, record))
+        if self.peak_state == "checking":
+            self.check_peak(word, position, error, tag)
+            if last or final:
+                self.peak_buffer.state = "free"
+                self.peak_buffer = None
 
         if last or final:
-            self.peak_buffer.state = "free"
-            self.peak_buffer = None
             self.peak_state = "idle"
         if error:
             self.status |= PEAK_FRAMING
             if not last:
                 self.status |= PEAK_DISCARD
                 self.peak_state = "discard"
+
+    def check_peak(self, word, position, error, tag):
+        self.peak_words.append(word)
+        channel_beats = 2 * self.peaks
+        channel = position // channel_beats
+        if error or position % channel_beats != channel_beats - 1:
+            return
+        words = self.peak_words[channel * channel_beats:(channel + 1) * channel_beats]
+        ups = [Peak.from_word(w) for w in words[:self.peaks]]
+        downs = [Peak.from_word(w) for w in words[self.peaks:]]
+        buffer = self.peak_buffer
+        for record in channel_records(channel, ups, downs, buffer.spectrum, buffer.settings):
+            self.records.append((tag, record))
 
     # queries for the caller
 

@@ -728,6 +728,140 @@ module echo_validator_tb;
     end
   end
 
+  // matching and peak_tready at the start of a set, seen from the pins
+  typedef enum int {STREAM_DISCARD, STREAM_START, STREAM_INSIDE} stream_state_t;
+  stream_state_t spec_stream;
+  stream_state_t peak_stream;
+  int spec_position;
+  int spec_number;
+  int peak_position;
+  int loaded_number [$];
+  int loaded_from [$];
+  bit set_waiting;
+  int set_number;
+  int set_first;
+  int set_matched;
+  int set_starts;
+  int set_starts_at_once;
+
+  initial begin
+    spec_stream = STREAM_DISCARD;
+    peak_stream = STREAM_DISCARD;
+    spec_position = 0;
+    spec_number = 0;
+    peak_position = 0;
+    set_waiting = 1'b0;
+    set_number = 0;
+    set_first = 0;
+    set_matched = -1;
+    set_starts = 0;
+    set_starts_at_once = 0;
+  end
+
+  // one cycle's comparison of a waiting set
+  function automatic void compare_set(input int edge_number);
+    logic [7:0] difference;
+    int taken;
+    bit newer;
+    taken = -1;
+    newer = 1'b0;
+    for (int i = 0; i < loaded_number.size(); i++) begin
+      difference = 8'(set_number - loaded_number[i]);
+      if (loaded_from[i] <= edge_number) begin
+        if (difference == 8'd0 && taken < 0) taken = i;
+        else if (difference[7]) newer = 1'b1;
+      end
+    end
+    for (int i = loaded_number.size() - 1; i >= 0; i--) begin
+      difference = 8'(set_number - loaded_number[i]);
+      if (loaded_from[i] <= edge_number && (i == taken || (difference != 8'd0 && !difference[7]))) begin
+        loaded_number.delete(i);
+        loaded_from.delete(i);
+      end
+    end
+    if (taken >= 0 || newer) begin
+      set_matched = edge_number;
+      set_starts++;
+      if (edge_number == set_first + 1) set_starts_at_once++;
+      if (trace) $display("set %0d matched in clk cycle %0d", set_number, edge_number);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    int edge_number;
+    edge_number = cycle;
+
+    if (rst_n !== 1'b1) begin
+      spec_stream = STREAM_DISCARD;
+      peak_stream = STREAM_DISCARD;
+      loaded_number.delete();
+      loaded_from.delete();
+      set_waiting = 1'b0;
+    end else begin
+      // points, loaded from the second cycle after their last beat
+      if (spec_tvalid === 1'b1 && spec_tready === 1'b1) begin
+        if (spec_stream == STREAM_START) begin
+          spec_number = int'(spec_tuser);
+          spec_position = 0;
+        end
+        if (spec_stream == STREAM_DISCARD) begin
+          if (spec_tlast) spec_stream = STREAM_START;
+        end else if (spec_tlast) begin
+          if (spec_position == 1023) begin
+            loaded_number.push_back(spec_number);
+            loaded_from.push_back(edge_number + 2);
+          end
+          spec_stream = STREAM_START;
+        end else if (spec_position == 1023) begin
+          spec_stream = STREAM_DISCARD;
+        end else begin
+          spec_position++;
+          spec_stream = STREAM_INSIDE;
+        end
+      end
+
+      // a set's first beat waits until it is matched
+      if (peak_stream == STREAM_START) begin
+        if (set_waiting && set_matched >= 0) begin
+          if (peak_tready !== 1'b1)
+            fail($sformatf("peak_tready low after set %0d was matched in clk cycle %0d (first beat valid in cycle %0d)",
+                           set_number, set_matched, set_first));
+        end else if (set_waiting) begin
+          if (peak_tready !== 1'b0)
+            fail($sformatf("peak_tready high before set %0d was matched (first beat valid in cycle %0d)",
+                           set_number, set_first));
+          compare_set(edge_number);
+        end else if (peak_tvalid === 1'b1) begin
+          if (peak_tready !== 1'b0) fail("peak_tready high at the start of a set");
+          set_waiting = 1'b1;
+          set_number = int'(peak_tuser);
+          set_first = edge_number;
+          set_matched = -1;
+        end
+      end
+
+      // peak set framing
+      if (peak_tvalid === 1'b1 && peak_tready === 1'b1) begin
+        if (peak_stream == STREAM_DISCARD) begin
+          if (peak_tlast) peak_stream = STREAM_START;
+        end else begin
+          if (peak_stream == STREAM_START) begin
+            peak_position = 0;
+            set_waiting = 1'b0;
+          end
+          if (peak_tlast) begin
+            peak_stream = STREAM_START;
+          end else if (peak_position == 8 * PEAKS - 1) begin
+            peak_stream = STREAM_DISCARD;
+          end else begin
+            peak_position++;
+            peak_stream = STREAM_INSIDE;
+          end
+        end
+      end
+    end
+  end
+
   // register port: requester and checks
   typedef enum int {REG_FETCH, REG_REQUEST, REG_DROP, REG_IDLE} reg_state_t;
   reg_state_t reg_state;
@@ -905,7 +1039,8 @@ module echo_validator_tb;
     if (latency_max > 14) fail($sformatf("record latency %0d cycles", latency_max));
     if (latency_max >= 0 && latency_max != latency_min)
       fail($sformatf("record latency from %0d to %0d cycles", latency_min, latency_max));
-    $display("%0d records checked in %0d cycles", record_head - 1, cycle);
+    $display("%0d records and %0d set starts (%0d matched at once) checked in %0d cycles", record_head - 1,
+             set_starts, set_starts_at_once, cycle);
     $display("BENCH PASS");
     $finish;
   end

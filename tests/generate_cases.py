@@ -627,6 +627,7 @@ def case_peak_framing(peaks):
     tag, marks42, _ = case.peak_set(42, case.random_set(), before={0: [(OP_SYNC, last42, 20)]})
     case.reg_sync(marks42[case.last_beat], 60)
     case.read(m.STATUS)
+    stale_framing(case, 43)
     return case
 
 
@@ -758,7 +759,8 @@ def case_active_sets(peaks):
     sets = [case.random_set() for _ in numbers]
 
     def issue(index):
-        case.peak_set(numbers[index], sets[index], before={0: [(OP_SYNC, points[index][1], 500)]})
+        return case.peak_set(numbers[index], sets[index],
+                             before={0: [(OP_SYNC, points[index][1], 500)]})
 
     case.feed_spectrum(points[0][2])
     case.reg_sync(points[0][0], 100)
@@ -779,7 +781,8 @@ def case_active_sets(peaks):
     issue(2)
     case.feed_spectrum(points[4][2])
     issue(3)
-    issue(4)
+    tag, marks84, _ = issue(4)
+    hold_copy(case, marks84[case.last_beat], 85)
     return case
 
 
@@ -1515,6 +1518,141 @@ def case_reset_handshake(peaks):
     case.read(m.STATUS)
     case.read(m.CHANNEL0 + 1)
     return case
+
+
+def channel_values(gain, offsets):
+    return {m.CHANNEL0 + c: gain | (offset & 0xFFFF) << 16 for c, offset in enumerate(offsets)}
+
+
+def paired_set(case):
+    """A set in which every up peak has a down peak of equal power and pairs with it."""
+    rng = case.rng
+    channels = []
+    for channel in range(4):
+        powers = rng.sample(range(1, 65536), case.peaks)
+        ups = [Peak(rng.randrange(-6000, 6000), power) for power in powers]
+        downs = [Peak(rng.randrange(-6000, 6000), power) for power in powers]
+        rng.shuffle(downs)
+        channels.append((ups, downs))
+    return case.set_from_channels(channels)
+
+
+def check_paired(case, tag):
+    fields = [m.unpack_record(record) for own, record in case.model.records if own == tag]
+    assert len(fields) == 4 * case.peaks and not any(f["unpaired"] for f in fields)
+
+
+def hold_copy(case, start, number):
+    """CONTROL.hold copies the programmed registers at the write that sets it.
+
+    Uses points number to number + 4, once the register program has reached mark start.
+    """
+    first_values = channel_values(0x4000, (10, 20, 30, 40))
+    second_values = channel_values(0x8000, (100, 200, 300, 400))
+    third_values = channel_values(0xC000, (1000, 2000, 3000, 4000))
+    fourth_values = channel_values(0x2000, (-7, 5, -3, 1))
+    numbers = [(number + k) & 0xFF for k in range(5)]
+
+    # first values, no hold, with the windows and shifts back at reset
+    case.reg_sync(start, 100)
+    case.configure({address: m.RESET_VALUES[address]
+                    for address in (m.RANGE_WINDOW, m.DOPPLER_WINDOW, m.SHIFTS)})
+    done = case.configure(first_values)
+    case.spec_sync(done, 10)
+    first, last1, _ = case.spec_point(numbers[0])
+    tag, marks1, _ = case.peak_set(numbers[0], paired_set(case), before={0: [(OP_SYNC, last1, 20)]})
+
+    # second values under hold, then hold again for the third
+    # No point starts while hold is first set. The second point must take the copy made when
+    # hold is set again, not the first point's set.
+    case.reg_sync(marks1[case.last_beat], 50)
+    case.write(m.CONTROL, 1)
+    case.configure(second_values)
+    case.write(m.CONTROL, 0)
+    case.write(m.CONTROL, 1)
+    done = case.configure(third_values)
+    for channel in range(4):
+        case.read(m.CHANNEL0 + channel)
+    case.spec_sync(done, 200)
+    first2, last2, _ = case.spec_point(numbers[1])
+    case.reg_sync(first2, 20)
+    case.read(m.CONTROL)
+    case.write(m.CONTROL, 0)
+    tag2, marks2, _ = case.peak_set(numbers[1], paired_set(case), before={0: [(OP_SYNC, last2, 20)]})
+    check_paired(case, tag2)
+
+    # a second write of 1 under hold
+    # The third point must still use the third values, and the fourth, started after hold is
+    # cleared, the fourth.
+    case.reg_sync(marks2[case.last_beat], 50)
+    case.write(m.CONTROL, 1)
+    case.configure(fourth_values)
+    case.write(m.CONTROL, 1)
+    done = case.reg_mark()
+    case.spec_sync(done, 20)
+    first3, last3, _ = case.spec_point(numbers[2])
+    case.reg_sync(first3, 20)
+    case.write(m.CONTROL, 0)
+    done = case.reg_mark()
+    case.spec_sync(done, 20)
+    first4, last4, _ = case.spec_point(numbers[3])
+    case.peak_set(numbers[2], paired_set(case), before={0: [(OP_SYNC, last4, 20)]})
+    tag4, marks4, _ = case.peak_set(numbers[3], paired_set(case), strict=False)
+
+    # hold set after rst_n
+    # The fifth point must use the second values, not the reset values.
+    case.reset_sync(marks4[case.last_beat], 100)
+    asserted, release, _ = case.reset_assert(CLK_RESET, 300)
+    case.reg_wait_release(release)
+    case.configure(second_values)
+    case.write(m.CONTROL, 1)
+    done = case.configure(third_values)
+    case.spec_sync(done, 20)
+    case.peak_sync(done, 20)
+    case.spec_flush()
+    case.peak_flush()
+    first5, last5, _ = case.spec_point(numbers[4])
+    case.reg_sync(first5, 20)
+    case.write(m.CONTROL, 0)
+    tag5, marks5, _ = case.peak_set(numbers[4], paired_set(case), before={0: [(OP_SYNC, last5, 20)]})
+    check_paired(case, tag5)
+    case.reg_sync(marks5[case.last_beat], 100)
+    case.read(m.STATUS)
+    case.read(m.CONTROL)
+
+
+def stale_framing(case, number):
+    """Sets older than the loaded point, with early, missing or correct peak_tlast.
+
+    Uses points number to number + 9, each after a stale set numbered one lower.
+    """
+    done = case.configure({m.CHANNEL0 + 1: 0xA000 | (25 << 16)})
+    peaks = case.peaks
+    last_beat = case.last_beat
+    early = [0, 1, peaks, 2 * peaks - 1, 5 * peaks, 8 * peaks - 2]
+    shapes = [(position, 0, m.PEAK_DROPPED | m.PEAK_FRAMING) for position in early]
+    shapes += [(None, extra, m.PEAK_DROPPED | m.PEAK_FRAMING | m.PEAK_DISCARD)
+               for extra in (1, 3, 8 * peaks + 2)]
+    shapes.append((-1, 0, m.PEAK_DROPPED))
+
+    # a stale set ahead of each point's own set
+    end = done
+    for index, (last_at, extra, status) in enumerate(shapes):
+        point = (number + index) & 0xFF
+        case.spec_sync(end, 50)
+        first, last, _ = case.spec_point(point)
+        case.reg_sync(last, 10)
+        case.write(m.STATUS, 0x3F)
+        cleared = case.reg_mark()
+        tag, marks, _ = case.peak_set((point - 1) & 0xFF, case.random_set(), last_at=last_at,
+                                      extra=extra, before={0: [(OP_SYNC, cleared, 10)]})
+        assert case.model.read(m.STATUS) == status and case.model.loaded_numbers() == [point]
+        case.reg_sync(marks[max(marks)], 40)
+        case.read(m.STATUS)
+        tag, marks, _ = case.peak_set(point, case.random_set(), strict=False)
+        end = marks[last_beat]
+        case.reg_sync(end, 60)
+        case.read(m.STATUS)
 
 
 CASES = [case_workload, case_matching, case_spec_framing, case_peak_framing, case_registers,

@@ -122,6 +122,94 @@ for peaks in (13, 20):
     assert block.read(m.STATUS) & m.PEAK_FRAMING
     assert block.free_buffers() == 2
 
+
+def channels(gain, offsets):
+    return {m.CHANNEL0 + c: gain | (offset & 0xFFFF) << 16 for c, offset in enumerate(offsets)}
+
+
+def program(block, values):
+    for address, data in values.items():
+        block.write(address, data)
+
+
+def load_point(block, number):
+    for beat in range(m.BEATS_PER_POINT):
+        block.spectrum_beat(0, number, beat == m.BEATS_PER_POINT - 1)
+    return next(b for b in block.buffers if b.state == "loaded" and b.number == number)
+
+
+def active(buffer):
+    return buffer.settings.gains, buffer.settings.offsets
+
+
+def send_set(block, number, last_at, extra, tag):
+    beats = 8 * block.peaks + extra
+    for position in range(beats):
+        last = position == last_at if last_at is not None else position == beats - 1
+        block.peak_beat(0, number if position == 0 else 0, last, tag)
+        if last:
+            return
+
+
+# the held copy
+old = channels(0x4000, (10, 20, 30, 40))
+new = channels(0x8000, (100, 200, 300, 400))
+newest = channels(0xC000, (1000, 2000, 3000, 4000))
+block = m.EchoValidator()
+block.spectrum_beat(0, 0, True)
+block.peak_beat(0, 0, True, None)
+program(block, old)
+assert active(load_point(block, 1)) == ([0x4000] * 4, [10, 20, 30, 40])
+block.write(m.CONTROL, 1)
+program(block, new)
+block.write(m.CONTROL, 0)
+block.write(m.CONTROL, 1)
+program(block, newest)
+assert block.read(m.CHANNEL0 + 3) == newest[m.CHANNEL0 + 3]
+assert active(load_point(block, 2)) == ([0x8000] * 4, [100, 200, 300, 400])
+block.write(m.CONTROL, 0)
+
+# a second write of 1 under hold takes no new copy
+block = m.EchoValidator()
+block.spectrum_beat(0, 0, True)
+block.write(m.CONTROL, 1)
+program(block, new)
+block.write(m.CONTROL, 1)
+program(block, newest)
+assert active(load_point(block, 3)) == ([0x8000] * 4, [0] * 4)
+block.write(m.CONTROL, 0)
+assert active(load_point(block, 4)) == ([0xC000] * 4, [1000, 2000, 3000, 4000])
+
+# hold set after rst_n
+block.reset_compute()
+block.spectrum_beat(0, 0, True)
+program(block, new)
+block.write(m.CONTROL, 1)
+program(block, newest)
+assert active(load_point(block, 5)) == ([0x8000] * 4, [100, 200, 300, 400])
+
+# a dropped set is framed beat by beat
+for peaks in (13, 20):
+    last = 8 * peaks - 1
+    early = [0, 1, peaks, 2 * peaks - 1, 5 * peaks, 8 * peaks - 2]
+    shapes = [(position, 0, 0x28) for position in early]
+    shapes += [(None, extra, 0x2C) for extra in (1, 3, 8 * peaks + 2)] + [(last, 0, 0x20)]
+    block = m.EchoValidator(peaks)
+    block.spectrum_beat(0, 0, True)
+    block.peak_beat(0, 0, True, None)
+    for index, (last_at, extra, status) in enumerate(shapes):
+        number = 10 + index
+        load_point(block, number)
+        block.write(m.STATUS, 0x3F)
+        send_set(block, number - 1, last_at, extra, None)
+        assert block.read(m.STATUS) == status, (peaks, last_at, extra)
+        assert block.loaded_numbers() == [number]
+        before = len(block.records)
+        send_set(block, number, last, 0, index)
+        assert len(block.records) == before + 4 * peaks
+        assert block.read(m.STATUS) == status
+        assert block.free_buffers() == 2
+
 for peaks in (11, 21):
     try:
         m.EchoValidator(peaks)
