@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: normal traffic, limits, errors, resets and mode changes, and the area, pin, timing, power and routing budgets. A second reading of the plan and the requirements added five cases (S1 to S5). Every fault below has its fix written into the specification, and each is covered by the test or run named.
+The plan was reviewed against the requirements before design work, by working concrete cases through it: normal traffic, limits, errors, resets and mode changes, and the area, pin, timing, power and routing budgets. A second reading of the plan and the requirements added five cases (S1 to S5), and two more (S6 and S7) come with the tests named in their rows. Every fault below has its fix written into the specification, and each is covered by the test or run named.
 
 .. list-table::
    :header-rows: 1
@@ -73,20 +73,30 @@ The plan was reviewed against the requirements before design work, by working co
      - The end-of-set marker is sent after a framing error too, and frees the buffer without any lookup.
      - bench run ``peak_framing`` (two sets cut short inside channel 0 while a point waits)
    * - S3
-     - ``rst_n`` during a register read clears the read data while the acknowledge is still crossing, so ``reg_ack`` rises with zero or changing data.
+     - ``rst_n`` during a register read clears the read data while the acknowledge is still crossing, so ``reg_ack`` rises with zero or changing data. Holding those registers is not enough while each load takes the decision to perform from the asynchronously asserted reset on its own. With ``rst_n`` falling 20 ps before the ``clk`` edge that performs a read of ``RANGE_WINDOW``, after ``CHANNEL0`` was written 0x11112222 and read, and 40 ps of skew between the loads, ``reg_ack`` rises with 0x3FFF2222 instead of 0x3FFF4000.
      - medium
-     - The ``clk`` side's handshake and read-data registers are not reset by ``rst_n`` and are held during it. An access performed before the reset completes with its own data.
-     - bench runs ``reset_handshake`` and ``reset_both`` (``rst_n`` at each of 16 cycles of a read and of a write)
+     - The ``clk`` side's handshake and read-data registers are not reset by ``rst_n`` and are held during it. The decision to perform is formed from registers only. ``access_live`` is cleared by the synchronized reset and set at the next edge otherwise, and every load of one access (acknowledge level, read data, write strobe, write copies) sees that one decision. An access performed at the first edge at which ``rst_n`` is low reads the registers as they stood before the reset, and a write performed then is overwritten by the reset. A request not yet performed is performed after the reset.
+     - ``make register-port-resets`` (structural formal check that no register without a reset, or loaded by the performing decision, takes its next value from the asynchronously asserted reset or from request registers that ``cfg_rst_n`` changes) and ``make register-port-handshake`` (SymbiYosys proof that the qualified data are stable at every ``clk`` edge that performs), both failing on the register port without the fix, and bench runs ``reset_handshake`` and ``reset_both`` (``rst_n`` at each of 16 cycles of a read and of a write)
    * - S4
      - A peak set ending 1,024 cycles after its spectrum meets the stated rule but stalls the spectrum stream, because the last channel still drains for about 35 cycles.
      - medium
      - The deadline is stated as ``1013 - 2 x PEAKS`` cycles, derived from the drain and the release of the buffer.
      - bench run ``workload`` (every set ends exactly at the deadline, 1,024 cycles per point)
    * - S5
-     - A point can start between the writes of one settings update and use new gains with old offsets.
+     - A point can start between the writes of one settings update and use new gains with old offsets. A hold that copies the most recently loaded active set can also give a point values older than those programmed before hold was set. In case A, a point runs with values c0, c1 is written while hold is set and cleared with no point started, then hold is set, c2 is written and a point starts under hold. All 52 records at ``PEAKS`` = 13, or 78 at ``PEAKS`` = 20, then carry c0's reflectivity instead of c1's. In case B, c1 is programmed after ``rst_n``, hold is set, c2 is written and a point starts, and the point is checked with the reset values.
      - medium
-     - ``CONTROL.hold`` makes a starting buffer copy the most recently loaded set until software clears it.
-     - bench run ``active_sets`` (hold set, gains written across two point starts, hold cleared)
+     - The write that sets ``CONTROL.hold`` (a write of 1 while hold is 0) copies the programmed registers into a held set, and a buffer that starts loading while hold is 1 takes that copy. Writes while hold is 1 change the programmed registers, which read back the new values, but not the held set, so every point uses either the values programmed before hold was set or those programmed before it is cleared.
+     - bench run ``active_sets`` (hold set, gains written across two point starts, hold cleared, then cases A and B and a second write of 1 under hold), which fails on the register port without the fix
+   * - S6
+     - A peak set older than the loaded point (``STATUS.peak_dropped``) is discarded to its ``peak_tlast`` without being counted, so an early or missing ``peak_tlast`` in it is not seen. ``STATUS`` reads 0x20 instead of 0x28 (early) or 0x2C (missing).
+     - low
+     - A discarded set is counted beat by beat like any other set. An early or missing ``peak_tlast`` sets ``peak_framing``, and a missing one also starts a discard to the next ``peak_tlast`` with ``peak_discard`` set. Its beats are not stored and give no records.
+     - bench run ``peak_framing`` (after its cut sets, early ``peak_tlast`` at six positions, three missing ones and one correct one, each in a set older than the loaded point), which fails on the peak buffer without the fix
+   * - S7
+     - ``cfg_rst_n`` clears the request registers while the ``clk`` side may still perform from them. A write of 0x12345678 to ``CHANNEL2`` is held by ``rst_n``, ``cfg_rst_n`` falls, and the release of ``rst_n`` opens the ``clk`` side's performing edge inside ``cfg_rst_n``. The write is then performed from half-cleared request registers as 0x12340000 to address 0x08.
+     - medium
+     - The write flag, address and write data have no reset and are loaded only while the request level has been low for a whole ``cfg_clk`` cycle, so they hold until two ``cfg_clk`` edges (10 ns) after the level falls, whether the handshake or ``cfg_rst_n`` lowers it. The ``clk`` side's synchronized request falls within three ``clk`` edges of that fall. ``cfg_rst_n`` clears the request register, the request level, ``reg_ack`` and ``reg_rdata``, and a request held across it is performed again after both resets.
+     - ``make register-port-resets`` and ``make register-port-handshake`` (see S3), both failing on the register port without the fix
 
 Issue select decoded a cycle ahead
 ----------------------------------

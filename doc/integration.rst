@@ -194,7 +194,7 @@ Clocks
      - 100 ps and 10 ps
      - north, M5, x 152.604
 
-Both clocks must run while either reset is asserted. The two clocks may have any phase relation, because every crossing between them is synchronized inside and bounded to one ``clk`` period by the block's own constraints.
+Both clocks must run while either reset is asserted, and either may be stopped at other times only as the interface document allows (*Echo validator interface*, section Clocks and resets). The two clocks may have any phase relation, because every crossing between them is synchronized inside and bounded to one ``clk`` period by the block's own constraints.
 
 The insertion delay is the arrival of the clock's rising edge at the register clock pins, counted from the clock pin of the block, with the block's extracted parasitics at each corner and the ``BUFx2_ASAP7_75t_R`` port driver of the constraints. The SRAM clock pins are not included.
 

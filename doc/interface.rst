@@ -27,6 +27,8 @@ Clocks and resets
 
 Both clocks must run while either reset is asserted. ``rst_n`` must be held low for at least 16 ``clk`` cycles (3.2 ``cfg_clk`` cycles), and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles (20 ``clk`` cycles). The two resets may be asserted alone or together, in any order.
 
+Outside a reset, ``cfg_clk`` may be stopped between register accesses, while ``reg_req`` and ``reg_ack`` are both low. ``clk`` may be stopped while the block is idle, that is while ``spec_tvalid`` and ``peak_tvalid`` are low, every record of the peak sets transferred so far has been emitted, and ``reg_req`` and ``reg_ack`` are low. No register request may be raised until ``clk`` runs again, and the pass-through holds its two stages meanwhile. Neither clock may be stopped at any other time.
+
 Ports
 -----
 
@@ -176,7 +178,7 @@ Spectrum stream
 
 A point is 1,024 beats. Beats 0 to 511 carry up-chirp FFT indices 0 to 511 and beats 512 to 1,023 the down-chirp indices 0 to 511, with ``spec_tlast`` on beat 1,023 only. Index 0 to 255 is bin 0 to 255, and index 256 to 511 is bin -256 to -1 (index ``i`` is bin ``i - 512``). Channel ``c`` (0 to 3) is in ``spec_tdata[16c+15:16c]`` as an unsigned linear power. ``spec_tuser`` carries the point number, which rises by one (modulo 256) from point to point. Only the first beat's ``spec_tuser`` is read.
 
-The block holds two spectra. A point is loaded into a free buffer, and ``spec_tready`` is low at the start of a point while neither buffer is free. Within a point ``spec_tready`` stays high. With a free buffer, ``spec_tready`` stays high across a point boundary, so a stream that is never idle delivers one point every 1,024 cycles.
+The block holds two spectra. A point is loaded into a free buffer, and ``spec_tready`` is low at the start of a point while neither buffer is free. Within a point, and while beats are discarded after a missing ``spec_tlast`` or after ``rst_n``, ``spec_tready`` stays high. With a free buffer, ``spec_tready`` stays high across a point boundary, so a stream that is never idle delivers one point every 1,024 cycles.
 
 Peak stream
 -----------
@@ -195,7 +197,7 @@ A peak set is ``8 x PEAKS`` beats (104 at 13, 160 at 20): for channel 0, then 1,
    * - 31:30
      - ignored, sent as zero
 
-``peak_tuser`` carries the point number of the spectrum that the set belongs to. Only the first beat's ``peak_tuser`` is read. ``peak_tready`` is low at the start of a set until the set is matched to a spectrum (see Matching below), and may be low for up to three cycles after that. Within a set it stays high, except after a framing error while earlier channels are still being paired.
+``peak_tuser`` carries the point number of the spectrum that the set belongs to. Only the first beat's ``peak_tuser`` is read. ``peak_tready`` is low at the start of a set until the set is matched (taken for its point or discarded, see Matching below), and high from the cycle after that. The set's first beat is compared with the loaded buffers in every cycle from cycle ``f + 1`` until the set is matched, where ``f`` is the first cycle in which the beat is valid (``peak_tvalid`` high). The set is therefore matched in cycle ``f + 1`` if its point, or a newer one, is loaded then, and otherwise in the first later cycle in which one is. Within a set, and while beats are discarded, ``peak_tready`` stays high. It falls only after a beat with ``peak_tlast``, which ends the set or the discard.
 
 Records
 -------
@@ -309,28 +311,30 @@ Every product fits its 16 bits, so only the final sum saturates. The products mu
 Matching, buffers and framing
 -----------------------------
 
-Each spectrum buffer is free, loading, loaded or checking, and holds the number of its point. A point's first beat takes a free buffer (loading). The beat with ``spec_tlast`` at position 1,023 makes it loaded.
+Each spectrum buffer is free, loading, loaded or checking, and holds the number of its point. A point's first beat takes a free buffer (loading). The beat with ``spec_tlast`` at position 1,023 makes it loaded from the second cycle after the one in which that beat is transferred.
 
 When a peak set's first beat arrives with number ``p``, the loaded buffers are compared with ``p`` by the 8-bit difference ``p - n`` modulo 256, read as two's complement:
 
 - a loaded buffer with ``n = p`` is taken for the set (checking);
 - a loaded buffer older than the set (difference 1 to 127) is freed without records and sets ``STATUS.spec_dropped``;
-- if every loaded buffer is newer than the set (difference -128 to -1), the set is taken and discarded without records and sets ``STATUS.peak_dropped``;
+- if every loaded buffer is newer than the set (difference -128 to -1), the set is taken and discarded without records and sets ``STATUS.peak_dropped``. Its beats are counted as those of any other set (see Framing errors) but not stored;
 - otherwise (no loaded buffer) the set waits with ``peak_tready`` low.
 
-A checked buffer is freed once the last record of its set has been emitted. With set ``n``'s last beat transferred in cycle ``m`` and no other cause to wait, ``spec_tready`` is high for that buffer's next point from cycle ``m + 2 x PEAKS + 12``. The spectrum stream is therefore never stalled when each peak set's last beat is transferred no more than ``1013 - 2 x PEAKS`` cycles (987 at 13, 973 at 20) after its spectrum's last beat.
+A checked buffer is freed once the last record of its set has been emitted. With set ``n``'s last beat transferred in cycle ``m`` and no other cause to wait, ``spec_tready`` is high for that buffer's next point from cycle ``m + 2 x PEAKS + 12``. The spectrum stream is therefore never stalled when each peak set's last beat is transferred no more than ``1013 - 2 x PEAKS`` cycles (987 at 13, 973 at 20) after its spectrum's last beat. Counted in the same way, ``spec_tready`` is high for the next point of a buffer freed by ``STATUS.spec_dropped`` from cycle ``c + 2``, where ``c`` is the cycle in which the set's first beat is compared with it.
 
 Framing errors
 ~~~~~~~~~~~~~~
 
-A point whose ``spec_tlast`` comes before beat 1,023, or not on beat 1,023, is a framing error. Its buffer is freed without records and ``STATUS.spec_framing`` is set. After an early ``spec_tlast`` the next beat starts a new point. After a missing one, beats are discarded up to and including the next beat with ``spec_tlast``, and ``STATUS.spec_discard`` is set.
+A point whose ``spec_tlast`` comes before beat 1,023, or not on beat 1,023, is a framing error. Its buffer is freed without records and ``STATUS.spec_framing`` is set. With the beat that makes the error (the one with the early ``spec_tlast``, or beat 1,023 without it) transferred in cycle ``e``, ``spec_tready`` is high for the buffer's next point from cycle ``e + 3``, unless another cause makes it wait. After an early ``spec_tlast`` the next beat starts a new point. After a missing one, beats are discarded up to and including the next beat with ``spec_tlast``, and ``STATUS.spec_discard`` is set.
 
-A peak set whose ``peak_tlast`` comes before its last beat, or is missing on it, is a framing error and sets ``STATUS.peak_framing``. Channels whose last beat came before the error beat give their records as usual. The channel that holds the error beat gives none, and neither do later ones. The set's buffer is freed after the last record that the set gives (or about 13 cycles after the error if it gives none). After a missing ``peak_tlast``, beats are discarded up to and including the next beat with ``peak_tlast``, and ``STATUS.peak_discard`` is set.
+A peak set whose ``peak_tlast`` comes before its last beat, or is missing on it, is a framing error and sets ``STATUS.peak_framing``, whether the set was taken for its point or is being discarded. In a set taken for its point, channels whose last beat came before the error beat give their records as usual. The channel that holds the error beat gives none, and neither do later ones. With the last beat of the last channel that gives records transferred in cycle ``m`` and the error beat in cycle ``x``, ``spec_tready`` is high for the buffer's next point from cycle ``m + 2 x PEAKS + 12`` or ``x + 14``, whichever is later, or from cycle ``x + 14`` if the set gives no records, unless another cause makes it wait. After a missing ``peak_tlast``, beats are discarded up to and including the next beat with ``peak_tlast``, and ``STATUS.peak_discard`` is set.
+
+Each discard flag is set once, when its discard starts. Beats that are still being discarded after software has cleared the flag do not set it again.
 
 Register port
 -------------
 
-The port is a four-phase handshake on ``cfg_clk``. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until ``reg_ack`` is high. It then lowers ``reg_req``, and ``reg_ack`` falls after that. A new request may be raised once ``reg_ack`` is low. ``reg_ack`` rises within 8 ``cfg_clk`` cycles of ``reg_req`` and falls within 8 of its fall. For a read, ``reg_rdata`` holds the register's value from the rise of ``reg_ack`` until the next read's acknowledge. A write leaves ``reg_rdata`` unchanged.
+The port is a four-phase handshake on ``cfg_clk``. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until ``reg_ack`` is high. It then lowers ``reg_req``, and ``reg_ack`` falls after that. A new request may be raised once ``reg_ack`` is low. ``reg_ack`` rises within 8 ``cfg_clk`` cycles of ``reg_req`` and falls within 8 of its fall. The ``clk`` side performs no access and does not lower its acknowledge from the second ``clk`` edge at which ``rst_n`` is low to the third at which it is high again, so when ``rst_n`` is low during a count, that count starts at the rise of ``rst_n``. For a request performed again after ``cfg_rst_n`` (see Resets), the count starts at the rise of ``cfg_rst_n``, or at the later rise when both resets were asserted. For a read, ``reg_rdata`` holds the register's value from the rise of ``reg_ack`` until the next read's acknowledge. A write leaves ``reg_rdata`` unchanged.
 
 A write takes effect in the programmed registers when the ``clk`` side performs it, before ``reg_ack`` rises.
 
@@ -353,13 +357,13 @@ Addresses are word addresses. Unlisted addresses read as zero and ignore writes,
      - 0 ``hold``
      - read/write
      - 0
-     - while 1, a buffer that starts loading takes a copy of the most recently taken active set instead of the programmed registers
+     - while 1, a buffer that starts loading takes the held set instead of the programmed registers. The held set is a copy of the programmed registers taken by the write that sets ``hold`` (a write of 1 while ``hold`` is 0).
    * - 0x01
      - ``STATUS``
      - 0 ``spec_discard``, 1 ``spec_framing``, 2 ``peak_discard``, 3 ``peak_framing``, 4 ``spec_dropped``, 5 ``peak_dropped``
      - read, write 1 to clear
      - 0
-     - sticky error flags; a flag set in the same cycle as its clear stays set
+     - sticky error flags. A flag is set at the ``clk`` edge after the one that accepts the beat that causes it, and a drop flag at the end of the cycle in which the set's first beat is compared with the loaded buffer that causes it (see Peak stream). A flag set in the same cycle as its clear stays set.
    * - 0x02
      - ``RANGE_WINDOW``
      - 14:0 ``RANGE_MIN``, 30:16 ``RANGE_MAX``
@@ -394,7 +398,7 @@ Addresses are word addresses. Unlisted addresses read as zero and ignore writes,
 Active register sets
 ~~~~~~~~~~~~~~~~~~~~
 
-The windows, shifts, gains and offsets that a point is checked with are an active set, taken at the clock edge that accepts the point's first spectrum beat. Each spectrum buffer has its own set, and every record of a point uses that point's set only, however the registers change meanwhile. A write performed by the ``clk`` side before that edge is in the set, and one performed at or after it is not. Because the point boundary is not visible on the register port, software that changes several registers during traffic sets ``CONTROL.hold`` first, writes the registers, and clears ``hold`` again. Every point then uses either all the old values or all the new ones. ``CONTROL`` and ``STATUS`` act at once and are in no set.
+The windows, shifts, gains and offsets that a point is checked with are an active set, taken at the clock edge that accepts the point's first spectrum beat. Each spectrum buffer has its own set, and every record of a point uses that point's set only, however the registers change meanwhile. While ``CONTROL.hold`` is 0, the set is taken from the programmed registers, and a write performed by the ``clk`` side before that edge is in the set, while one performed at or after it is not. Because the point boundary is not visible on the register port, software that changes several registers during traffic sets ``CONTROL.hold`` first, writes the registers, and clears ``hold`` again. Writes while ``hold`` is 1 change the programmed registers, which read back the new values, but not the held set. Every point therefore uses either the values programmed before ``hold`` was set or those programmed before it is cleared. ``CONTROL`` and ``STATUS`` act at once and are in no set.
 
 Where requests meet
 -------------------
@@ -420,11 +424,11 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` alone clears the compute domain: both spectrum buffers (free), the peak buffer and the pipeline, the programmed registers and active sets (to their reset values) and ``STATUS``. Records in flight are lost: ``rec_valid`` is low from the cycle after the first ``clk`` edge at which ``rst_n`` is low. ``spec_tready`` and ``peak_tready`` are low from the first ``clk`` edge at which ``rst_n`` is low, and rise at the third ``clk`` edge at which ``rst_n`` is high again (``rst_n`` must not change within 20 ps of a ``clk`` edge for this count to hold). Each intake then discards beats up to and including the next beat with ``tlast`` and sets its ``discard`` flag in ``STATUS``, because it cannot know where the stream stands. The stored spectra are not cleared, but they can only be read after they are loaded again. The pass-through has no reset and keeps running.
+``rst_n`` alone clears the compute domain: both spectrum buffers (free), the peak buffer and the pipeline, the programmed registers and active sets (to their reset values) and ``STATUS``. Records in flight are lost: ``rec_valid`` is low from the cycle after the first ``clk`` edge at which ``rst_n`` is low. ``spec_tready`` and ``peak_tready`` are low from the first ``clk`` edge at which ``rst_n`` is low, and rise at the third ``clk`` edge at which ``rst_n`` is high again (``rst_n`` must not change within 20 ps of a ``clk`` edge for this count to hold). Each intake then discards beats up to and including the next beat with ``tlast``, because it cannot know where the stream stands. Both ``discard`` flags in ``STATUS`` are set at the third ``clk`` edge at which ``rst_n`` is high, with the ready outputs and before any beat. The stored spectra are not cleared, but they can only be read after they are loaded again. The pass-through has no reset and keeps running.
 
-A register access already performed by the ``clk`` side when ``rst_n`` falls completes, and a read returns the value read before the reset. A request that the ``clk`` side has not yet performed is held until ``rst_n`` has risen and is performed then, so it reads or writes the registers after reset. ``reg_ack`` never rises for an access that was not performed.
+A register access that the ``clk`` side performs before ``rst_n`` falls, or at the first ``clk`` edge at which it is low, completes. A read performed at that edge returns the registers as they stood before the reset, and a write performed at that edge is overwritten by the reset. A request that the ``clk`` side has not yet performed is held until ``rst_n`` has risen and is performed at the fourth ``clk`` edge at which ``rst_n`` is high at the earliest, so it reads or writes the registers after reset. ``reg_ack`` never rises for an access that was not performed.
 
-``cfg_rst_n`` alone clears the ``cfg_clk`` side of the register port: ``reg_ack`` and ``reg_rdata`` are low while it is low and after it. A request held high across it is performed again after it ends (a write is written twice). A request raised in the first cycle after ``cfg_rst_n`` rises is performed normally. The compute domain is not affected.
+``cfg_rst_n`` alone clears the ``cfg_clk`` side of the register port. ``reg_ack`` and ``reg_rdata`` are low from the first ``cfg_clk`` edge at which it is low. After it, ``reg_ack`` stays low until the next access is acknowledged, and ``reg_rdata`` until the next read is. A request held high across it is performed again after it ends (a write is written twice). If ``cfg_rst_n`` falls while ``rst_n`` is low and a request is held high, the request is treated as after ``cfg_rst_n`` alone. It is performed after both resets have ended, a second time if the ``clk`` side had already performed it. A request raised in the first cycle after ``cfg_rst_n`` rises is performed normally. The compute domain is not affected.
 
 The scan ports
 --------------

@@ -86,7 +86,7 @@ Units
    * - ``record_output``
      - field packing and the record register
    * - ``register_port``
-     - request/acknowledge crossing, programmed registers, two active sets, status
+     - request/acknowledge crossing, programmed registers, two active sets and the held set, status
    * - ``passthrough``
      - two register stages of 257 bits
    * - ``spectrum_bank``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
@@ -189,23 +189,27 @@ The SRAM's Liberty charges 1.345 pJ on every clock edge, whether it is enabled o
 Buffer states
 ~~~~~~~~~~~~~
 
-Each buffer has its own state (free, loading, loaded, checking) and point number. The matching rules of the interface document decide which buffer a peak set is checked against. The peak buffer sends an end-of-set marker down a shift register as deep as the pipeline behind the set's last issued up peak, or alone after a framing error, and the marker frees the buffer at the edge that loads the set's last record. Freeing at the last lookup would let the next spectrum reload the buffer's active set while the set's last up peaks still read its gain and offset. A marker that does not depend on a lookup also frees the buffer of a set that was cut short before any up peak was issued.
+Each buffer has its own state (free, loading, loaded, checking) and point number. The matching rules of the interface document decide which buffer a peak set is checked against. The peak intake discards beats up to the next ``peak_tlast`` after a reset or a missing ``peak_tlast``, waits at the start of each set until the set is matched, and then counts the set beat by beat. A set taken for a buffer is written into the peak banks and issued. A discarded set (``STATUS.peak_dropped``) is counted in the same way, so an early or missing ``peak_tlast`` in it is a framing error and a missing one starts a discard, but its beats are not written, it issues no up peak and it sends no end-of-set marker.
 
-With set ``n``'s last beat transferred in cycle ``m``, its last record leaves in cycle ``m + 2 x PEAKS + 11``, and ``spec_tready`` can be high for the freed buffer in the cycle after that. The spectrum of point ``n + 2`` wants that buffer 1,025 cycles after point ``n``'s last beat, so the stream is never stalled when a peak set ends at most ``1013 - 2 x PEAKS`` cycles (987 at 13, 973 at 20) after its spectrum.
+The peak buffer sends an end-of-set marker down a shift register as deep as the pipeline behind the set's last issued up peak, or alone after a framing error. A marker behind an up peak frees the buffer at the edge that loads the set's last record, and one sent alone frees it 12 edges after the edge that accepts the error beat. Freeing at the last lookup would let the next spectrum reload the buffer's active set while the set's last up peaks still read its gain and offset. A marker that does not depend on a lookup also frees the buffer of a set that was cut short before any up peak was issued.
+
+With set ``n``'s last beat transferred in cycle ``m``, its last record leaves in cycle ``m + 2 x PEAKS + 11``, and ``spec_tready`` can be high for the freed buffer in the cycle after that. The spectrum of point ``n + 2`` wants that buffer 1,025 cycles after point ``n``'s last beat, so the stream is never stalled when a peak set ends at most ``1013 - 2 x PEAKS`` cycles (987 at 13, 973 at 20) after its spectrum. The cycles for a buffer freed by a drop, a spectrum framing error or a cut peak set are given in the interface document (*Echo validator interface*, section Matching, buffers and framing).
 
 Register port and crossings
 ---------------------------
 
-The programmed registers and both active sets are in the ``clk`` domain. The ``cfg_clk`` side registers the request at the pins and passes the request level through a ``sync_2ff``. The ``clk`` side performs the access when the synchronized request is high and its acknowledge level is low, stores read data in a held register, and raises the acknowledge level, which returns through another ``sync_2ff``. The address, write data and read data are held stable for the whole handshake, so they cross as qualified data, sampled only after the synchronized level that follows them. There is no other crossing between the two clocks.
+The programmed registers, both active sets and the held set are in the ``clk`` domain. The ``cfg_clk`` side registers the request at the pins and passes the request level through a ``sync_2ff``. The write flag, address and write data have no reset and are loaded from the pins only while the request level has been low for a whole ``cfg_clk`` cycle. They therefore hold from the level's rise until two ``cfg_clk`` edges (10 ns) after its fall, whether the handshake or ``cfg_rst_n`` lowers it. The ``clk`` side's synchronized request falls within three ``clk`` edges of that fall, so the ``clk`` side never performs from data that are changing. ``cfg_rst_n`` clears the request register, the request level, ``reg_ack`` and ``reg_rdata``.
 
-An active set holds the range and Doppler windows, both shifts, and the four gains and offsets. A set is loaded at the edge that accepts the first beat of its buffer's spectrum, from the programmed registers or, while ``CONTROL.hold`` is 1, from the most recently loaded set. It is read only by up peaks that carry its buffer's tag, and it cannot be loaded again before the buffer is freed, so every point is checked with one consistent set.
+The ``clk`` side decides to perform an access from registers only, and performs it when the synchronized request and ``access_live`` are high and its acknowledge level is low. It then stores read data in the read-data register and raises the acknowledge level, which returns through another ``sync_2ff``, and a write lands one edge later from copies of the address and data taken on the ``clk`` side. ``access_live`` is cleared by the synchronized reset and set at the next ``clk`` edge otherwise, so it falls at the first ``clk`` edge at which the synchronized reset is low and rises one ``clk`` edge after it has risen. Every load of one access (acknowledge level, read data, write strobe and write copies) sees that one decision. The address, write data and read data are held stable for the whole handshake, so they cross as qualified data, sampled only after the synchronized level that follows them. There is no other crossing between the two clocks.
+
+An active set holds the range and Doppler windows, both shifts, and the four gains and offsets. A set is loaded at the edge that accepts the first beat of its buffer's spectrum, from the programmed registers or, while ``CONTROL.hold`` is 1, from the held set. The held set has the same fields and is loaded from the programmed registers only by the write that sets ``hold`` (*Echo validator interface*, section Register map). An active set is read only by up peaks that carry its buffer's tag, and it cannot be loaded again before the buffer is freed, so every point is checked with one consistent set.
 
 Resets
 ------
 
-Both resets are asserted low and asynchronously at the pins, and each passes through a ``reset_sync`` (asynchronous assertion, release after two edges) into its own domain. Every other flop uses a synchronous reset, because the ASAP7 scan flop has no reset pin, so both clocks must run during a reset. The ``clock_gate`` of every gated group is opened while its domain is in reset, so gated flops are reset too.
+Both resets are asserted low and asynchronously at the pins, and each passes through a ``reset_sync`` (asynchronous assertion, release after two edges) into its own domain. Every other flop that is reset uses a synchronous reset, because the ASAP7 scan flop has no reset pin, so both clocks must run during a reset. The ``clock_gate`` of every gated group that is reset is opened while its domain is in reset, so its flops are reset too.
 
-The ``clk`` side's request synchronizer, acknowledge level and read-data register are not reset by ``rst_n`` and are held while it is asserted. An access that was performed before the reset therefore completes with its own data, and a request that was not performed waits for the end of the reset. The pass-through flops have no reset. The minimum lengths (16 ``clk`` cycles for ``rst_n``, 4 ``cfg_clk`` cycles for ``cfg_rst_n``) cover the two-edge synchronizer release, one edge of synchronous reset, and the request level seen low by the other side's synchronizer after a ``cfg_rst_n``.
+The ``clk`` side's request synchronizer, acknowledge level, read-data register, write strobe and write copies are not reset by ``rst_n``. An access can still be performed at the first ``clk`` edge at which ``rst_n`` is low, because the decision is taken from ``access_live`` before it falls. A read performed then returns the registers as they stood before the reset. A write performed then lands at the next edge, while the programmed registers are held at their reset values, and is lost. An access performed earlier completes with its own data. A request that was not performed waits for the end of the reset. It is performed at the fourth ``clk`` edge at which ``rst_n`` is high at the earliest, after the synchronizer's two edges and the one of ``access_live``. The held set has no reset, because it is read only while ``CONTROL.hold`` is 1, which needs the write that loads it. On the ``cfg_clk`` side, the write flag, address and write data, the register that delays the request level, and the acknowledge synchronizer have no reset. The pass-through flops have no reset. The minimum lengths (16 ``clk`` cycles for ``rst_n``, 4 ``cfg_clk`` cycles for ``cfg_rst_n``) cover the two-edge synchronizer release, one edge of synchronous reset, and the request level seen low by the other side's synchronizer after a ``cfg_rst_n``.
 
 Pass-through
 ------------
@@ -266,7 +270,7 @@ Every flop is a scan flop (``SDFH``) except those of the reset synchronizers. Th
      - ``scan_in[7]``, ``scan_out[7]``
      - every ``cfg_clk`` flop
 
-The ``clk`` chains differ in length by at most one flop. No chain ends on a flop that captures a crossing or on a synchronizer's first stage, because ``scan_out`` would then be a second load of the first stage. ``scan_en`` drives every scan enable and every clock gate's test enable, so all clock gates pass the clock in shift. No clock gate covers the pass-through or a port register. ``scan_mode`` is read by no cell: every scanned flop has a synchronous reset, and the reset synchronizers are not scanned, so no test multiplexer is needed.
+The ``clk`` chains differ in length by at most one flop. No chain ends on a flop that captures a crossing or on a synchronizer's first stage, because ``scan_out`` would then be a second load of the first stage. ``scan_en`` drives every scan enable and every clock gate's test enable, so all clock gates pass the clock in shift. No clock gate covers the pass-through or a port register. ``scan_mode`` is read by no cell: no scanned flop has an asynchronous reset, and the reset synchronizers are not scanned, so no test multiplexer is needed.
 
 Register cloning
 ----------------
@@ -280,6 +284,8 @@ RTL freeze
 
 Each configuration's RTL is frozen together with its outline. ``echo_validator`` was frozen at commit b89e8ab with a die of 168.48 x 129.60 um (21,835 um2, aspect 1.3000) at 53% starting utilization. ``echo_validator_full`` was frozen at commit 1820f84 with a die of 167.778 x 129.06 um (21,653.4 um2, aspect 1.3000) at 53.20%. Later RTL changes need a reason from a report, a review or a failing test. The floorplan takes the outline as its input, so a later change moves the utilization and not the outline.
 
-Two changes after the freeze of ``echo_validator`` reach its netlist. The first (commit ba7fd37) is in release 1.0. The whole sign-off run of the frozen design missed setup at SS by 48.2 ps, every miss running from the peak buffer's ``channel`` register through the entry select and the issue multiplexer (30 logic levels) into ``issue_up_bin`` and ``issue_up_power``. The select had been computed from ``complete`` in the same cycle and indexed the 26 up entries through a shifter. The up-entry select is now a one-hot register (``issue_pick``) loaded from the next state of ``issue_bank`` and ``issue_step``, so the step multiplexer is an AND-OR of flops, and ``complete`` drives only the final 2:1 multiplexer between it and entry 0 of the bank being written. No port sees the change: the cycle timing, the record latency (13 cycles) and the throughput are unchanged. The shifter had been about 13,700 of the 45,223 synthesized cells, so the placed count fell well below the planned 48,000 (see the README), and the outline stayed as frozen.
+Three changes after the freeze of ``echo_validator`` reach its netlist, and the third reaches that of ``echo_validator_full`` too. The first (commit ba7fd37) is in release 1.0. The whole sign-off run of the frozen design missed setup at SS by 48.2 ps, every miss running from the peak buffer's ``channel`` register through the entry select and the issue multiplexer (30 logic levels) into ``issue_up_bin`` and ``issue_up_power``. The select had been computed from ``complete`` in the same cycle and indexed the 26 up entries through a shifter. The up-entry select is now a one-hot register (``issue_pick``) loaded from the next state of ``issue_bank`` and ``issue_step``, so the step multiplexer is an AND-OR of flops, and ``complete`` drives only the final 2:1 multiplexer between it and entry 0 of the bank being written. No port sees the change: the cycle timing, the record latency (13 cycles) and the throughput are unchanged. The shifter had been about 13,700 of the 45,223 synthesized cells, so the placed count fell well below the planned 48,000 (see the README), and the outline stayed as frozen.
 
 The second (commit 8124a4e) came with the full configuration, which was frozen after it, and is not in release 1.0. The placed trial at ``PEAKS`` = 16 had the single down-peak bank select ``pair_bank`` into every consistency bit over 28 levels. The select is now held as two kept copies per down peak (see Register cloning). A k-induction proof at ``PEAKS`` = 13 and 20 (``make bank-select-equiv``, in CI) shows every copy equal to the single select in every reachable state and every output of ``peak_buffer`` unchanged in every cycle, so no port sees the change.
+
+The third (commit ac0ec0b) mends the register port and the peak intake in both configurations, and the ports see it. ``CONTROL.hold`` now selects a held set copied by the write that sets it, a discarded peak set is counted for framing, the ``clk`` side takes one registered decision to perform, and the request data hold until two ``cfg_clk`` edges after the request level falls (see Register port and crossings, Resets, and the design review, rows S3 and S5 to S7). It adds 197 flops and one clock gate, and both configurations were laid out again from it.
