@@ -239,7 +239,7 @@ The revised ``peak_buffer`` was proven equivalent to the one before the change (
      - The issue-select proof must tie that flag to one copy (``after.down[0].bin_bank``) or drop it. The copies themselves are covered by B1.
      - ``tests/issue_select_equiv.sh`` on the revised RTL (fails as described)
 
-       Closed: the issue-select proof now takes the peak buffer as committed with the issue-select change (ce6bc37), and the bank-select proof carries it to the present RTL. ``make issue-select-equiv`` passes, and both proofs run in CI.
+       Closed: the issue-select proof now takes the peak buffer as committed with the issue-select change (ce6bc37), and the bank-select proof carries it to the present RTL. The bank-select proof's reference also gets the discarded-set framing mend (S6, the change of ``rtl/peak_buffer.v`` from commit 88e5f61 to ac0ec0b), which changes the intake's states and flags, so it still compares the present RTL with a single select. ``make issue-select-equiv`` passes, and both proofs run in CI.
    * - B3
      - The copies are kept apart by the ``keep`` attribute alone. A generic Yosys synthesis of ``peak_buffer`` at 20 (``synth -flatten``, then ``opt -full`` and ``opt_merge -share_all``) kept 20 ``bin_bank`` and 20 ``power_bank`` flops, and the same run without the attribute merged all 40 into one.
      - low

@@ -8,6 +8,8 @@ cd "$(dirname "$0")/.."
 
 build=build/bank_select_equiv
 reference=ce6bc37
+intake_before=88e5f61
+intake_mend=ac0ec0b
 case "${1:-}" in
   "") run=proof ;;
   --bad-load) run=bad_load ;;
@@ -33,6 +35,14 @@ git show "$reference:rtl/peak_buffer.v" > "$build/peak_buffer_reference.v" 2> /d
 sed 's/^module peak_buffer /module peak_buffer_before /' "$build/peak_buffer_reference.v" > "$build/peak_buffer_before.v"
 grep -q "^module peak_buffer_before " "$build/peak_buffer_before.v" || fail "no peak_buffer module at $reference"
 grep -q "reg pair_bank;" "$build/peak_buffer_before.v" || fail "no pair_bank register at $reference"
+
+# The reference also gets the discarded-set framing mend, which came after the copies and
+# changes the intake's states and flags, so that the proof still reaches the present RTL.
+command -v patch > /dev/null || fail "patch is not on PATH"
+git diff "$intake_before" "$intake_mend" -- rtl/peak_buffer.v > "$build/intake_mend.patch" 2> /dev/null \
+  || fail "cannot read the intake mend ($intake_before to $intake_mend)"
+grep -q "INTAKE_STALE" "$build/intake_mend.patch" || fail "no intake mend between $intake_before and $intake_mend"
+patch -s "$build/peak_buffer_before.v" "$build/intake_mend.patch" || fail "the intake mend does not apply to the reference"
 
 # revised module, or its mutant
 case "$run" in
