@@ -345,9 +345,10 @@ signoff: own-checks route-bad-inputs views check-views-bad integration-figures
 .PHONY: ci-config
 ci-config: ci-function ci-place check-floorplan-bad-pin early
 
+# each configuration takes its own pinned thread count, not the one exported by this make
 ci: model-test cases fourstate issue-select-equiv bank-select-equiv register-port-resets register-port-handshake
-	$(MAKE) --no-print-directory ci-config CONFIG=echo_validator
-	$(MAKE) --no-print-directory ci-config CONFIG=echo_validator_full
+	env -u THREADS $(MAKE) --no-print-directory ci-config CONFIG=echo_validator
+	env -u THREADS $(MAKE) --no-print-directory ci-config CONFIG=echo_validator_full
 
 # hold at FF: sign-off's worst endpoints against the flow's own extraction of the same database
 SIGNOFF_TSV ?= $(CONFIG_BUILD)/signoff/timing/func/FF/sta.tsv
