@@ -1,20 +1,20 @@
 name,figure,value
 echo_validator,bench_cycles_per_point,1024
 echo_validator,bench_record_latency_cycles,13
-echo_validator,cell_area_um2,5696.23
+echo_validator,cell_area_um2,5715.8
 echo_validator,core_area_um2,21195.8
 echo_validator,die_area_um2,21835
 echo_validator,die_aspect,1.3
 echo_validator,excepted_endpoints,448
 echo_validator,exceptions,10
-echo_validator,hold_slack_ns,0.001098
+echo_validator,hold_slack_ns,0.005319
 echo_validator,max_delays_ns,1
 echo_validator,period_ns,1
-echo_validator,power_mw,24.7959
-echo_validator,setup_slack_ns,0.020769
-echo_validator,synth_cells,31507
-echo_validator,timed_endpoints,24310
-echo_validator,wire_length_um,312138
+echo_validator,power_mw,24.7278
+echo_validator,setup_slack_ns,0.018151
+echo_validator,synth_cells,32321
+echo_validator,timed_endpoints,25120
+echo_validator,wire_length_um,314479
 echo_validator_full,bench_cycles_per_point,1024
 echo_validator_full,bench_record_latency_cycles,13
 echo_validator_full,cell_area_um2,7504.85
