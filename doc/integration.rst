@@ -3,12 +3,12 @@ Echo validator integration
 
 The echo validator is delivered as one flat ASAP7 hard macro with eight ``fakeram_256x64`` SRAMs. The SoC places eight instances in one row, one for each group of four channels, and the front end's raw-sample bus runs through all of them from west to east.
 
-The figures below are those of release 1.0, run ``release_1a8c1b5``: the RTL of commit ba7fd37 and the flow of commit 61fedac, built by ``make signoff`` in a clean clone and signed off by ``make signoff SIGNOFF_MODE=--release`` at commit 1a8c1b5, which ended SIGNOFF PASS. ``make integration-figures`` prints the figures of the tables from the final database and its SPEF into ``build/flow/reports/integration_figures.txt``, and each table names the section of that report that it is taken from. Power and IR drop come from the sign-off command of that run and are estimates, because the SRAM has only typical timing and power views. Coordinates are in um from the south-west corner of the die, which is the instance's origin.
+These notes describe the configuration ``echo_validator`` (PEAKS = 13), and the figures of ``echo_validator_full`` (PEAKS = 20) will follow its sign-off (``make integration-figures CONFIG=echo_validator_full`` prints them from its final database). The figures below are those of run ``port_mend``: the RTL and the flow of commit ac0ec0b, built by ``make signoff`` in a clean clone and signed off by ``signoff run signoff/echo_validator.toml --record`` at commit d455197, whose only change to the build is the views committed from the run's final database. The sign-off ended SIGNOFF PASS with 29 checks. ``make integration-figures`` prints the figures of the tables from the final database and its SPEF into ``build/flow/reports/integration_figures.txt``, and each table names the section of that report that it is taken from. Power and IR drop come from the sign-off command of that run and are estimates, because the SRAM has only typical timing and power views. Coordinates are in um from the south-west corner of the die, which is the instance's origin.
 
 Outline and placement in the row
 --------------------------------
 
-.. list-table:: Outline, run ``release_1a8c1b5`` (report section ``outline``)
+.. list-table:: Outline, run ``port_mend`` (report section ``outline``)
    :header-rows: 1
 
    * - Item
@@ -20,13 +20,13 @@ Outline and placement in the row
    * - orientation
      - R0 only
    * - standard cells
-     - 39,400, of which 5,652 sequential, and 2 tie cells
+     - 38,830, of which 5,855 sequential, and 2 tie cells
    * - SRAMs
      - 8 ``fakeram_256x64``
    * - tap and filler cells
-     - 4,182 and 306,216
+     - 4,182 and 305,901
    * - instances in all
-     - 349,808
+     - 348,923
 
 (Counts from report section ``instances``.)
 
@@ -41,7 +41,7 @@ Pins
 
 Every signal pin is a rectangle at the die edge, 0.192 um deep into the die and 0.024 um wide, on M4 on the west and east edges and on M5 on the north edge. The south edge has no pins. Positions are pin centres, y on the west and east edges and x on the north edge, and every bus is placed with bit 0 at the low end.
 
-.. list-table:: Pins by edge and layer, run ``release_1a8c1b5`` (report section ``pins``)
+.. list-table:: Pins by edge and layer, run ``port_mend`` (report section ``pins``)
    :header-rows: 1
 
    * - Edge
@@ -115,7 +115,7 @@ Pass-through
 
 ``pt_in_data[i]`` on the west edge and ``pt_out_data[i]`` on the east edge are at the same height for every bit, and so are ``pt_in_valid`` and ``pt_out_valid``. The bus spends exactly two ``clk`` cycles in each instance, so it leaves the eighth instance's east edge 16 cycles after it enters the first.
 
-.. list-table:: Pass-through pairs, run ``release_1a8c1b5`` (report section ``pass-through pairs``)
+.. list-table:: Pass-through pairs, run ``port_mend`` (report section ``pass-through pairs``)
    :header-rows: 1
 
    * - Item
@@ -134,7 +134,7 @@ Supply pins and grid
 
 The block's supply pins are its M9 straps, eight for ``VDD`` and eight for ``VSS``, each 1.6 um wide and running north-south from y 1.071 to 128.529 um. Below them the block's own grid has horizontal M8 straps of the same width and period, which connect to the M9 pins inside the block. The M8 straps are not pins.
 
-.. list-table:: Supplies on M8 and M9, run ``release_1a8c1b5`` (report section ``supplies on M8 and M9``)
+.. list-table:: Supplies on M8 and M9, run ``port_mend`` (report section ``supplies on M8 and M9``)
    :header-rows: 1
 
    * - Net
@@ -173,7 +173,7 @@ The top level must connect ``VDD`` and ``VSS`` to every M9 pin, with its own M9 
 Keep-outs
 ---------
 
-The abstract obstructs M1 to M7 and the threshold-voltage implant layers across the full width from y 0.481 um to the north edge, so the top level places no cell and routes no wire on these layers inside it. The strip below y 0.481 um is left open because the block's lowest wire (on M2) ends there. Its height follows the routing of each database, so the top level should not route in it either. On M8 the only obstructions are the twelve straps above, so the top level can route over the block in the 16.8 um between a ``VDD`` strap and the next ``VSS`` strap, below y 5.68 um and above y 118.48 um. On M9 the only shapes are the supply pins, and top-level M9 over the block must keep its spacing to them. Signal pins must be reached from outside the outline on their own layer.
+The abstract obstructs M1 to M7 and the threshold-voltage implant layers across the full width from y 0.796 um to the north edge, so the top level places no cell and routes no wire on these layers inside it. The strip below y 0.796 um is left open because the block's lowest wire (on M2) ends there. Its height follows the routing of each database, so the top level should not route in it either. On M8 the only obstructions are the twelve straps above, so the top level can route over the block in the 16.8 um between a ``VDD`` strap and the next ``VSS`` strap, below y 5.68 um and above y 118.48 um. On M9 the only shapes are the supply pins, and top-level M9 over the block must keep its spacing to them. Signal pins must be reached from outside the outline on their own layer.
 
 Clocks
 ------
@@ -198,7 +198,7 @@ Both clocks must run while either reset is asserted, and either may be stopped a
 
 The insertion delay is the arrival of the clock's rising edge at the register clock pins, counted from the clock pin of the block, with the block's extracted parasitics at each corner and the ``BUFx2_ASAP7_75t_R`` port driver of the constraints. The SRAM clock pins are not included.
 
-.. list-table:: Clock insertion delay, ps, run ``release_1a8c1b5`` (report section ``clock insertion delay``)
+.. list-table:: Clock insertion delay, ps, run ``port_mend`` (report section ``clock insertion delay``)
    :header-rows: 1
 
    * - Corner
@@ -207,22 +207,22 @@ The insertion delay is the arrival of the clock's rising edge at the register cl
      - ``cfg_clk`` mean
      - ``cfg_clk`` range
    * - SS
-     - 363.6
-     - 306.8 to 436.7
-     - 94.5
-     - 93.5 to 95.6
+     - 364.0
+     - 317.0 to 414.8
+     - 95.4
+     - 94.4 to 96.2
    * - TT
-     - 265.4
-     - 220.4 to 323.4
-     - 66.3
-     - 65.2 to 67.5
+     - 265.1
+     - 228.7 to 303.1
+     - 66.6
+     - 65.6 to 67.5
    * - FF
-     - 210.9
-     - 171.6 to 260.7
-     - 50.5
-     - 49.3 to 51.8
+     - 209.9
+     - 178.7 to 242.2
+     - 50.4
+     - 49.4 to 51.4
 
-The means are over 5,473 registers on ``clk`` and 80 on ``cfg_clk``. The 697 port registers on ``clk`` are within 10.6 ps of the mean at SS, 11.5 ps at TT and 12.5 ps at FF (port-register check of run ``release_1a8c1b5``). The sign-off command also counts the scan chain ends, 709 registers in all, and finds them within 38.3 ps of the mean at SS (limit 50 ps). Because every port budget counts from the mean arrival at the registers, the SoC's clock tree should reach the block's ``clk`` pin earlier than its own registers by the mean insertion delay of the corner. The Liberty models carry the insertion delay as clock-tree paths of each clock pin. They are built without the port driver, because the SoC sets its own, so their values differ from the table above.
+The means are over 5,674 registers on ``clk`` and 81 on ``cfg_clk``. The 697 port registers on ``clk`` are within 13.9 ps of the mean at SS, 13.2 ps at TT and 13.1 ps at FF (port-register check of run ``port_mend``). The sign-off command also counts the scan chain ends, 709 registers in all, and finds them within 35.5 ps of the mean at SS (limit 50 ps). Because every port budget counts from the mean arrival at the registers, the SoC's clock tree should reach the block's ``clk`` pin earlier than its own registers by the mean insertion delay of the corner. The Liberty models carry the insertion delay as clock-tree paths of each clock pin. They are built without the port driver, because the SoC sets its own, so their values differ from the table above.
 
 Port budgets
 ------------
@@ -328,29 +328,29 @@ Both resets are asserted asynchronously and released through a two-flop synchron
 Power and IR drop
 -----------------
 
-Power is 24.8 mW at TT on the bench's sustained workload (one point every 1,024 cycles, 19.5 us), from the whole sign-off run ``release_1a8c1b5``. The SRAMs' share is an estimate: each is charged 1.5 mW on top of what its typical Liberty states. Glitch power is left out, because the activity comes from a simulation without cell delays.
+Power is 24.7 mW at TT on the bench's sustained workload (one point every 1,024 cycles, 19.5 us), from the whole sign-off run ``port_mend``. The SRAMs' share is an estimate: each is charged 1.5 mW on top of what its typical Liberty states. Glitch power is left out, because the activity comes from a simulation without cell delays.
 
-.. list-table:: Power at TT, run ``release_1a8c1b5`` (estimate)
+.. list-table:: Power at TT, run ``port_mend`` (estimate)
    :header-rows: 1
 
    * - Group
      - mW
    * - clock tree
-     - 2.8
+     - 2.7
    * - sequential cells
      - 3.0
    * - combinational cells
-     - 3.0
+     - 3.1
    * - eight SRAMs: 3.9 from their Liberty and 8 x 1.5 added
      - 15.9
    * - block
-     - 24.8
+     - 24.7
 
 At the 0.70 V of the typical corner this is 35 mA an instance, and 198 mW for the row of eight.
 
 The static IR drop budget is 3% on each rail in all, 21 mV at 0.70 V. The block's share was found with ideal supplies at its eight M9 pins of each rail, and the rest is left for the top-level grid and the levels above.
 
-.. list-table:: Static IR drop, run ``release_1a8c1b5`` (estimate)
+.. list-table:: Static IR drop, run ``port_mend`` (estimate)
    :header-rows: 1
 
    * - Rail
@@ -360,21 +360,21 @@ The static IR drop budget is 3% on each rail in all, 21 mV at 0.70 V. The block'
      - Left for the levels above
    * - ``VDD``
      - 3% (21.0 mV)
-     - 0.97% (6.8 mV)
-     - 67.1, 61.3
-     - 2.03% (14.2 mV)
+     - 0.98% (6.8 mV)
+     - 67.4, 61.3
+     - 2.02% (14.2 mV)
    * - ``VSS``
      - 3% (21.0 mV)
-     - 0.90% (6.3 mV)
-     - 167.2, 27.5
-     - 2.10% (14.7 mV)
+     - 0.98% (6.9 mV)
+     - 67.4, 61.0
+     - 2.02% (14.1 mV)
 
 Test
 ----
 
 Every flip-flop except those of the two reset synchronizers is a scan flop on one of eight chains, stitched after placement. Each scan flop inverts the shifted bit, so a chain of odd length returns its pattern inverted.
 
-.. list-table:: Scan chains, run ``release_1a8c1b5`` (report section ``scan chains``)
+.. list-table:: Scan chains, run ``port_mend`` (report section ``scan chains``)
    :header-rows: 1
 
    * - Chain
@@ -382,23 +382,23 @@ Every flip-flop except those of the two reset synchronizers is a scan flop on on
      - Input
      - Output
      - Flops
-   * - 0, 2 and 4
+   * - 0, 1, 2, 4 and 5
      - ``clk``
-     - ``scan_in[0]``, ``scan_in[2]``, ``scan_in[4]``
-     - ``scan_out[0]``, ``scan_out[2]``, ``scan_out[4]``
-     - 781 each, returns inverted
-   * - 1, 3, 5 and 6
+     - ``scan_in[0]``, ``scan_in[1]``, ``scan_in[2]``, ``scan_in[4]``, ``scan_in[5]``
+     - ``scan_out[0]``, ``scan_out[1]``, ``scan_out[2]``, ``scan_out[4]``, ``scan_out[5]``
+     - 810 each
+   * - 3 and 6
      - ``clk``
-     - ``scan_in[1]``, ``scan_in[3]``, ``scan_in[5]``, ``scan_in[6]``
-     - ``scan_out[1]``, ``scan_out[3]``, ``scan_out[5]``, ``scan_out[6]``
-     - 782 each
+     - ``scan_in[3]``, ``scan_in[6]``
+     - ``scan_out[3]``, ``scan_out[6]``
+     - 811 each, returns inverted
    * - 7
      - ``cfg_clk``
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 78
+     - 79, returns inverted
 
-The chains hold 5,549 flops. Shift simulation through all eight chains passes on the final netlist (own checks of run ``release_1a8c1b5``).
+The chains hold 5,751 flops. Shift simulation through all eight chains passes on the final netlist (own checks of run ``port_mend``).
 
 In the functional mode the test controller must hold ``scan_en`` and ``scan_mode`` at 0. ``scan_in`` is then ignored, and ``scan_out`` carries the inverted state of each chain's last flop, which has no specified value.
 
@@ -407,7 +407,7 @@ For shift the test controller must:
 - drive ``scan_en`` and ``scan_mode`` to 1 and let them settle before the next clock edge, because neither is timed in either mode;
 - run ``clk`` and ``cfg_clk`` at 100 MHz at most;
 - hold ``rst_n`` and ``cfg_rst_n`` high, so that capture sees the functional logic and not the synchronous resets;
-- drive ``scan_in[7:0]`` and sample ``scan_out[7:0]`` within the shift-mode budgets above, and shift 782 cycles to load or unload every chain.
+- drive ``scan_in[7:0]`` and sample ``scan_out[7:0]`` within the shift-mode budgets above, and shift 811 cycles to load or unload every chain.
 
 ``scan_en`` also drives the test enable of every clock gate, so every gated clock runs in shift. ``scan_mode`` is read by no cell.
 
