@@ -92,6 +92,8 @@ Whole run
     drop/VDD: 0.97714 % (at most 3)    drop/VSS: 0.98486 %
     figures: synth_cells=32321 cell_area_um2=5715.8 wire_length_um=3.1448e+05 timed_endpoints=25120
 
+``make hold-spread`` on the same database reads sign-off's twenty worst hold endpoints at FF within 0.2 ps in the flow's extraction (``hold_spread_port_mend.txt``).
+
 The own checks of ``make signoff`` passed on the final database: the floorplan check, fanout (22 at most, ``u_peak_buffer.issue_up_bin[7]`` clone 5), the port-register check (+13.9 ps at SS, +13.2 ps at TT and +13.1 ps at FF from the mean arrival, none over 30 ps), the chain check (seven ``clk`` chains of 810 or 811 flops and 79 on ``cfg_clk``, 5,751 in all), the shift simulation of all eight chains and the four-state check. Power and IR drop are estimates, because the SRAM has typical views only.
 
 The mend adds the held set (196 flops), ``access_live`` and the delayed request level, and removes ``last_loaded``, so the block has 5,855 flops against release 1.0's 5,652, and 38,830 standard cells against 39,400. Setup at SS is 2.5 ps below release 1.0's +20.8 ps, and hold at FF is +5.3 ps against +1.1 ps.
