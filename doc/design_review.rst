@@ -83,7 +83,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The deadline is stated as ``1013 - 2 x PEAKS`` cycles, derived from the drain and the release of the buffer.
      - bench run ``workload`` (every set ends exactly at the deadline, 1,024 cycles per point)
    * - S5
-     - A point can start between the writes of one settings update and use new gains with old offsets. A hold that copies the most recently loaded active set can also give a point values older than those programmed before hold was set. In case A, a point runs with values c0, c1 is written while hold is set and cleared with no point started, then hold is set, c2 is written and a point starts under hold. All 52 records at ``PEAKS`` = 13, or 78 at ``PEAKS`` = 20, then carry c0's reflectivity instead of c1's. In case B, c1 is programmed after ``rst_n``, hold is set, c2 is written and a point starts, and the point is checked with the reset values.
+     - A point can start between the writes of one settings update and use new gains with old offsets. A hold that copies the most recently loaded active set can also give a point values older than those programmed before hold was set. In case A, a point runs with values c0, c1 is written while hold is set and cleared with no point started, then hold is set, c2 is written and a point starts under hold. Every paired record of that point (52 at ``PEAKS`` = 13 and 80 at ``PEAKS`` = 20 in the bench's case) then carries c0's reflectivity instead of c1's. In case B, c1 is programmed after ``rst_n``, hold is set, c2 is written and a point starts, and the point is checked with the reset values.
      - medium
      - The write that sets ``CONTROL.hold`` (a write of 1 while hold is 0) copies the programmed registers into a held set, and a buffer that starts loading while hold is 1 takes that copy. Writes while hold is 1 change the programmed registers, which read back the new values, but not the held set, so every point uses either the values programmed before hold was set or those programmed before it is cleared.
      - bench run ``active_sets`` (hold set, gains written across two point starts, hold cleared, then cases A and B and a second write of 1 under hold), which fails on the register port without the fix
