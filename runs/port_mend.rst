@@ -101,4 +101,4 @@ The mend adds the held set (196 flops), ``access_live`` and the delayed request 
 Not run
 -------
 
-The DRC deck ran on the windows that the run drew. Further draws are in the README. Flat timing with the block at a top level was not run.
+The run's DRC draw and 15 more (``signoff run --only drc --seed`` 2 to 11 and 16 to 20, on the same GDS) passed, and together ran the deck on 152 of the die's 221 windows (``scripts/drc_windows.py``). The other 69 windows were never run. Flat timing with the block at a top level was not run.
