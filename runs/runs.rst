@@ -119,7 +119,7 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      - 34,429 standard cells before the tree
    * - ``clean_61fedac``
      - RTL of ba7fd37, flow of 61fedac, clean clone
-     - global route (detailed routing stopped at the session's end)
+     - global route (detailed routing stopped before it ended)
      - +0.7 (global-route estimate, fitted wire values; +4.1 after placement)
      - 0.0
      - -21.4 ps (FF), -0.4 ps (SS)
