@@ -21,6 +21,7 @@ include $(CONFIG_MK)
 include flow/routed_repair.mk
 include flow/preroute_repair.mk
 include flow/fix_repair.mk
+include flow/detail_route.mk
 
 THREADS ?= 8
 export THREADS
@@ -105,6 +106,7 @@ $(eval $(call stage,5_1_global_route,flow/global_route.tcl,4_1_cts,4_1_cts.odb))
 $(BUILD_DIR)/5_1_global_route.hash: HASH_FILES += constraints/func_scan.sdc flow/port_buffers.tcl \
   flow/preroute_repair.mk
 $(eval $(call stage,5_2_detail_route,flow/detail_route.tcl,5_1_global_route,5_1_global_route.odb))
+$(BUILD_DIR)/5_2_detail_route.hash: HASH_FILES += flow/detail_route.mk
 # ROUTED_REPAIR = 0 leaves the two repair stages on the routed database out: each keeps its
 # input (flow/keep_routed.tcl), so that a pass whose repair can't route still reaches a final
 # database. Its stamps then name that script, so the default build runs the repair again.

@@ -5,6 +5,27 @@ read_db $build/5_1_global_route.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# clock nets without the root rule (flow/detail_route.mk)
+# The nets keep the wider guides of the global route; only the spacing that the detailed
+# router keeps to them falls back to the layer's own.
+if {$::env(PLAIN_CLOCK_NETS) ne "none"} {
+  set plain 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    foreach pattern $::env(PLAIN_CLOCK_NETS) {
+      if {[string match $pattern [$net getName]]} {
+        $net setNonDefaultRule NULL
+        incr plain
+        break
+      }
+    }
+  }
+  if {$plain == 0} {
+    error "no net with a rule matches PLAIN_CLOCK_NETS ($::env(PLAIN_CLOCK_NETS))"
+  }
+  puts "detailed route: rule taken off $plain clock nets"
+}
+
 # A lower DETAILED_ROUTE_END_ITERATION (64 by default) ends a block that can't route clean sooner.
 set arguments {}
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
