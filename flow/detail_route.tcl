@@ -6,8 +6,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # clock nets without the root rule (flow/detail_route.mk)
-# The nets keep the wider guides of the global route; only the spacing that the detailed
-# router keeps to them falls back to the layer's own.
+# The global route has already set room aside for their double spacing; the detailed router
+# now keeps only the layer's own spacing to them.
 if {$::env(PLAIN_CLOCK_NETS) ne "none"} {
   set plain 0
   foreach net [[ord::get_db_block] getNets] {
