@@ -10,8 +10,9 @@ mkdir -p "$work"
 make --no-print-directory script SCRIPT=tests/cases/route_blocked.tcl BUILD_DIR="$work" THREADS=1 \
   > "$work/case.log" 2>&1
 
+# The case has no clock tree, so no clock net loses a rule (flow/detail_route.mk).
 if make --no-print-directory script SCRIPT=flow/detail_route.tcl BUILD_DIR="$work" THREADS=1 \
-  DETAILED_ROUTE_END_ITERATION=3 \
+  DETAILED_ROUTE_END_ITERATION=3 PLAIN_CLOCK_NETS=none \
   > "$work/route.log" 2>&1; then
   echo "detail_route.tcl passed a block whose nets cross a blockage"
   exit 1
