@@ -17,17 +17,17 @@ echo_validator,timed_endpoints,25120
 echo_validator,wire_length_um,314479
 echo_validator_full,bench_cycles_per_point,1024
 echo_validator_full,bench_record_latency_cycles,13
-echo_validator_full,cell_area_um2,7504.85
+echo_validator_full,cell_area_um2,7635.49
 echo_validator_full,core_area_um2,21016.9
 echo_validator_full,die_area_um2,21653.4
 echo_validator_full,die_aspect,1.3
 echo_validator_full,excepted_endpoints,448
 echo_validator_full,exceptions,10
-echo_validator_full,hold_slack_ns,0.005741
+echo_validator_full,hold_slack_ns,0.006143
 echo_validator_full,max_delays_ns,1
 echo_validator_full,period_ns,1
-echo_validator_full,power_mw,27.5686
-echo_validator_full,setup_slack_ns,0.009179
-echo_validator_full,synth_cells,40715
-echo_validator_full,timed_endpoints,30228
-echo_validator_full,wire_length_um,436896
+echo_validator_full,power_mw,27.2561
+echo_validator_full,setup_slack_ns,0.007793
+echo_validator_full,synth_cells,41686
+echo_validator_full,timed_endpoints,30990
+echo_validator_full,wire_length_um,446211
