@@ -3,7 +3,7 @@ Echo validator integration
 
 The echo validator is delivered as one flat ASAP7 hard macro with eight ``fakeram_256x64`` SRAMs. The SoC places eight instances in one row, one for each group of four channels, and the front end's raw-sample bus runs through all of them from west to east.
 
-These notes describe the configuration ``echo_validator`` (PEAKS = 13), and the figures of ``echo_validator_full`` (PEAKS = 20) will follow its sign-off (``make integration-figures CONFIG=echo_validator_full`` prints them from its final database). The figures below are those of run ``port_mend``: the RTL and the flow of commit ac0ec0b, built by ``make signoff`` in a clean clone and signed off by ``signoff run signoff/echo_validator.toml --record`` at commit d455197, whose only change to the build is the views committed from the run's final database. The sign-off ended SIGNOFF PASS with 29 checks. ``make integration-figures`` prints the figures of the tables from the final database and its SPEF into ``build/flow/reports/integration_figures.txt``, and each table names the section of that report that it is taken from. Power and IR drop come from the sign-off command of that run and are estimates, because the SRAM has only typical timing and power views. Coordinates are in um from the south-west corner of the die, which is the instance's origin.
+These notes describe the configuration ``echo_validator`` (PEAKS = 13). The section Full configuration at the end gives the figures in which ``echo_validator_full`` (PEAKS = 20) differs; everything not named there holds for both. The figures below are those of run ``port_mend``: the RTL and the flow of commit ac0ec0b, built by ``make signoff`` in a clean clone and signed off by ``signoff run signoff/echo_validator.toml --record`` at commit d455197, whose only change to the build is the views committed from the run's final database. The sign-off ended SIGNOFF PASS with 29 checks. ``make integration-figures`` prints the figures of the tables from the final database and its SPEF into ``build/flow/reports/integration_figures.txt``, and each table names the section of that report that it is taken from. Power and IR drop come from the sign-off command of that run and are estimates, because the SRAM has only typical timing and power views. Coordinates are in um from the south-west corner of the die, which is the instance's origin.
 
 Outline and placement in the row
 --------------------------------
@@ -410,6 +410,95 @@ For shift the test controller must:
 - drive ``scan_in[7:0]`` and sample ``scan_out[7:0]`` within the shift-mode budgets above, and shift 811 cycles to load or unload every chain.
 
 ``scan_en`` also drives the test enable of every clock gate, so every gated clock runs in shift. ``scan_mode`` is read by no cell.
+
+Full configuration
+------------------
+
+``echo_validator_full`` has the same ports, pin order, pin layers and pitches, pass-through band (y 1.596 to 26.172 um on both edges, no mismatch), supply pitch and strap centres, keep-outs, clocks, port budgets, resets, chain clocks and hand-off views as ``echo_validator``. Its figures below are those of run ``full_mended``: the RTL of commit ac0ec0b with the flow of commit 5c45b37, signed off by ``signoff run signoff/echo_validator_full.toml --record`` at commit f3db670 (SIGNOFF PASS, 29 checks), whose only change to the build is the views committed from the run's final database. ``make integration-figures CONFIG=echo_validator_full`` prints them into ``build/echo_validator_full/flow/reports/integration_figures.txt``. Power and IR drop come from the sign-off command and are estimates.
+
+.. list-table:: Outline and pins, run ``full_mended`` (report sections ``outline`` and ``pins``)
+   :header-rows: 1
+
+   * - Figure
+     - ``echo_validator_full``
+   * - die
+     - 167.778 x 129.060 um, 21,653.4 um2, aspect 1.3000
+   * - core
+     - 1.080, 1.080 to 166.698, 127.980
+   * - north, ``scan_en`` to ``scan_out[7]``
+     - x 70.428 to 73.692
+   * - north, ``clk``, ``rst_n``
+     - x 83.868 and 84.060
+   * - north, ``cfg_clk`` to ``reg_rdata[0]``
+     - x 151.932 to 166.524
+   * - west, stream ports
+     - y 53.196 to 75.660
+   * - east, ``rec_valid``, ``rec_data``
+     - y 58.284 to 70.572
+   * - ``VDD`` straps on M8, ``VSS`` straps on M8
+     - x 4.532 to 161.680, x 3.508 to 166.052
+   * - ``VDD`` and ``VSS`` pins on M9
+     - y 1.071 to 127.989
+
+.. list-table:: Clock insertion delay, ps, run ``full_mended`` (report section ``clock insertion delay``)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean
+     - ``clk`` range
+     - ``cfg_clk`` mean
+     - ``cfg_clk`` range
+   * - SS
+     - 418.9
+     - 372.0 to 479.5
+     - 94.3
+     - 93.0 to 95.6
+   * - TT
+     - 306.6
+     - 269.8 to 354.3
+     - 66.0
+     - 64.6 to 67.2
+   * - FF
+     - 243.8
+     - 212.4 to 284.8
+     - 50.1
+     - 48.6 to 51.3
+
+The means are over 7,127 registers on ``clk`` and 81 on ``cfg_clk``. The 698 port registers on ``clk`` are within 23.6 ps of the mean at SS, 17.2 ps at TT and 13.3 ps at FF (port-register check of the same build). The sign-off command also counts the scan chain ends, 710 registers in all, and finds them within 25.5 ps of the mean at SS (limit 50 ps). The SoC's clock tree should therefore reach this configuration's ``clk`` pin about 55 ps earlier at SS than ``echo_validator``'s.
+
+.. list-table:: Power at TT and static IR drop, run ``full_mended`` (estimate)
+   :header-rows: 1
+
+   * - Figure
+     - ``echo_validator_full``
+   * - clock tree, sequential cells, combinational cells
+     - 3.5, 3.7 and 3.9 mW
+   * - eight SRAMs: 4.2 from their Liberty and 8 x 1.5 added
+     - 16.2 mW
+   * - block
+     - 27.3 mW; 39 mA an instance at 0.70 V, 218 mW for the row of eight
+   * - ``VDD`` drop, worst point
+     - 0.78% (5.4 mV) at 67.4, 65.6; 2.22% (15.6 mV) left for the levels above
+   * - ``VSS`` drop, worst point
+     - 0.79% (5.5 mV) at 47.5, 64.3; 2.21% (15.5 mV) left for the levels above
+
+.. list-table:: Scan chains, run ``full_mended`` (report section ``scan chains``)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - ``clk``
+     - 1,017, returns inverted
+   * - 1 to 6
+     - ``clk``
+     - 1,018 each
+   * - 7
+     - ``cfg_clk``
+     - 79, returns inverted
+
+The chains hold 7,204 flops, and every chain shifts on the final netlist (own checks of the same build). Shift takes 1,018 cycles to load or unload every chain. The report section ``instances`` counts 52,373 standard cells, 4,172 taps and 7,336 sequential cells.
 
 Hand-off views
 --------------

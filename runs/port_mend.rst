@@ -98,7 +98,12 @@ The own checks of ``make signoff`` passed on the final database: the floorplan c
 
 The mend adds the held set (196 flops), ``access_live`` and the delayed request level, and removes ``last_loaded``, so the block has 5,855 flops against release 1.0's 5,652, and 38,830 standard cells against 39,400. Setup at SS is 2.5 ps below release 1.0's +20.8 ps, and hold at FF is +5.3 ps against +1.1 ps.
 
+Release run
+-----------
+
+``signoff run signoff/echo_validator.toml --release --out build/signoff_release -j 7`` in the same clone at commit e5cfeab (the views and record of this run; the later flow commits change the detailed route stage only, whose setting for ``echo_validator`` takes no rule off), with an empty pending list, ended SIGNOFF PASS with 30 checks, the record 18 of 18 among them (``signoff_port_mend_release.txt``). The own checks were not made again for it; they are those of the run above.
+
 Not run
 -------
 
-The run's DRC draw and 15 more (``signoff run --only drc --seed`` 2 to 11 and 16 to 20, on the same GDS) passed, and together ran the deck on 152 of the die's 221 windows (``scripts/drc_windows.py``). The other 69 windows were never run. Flat timing with the block at a top level was not run.
+The run's DRC draw and 30 more (``signoff run --only drc --seed`` 2 to 12 and 16 to 34, on the same GDS) passed, and together ran the deck on 160 of the die's 221 windows (``scripts/drc_windows.py``): 152 after the first 16 draws, 160 after all 31. The other 61 windows were never run. Flat timing with the block at a top level was not run.

@@ -196,7 +196,7 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      - 0.0
      - +5.3 ps (FF), +15.7 ps (SS), sign-off
      - 0
-     - 0 (``signoff`` drc on the windows of its draw; routing)
+     - 0 on 160 of the 221 windows in 31 draws
      - 5,715.8 (sign-off's cell area)
      - 38,830 placed, 32,321 synthesized (sign-off's count)
    * - ``full_port_mend``
@@ -209,5 +209,15 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      - 51 (router, stopped)
      - not recorded
      - 41,694 synthesized (synthesis report)
+   * - ``full_mended``
+     - ``echo_validator_full``, the database of ``full_port_mend`` through global routing, then the flow of 5c45b37 (entries' clock nets without the double-spacing rule in detailed routing), whole ``signoff`` run at f3db670
+     - whole ``signoff`` run: SIGNOFF PASS, 29 checks
+     - +7.8
+     - 0.0
+     - +6.1 ps (FF), +21.2 ps (SS), sign-off
+     - 0
+     - 0 on 172 of the 221 windows in 13 draws
+     - 7,635.5 (sign-off's cell area)
+     - 52,375 placed, 41,686 synthesized (sign-off's count)
 
-Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), ``cts_groute.rst`` (the first clock tree), ``clock_tree.rst`` (the second tree, with clones and chains), ``global_route.rst`` (layer adjustments and repair at global route), ``detail_route.rst`` (the first detailed route), ``signoff_routed.rst`` (the first whole ``signoff`` run), ``eco_timing.rst`` (the repair stages on the routed database and the final whole run), ``issue_select.rst`` (the RTL change after the freeze and its trial build), ``rc_correlation.rst`` (the wire values fitted to extraction) ``port_clock.rst`` (the port registers' clock in the tree), ``release.rst`` (the clean chain and the release run) and ``port_mend.rst`` (the configuration laid out again with the mended register port and intake, with the excerpt ``signoff_port_mend.txt``; ``routed.png``, ``routed_small.png`` and ``clone_map.tsv`` are of its final database). The full configuration's records are in ``echo_validator_full/``: ``sizing.rst``, ``floorplan.rst``, ``first_pass.rst`` (with the whole run ``full_first_pass``), ``hold_spread.txt``, ``preroute_margins.rst`` (the repair margins before detailed routing) ``second_pass.rst`` (the second pass, the routing trials of the repair stages, the hold work on the fix stage and the whole runs ``full_second_pass`` and ``full_fix_rounds``), ``port_mend.rst`` (the mended RTL laid out again, stopped in detailed routing), with the excerpts ``signoff_first_pass.txt``, ``signoff_second_pass.txt`` and ``signoff_fix_rounds.txt`` and the hold spreads ``hold_spread.txt``, ``hold_spread_second.txt`` and ``hold_spread_rounds.txt``; ``routed.png`` and ``routed_small.png`` are pictures of the final database of ``full_fix_rounds``.
+Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), ``cts_groute.rst`` (the first clock tree), ``clock_tree.rst`` (the second tree, with clones and chains), ``global_route.rst`` (layer adjustments and repair at global route), ``detail_route.rst`` (the first detailed route), ``signoff_routed.rst`` (the first whole ``signoff`` run), ``eco_timing.rst`` (the repair stages on the routed database and the final whole run), ``issue_select.rst`` (the RTL change after the freeze and its trial build), ``rc_correlation.rst`` (the wire values fitted to extraction) ``port_clock.rst`` (the port registers' clock in the tree), ``release.rst`` (the clean chain and the release run) and ``port_mend.rst`` (the configuration laid out again with the mended register port and intake, with the excerpts ``signoff_port_mend.txt`` and ``signoff_port_mend_release.txt``; ``routed.png``, ``routed_small.png`` and ``clone_map.tsv`` are of its final database). The full configuration's records are in ``echo_validator_full/``: ``sizing.rst``, ``floorplan.rst``, ``first_pass.rst`` (with the whole run ``full_first_pass``), ``hold_spread.txt``, ``preroute_margins.rst`` (the repair margins before detailed routing) ``second_pass.rst`` (the second pass, the routing trials of the repair stages, the hold work on the fix stage and the whole runs ``full_second_pass`` and ``full_fix_rounds``), ``port_mend.rst`` (the mended RTL laid out again, stopped in detailed routing), ``mended.rst`` (the same database routed again without the entries' clock rule, and the whole run ``full_mended``), with the excerpts ``signoff_first_pass.txt``, ``signoff_second_pass.txt``, ``signoff_fix_rounds.txt``, ``signoff_mended.txt`` and ``signoff_mended_release.txt`` and the hold spreads ``hold_spread.txt``, ``hold_spread_second.txt``, ``hold_spread_rounds.txt`` and ``hold_spread_mended.txt``; ``routed.png``, ``routed_small.png`` and ``clone_map.tsv`` are of the final database of ``full_mended``.

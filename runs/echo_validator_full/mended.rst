@@ -127,7 +127,12 @@ The own checks' figures: fanout 22 at most (``u_peak_buffer.issue_up_bin[13]`` c
 
 Against ``full_fix_rounds`` (the second pass on the RTL before the mend) setup at SS is 1.4 ps lower (+7.8 against +9.2 ps), hold at FF 0.4 ps higher (+6.1 against +5.7 ps), and the block has 971 more synthesized cells (41,686 against 40,715) and 844 more placed cells (52,375 against 51,531), from the held set of the register port.
 
+Release run
+-----------
+
+``make signoff CONFIG=echo_validator_full SIGNOFF_MODE=--release`` in the same clone at commit 45deb42, with an empty pending list and the record above, made the own checks, the views and their checks and the integration figures again, redid no stage, and ended SIGNOFF PASS with 30 checks, the record 18 of 18 among them (``signoff_mended_release.txt``).
+
 Not run
 -------
 
-The run's DRC draw ran the deck on 45 of the die's 221 windows; further draws are listed in the README with their seeds. Flat timing with the block at a top level was not run.
+The run's DRC draw and 12 more (``signoff run --only drc --seed`` 2 to 13, on the same GDS, each with its own output folder, three at a time with four jobs each) passed, 3 of 3 items each, and together ran the deck on 172 of the die's 221 windows (``scripts/drc_windows.py --die 167.778,129.06``). The other 49 windows were never run. Flat timing with the block at a top level was not run.

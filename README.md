@@ -4,6 +4,8 @@ The echo validator is the interference-rejecting stage of an FMCW lidar SoC's re
 
 ![Routed layout of echo_validator, run port_mend](runs/routed_small.png)
 
+![Routed layout of echo_validator_full, run full_mended](runs/echo_validator_full/routed_small.png)
+
 ## Configurations
 
 One RTL source is built in two configurations. The top module is `echo_validator` in both, with the same ports. They differ in `PEAKS`, the peaks per chirp and channel that the block pairs, and in the outline.
@@ -11,9 +13,9 @@ One RTL source is built in two configurations. The top module is `echo_validator
 | Configuration | `PEAKS` | Outline | Whole run | State |
 |---|---|---|---|---|
 | `echo_validator` | 13 | 168.48 x 129.60 um, 21,835 um2 | `port_mend` (`runs/port_mend.rst`) | **signed off**: SIGNOFF PASS, 29 checks, nothing pending, RTL and flow of ac0ec0b, whole run at d455197 |
-| `echo_validator_full` | 20 | 167.778 x 129.06 um, 21,653.4 um2 | `full_port_mend`, stopped in detailed routing (`runs/echo_validator_full/port_mend.rst`) | **not signed off** on the mended RTL (see Closed and open). Its last whole run, `full_fix_rounds` (SIGNOFF PASS), is of the RTL before the mend |
+| `echo_validator_full` | 20 | 167.778 x 129.06 um, 21,653.4 um2 | `full_mended` (`runs/echo_validator_full/mended.rst`) | **signed off**: SIGNOFF PASS, 29 checks, nothing pending, RTL of ac0ec0b and flow of 5c45b37, whole run at f3db670 |
 
-Each is built by `make signoff` in a clean clone beside the locked limits, so that the whole run judges the lock too. `echo_validator_full` is the configuration of the planned size (*Sizing of the full configuration*, `runs/echo_validator_full/sizing.rst`: 44,777 placed cells at `PEAKS` = 20 on the RTL before the mend, 6.7% short of 48,000). `echo_validator` is release 1.0's configuration. Release 1.0 itself (commit 1a8c1b5, run `release_1a8c1b5`, `runs/release.rst`) stays buildable from its commit, and has the register-port and intake faults that the RTL of ac0ec0b mends (below).
+Each whole run is made in a clone beside the locked limits, so that it judges the lock too, on a database built from committed files; its record says how. Since commit d5f0d95 the detailed route stage takes the clock tree's double-spacing rule off the peak buffer entries' clock nets, in the full configuration alone (`flow/detail_route.mk`). `echo_validator`'s database was built before that change, so at main's newest commit its stage stamps from the detailed route on no longer hold, and a `make` there routes it again with the rule kept, as before; that build has not been made. `echo_validator_full` is the configuration of the planned size (*Sizing of the full configuration*, `runs/echo_validator_full/sizing.rst`: 44,777 placed cells at `PEAKS` = 20 on the RTL before the mend, 6.7% short of 48,000). `echo_validator` is release 1.0's configuration. Release 1.0 itself (commit 1a8c1b5, run `release_1a8c1b5`, `runs/release.rst`) stays buildable from its commit, and has the register-port and intake faults that the RTL of ac0ec0b mends (below).
 
 `make` selects a configuration with `CONFIG` (default `echo_validator`):
 
@@ -31,31 +33,31 @@ The thread counts add up to 15, so that both flows run side by side on one machi
 
 ## Targets and results
 
-Figures of `echo_validator` come from its whole run `port_mend` (`runs/port_mend.rst`, `runs/signoff_port_mend.txt`) on its final database, unless the row names an own check of the same `make signoff`. Figures that rest on the SRAM's typical-only timing and power views are estimates.
+Figures of `echo_validator` come from its whole run `port_mend` (`runs/port_mend.rst`, `runs/signoff_port_mend.txt`), and those of `echo_validator_full` from its whole run `full_mended` (`runs/echo_validator_full/mended.rst`, `runs/echo_validator_full/signoff_mended.txt`), each on its final database, unless the row names an own check of the same build. Figures that rest on the SRAM's typical-only timing and power views are estimates.
 
-| Target | Specification | `echo_validator`, run `port_mend` | Status |
-|---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | +18.2 ps (`u_pair_array.units[9].unit.pair_difference[2]` to `u_pair_selector.group_difference[34]`); +283.1 ps TT, +333.7 ps FF | met |
-| compute clock, hold | 10 ps uncertainty, every corner | +5.3 ps FF, +14.0 ps TT, +15.7 ps SS, in both modes | met |
-| config clock | 5.0 ns, asynchronous | met; crossings pass | met |
-| modes | functional and scan shift at 100 MHz | every port constrained in both; shift setup +405.8 ps SS | met |
-| point rate | 1,024 cycles per point | 1,024 (bench `workload`) | met |
-| record latency | at most 14 cycles, the same for every channel | 13 for every channel | met |
-| clock-pin slew | 60 ps at the typical corner | 38.7 ps, 0 of 5,755 pins over | met |
-| port registers | within 30 ps of the mean arrival | +13.9, +13.2 and +13.1 ps at SS, TT and FF (`scripts/check_port_skew.tcl`); 35.5 ps in `signoff`, which counts the chain ends too, against its 50 ps | met |
-| slew, capacitance, port buffers | Liberty limits, 320 ps and 23.04 fF | 271 ps and 16.9 fF at worst; every port buffered | met |
-| fanout in pair array and selector | at most 24 loads on the routed database | 22 (`scripts/check_fanout.tcl` on the final database) | met |
-| SLVT share | at most 25% of cells | 1.0% (402 cells) | met |
-| outline | 1.3:1, long side east-west, fixed at RTL freeze | 168.48 x 129.60 um, 21,835 um2, 1.3000 | met |
-| pin edges, macro orientation, layers | as in the specification's floorplan | `scripts/check_floorplan.tcl` on the final database | met |
-| scan | eight chains, seven on `clk` balanced, one on `cfg_clk` | 810 or 811 flops on each `clk` chain and 79 on `cfg_clk`, 5,751 in all; every chain shifts on the final netlist | met |
-| power | sustained workload, 1.5 mW per SRAM added | 24.7 mW at TT (estimate) | measured |
-| static IR drop | 3% per rail | 0.98% VDD, 0.98% VSS (estimate) | met |
-| routing, DRC, LVS | no violation; no class of DRC error beyond a stock block's | 0 opens, shorts and rule violations; DRC passes on 152 of the 221 windows in 16 draws (the run's own and `--seed` 2 to 11 and 16 to 20); LVS by tracing (no ASAP7 deck) | met on the windows drawn |
-| size | about 48,000 placed cells | 32,321 synthesized (sign-off's count), 38,830 placed standard cells with the tree and buffers | deviation; the full configuration is the planned size |
-| testbench | every record against the model | 12 runs pass on the RTL, the synthesized and the final netlist; 100% of lines and branches; mutants 30 of 30 and 19 of 20 (the survivor is below) | met |
+| Target | Specification | `echo_validator`, run `port_mend` | `echo_validator_full`, run `full_mended` | Status |
+|---|---|---|---|---|
+| compute clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | +18.2 ps (`u_pair_array.units[9].unit.pair_difference[2]` to `u_pair_selector.group_difference[34]`); +283.1 ps TT, +333.7 ps FF | +7.8 ps (`u_peak_buffer.down[13].bin_bank` to `u_pair_array.units[13].unit.pair_consistent`); +263.2 ps TT, +317.9 ps FF | met |
+| compute clock, hold | 10 ps uncertainty, every corner | +5.3 ps FF, +14.0 ps TT, +15.7 ps SS, in both modes | +6.1 ps FF, +13.9 ps TT, +21.2 ps SS, in both modes | met |
+| config clock | 5.0 ns, asynchronous | met; crossings pass | met; crossings pass | met |
+| modes | functional and scan shift at 100 MHz | every port constrained in both; shift setup +405.8 ps SS | every port constrained in both; shift setup +297.9 ps SS | met |
+| point rate | 1,024 cycles per point | 1,024 (bench `workload`) | 1,024 (bench `workload`) | met |
+| record latency | at most 14 cycles, the same for every channel | 13 for every channel | 13 for every channel | met |
+| clock-pin slew | 60 ps at the typical corner | 38.7 ps, 0 of 5,755 pins over | 49.8 ps, 0 of 7,208 pins over | met |
+| port registers | within 30 ps of the mean arrival | +13.9, +13.2 and +13.1 ps at SS, TT and FF (`scripts/check_port_skew.tcl`); 35.5 ps in `signoff`, which counts the chain ends too, against its 50 ps | 23.6, 17.2 and 13.3 ps at SS, TT and FF (`scripts/check_port_skew.tcl`); 25.5 ps in `signoff` against its 50 ps | met |
+| slew, capacitance, port buffers | Liberty limits, 320 ps and 23.04 fF | 271 ps and 16.9 fF at worst; every port buffered | 285 ps and 16.2 fF at worst; every port buffered | met |
+| fanout in pair array and selector | at most 24 loads on the routed database | 22 (`scripts/check_fanout.tcl` on the final database) | 22 (`scripts/check_fanout.tcl` on the final database) | met |
+| SLVT share | at most 25% of cells | 1.0% (402 cells) | 1.9% (1,001 cells) | met |
+| outline | 1.3:1, long side east-west, fixed at RTL freeze | 168.48 x 129.60 um, 21,835 um2, 1.3000 | 167.778 x 129.06 um, 21,653.4 um2, 1.3000 | met |
+| pin edges, macro orientation, layers | as in the specification's floorplan | `scripts/check_floorplan.tcl` on the final database | `scripts/check_floorplan.tcl` on the final database | met |
+| scan | eight chains, seven on `clk` balanced, one on `cfg_clk` | 810 or 811 flops on each `clk` chain and 79 on `cfg_clk`, 5,751 in all; every chain shifts on the final netlist | 1,017 or 1,018 flops on each `clk` chain and 79 on `cfg_clk`, 7,204 in all; every chain shifts on the final netlist | met |
+| power | sustained workload, 1.5 mW per SRAM added | 24.7 mW at TT (estimate) | 27.3 mW at TT (estimate) | measured |
+| static IR drop | 3% per rail | 0.98% VDD, 0.98% VSS (estimate) | 0.78% VDD, 0.79% VSS (estimate) | met |
+| routing, DRC, LVS | no violation; no class of DRC error beyond a stock block's | 0 opens, shorts and rule violations; DRC passes on 160 of the 221 windows in 31 draws (the run's own and `--seed` 2 to 12 and 16 to 34); LVS by tracing (no ASAP7 deck) | 0 opens, shorts and rule violations; DRC passes on 172 of the 221 windows in 13 draws (the run's own and `--seed` 2 to 13); LVS by tracing | met on the windows drawn |
+| size | about 48,000 placed cells | 32,321 synthesized (sign-off's count), 38,832 placed with the tree and buffers | 41,686 synthesized, 52,375 placed with the tree and buffers (sign-off's counts) | `echo_validator`: deviation; `echo_validator_full`: the planned size by the sizing rule (below) |
+| testbench | every record against the model | 12 runs pass on the RTL, the synthesized and the final netlist; 100% of lines and branches; mutants 30 of 30 and 19 of 20 (the survivor is below) | the same, with `PEAKS` = 20 | met |
 
-The full configuration's last whole run, `full_fix_rounds` (commit ad4f481, RTL frozen at 1820f84 before the mend), ended SIGNOFF PASS with setup +9.2 ps at SS, hold +5.7 ps at FF, 51,531 placed cells, 27.6 mW and 1.03% IR drop (estimates); its record is `runs/echo_validator_full/second_pass.rst`. Those figures are of a database that main's RTL no longer builds.
+`PEAKS` = 20 was chosen by the sizing rule of *Sizing of the full configuration* (`runs/echo_validator_full/sizing.rst`): standard cells after placement and its repair, without taps and fillers, nearest 48,000 (44,777 on the RTL before the mend). Sign-off's count of 52,375 placed cells is taken on the final database, so it includes the clock tree and the buffers that the repairs after placement put in.
 
 ## Register port and peak intake
 
@@ -72,23 +74,26 @@ The mend adds 197 flops and one clock gate. Each configuration is laid out again
 
 ## Closed and open
 
-`echo_validator`: signed off by the whole run `port_mend`, with nothing pending (`signoff/pending` is empty). Closed with it:
+Both configurations are signed off on the mended RTL, each by a whole run with nothing pending (`signoff/pending` is empty): `echo_validator` by `port_mend` and `echo_validator_full` by `full_mended`. Closed with them:
 - the four register-port and intake faults, mended in the RTL of both configurations (commit ac0ec0b), each with a test that fails on the RTL before the mend and passes after it, at `PEAKS` = 13 and 20 where the bench runs: bench runs `active_sets` and `peak_framing` (commit f3936e6), `make register-port-resets` and `make register-port-handshake` (commit e3318a6, both in CI). The reference model, the interface document, the specification and the design review (rows S3 and S5 to S7) state the mended behaviour.
+- both configurations laid out again by the flow from the mended RTL and signed off: `port_mend` (SIGNOFF PASS, 29 checks, at d455197) and `full_mended` (SIGNOFF PASS, 29 checks, at f3db670), each with the lock and `rebuilt` judged in the run and the views committed from its final database. Their own checks passed on the same databases.
+- the full configuration's detailed route: with the clock tree's double-spacing rule off the peak buffer entries' clock nets (`flow/detail_route.mk`), it was clean after seven passes in 2,731 s, against 14,042 s and 35 passes in the second pass and a stop after 8 passes and 3 h 20 min in `full_port_mend`. Its whole flow from the saved global route to the final database took 1 h 38 min (`runs/echo_validator_full/mended.rst`).
 - the interface document's open points: the timing of every `STATUS` flag, the discard flags after `rst_n` and while a discard runs, the cycle from which a buffer freed by a drop or a framing error takes its next point, the cycle at which a peak set is matched, the `reg_ack` bound under either reset, both resets with a held request, `spec_tready` and `peak_tready` while beats are discarded, when each clock may stop, and the `cfg_rst_n` sentence on `reg_ack` and `reg_rdata`. The bench now holds `peak_tready` to the stated match cycle.
+- release runs of both databases on the mended RTL, each against its record in `runs/signoff.csv` with the lock judged: `make signoff CONFIG=echo_validator_full SIGNOFF_MODE=--release` at 45deb42 (own checks, views and their checks again, no stage redone) and `signoff run signoff/echo_validator.toml --release` at e5cfeab on `port_mend`'s database, each SIGNOFF PASS with 30 checks, the record 18 of 18 (`runs/echo_validator_full/signoff_mended_release.txt`, `runs/signoff_port_mend_release.txt`). Release 1.0 (`runs/release.rst`) is of the RTL before the mend.
+- the integration notes (*Echo validator integration*) give the full configuration's outline, pins, supplies, insertion delays, power, IR drop and chains from `full_mended`.
 - the bank-select proof applies the intake mend to its reference, so it still proves the copies equal to a single select on the present RTL.
 - the full configuration's locked limits carry its frozen outline's area (21,648 to 21,658 um2), copied unchanged.
 - no earlier database needed an ECO or a metal change. `flow/keep_routed.tcl` (`ROUTED_REPAIR=0`), which let the full configuration's first pass keep its routed database, stays an option of the build and runs at commit 57dc1d1.
 
 Open:
-- `echo_validator_full` is not signed off on the mended RTL. Its flow takes about five hours on eight threads, most of it in detailed routing. Started from ac0ec0b beside `echo_validator`'s, it reached global routing with no overflow, -22.7 ps of setup at SS (TNS -161.0 ps, in the reject check's image path and a pair unit's consistency bit) and -7.8 ps of hold at FF, and its detailed routing was stopped after eight passes over the die (3 h 20 min, 51 violations, the last passes 22 to 26 minutes each on one spot of the west region), because the rest of the flow and the whole run could not have ended in the time left (`runs/echo_validator_full/port_mend.rst`). The next run of this configuration needs the machine to itself, and the cause of the slow passes (below) is the first thing to take away. In the earlier passes of this configuration the extraction after detailed routing read setup at SS 11.2 ps better than global routing (second pass) and 3.6 ps worse (first pass), so whether this netlist closes setup after the routed repair stages and the Vt stage is not known. Its committed views (`views/echo_validator_full/`) are still those of `full_fix_rounds`, so its next whole run must commit the new ones before `rebuilt` can pass, and its release waits for that run.
-- the integration notes (*Echo validator integration*) describe `echo_validator`, run `port_mend`; the full configuration's figures follow its sign-off.
-- the DRC deck has run on 152 of the 221 windows of `port_mend`'s final GDS in 16 draws, all passing (`scripts/drc_windows.py`), and never on the other 69.
+- DRC has not run on the whole of either GDS. The kit has no sign-off deck, and `signoff` runs the flow's deck on 45 of the 221 windows of a run; further draws with `--seed` passed on `port_mend`'s GDS on 160 windows in 31 draws and on `full_mended`'s on 172 windows in 13 draws (`scripts/drc_windows.py`). The others were never run.
 
 Known weaknesses:
 - one mutant of the control draw survives in both configurations: `rtl/register_port.v` line 72, `reg_ack` stuck at 0 in `ack_rise`. It only reloads `reg_rdata` from `read_hold` while `reg_ack`, the request level and the synchronized acknowledge are all high, and `read_hold` cannot change then, because a new access needs the acknowledge level to fall first. This rests on reasoning, not on a proof.
 - `make register-port-handshake` proves the qualified data stable with `cfg_clk` at exactly 5 ns and a free phase. With longer `cfg_clk` phases allowed, its induction did not close. At 5 ns the proof would also pass without the second `cfg_clk` edge that the data are held after the request level falls, so that margin is argued from the clock ratio, not required by the proof. The tearing of one access's loads by `rst_n` is covered by the structural check only, since no proof models delay.
 - `make register-port-resets` counts a reset only in the two forms that the RTL uses, so another form of reset would fail it falsely.
-- detailed routing of both configurations spends its last passes on M2 spacing markers against the peak buffer entries' upper clock nets, which carry the clock tree's double-spacing rule, in the west region. In `port_mend` they cleared at the eighth pass; in the full configuration's earlier builds they took 19 and 35 passes, and each late pass there takes about 25 minutes.
+- `echo_validator` keeps the double-spacing rule on the peak buffer entries' clock nets, and its detailed routing in `port_mend` spent its last passes on M2 markers against them in the west region (clean at the eighth pass). Without the rule, those nets in the full configuration have only the layer's own spacing to their neighbours; coupling onto them is not analysed, since the flow and sign-off have no crosstalk analysis.
+- the final stage's own slack report reads the constraints before it extracts the database, so its port budgets count from a register picked on estimated clock wires: in `full_mended` it read -8.7 ps of hold at FF on input ports, where sign-off and the repair stages read nothing under +6.1 ps. Sign-off's figures are the project's; the report's order is corrected with the next change of that stage.
 - for `echo_validator` the global route stage repairs hold to 5 ps (`flow/preroute_repair.mk`) and the timing stage on the routed database to 10 ps on estimates (`flow/routed_repair.mk`), so in `port_mend` the timing stage put in 544 hold buffers. Its route was clean in four passes, but the full configuration's margins (10 ps before routing, 5 ps after) would leave the routed stages fewer cells.
 - before repair at placement the selector's group stage misses by about 130 ps over 22 levels in the full configuration; repair at placement closes it, and it stays the worst setup path after routing. The bank select copies are cloned once more by the flow for 16 of the 40, because the mapped multiplexers give each copy 21 to 35 loads.
 - the incremental detailed route on the routed database can stop on DRT-1231 on a scan flop's SE pin; its retry removes that cell's signal nets' wires and starts a new session. It passes over the whole die on each incremental route.
