@@ -216,7 +216,7 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      - 0.0
      - +6.1 ps (FF), +21.2 ps (SS), sign-off
      - 0
-     - 0 on 172 of the 221 windows in 13 draws
+     - 0 on 177 of the 221 windows in 19 draws
      - 7,635.5 (sign-off's cell area)
      - 52,375 placed, 41,686 synthesized (sign-off's count)
 

@@ -135,4 +135,4 @@ Release run
 Not run
 -------
 
-The run's DRC draw and 12 more (``signoff run --only drc --seed`` 2 to 13, on the same GDS, each with its own output folder, three at a time with four jobs each) passed, 3 of 3 items each, and together ran the deck on 172 of the die's 221 windows (``scripts/drc_windows.py --die 167.778,129.06``). The other 49 windows were never run. Flat timing with the block at a top level was not run.
+The run's DRC draw and 18 more (``signoff run --only drc --seed`` 2 to 19, on the same GDS, each with its own output folder, three at a time with four jobs each for seeds 2 to 13 and two jobs each for 14 to 19) passed, 3 of 3 items each, and together ran the deck on 177 of the die's 221 windows (``scripts/drc_windows.py --die 167.778,129.06``; 172 after the first 13 draws). The other 44 windows were never run. Flat timing with the block at a top level was not run.

@@ -53,7 +53,7 @@ Figures of `echo_validator` come from its whole run `port_mend` (`runs/port_mend
 | scan | eight chains, seven on `clk` balanced, one on `cfg_clk` | 810 or 811 flops on each `clk` chain and 79 on `cfg_clk`, 5,751 in all; every chain shifts on the final netlist | 1,017 or 1,018 flops on each `clk` chain and 79 on `cfg_clk`, 7,204 in all; every chain shifts on the final netlist | met |
 | power | sustained workload, 1.5 mW per SRAM added | 24.7 mW at TT (estimate) | 27.3 mW at TT (estimate) | measured |
 | static IR drop | 3% per rail | 0.98% VDD, 0.98% VSS (estimate) | 0.78% VDD, 0.79% VSS (estimate) | met |
-| routing, DRC, LVS | no violation; no class of DRC error beyond a stock block's | 0 opens, shorts and rule violations; DRC passes on 160 of the 221 windows in 31 draws (the run's own and `--seed` 2 to 12 and 16 to 34); LVS by tracing (no ASAP7 deck) | 0 opens, shorts and rule violations; DRC passes on 172 of the 221 windows in 13 draws (the run's own and `--seed` 2 to 13); LVS by tracing | met on the windows drawn |
+| routing, DRC, LVS | no violation; no class of DRC error beyond a stock block's | 0 opens, shorts and rule violations; DRC passes on 160 of the 221 windows in 31 draws (the run's own and `--seed` 2 to 12 and 16 to 34); LVS by tracing (no ASAP7 deck) | 0 opens, shorts and rule violations; DRC passes on 177 of the 221 windows in 19 draws (the run's own and `--seed` 2 to 19); LVS by tracing | met on the windows drawn |
 | size | about 48,000 placed cells | 32,321 synthesized (sign-off's count), 38,832 placed with the tree and buffers | 41,686 synthesized, 52,375 placed with the tree and buffers (sign-off's counts) | `echo_validator`: deviation; `echo_validator_full`: the planned size by the sizing rule (below) |
 | testbench | every record against the model | 12 runs pass on the RTL, the synthesized and the final netlist; 100% of lines and branches; mutants 30 of 30 and 19 of 20 (the survivor is below) | the same, with `PEAKS` = 20 | met |
 
@@ -86,7 +86,7 @@ Both configurations are signed off on the mended RTL, each by a whole run with n
 - no earlier database needed an ECO or a metal change. `flow/keep_routed.tcl` (`ROUTED_REPAIR=0`), which let the full configuration's first pass keep its routed database, stays an option of the build and runs at commit 57dc1d1.
 
 Open:
-- DRC has not run on the whole of either GDS. The kit has no sign-off deck, and `signoff` runs the flow's deck on 45 of the 221 windows of a run; further draws with `--seed` passed on `port_mend`'s GDS on 160 windows in 31 draws and on `full_mended`'s on 172 windows in 13 draws (`scripts/drc_windows.py`). The others were never run.
+- DRC has not run on the whole of either GDS. The kit has no sign-off deck, and `signoff` runs the flow's deck on 45 of the 221 windows of a run; further draws with `--seed` passed on `port_mend`'s GDS on 160 windows in 31 draws and on `full_mended`'s on 177 windows in 19 draws (`scripts/drc_windows.py`). The others were never run.
 
 Known weaknesses:
 - one mutant of the control draw survives in both configurations: `rtl/register_port.v` line 72, `reg_ack` stuck at 0 in `ack_rise`. It only reloads `reg_rdata` from `read_hold` while `reg_ack`, the request level and the synchronized acknowledge are all high, and `read_hold` cannot change then, because a new access needs the acknowledge level to fall first. This rests on reasoning, not on a proof.
@@ -112,7 +112,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` from a clean checkout; the last rehearsal on a clean clone with an empty `HOME` (commit e5cfeab) passed in 2,158 s at the lowest priority beside a detailed route, and later commits change documents and records only |
+| `bash .ci/run` | the test command: `make ci` from a clean checkout; the last rehearsal on a clean clone with an empty `HOME` (commit 45deb42) passed in 2,590 s at the lowest priority beside DRC draws and a release run, and later commits change documents and records only |
 | `make ci` | model test, case regeneration check for both `PEAKS` values, four-state check, the issue-select and bank-select equivalence proofs and the two register-port checks with their bad-input cases, then for each configuration: `signoff` lock, design, bench, coverage and mutants, the flow through scan stitching with the floorplan, chain, shift and fanout checks and their bad-input tests, and `signoff run --early` |
 | `make place` | synthesis through scan stitching into the configuration's build folder |
 | `make route`, `make final`, `make gds` | the flow through detailed routing and the three repair stages on the routed database, the final database, and the GDS; `ROUTED_REPAIR=0` keeps the routed database through the two repair stages that route (their stamps then name `flow/keep_routed.tcl`, so it must be given to every later `make` in that build) |
