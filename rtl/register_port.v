@@ -111,13 +111,14 @@ module register_port #(
         .data_out(request_synced)
     );
 
-    // The performing decision is formed from registers only. access_live is the
-    // one register of the access logic that reads the asynchronously asserted
-    // reset_n; it falls at the first clk edge at which reset_n is low and rises
-    // at the first edge after reset_n has risen. Every load of one access
-    // (acknowledge level, read data, write strobe, write copies) therefore sees
-    // the same decision, and an access performed at the edge at which the reset
-    // is first seen reads the registers as they stood before it.
+    // The performing decision is formed from registers only. reset_n leaves the
+    // reset synchronizer's registered stage, so it changes only at a clk edge.
+    // access_live falls at the first clk edge at which reset_n is low and rises
+    // at the first edge after reset_n has risen. The registers that a read samples
+    // take reset_n at that same edge, so an access performed at it reads them as
+    // they stood before the reset, and none is performed after it. Every load of
+    // one access (acknowledge level, read data, write strobe, write copies) sees
+    // the same decision.
     reg access_live;
     reg write_strobe;
     wire perform = access_live & request_synced & ~ack_level;

@@ -81,8 +81,10 @@ module spectrum_store (
     wire load_missing = beat_load & position_end & ~port_last;
     wire load_abandon = load_early | load_missing;
 
-    // A one-beat point loads an active set too, so that hold copies the set of the
-    // point accepted last, whatever its length.
+    // set_load does not depend on spec_tlast, so a one-beat point, which takes no
+    // buffer, also loads the free buffer's active set. Only up peaks of a point held
+    // in that buffer read the set, and the point that next takes the buffer loads it
+    // again at its first beat, so that load changes nothing that is read.
     assign set_load[0] = beat_start & ~claim_buffer;
     assign set_load[1] = beat_start & claim_buffer;
     assign status_framing = start_framing | load_abandon;
