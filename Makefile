@@ -310,6 +310,16 @@ register-port-resets:
 	tests/register_port_resets.py
 	tests/register_port_resets_bad.sh
 
+# resets through one registered decision per pin, over the whole design at PEAKS = 13 and 20.
+# No register, clock gate enable, SRAM input or output reads an asynchronously asserted reset
+# in any other way. The synchronizer before its registered stage must then fail, naming the
+# words of all three cases.
+.PHONY: reset-decisions
+reset-decisions:
+	tests/reset_decisions.py --design design.json
+	tests/reset_decisions.py --design designs/echo_validator_full.json
+	tests/reset_decisions_bad.sh
+
 # register port handshake. Write, address and write data equal their values at the last rise
 # of the request level at every clk edge that performs and while the clk side can still
 # perform. Unbounded proof by k-induction in steps of 0.5 ns (clk 2 steps, cfg_clk 10 steps at
@@ -348,7 +358,8 @@ signoff: own-checks route-bad-inputs views check-views-bad integration-figures
 ci-config: ci-function ci-place check-floorplan-bad-pin early
 
 # each configuration takes its own pinned thread count, not the one exported by this make
-ci: model-test cases fourstate issue-select-equiv bank-select-equiv register-port-resets register-port-handshake
+ci: model-test cases fourstate issue-select-equiv bank-select-equiv register-port-resets register-port-handshake \
+  reset-decisions
 	env -u THREADS $(MAKE) --no-print-directory ci-config CONFIG=echo_validator
 	env -u THREADS $(MAKE) --no-print-directory ci-config CONFIG=echo_validator_full
 
