@@ -311,7 +311,7 @@ Every product fits its 16 bits, so only the final sum saturates. The products mu
 Matching, buffers and framing
 -----------------------------
 
-Each spectrum buffer is free, loading, loaded or checking, and holds the number of its point. A point's first beat takes a free buffer (loading). The beat with ``spec_tlast`` at position 1,023 makes it loaded from the second cycle after the one in which that beat is transferred.
+Each spectrum buffer is free, loading, loaded or checking, and holds the number of its point. A point's first beat takes a free buffer (loading), while a point of one beat, whose only beat carries ``spec_tlast``, needs a free buffer to be accepted but takes none. The beat with ``spec_tlast`` at position 1,023 makes it loaded from the second cycle after the one in which that beat is transferred.
 
 When a peak set's first beat arrives with number ``p``, the loaded buffers are compared with ``p`` by the 8-bit difference ``p - n`` modulo 256, read as two's complement:
 
@@ -325,7 +325,7 @@ A checked buffer is freed once the last record of its set has been emitted. With
 Framing errors
 ~~~~~~~~~~~~~~
 
-A point whose ``spec_tlast`` comes before beat 1,023, or not on beat 1,023, is a framing error. Its buffer is freed without records and ``STATUS.spec_framing`` is set. With the beat that makes the error (the one with the early ``spec_tlast``, or beat 1,023 without it) transferred in cycle ``e``, ``spec_tready`` is high for the buffer's next point from cycle ``e + 3``, unless another cause makes it wait. After an early ``spec_tlast`` the next beat starts a new point. After a missing one, beats are discarded up to and including the next beat with ``spec_tlast``, and ``STATUS.spec_discard`` is set.
+A point whose ``spec_tlast`` comes before beat 1,023, or not on beat 1,023, is a framing error. It gives no records, the buffer that it took is freed, and ``STATUS.spec_framing`` is set. With the beat that makes the error (the one with the early ``spec_tlast``, or beat 1,023 without it) transferred in cycle ``e``, ``spec_tready`` is high for the buffer's next point from cycle ``e + 1`` after a point of one beat and from cycle ``e + 3`` after any other, unless another cause makes it wait. After an early ``spec_tlast`` the next beat starts a new point. After a missing one, beats are discarded up to and including the next beat with ``spec_tlast``, and ``STATUS.spec_discard`` is set.
 
 A peak set whose ``peak_tlast`` comes before its last beat, or is missing on it, is a framing error and sets ``STATUS.peak_framing``, whether the set was taken for its point or is being discarded. In a set taken for its point, channels whose last beat came before the error beat give their records as usual. The channel that holds the error beat gives none, and neither do later ones. With the last beat of the last channel that gives records transferred in cycle ``m`` and the error beat in cycle ``x``, ``spec_tready`` is high for the buffer's next point from cycle ``m + 2 x PEAKS + 12`` or ``x + 14``, whichever is later, or from cycle ``x + 14`` if the set gives no records, unless another cause makes it wait. After a missing ``peak_tlast``, beats are discarded up to and including the next beat with ``peak_tlast``, and ``STATUS.peak_discard`` is set.
 
@@ -334,7 +334,7 @@ Each discard flag is set once, when its discard starts. Beats that are still bei
 Register port
 -------------
 
-The port is a four-phase handshake on ``cfg_clk``. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until ``reg_ack`` is high. It then lowers ``reg_req``, and ``reg_ack`` falls after that. A new request may be raised once ``reg_ack`` is low. ``reg_ack`` rises within 8 ``cfg_clk`` cycles of ``reg_req`` and falls within 8 of its fall. The ``clk`` side performs no access and does not lower its acknowledge from the second ``clk`` edge at which ``rst_n`` is low to the third at which it is high again, so when ``rst_n`` is low during a count, that count starts at the rise of ``rst_n``. For a request performed again after ``cfg_rst_n`` (see Resets), the count starts at the rise of ``cfg_rst_n``, or at the later rise when both resets were asserted. For a read, ``reg_rdata`` holds the register's value from the rise of ``reg_ack`` until the next read's acknowledge. A write leaves ``reg_rdata`` unchanged.
+The port is a four-phase handshake on ``cfg_clk``. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until ``reg_ack`` is high. It then lowers ``reg_req``, and ``reg_ack`` falls after that. A new request may be raised once ``reg_ack`` is low. ``reg_ack`` rises within 8 ``cfg_clk`` cycles of ``reg_req`` and falls within 8 of its fall. The ``clk`` side performs no access and does not lower its acknowledge during a reset of ``rst_n`` (see Resets), so when ``rst_n`` is low during a count, that count starts at the rise of ``rst_n``. For a request performed again after ``cfg_rst_n`` (see Resets), the count starts at the rise of ``cfg_rst_n``, or at the later rise when both resets were asserted. For a read, ``reg_rdata`` holds the register's value from the rise of ``reg_ack`` until the next read's acknowledge. A write leaves ``reg_rdata`` unchanged.
 
 A write takes effect in the programmed registers when the ``clk`` side performs it, before ``reg_ack`` rises.
 
@@ -424,11 +424,11 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` alone clears the compute domain: both spectrum buffers (free), the peak buffer and the pipeline, the programmed registers and active sets (to their reset values) and ``STATUS``. Records in flight are lost: ``rec_valid`` is low from the cycle after the first ``clk`` edge at which ``rst_n`` is low. ``spec_tready`` and ``peak_tready`` are low from the first ``clk`` edge at which ``rst_n`` is low, and rise at the third ``clk`` edge at which ``rst_n`` is high again (``rst_n`` must not change within 20 ps of a ``clk`` edge for this count to hold). Each intake then discards beats up to and including the next beat with ``tlast``, because it cannot know where the stream stands. Both ``discard`` flags in ``STATUS`` are set at the third ``clk`` edge at which ``rst_n`` is high, with the ready outputs and before any beat. The stored spectra are not cleared, but they can only be read after they are loaded again. The pass-through has no reset and keeps running.
+``rst_n`` alone clears the compute domain: both spectrum buffers (free), the peak buffer and the pipeline, the programmed registers and active sets (to their reset values) and ``STATUS``. Records in flight are lost: ``rec_valid`` is low from the cycle after the second ``clk`` edge at which ``rst_n`` is low. ``spec_tready`` and ``peak_tready`` are low from the second ``clk`` edge at which ``rst_n`` is low, and rise at the fourth ``clk`` edge at which ``rst_n`` is high again (``rst_n`` must not change within 20 ps of a ``clk`` edge for this count to hold). Each intake then discards beats up to and including the next beat with ``tlast``, because it cannot know where the stream stands. Both ``discard`` flags in ``STATUS`` are set at the fourth ``clk`` edge at which ``rst_n`` is high, with the ready outputs and before any beat. The stored spectra are not cleared, but they can only be read after they are loaded again. The pass-through has no reset and keeps running.
 
-A register access that the ``clk`` side performs before ``rst_n`` falls, or at the first ``clk`` edge at which it is low, completes. A read performed at that edge returns the registers as they stood before the reset, and a write performed at that edge is overwritten by the reset. A request that the ``clk`` side has not yet performed is held until ``rst_n`` has risen and is performed at the fourth ``clk`` edge at which ``rst_n`` is high at the earliest, so it reads or writes the registers after reset. ``reg_ack`` never rises for an access that was not performed.
+A register access that the ``clk`` side performs before ``rst_n`` falls, or at the first or second ``clk`` edge at which it is low, completes. A read performed at either edge returns the registers as they stood before the reset, and a write performed at either edge is overwritten by the reset. From the third ``clk`` edge at which ``rst_n`` is low to the fourth at which it is high again, the ``clk`` side performs no access and does not lower its acknowledge. A request that the ``clk`` side has not yet performed is held until ``rst_n`` has risen and is performed at the fifth ``clk`` edge at which ``rst_n`` is high at the earliest, so it reads or writes the registers after reset. ``reg_ack`` never rises for an access that was not performed.
 
-``cfg_rst_n`` alone clears the ``cfg_clk`` side of the register port. ``reg_ack`` and ``reg_rdata`` are low from the first ``cfg_clk`` edge at which it is low. After it, ``reg_ack`` stays low until the next access is acknowledged, and ``reg_rdata`` until the next read is. A request held high across it is performed again after it ends (a write is written twice). If ``cfg_rst_n`` falls while ``rst_n`` is low and a request is held high, the request is treated as after ``cfg_rst_n`` alone. It is performed after both resets have ended, a second time if the ``clk`` side had already performed it. A request raised in the first cycle after ``cfg_rst_n`` rises is performed normally. The compute domain is not affected.
+``cfg_rst_n`` alone clears the ``cfg_clk`` side of the register port. ``reg_ack`` and ``reg_rdata`` are low from the second ``cfg_clk`` edge at which it is low, and a read acknowledged at the first such edge carries its whole word. After the reset, ``reg_ack`` stays low until the next access is acknowledged, and ``reg_rdata`` until the next read is. A request held high across it is performed again after it ends (a write is written twice). If ``cfg_rst_n`` falls while ``rst_n`` is low and a request is held high, the request is treated as after ``cfg_rst_n`` alone. It is performed after both resets have ended, a second time if the ``clk`` side had already performed it. A request raised in the first cycle after ``cfg_rst_n`` rises is performed normally. The compute domain is not affected.
 
 The scan ports
 --------------

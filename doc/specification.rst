@@ -202,14 +202,16 @@ The programmed registers, both active sets and the held set are in the ``clk`` d
 
 The ``clk`` side decides to perform an access from registers only, and performs it when the synchronized request and ``access_live`` are high and its acknowledge level is low. It then stores read data in the read-data register and raises the acknowledge level, which returns through another ``sync_2ff``, and a write lands one edge later from copies of the address and data taken on the ``clk`` side. ``access_live`` is cleared by the synchronized reset and set at the next ``clk`` edge otherwise, so it falls at the first ``clk`` edge at which the synchronized reset is low and rises one ``clk`` edge after it has risen. Every load of one access (acknowledge level, read data, write strobe and write copies) sees that one decision. The address, write data and read data are held stable for the whole handshake, so they cross as qualified data, sampled only after the synchronized level that follows them. There is no other crossing between the two clocks.
 
-An active set holds the range and Doppler windows, both shifts, and the four gains and offsets. A set is loaded at the edge that accepts the first beat of its buffer's spectrum, from the programmed registers or, while ``CONTROL.hold`` is 1, from the held set. The held set has the same fields and is loaded from the programmed registers only by the write that sets ``hold`` (*Echo validator interface*, section Register map). An active set is read only by up peaks that carry its buffer's tag, and it cannot be loaded again before the buffer is freed, so every point is checked with one consistent set.
+An active set holds the range and Doppler windows, both shifts, and the four gains and offsets. A set is loaded at the edge that accepts the first beat of its buffer's spectrum, from the programmed registers or, while ``CONTROL.hold`` is 1, from the held set. A point of one beat, which takes no buffer (*Echo validator interface*, section Matching, buffers and framing), also loads the set of the free buffer that it needs. No up peak reads that set before the next point to take the buffer loads it again. The held set has the same fields and is loaded from the programmed registers only by the write that sets ``hold`` (*Echo validator interface*, section Register map). An active set is read only by up peaks that carry its buffer's tag, and it cannot be loaded again before the buffer is freed, so every point is checked with one consistent set.
 
 Resets
 ------
 
-Both resets are asserted low and asynchronously at the pins, and each passes through a ``reset_sync`` (asynchronous assertion, release after two edges) into its own domain. Every other flop that is reset uses a synchronous reset, because the ASAP7 scan flop has no reset pin, so both clocks must run during a reset. The ``clock_gate`` of every gated group that is reset is opened while its domain is in reset, so its flops are reset too.
+Both resets are asserted low and asynchronously at the pins, and each passes through a ``reset_sync`` into its own domain (``u_reset_sync`` on ``clk`` for ``rst_n``, ``u_cfg_reset_sync`` on ``cfg_clk`` for ``cfg_rst_n``). Its first two stages are cleared asynchronously by the pin and release it after two edges. The third, ``stage_third``, is an ordinary flop without reset that registers their output. The synchronized reset (``reset_n``, ``cfg_reset_n``) therefore falls and rises only at a clock edge, and every flop of the domain that is reset takes it at the same edge. It is the one registered decision of that domain's reset. A reset asserted asynchronously into the domain would reach the flops of one word at different times around a clock edge, and part of a word could then be reset at one edge and the rest at the next (see the design review, row S3). ``stage_third`` is kept out of register cloning, because copies could resolve a fall that lands in its aperture differently. ``make reset-decisions`` requires, over the whole design at ``PEAKS`` = 13 and 20, that no flop of a word that leaves the block or that an access samples, no clock-gate enable and no SRAM input reads an asynchronously asserted reset except through one registered decision per reset.
 
-The ``clk`` side's request synchronizer, acknowledge level, read-data register, write strobe and write copies are not reset by ``rst_n``. An access can still be performed at the first ``clk`` edge at which ``rst_n`` is low, because the decision is taken from ``access_live`` before it falls. A read performed then returns the registers as they stood before the reset. A write performed then lands at the next edge, while the programmed registers are held at their reset values, and is lost. An access performed earlier completes with its own data. A request that was not performed waits for the end of the reset. It is performed at the fourth ``clk`` edge at which ``rst_n`` is high at the earliest, after the synchronizer's two edges and the one of ``access_live``. The held set has no reset, because it is read only while ``CONTROL.hold`` is 1, which needs the write that loads it. On the ``cfg_clk`` side, the write flag, address and write data, the register that delays the request level, and the acknowledge synchronizer have no reset. The pass-through flops have no reset. The minimum lengths (16 ``clk`` cycles for ``rst_n``, 4 ``cfg_clk`` cycles for ``cfg_rst_n``) cover the two-edge synchronizer release, one edge of synchronous reset, and the request level seen low by the other side's synchronizer after a ``cfg_rst_n``.
+Every other flop that is reset uses a synchronous reset, because the ASAP7 scan flop has no reset pin, so both clocks must run during a reset. The ``clock_gate`` of every gated group that is reset is opened while its domain is in reset, so its flops are reset too.
+
+The ``clk`` side's request synchronizer, acknowledge level, read-data register, write strobe and write copies are not reset by ``rst_n``. The synchronized reset falls at the first ``clk`` edge at which ``rst_n`` is low, and ``access_live`` and the programmed registers take it at the next. An access can therefore still be performed at either of these two edges, and a read performed then returns the registers as they stood before the reset. A write performed then lands at the next edge, while the programmed registers are held at their reset values, and is lost. An access performed earlier completes with its own data. A request that was not performed waits for the end of the reset. It is performed after the synchronizer's three edges and the one of ``access_live``, at the edge given in *Echo validator interface*, section Resets. The held set has no reset, because it is read only while ``CONTROL.hold`` is 1, which needs the write that loads it. On the ``cfg_clk`` side, the write flag, address and write data, the register that delays the request level, and the acknowledge synchronizer have no reset. The pass-through flops have no reset. The minimum lengths (16 ``clk`` cycles for ``rst_n``, 4 ``cfg_clk`` cycles for ``cfg_rst_n``) cover the three-edge synchronizer release, one edge of synchronous reset, and the request level seen low by the other side's synchronizer after a ``cfg_rst_n``.
 
 Pass-through
 ------------
@@ -284,8 +286,10 @@ RTL freeze
 
 Each configuration's RTL is frozen together with its outline. ``echo_validator`` was frozen at commit b89e8ab with a die of 168.48 x 129.60 um (21,835 um2, aspect 1.3000) at 53% starting utilization. ``echo_validator_full`` was frozen at commit 1820f84 with a die of 167.778 x 129.06 um (21,653.4 um2, aspect 1.3000) at 53.20%. Later RTL changes need a reason from a report, a review or a failing test. The floorplan takes the outline as its input, so a later change moves the utilization and not the outline.
 
-Three changes after the freeze of ``echo_validator`` reach its netlist, and the third reaches that of ``echo_validator_full`` too. The first (commit ba7fd37) is in release 1.0. The whole sign-off run of the frozen design missed setup at SS by 48.2 ps, every miss running from the peak buffer's ``channel`` register through the entry select and the issue multiplexer (30 logic levels) into ``issue_up_bin`` and ``issue_up_power``. The select had been computed from ``complete`` in the same cycle and indexed the 26 up entries through a shifter. The up-entry select is now a one-hot register (``issue_pick``) loaded from the next state of ``issue_bank`` and ``issue_step``, so the step multiplexer is an AND-OR of flops, and ``complete`` drives only the final 2:1 multiplexer between it and entry 0 of the bank being written. No port sees the change: the cycle timing, the record latency (13 cycles) and the throughput are unchanged. The shifter had been about 13,700 of the 45,223 synthesized cells, so the placed count fell well below the planned 48,000 (see the README), and the outline stayed as frozen.
+Four changes after the freeze of ``echo_validator`` reach its netlist, and the third and fourth reach that of ``echo_validator_full`` too. The first (commit ba7fd37) is in release 1.0. The whole sign-off run of the frozen design missed setup at SS by 48.2 ps, every miss running from the peak buffer's ``channel`` register through the entry select and the issue multiplexer (30 logic levels) into ``issue_up_bin`` and ``issue_up_power``. The select had been computed from ``complete`` in the same cycle and indexed the 26 up entries through a shifter. The up-entry select is now a one-hot register (``issue_pick``) loaded from the next state of ``issue_bank`` and ``issue_step``, so the step multiplexer is an AND-OR of flops, and ``complete`` drives only the final 2:1 multiplexer between it and entry 0 of the bank being written. No port sees the change: the cycle timing, the record latency (13 cycles) and the throughput are unchanged. The shifter had been about 13,700 of the 45,223 synthesized cells, so the placed count fell well below the planned 48,000 (see the README), and the outline stayed as frozen.
 
 The second (commit 8124a4e) came with the full configuration, which was frozen after it, and is not in release 1.0. The placed trial at ``PEAKS`` = 16 had the single down-peak bank select ``pair_bank`` into every consistency bit over 28 levels. The select is now held as two kept copies per down peak (see Register cloning). A k-induction proof at ``PEAKS`` = 13 and 20 (``make bank-select-equiv``, in CI) shows every copy equal to the single select in every reachable state and every output of ``peak_buffer`` unchanged in every cycle, so no port sees the change.
 
 The third (commit ac0ec0b) mends the register port and the peak intake in both configurations, and the ports see it. ``CONTROL.hold`` now selects a held set copied by the write that sets it, a discarded peak set is counted for framing, the ``clk`` side takes one registered decision to perform, and the request data hold until two ``cfg_clk`` edges after the request level falls (see Register port and crossings, Resets, and the design review, rows S3 and S5 to S7). It adds 197 flops and one clock gate, and both configurations were laid out again from it.
+
+The fourth (commit c66f113) adds the registered third stage to both reset synchronizers in both configurations (see Resets, and the design review, row S3). It adds two flops and moves every reset cycle at the ports by one edge of its clock (*Echo validator interface*, section Resets). The ports are otherwise unchanged.
