@@ -207,7 +207,7 @@ route: 5_5_vt_swap
 final: 6_final
 
 # checks
-.PHONY: check-floorplan check-place ci-place check-floorplan-bad-pin
+.PHONY: check-floorplan check-place ci-place check-floorplan-bad-pin check-floorplan-bad-decision
 check-floorplan: $(BUILD_DIR)/3_1_global_place.odb
 	CHECK_ODB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
@@ -218,6 +218,9 @@ ci-place: check-place check-floorplan check-scan check-scan-bad scan-shift-bad-c
 
 check-floorplan-bad-pin: $(BUILD_DIR)/3_1_global_place.odb
 	CHECK_ODB=$< tests/check_floorplan_bad_pin.sh
+
+check-floorplan-bad-decision: $(BUILD_DIR)/3_1_global_place.odb
+	CHECK_ODB=$< tests/check_floorplan_bad_decision.sh
 
 # scan
 .PHONY: check-scan check-scan-bad scan-shift scan-shift-bad-chain
@@ -355,7 +358,7 @@ signoff: own-checks route-bad-inputs views check-views-bad integration-figures
 
 # CI: the checks of both configurations, each flow through scan stitching
 .PHONY: ci-config
-ci-config: ci-function ci-place check-floorplan-bad-pin early
+ci-config: ci-function ci-place check-floorplan-bad-pin check-floorplan-bad-decision early
 
 # each configuration takes its own pinned thread count, not the one exported by this make
 ci: model-test cases fourstate issue-select-equiv bank-select-equiv register-port-resets register-port-handshake \

@@ -417,6 +417,24 @@ rule "scan flops ($scan_flops)" [expr {$scan_flops > 0 && ![llength $plain]}] \
 rule "scan enable" [expr {![llength $unshifted]}] \
   "[llength $unshifted] scan flops or clock gates with SE not on scan_en: [lrange $unshifted 0 2]"
 
+# reset decisions
+# A copy of a synchronizer's registered stage could resolve a reset fall in its aperture
+# apart from the original, so each reset_sync keeps exactly one.
+set decision_counts {}
+foreach prefix $reset_syncs {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix.stage_third [$inst getName]] == 0} {
+      incr count
+    }
+  }
+  if {$count != 1} {
+    lappend decision_counts "$prefix has $count"
+  }
+}
+rule "reset decisions ([llength $reset_syncs])" [expr {[llength $reset_syncs] && ![llength $decision_counts]}] \
+  "registered stages not one per reset_sync: $decision_counts"
+
 # routing layers
 set layer_problems {}
 foreach {name value} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MAX_POWER_LAYER M9} {
