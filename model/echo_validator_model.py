@@ -3,7 +3,8 @@
 Events are applied in the order in which the block sees them: spectrum
 beats, peak beats, register accesses performed by the clk side, and the
 compute reset. Time is not modelled, so the caller must apply events in
-an order that the stream timing makes certain.
+an order that the stream timing makes certain. The reset edges below say
+where a reset falls in that order.
 """
 
 # peaks per chirp and channel: 13 in release 1.0, 12 to 20 are legal
@@ -50,6 +51,15 @@ WRITE_MASKS = {
 
 SET_REGISTERS = (RANGE_WINDOW, DOPPLER_WINDOW, SHIFTS,
                  CHANNEL0, CHANNEL0 + 1, CHANNEL0 + 2, CHANNEL0 + 3)
+
+# reset edges at the pins, counted from 1
+# The nth clk edge at which rst_n is low or high again, and the nth cfg_clk edge at which
+# cfg_rst_n is low. A beat taken before RESET_EDGE is processed, and the one at it is lost.
+RESET_EDGE = 2
+LAST_ACCESS_EDGE = 2
+READY_EDGE = 4
+FIRST_ACCESS_EDGE = 5
+CFG_RESET_EDGE = 2
 
 
 # arithmetic
@@ -302,6 +312,21 @@ class EchoValidator:
         if address == INFO:
             return self.peaks
         return self.registers.get(address, 0)
+
+    def reset_around_access(self, write, address, data, edge):
+        """rst_n with one access whose performing edge is the edge-th clk edge at which
+        rst_n is low (0 before it falls). Returns the read data, or None for a write."""
+        performed = edge <= LAST_ACCESS_EDGE
+        if not performed:
+            self.reset_compute()
+        value = None
+        if write:
+            self.write(address, data)
+        else:
+            value = self.read(address)
+        if performed:
+            self.reset_compute()
+        return value
 
     # spectrum intake
 

@@ -30,6 +30,13 @@ module echo_validator_tb;
   localparam int ALT_AFTER_RELEASE = 1;
   localparam int ALT_ANY = 2;
   localparam int PRE_BEFORE_RELEASE = 4;
+  localparam int ACK_IN_RESET = 8;
+
+  // reset edges at the pins: the nth clk edge at which rst_n is low or high again,
+  // and the nth cfg_clk edge at which cfg_rst_n is low
+  localparam int RESET_EDGE = 2;
+  localparam int READY_EDGE = 4;
+  localparam int CFG_RESET_EDGE = 2;
 
   localparam int PEAKS = `ECHO_VALIDATOR_PEAKS;
 `ifdef ECHO_VALIDATOR_CASES_FULL
@@ -126,7 +133,6 @@ module echo_validator_tb;
   int last_beat_cycle [0:4095];
 
   int clk_reset_count;
-  int clk_assert_count;
   int release_count;
   int last_release_cfg;
   bit clk_armed;
@@ -200,7 +206,6 @@ module echo_validator_tb;
     cycle = 0;
     cfg_count = 0;
     clk_reset_count = 0;
-    clk_assert_count = 0;
     release_count = 0;
     last_release_cfg = 0;
     clk_armed = 1'b0;
@@ -319,13 +324,8 @@ module echo_validator_tb;
         OP_RESET_ASSERT: begin
           #(arg * 1ps);
           set_mark(mark, cycle);
-          if (which & 1) begin
-            rst_n = 1'b0;
-            clk_assert_count++;
-          end
-          if (which & 2) begin
-            cfg_rst_n = 1'b0;
-          end
+          if (which & 1) rst_n = 1'b0;
+          if (which & 2) cfg_rst_n = 1'b0;
           fork
             if (which & 1) hold_clk_reset(clk_edges, mark + 1);
             if (which & 2) hold_cfg_reset(cfg_edges, mark + 2);
@@ -339,13 +339,29 @@ module echo_validator_tb;
   end
 
   // clk-domain reset bookkeeping
-  bit rst_low_before;
-  int release_edge;
+  // The counts change after the edge, so every block reads the edges before it.
+  int rst_low_edges;
+  int rst_high_edges;
+  int reset_taken_count;
+  bit ready_pending;
 
   initial begin
-    rst_low_before = 1'b0;
-    release_edge = -1;
+    rst_low_edges = 0;
+    rst_high_edges = 0;
+    reset_taken_count = 0;
+    ready_pending = 1'b0;
   end
+
+  always @(posedge clk) begin
+    rst_low_edges <= rst_n ? 0 : rst_low_edges + 1;
+    rst_high_edges <= rst_n ? rst_high_edges + 1 : 0;
+    if (!rst_n && rst_low_edges == RESET_EDGE - 1) reset_taken_count <= reset_taken_count + 1;
+  end
+
+  // the readies read at this edge are low for a reset
+  function automatic bit streams_held();
+    return rst_low_edges >= RESET_EDGE || (rst_low_edges == 0 && rst_high_edges < READY_EDGE);
+  endfunction
 
   // pass-through stimulus and every clk-domain output
   logic pt_valid_1;
@@ -390,7 +406,7 @@ module echo_validator_tb;
     int up_index;
     edge_number = cycle;
 
-    if (started && !rst_n && !clk_armed) clk_armed <= 1'b1;
+    if (started && rst_low_edges >= RESET_EDGE && !clk_armed) clk_armed <= 1'b1;
 
     // pass-through, two stages and no reset
     if (edge_number >= 3 && (pt_out_valid !== pt_valid_2 || pt_out_data !== pt_data_2))
@@ -408,26 +424,26 @@ module echo_validator_tb;
       if ($isunknown(scan_out)) fail($sformatf("scan_out is %b in functional mode", scan_out));
 
       // in reset
-      if (rst_low_before) begin
-        if (spec_tready !== 1'b0) fail("spec_tready high during rst_n");
-        if (peak_tready !== 1'b0) fail("peak_tready high during rst_n");
-        if (rec_valid !== 1'b0) fail("rec_valid high during rst_n");
+      // Outputs are sampled before the edge acts, so the reset shows from the edge after
+      // the second at which rst_n is low.
+      if (rst_low_edges >= RESET_EDGE) begin
+        if (spec_tready !== 1'b0) fail("spec_tready high after the second clk edge with rst_n low");
+        if (peak_tready !== 1'b0) fail("peak_tready high after the second clk edge with rst_n low");
+        if (rec_valid !== 1'b0) fail("rec_valid high after the second clk edge with rst_n low");
+        ready_pending = 1'b1;
       end
 
-      // readiness after a reset
-      // Outputs are sampled before the edge acts, so the readies that rise at the third
-      // edge with rst_n high read low at that edge and high at the next.
-      if (rst_n && rst_low_before) release_edge = edge_number;
-      if (rst_n && release_edge >= 0) begin
-        if (edge_number <= release_edge + 2) begin
+      // readiness after a reset, read high from the fifth clk edge with rst_n high
+      if (rst_n && ready_pending) begin
+        if (rst_high_edges < READY_EDGE) begin
           if (spec_tready !== 1'b0)
-            fail("spec_tready rose before the third clk edge with rst_n high");
+            fail("spec_tready rose before the fourth clk edge with rst_n high");
           if (peak_tready !== 1'b0)
-            fail("peak_tready rose before the third clk edge with rst_n high");
+            fail("peak_tready rose before the fourth clk edge with rst_n high");
         end else begin
-          if (spec_tready !== 1'b1) fail("spec_tready not high after the third clk edge with rst_n high");
-          if (peak_tready !== 1'b1) fail("peak_tready not high after the third clk edge with rst_n high");
-          release_edge = -1;
+          if (spec_tready !== 1'b1) fail("spec_tready not high after the fourth clk edge with rst_n high");
+          if (peak_tready !== 1'b1) fail("peak_tready not high after the fourth clk edge with rst_n high");
+          ready_pending = 1'b0;
         end
       end
 
@@ -460,9 +476,9 @@ module echo_validator_tb;
           fail($sformatf("record %h missing in cycle %0d", records[record_head][63:0], due));
       end
 
-      // the first edge of a reset: records due later are lost
-      if (!rst_n && !rst_low_before) begin
-        clk_reset_count++;
+      // the edge at which the reset acts: records due later are lost
+      if (!rst_n && rst_low_edges == 0) clk_reset_count++;
+      if (!rst_n && rst_low_edges == RESET_EDGE - 1) begin
         forever begin
           if (records[record_head][95:80] == 16'hFFFF) break;
           due = record_due(record_head);
@@ -471,7 +487,6 @@ module echo_validator_tb;
         end
       end
     end
-    rst_low_before = !rst_n;
   end
 
   // spectrum driver
@@ -552,7 +567,7 @@ module echo_validator_tb;
       end else if (spec_tvalid && clk_armed) begin
         strict = (op == OP_POINT) ? ((spec_beat == 0) ? (flags & STRICT_START) != 0 : (flags & STRICT) != 0)
                                   : (flags & STRICT) != 0;
-        if (strict && spec_epoch == clk_assert_count && rst_n && !rst_low_before)
+        if (strict && spec_epoch == reset_taken_count && !streams_held())
           fail($sformatf("spectrum stalled at beat %0d of program word %0d", spec_beat, spec_pc));
       end
 
@@ -592,7 +607,7 @@ module echo_validator_tb;
       if (ready) begin
         if (!spec_presented) begin
           spec_presented = 1'b1;
-          if (spec_point_start) spec_epoch = clk_assert_count;
+          if (spec_point_start) spec_epoch = reset_taken_count;
           spec_point_start = 1'b0;
         end
         spec_tvalid <= 1'b1;
@@ -666,14 +681,14 @@ module echo_validator_tb;
           peak_expecting = 1'b0;
         end
         set_mark(mark, edge_number);
-        if (position != 255 && position % (2 * PEAKS) == 2 * PEAKS - 1 && rst_n)
+        if (position != 255 && position % (2 * PEAKS) == 2 * PEAKS - 1 && rst_low_edges < RESET_EDGE - 1)
           last_beat_cycle[tag * 4 + position / (2 * PEAKS)] = edge_number;
         if (peak_tlast) peak_set_start = 1'b1;
         peak_presented = 1'b0;
         progress_cycle = edge_number;
         peak_pc++;
       end else if (peak_tvalid && clk_armed) begin
-        if ((flags & STRICT) && peak_epoch == clk_assert_count && rst_n && !rst_low_before)
+        if ((flags & STRICT) && peak_epoch == reset_taken_count && !streams_held())
           fail($sformatf("peak stream stalled at position %0d of set %0d", position, tag));
       end
 
@@ -712,7 +727,7 @@ module echo_validator_tb;
       if (ready) begin
         if (!peak_presented) begin
           peak_presented = 1'b1;
-          if (peak_set_start) peak_epoch = clk_assert_count;
+          if (peak_set_start) peak_epoch = reset_taken_count;
           peak_set_start = 1'b0;
         end
         peak_tvalid <= 1'b1;
@@ -791,7 +806,7 @@ module echo_validator_tb;
     int edge_number;
     edge_number = cycle;
 
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 && rst_low_edges >= RESET_EDGE - 1) begin
       spec_stream = STREAM_DISCARD;
       peak_stream = STREAM_DISCARD;
       loaded_number.delete();
@@ -874,6 +889,7 @@ module echo_validator_tb;
   bit request_in_reset;
   logic [31:0] expected_rdata;
   bit cfg_low_before;
+  int cfg_low_edges;
   bit ack_before;
 
   initial begin
@@ -887,6 +903,7 @@ module echo_validator_tb;
     request_in_reset = 1'b0;
     expected_rdata = '0;
     cfg_low_before = 1'b0;
+    cfg_low_edges = 0;
     ack_before = 1'b0;
     reg_req = 1'b0;
     reg_write = 1'b0;
@@ -907,12 +924,13 @@ module echo_validator_tb;
     bit ok;
     edge_number = cfg_count;
 
-    if (started && !cfg_rst_n && !cfg_armed) cfg_armed <= 1'b1;
+    if (started && cfg_low_edges >= CFG_RESET_EDGE && !cfg_armed) cfg_armed <= 1'b1;
 
+    // cfg_rst_n clears reg_ack and reg_rdata at its second edge, seen at the next
     if (cfg_armed) begin
-      if (cfg_low_before) begin
-        if (reg_ack !== 1'b0) fail("reg_ack high during cfg_rst_n");
-        if (reg_rdata !== 32'd0) fail("reg_rdata not zero during cfg_rst_n");
+      if (cfg_low_edges >= CFG_RESET_EDGE) begin
+        if (reg_ack !== 1'b0) fail("reg_ack high after the second cfg_clk edge with cfg_rst_n low");
+        if (reg_rdata !== 32'd0) fail("reg_rdata not zero after the second cfg_clk edge with cfg_rst_n low");
         expected_rdata = '0;
       end
       if (reg_ack === 1'b1 && !ack_before && reg_state != REG_REQUEST)
@@ -930,6 +948,9 @@ module echo_validator_tb;
         flags = int'(word[123:120]);
         if (reg_ack === 1'b1) begin
           if (request_in_reset && !released) fail("reg_ack for an access not yet performed");
+          if ((flags & ACK_IN_RESET) && (cfg_rst_n || cfg_low_edges != CFG_RESET_EDGE - 1))
+            fail($sformatf("access to %h acknowledged outside the first cfg_clk edge with cfg_rst_n low",
+                           word[111:104]));
           if (op == OP_READ) begin
             pre = word[95:64];
             alt = word[63:32];
@@ -1013,6 +1034,7 @@ module echo_validator_tb;
 
     ack_before = reg_ack === 1'b1;
     cfg_low_before = !cfg_rst_n;
+    cfg_low_edges = cfg_rst_n ? 0 : cfg_low_edges + 1;
   end
 
   // end of the run and the watchdog

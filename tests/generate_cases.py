@@ -34,6 +34,7 @@ SUSTAINED = 8
 ALT_AFTER_RELEASE = 1
 ALT_ANY = 2
 PRE_BEFORE_RELEASE = 4
+ACK_IN_RESET = 8
 
 # reset selection
 CLK_RESET = 1
@@ -42,6 +43,12 @@ CFG_RESET = 2
 # marks 1 and 2 are the releases of the initial rst_n and cfg_rst_n
 INITIAL_CLK_RELEASE = 1
 INITIAL_CFG_RELEASE = 2
+
+# register port latency from a request's mark, with the bench's clock phases
+# reset_handshake checks PERFORM_DELAY against the active sets, and ACK_IN_RESET
+# reads fail unless reg_ack rises ACK_DELAY cfg_clk edges after the mark.
+PERFORM_DELAY = 12
+ACK_DELAY = 5
 
 UNTRACKED = 0xFF
 
@@ -285,13 +292,34 @@ class Case:
     def reset_sync_cfg(self, mark, cycles):
         self.reset_word(OP_RESET_SYNC_CFG, mark=mark, arg=cycles)
 
-    def reset_assert(self, which, offset_ps, clk_cycles=16, cfg_cycles=4):
+    def reset_assert(self, which, offset_ps, clk_cycles=16, cfg_cycles=4, model=True):
         """Assert after the last synchronizing edge; marks: assertion, clk release, cfg release."""
         mark = self.mark(3)
         self.reset_word(OP_RESET_ASSERT, which, mark, (clk_cycles << 8) | cfg_cycles, offset_ps)
-        if which & CLK_RESET:
+        if which & CLK_RESET and model:
             self.model.reset_compute()
         return mark, mark + 1, mark + 2
+
+    @staticmethod
+    def reset_split(beats, at):
+        """Split a sustained stream whose beat number at is taken at the first clk edge with
+        rst_n low: the beats processed before the reset acts, and those after the one it loses."""
+        lost = at + m.RESET_EDGE - 1
+        return beats[:lost], beats[lost + 1:]
+
+    def access_around_reset(self, edge, address, data=None):
+        """rst_n alone, falling so that the clk side performs the access at the edge-th
+        clk edge at which rst_n is low (0 for the edge before it falls)."""
+        mark = self.mark()
+        write = data is not None
+        value = self.model.reset_around_access(write, address, data, edge)
+        if write:
+            self.write(address, data, mark=mark, model=False)
+        else:
+            self.read(address, expect=value, mark=mark)
+        self.reset_sync(mark, PERFORM_DELAY - edge)
+        asserted, release, _ = self.reset_assert(CLK_RESET, 300, model=False)
+        self.reg_wait_release(release)
 
     # output
 
@@ -1256,22 +1284,26 @@ def case_reset_clk(peaks):
     window = (-5000 & 0x7FFF) | (9000 << 16)
     done = case.configure({m.RANGE_WINDOW: window, m.CHANNEL0: 0x5000 | (60 << 16)})
 
-    # spectrum 42 at beat 609 and set 41 in channel 1, four records of channel 0 out
-    # The set's second beat is moved with PEAKS, so the reset meets peak position
-    # 2 x PEAKS + 18 at every value.
+    # spectrum 42 at beat 609 and set 41 at position 2 x PEAKS + 24, in channel 1
+    # The set's second beat is moved with PEAKS, so the reset meets the same beat of
+    # channel 1 at every value. Channel 0's seventh record is due at the first clk edge
+    # with rst_n low and its eighth a cycle after the second, so the eighth is lost.
     case.spec_sync(done, 10)
     first41, last41, _ = case.spec_point(41)
     first42, last42, beats42 = case.spec_point(42, feed=False)
-    before = {0: [(OP_SYNC, first42, 500)], 1: [(OP_EXPECT, first42, 586 - 2 * case.peaks)]}
+    lead = 586 - 2 * case.peaks
+    before = {0: [(OP_SYNC, first42, 500)], 1: [(OP_EXPECT, first42, lead)]}
     tag, marks, set41 = case.peak_set(41, case.random_set(), before=before, feed=False)
-    case.feed_spectrum(beats42[:609])
-    case.feed_peaks(set41[:2 * case.peaks + 18])
+    spectrum_taken, spectrum_after = case.reset_split(beats42, 609)
+    peaks_taken, peaks_after = case.reset_split(set41, 610 - lead)
+    case.feed_spectrum(spectrum_taken)
+    case.feed_peaks(peaks_taken)
     case.reg_sync(first42, 50)
     case.read(m.RANGE_WINDOW)
     case.reset_sync(first42, 608)
     asserted, release, _ = case.reset_assert(CLK_RESET, 300)
-    case.feed_spectrum(beats42[610:])
-    case.feed_peaks(set41[2 * case.peaks + 19:])
+    case.feed_spectrum(spectrum_after)
+    case.feed_peaks(peaks_after)
     case.reg_wait_release(release)
     case.read(m.RANGE_WINDOW)
 
@@ -1306,18 +1338,21 @@ def case_reset_clk(peaks):
     case.peak_set(47, case.random_set(), before={0: [(OP_SYNC, last47, 20)]})
     tag, marks48, _ = case.peak_set(48, case.random_set(), strict=False)
 
-    # set 49 eight beats before its end, records of channel 2 in flight, spectrum idle
+    # set 49 seven beats before its end, records of channel 2 in flight, spectrum idle
+    # The record due at the second clk edge with rst_n low is still out, whole, and the
+    # later ones are lost.
     case.spec_sync(marks48[case.last_beat], 50)
     case.spec_point(49)
     first, last50, _ = case.spec_point(50)
     tag, marks49, set49 = case.peak_set(49, case.random_set(), before={0: [(OP_SYNC, last50, 20)]},
-                                        marks={case.set_beats - 9: case.mark()}, feed=False)
-    case.feed_peaks(set49[:case.set_beats - 8])
+                                        marks={case.set_beats - 8: case.mark()}, feed=False)
+    peaks_taken, peaks_after = case.reset_split(set49, case.set_beats - 7)
+    case.feed_peaks(peaks_taken)
     case.reg_sync(last50, 10)
     case.write(m.CHANNEL0, 0x1234 | (5 << 16))
-    case.reset_sync(marks49[case.set_beats - 9], 0)
+    case.reset_sync(marks49[case.set_beats - 8], 0)
     asserted, release, _ = case.reset_assert(CLK_RESET, 200)
-    case.feed_peaks(set49[case.set_beats - 7:])
+    case.feed_peaks(peaks_after)
     case.reg_wait_release(release)
     case.read(m.CHANNEL0)
     tag, marks50, set50 = case.peak_set(50, case.random_set(), strict=False, feed=False)
@@ -1330,12 +1365,13 @@ def case_reset_clk(peaks):
     # spectrum 53 at beat 1,000, peak stream idle
     case.spec_sync(marks52[case.last_beat], 50)
     first53, last53, beats53 = case.spec_point(53, feed=False)
-    case.feed_spectrum(beats53[:1000])
+    spectrum_taken, spectrum_after = case.reset_split(beats53, 1000)
+    case.feed_spectrum(spectrum_taken)
     case.reg_sync(marks52[case.last_beat], 10)
     case.write(m.SHIFTS, 0x0502)
     case.reset_sync(first53, 999)
     asserted, release, _ = case.reset_assert(CLK_RESET, 500)
-    case.feed_spectrum(beats53[1001:])
+    case.feed_spectrum(spectrum_after)
     case.reg_wait_release(release)
     case.read(m.SHIFTS)
     case.peak_sync(release, 10)
@@ -1349,9 +1385,11 @@ def case_reset_clk(peaks):
     first56, last56, beats56 = case.spec_point(56, feed=False)
     case.reg_sync(marks54[case.last_beat], 10)
     case.write(m.DOPPLER_WINDOW, 0x0100_7F00)
+    spectrum_taken, spectrum_after = case.reset_split(beats56, 0)
+    case.feed_spectrum(spectrum_taken)
     case.reset_sync(last55, 0)
     asserted, release, _ = case.reset_assert(CLK_RESET, 100)
-    case.feed_spectrum(beats56[1:])
+    case.feed_spectrum(spectrum_after)
     case.reg_wait_release(release)
     case.read(m.DOPPLER_WINDOW)
     case.peak_sync(release, 10)
@@ -1373,13 +1411,16 @@ def case_reset_cfg(peaks):
     done = case.configure(values)
 
     # records go on while the register port is reset at every cycle of a read
+    # Each reset's first cfg_clk edge comes offset + 2 edges after its read is raised, so
+    # the read at offset ACK_DELAY - 2 is acknowledged at that edge.
     numbers = list(range(20, 26))
     points, results = back_to_back(case, numbers, [case.random_set() for _ in numbers], done, 10)
     case.reg_sync(done, 200)
     addresses = [m.RANGE_WINDOW, m.DOPPLER_WINDOW, m.SHIFTS, m.INFO] + [m.CHANNEL0 + c for c in range(4)]
     for offset in range(16):
         mark = case.mark()
-        case.read(addresses[offset % len(addresses)], mark=mark)
+        flags = ACK_IN_RESET if offset == ACK_DELAY - 2 else 0
+        case.read(addresses[offset % len(addresses)], flags=flags, mark=mark)
         case.reset_sync_cfg(mark, offset)
         asserted, _, release = case.reset_assert(CFG_RESET, 1000 if offset % 2 else 4800)
         case.reg_wait_release(release)
@@ -1394,9 +1435,18 @@ def case_reset_cfg(peaks):
     case.reg_wait_release(release)
     case.read(m.CHANNEL0 + 2)
 
-    # writes with the reset at every cycle; a held write is simply written again
+    # a word of ones acknowledged at the first cfg_clk edge of the reset, 200 ps after its fall
     end = results[-1][1][case.last_beat]
     case.reg_sync(end, 50)
+    case.write(m.CHANNEL0 + 3, MASK32)
+    mark = case.mark()
+    case.read(m.CHANNEL0 + 3, flags=ACK_IN_RESET, mark=mark)
+    case.reset_sync_cfg(mark, ACK_DELAY - 2)
+    asserted, _, release = case.reset_assert(CFG_RESET, 4800)
+    case.reg_wait_release(release)
+    case.read(m.CHANNEL0 + 3)
+
+    # writes with the reset at every cycle; a held write is simply written again
     for offset in range(16):
         mark = case.mark()
         address = m.CHANNEL0 + offset % 4 if offset % 5 else m.RANGE_WINDOW
@@ -1422,20 +1472,23 @@ def case_reset_both(peaks):
     window = (-4000 & 0x7FFF) | (12000 << 16)
     done = case.configure({m.RANGE_WINDOW: window, m.CHANNEL0 + 3: 0x9999 | (7 << 16)})
 
-    # both resets in mid-traffic: spectrum at beat 300, set at position 4 x PEAKS + 12 in channel 2
+    # both resets in mid-traffic: spectrum at beat 300, set at position 4 x PEAKS + 24 in channel 2
     case.spec_sync(done, 10)
     case.spec_point(10)
     first11, last11, beats11 = case.spec_point(11, feed=False)
-    before = {0: [(OP_SYNC, first11, 180)], 1: [(OP_EXPECT, first11, 277 - 4 * case.peaks)]}
+    lead = 277 - 4 * case.peaks
+    before = {0: [(OP_SYNC, first11, 180)], 1: [(OP_EXPECT, first11, lead)]}
     tag, marks, set10 = case.peak_set(10, case.random_set(), before=before, feed=False)
-    case.feed_spectrum(beats11[:300])
-    case.feed_peaks(set10[:4 * case.peaks + 12])
+    spectrum_taken, spectrum_after = case.reset_split(beats11, 300)
+    peaks_taken, peaks_after = case.reset_split(set10, 301 - lead)
+    case.feed_spectrum(spectrum_taken)
+    case.feed_peaks(peaks_taken)
     case.reg_sync(first11, 20)
     case.read(m.CHANNEL0 + 3)
     case.reset_sync(first11, 299)
     asserted, clk_release, cfg_release = case.reset_assert(CLK_RESET | CFG_RESET, 400)
-    case.feed_spectrum(beats11[301:])
-    case.feed_peaks(set10[4 * case.peaks + 13:])
+    case.feed_spectrum(spectrum_after)
+    case.feed_peaks(peaks_after)
     case.reg_wait_release(cfg_release)
     case.read(m.CHANNEL0 + 3)
     case.read(m.RANGE_WINDOW)
@@ -1447,8 +1500,10 @@ def case_reset_both(peaks):
     for offset in range(16):
         case.write(m.RANGE_WINDOW, window)
         mark = case.mark()
-        case.read(m.RANGE_WINDOW, alt=m.RESET_VALUES[m.RANGE_WINDOW],
-                  flags=ALT_AFTER_RELEASE | PRE_BEFORE_RELEASE, mark=mark)
+        flags = ALT_AFTER_RELEASE | PRE_BEFORE_RELEASE
+        if offset == ACK_DELAY - 2:
+            flags |= ACK_IN_RESET
+        case.read(m.RANGE_WINDOW, alt=m.RESET_VALUES[m.RANGE_WINDOW], flags=flags, mark=mark)
         case.reset_sync_cfg(mark, offset)
         asserted, clk_release, cfg_release = case.reset_assert(CLK_RESET | CFG_RESET,
                                                                300 + 700 * (offset % 6))
@@ -1495,17 +1550,21 @@ def case_reset_handshake(peaks):
         case.read(m.CHANNEL0 + 1, expect=value, alt=m.RESET_VALUES[m.CHANNEL0 + 1], flags=ALT_ANY)
         case.write(m.CHANNEL0 + 1, 0x7000 | (offset << 16))
 
-    # writes raised while rst_n is low
+    # writes, then a STATUS read, raised while rst_n is low
     # rst_n is held for 24 cycles so that the request is synchronized before the release,
-    # and the clk side then performs the write in its first cycle out of reset.
-    for channel in range(4):
+    # and the clk side then performs it at the first edge that can. The read must find both
+    # discard flags set, although no beat has come.
+    for index in range(5):
         mark = case.reg_mark()
         case.reset_sync(mark, 10)
-        asserted, release, _ = case.reset_assert(CLK_RESET, 200 + 1100 * channel, clk_cycles=24)
+        asserted, release, _ = case.reset_assert(CLK_RESET, 200 + 1100 * index, clk_cycles=24)
         case.reg_wait_release(asserted)
-        case.write(m.CHANNEL0 + channel, rng.getrandbits(32))
-        case.reg_wait_release(release)
-        case.read(m.CHANNEL0 + channel)
+        if index < 4:
+            case.write(m.CHANNEL0 + index, rng.getrandbits(32))
+            case.reg_wait_release(release)
+            case.read(m.CHANNEL0 + index)
+        else:
+            case.read(m.STATUS)
 
     done = case.reg_mark()
     case.spec_sync(done, 10)
@@ -1517,6 +1576,56 @@ def case_reset_handshake(peaks):
     case.reg_sync(marks[case.last_beat], 100)
     case.read(m.STATUS)
     case.read(m.CHANNEL0 + 1)
+
+    # a write held through rst_n is in the set of a point that starts at the sixth clk edge
+    # with rst_n high, behind the beat that ends the discard at the fifth
+    mark = case.reg_mark()
+    case.reset_sync(mark, 10)
+    asserted, release, _ = case.reset_assert(CLK_RESET, 600, clk_cycles=24)
+    case.reg_wait_release(asserted)
+    case.write(m.CHANNEL0, 0x8000 | (3000 << 16))
+    case.spec_sync(release, m.READY_EDGE)
+    case.peak_sync(release, m.READY_EDGE)
+    case.spec_flush()
+    case.peak_flush()
+    case.spec_expect(release, m.READY_EDGE + 1)
+    first, last, _ = case.spec_point(91, strict_start=True)
+    tag, marks, _ = case.peak_set(91, paired_set(case), before={0: [(OP_SYNC, last, 20)]})
+    check_paired(case, tag)
+
+    # the edge that performs a write, seen at the pins
+    # A point whose first beat is taken at that edge keeps the registers from before the
+    # write, and one taken at the next edge has the write. The resets below are placed
+    # from this edge.
+    end = marks[case.last_beat]
+    for number, delay in ((92, PERFORM_DELAY), (93, PERFORM_DELAY + 1)):
+        case.reg_sync(end, 50)
+        mark = case.mark()
+        value = 0x8000 | (200 * number << 16)
+        case.write(m.CHANNEL0 + 1, value, mark=mark, model=False)
+        case.spec_sync(mark, delay)
+        case.spec_expect(mark, delay)
+        first, last, beats = case.spec_point(number, strict_start=True, feed=False)
+        if delay > PERFORM_DELAY:
+            case.model.write(m.CHANNEL0 + 1, value)
+        case.feed_spectrum(beats)
+        if delay == PERFORM_DELAY:
+            case.model.write(m.CHANNEL0 + 1, value)
+        tag, marks, _ = case.peak_set(number, paired_set(case), before={0: [(OP_SYNC, last, 20)]})
+        check_paired(case, tag)
+        end = marks[case.last_beat]
+
+    # rst_n with a read, then a write, performed before it falls and at each of its first
+    # three edges
+    case.reg_sync(end, 50)
+    for edge in range(4):
+        case.write(m.DOPPLER_WINDOW, rng.getrandbits(32) & 0x7FFF7FFF)
+        case.access_around_reset(edge, m.DOPPLER_WINDOW)
+        case.read(m.DOPPLER_WINDOW)
+    for edge in range(4):
+        case.access_around_reset(edge, m.CHANNEL0 + 2, rng.getrandbits(32))
+        case.read(m.CHANNEL0 + 2)
+    case.read(m.STATUS)
     return case
 
 

@@ -210,6 +210,25 @@ for peaks in (13, 20):
         assert block.read(m.STATUS) == status
         assert block.free_buffers() == 2
 
+# accesses around rst_n
+assert (m.RESET_EDGE, m.LAST_ACCESS_EDGE, m.READY_EDGE, m.FIRST_ACCESS_EDGE, m.CFG_RESET_EDGE) == (2, 2, 4, 5, 2)
+before = 0x2345_6789 & m.WRITE_MASKS[m.DOPPLER_WINDOW]
+for edge in range(5):
+    performed = edge <= m.LAST_ACCESS_EDGE
+    block = m.EchoValidator()
+    block.write(m.DOPPLER_WINDOW, before)
+    value = block.reset_around_access(False, m.DOPPLER_WINDOW, None, edge)
+    assert value == (before if performed else m.RESET_VALUES[m.DOPPLER_WINDOW]), edge
+    assert block.read(m.DOPPLER_WINDOW) == m.RESET_VALUES[m.DOPPLER_WINDOW]
+    block.write(m.STATUS, 0x3F)
+    status = block.reset_around_access(False, m.STATUS, None, edge)
+    assert status == (0 if performed else m.SPEC_DISCARD | m.PEAK_DISCARD), edge
+
+    block = m.EchoValidator()
+    assert block.reset_around_access(True, m.CHANNEL0 + 2, 0xFFFF_FFFF, edge) is None
+    kept = 0xFFFF_FFFF if not performed else m.RESET_VALUES[m.CHANNEL0 + 2]
+    assert block.read(m.CHANNEL0 + 2) == kept, edge
+
 for peaks in (11, 21):
     try:
         m.EchoValidator(peaks)
