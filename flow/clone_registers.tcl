@@ -23,7 +23,7 @@ proc is_flop {inst} {
 # Flattening drops module names, so the flops of sync_2ff and reset_sync are known by
 # their register names, which no other module uses.
 proc is_synchronizer {inst} {
-  return [regexp {\.stage_(first|second|third)\$} [$inst getName]]
+  return [regexp {\.stage_(first|second)\$} [$inst getName]]
 }
 
 proc is_pair_logic {inst} {

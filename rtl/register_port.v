@@ -111,8 +111,8 @@ module register_port #(
         .data_out(request_synced)
     );
 
-    // The performing decision is formed from registers only. reset_n leaves the
-    // reset synchronizer's registered stage, so it changes only at a clk edge.
+    // The performing decision is formed from registers only. reset_n is synchronized
+    // on both edges, so it changes only at a clk edge.
     // access_live falls at the first clk edge at which reset_n is low and rises
     // at the first edge after reset_n has risen. The registers that a read samples
     // take reset_n at that same edge, so an access performed at it reads them as

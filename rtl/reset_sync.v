@@ -4,30 +4,18 @@ module reset_sync (
     output reset_out_n
 );
 
-    // stage_first and stage_second are cleared asynchronously by reset_in_n and
-    // release it after two edges. stage_third registers their output, so the reset
-    // that leaves this module falls and rises only at a clk edge, and every flop of
-    // the domain takes it at the same edge: the one registered decision of the
-    // domain's reset. stage_third is never cloned, since copies could resolve a fall
-    // that lands in its aperture differently.
+    // Both edges of the reset are synchronized, so the reset that leaves this module
+    // falls and rises only at a clk edge and every flop of the domain takes it at the
+    // same edge. stage_first can go metastable on either edge and has a whole cycle
+    // to settle before stage_second, which drives the domain.
     reg stage_first;
     reg stage_second;
-    reg stage_third;
 
-    always @(posedge clk or negedge reset_in_n) begin
-        if (!reset_in_n) begin
-            stage_first <= 1'b0;
-            stage_second <= 1'b0;
-        end
-        else begin
-            stage_first <= 1'b1;
-            stage_second <= stage_first;
-        end
+    always @(posedge clk) begin
+        stage_first <= reset_in_n;
+        stage_second <= stage_first;
     end
 
-    always @(posedge clk)
-        stage_third <= stage_second;
-
-    assign reset_out_n = stage_third;
+    assign reset_out_n = stage_second;
 
 endmodule

@@ -11,7 +11,7 @@ proc is_flop {inst} {
 
 # sync_2ff and reset_sync flops, known by their register names after flattening
 proc is_synchronizer {inst} {
-  return [regexp {\.stage_(first|second|third)\$} [$inst getName]]
+  return [regexp {\.stage_(first|second)\$} [$inst getName]]
 }
 
 proc is_pair_logic {inst} {

@@ -418,22 +418,24 @@ rule "scan enable" [expr {![llength $unshifted]}] \
   "[llength $unshifted] scan flops or clock gates with SE not on scan_en: [lrange $unshifted 0 2]"
 
 # reset decisions
-# A copy of a synchronizer's registered stage could resolve a reset fall in its aperture
-# apart from the original, so each reset_sync keeps exactly one.
+# A copy of a synchronizer stage could resolve a reset edge in its aperture apart from the
+# original, so each reset_sync keeps exactly one of each.
 set decision_counts {}
 foreach prefix $reset_syncs {
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string first $prefix.stage_third [$inst getName]] == 0} {
-      incr count
+  foreach stage {stage_first stage_second} {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string first $prefix.$stage [$inst getName]] == 0} {
+        incr count
+      }
     }
-  }
-  if {$count != 1} {
-    lappend decision_counts "$prefix has $count"
+    if {$count != 1} {
+      lappend decision_counts "$prefix.$stage has $count"
+    }
   }
 }
 rule "reset decisions ([llength $reset_syncs])" [expr {[llength $reset_syncs] && ![llength $decision_counts]}] \
-  "registered stages not one per reset_sync: $decision_counts"
+  "synchronizer stages not one each per reset_sync: $decision_counts"
 
 # routing layers
 set layer_problems {}
