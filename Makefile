@@ -315,7 +315,7 @@ register-port-resets:
 
 # resets through one registered decision per pin, over the whole design at PEAKS = 13 and 20.
 # No register, clock gate enable, SRAM input or output reads an asynchronously asserted reset
-# in any other way. The synchronizer before its registered stage must then fail, naming the
+# in any other way. Release 1.0's synchronizer, cleared asynchronously, must then fail, naming the
 # words of all three cases.
 .PHONY: reset-decisions
 reset-decisions:

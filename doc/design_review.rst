@@ -73,10 +73,10 @@ The plan was reviewed against the requirements before design work, by working co
      - The end-of-set marker is sent after a framing error too, and frees the buffer without any lookup.
      - bench run ``peak_framing`` (two sets cut short inside channel 0 while a point waits)
    * - S3
-     - ``rst_n`` during a register read clears the read data while the acknowledge is still crossing, so ``reg_ack`` rises with zero or changing data. Holding those registers is not enough while each load takes the decision to perform from the asynchronously asserted reset on its own. With ``rst_n`` falling 20 ps before the ``clk`` edge that performs a read of ``RANGE_WINDOW``, after ``CHANNEL0`` was written 0x11112222 and read, and 40 ps of skew between the loads, ``reg_ack`` rises with 0x3FFF2222 instead of 0x3FFF4000. A two-stage reset synchronizer still asserts the synchronized reset asynchronously, so its fall reaches the flops of one word at different times around a clock edge, and part of the word can be reset at one edge and the rest at the next. In the first of three worked cases, ``CHANNEL0`` is written 0x11112222 (reset value 0x00008000), and a read performed at the second ``clk`` edge at which ``rst_n`` is low samples it partly reset and returns 0x11118000 instead of 0x11112222. In the second, ``reg_ack`` is high with ``reg_rdata`` torn to 0x11110000 at the ``cfg_clk`` edge that ``cfg_rst_n`` reaches. In the third, a record is sent with ``rec_valid`` high and half of ``rec_data`` cleared, 0x0083969600000000 instead of 0x0083969691A29234.
+     - ``rst_n`` during a register read clears the read data while the acknowledge is still crossing, so ``reg_ack`` rises with zero or changing data. Holding those registers is not enough while each load takes the decision to perform from the asynchronously asserted reset on its own. With ``rst_n`` falling 20 ps before the ``clk`` edge that performs a read of ``RANGE_WINDOW``, after ``CHANNEL0`` was written 0x11112222 and read, and 40 ps of skew between the loads, ``reg_ack`` rises with 0x3FFF2222 instead of 0x3FFF4000. A reset synchronizer whose two stages are cleared asynchronously by the pin also asserts the synchronized reset asynchronously, so its fall reaches the flops of one word at different times around a clock edge, and part of the word can be reset at one edge and the rest at the next. In the first of three worked cases, ``CHANNEL0`` is written 0x11112222 (reset value 0x00008000), and a read performed at the second ``clk`` edge at which ``rst_n`` is low samples it partly reset and returns 0x11118000 instead of 0x11112222. In the second, ``reg_ack`` is high with ``reg_rdata`` torn to 0x11110000 at the ``cfg_clk`` edge that ``cfg_rst_n`` reaches. In the third, a record is sent with ``rec_valid`` high and half of ``rec_data`` cleared, 0x0083969600000000 instead of 0x0083969691A29234.
      - medium
-     - The ``clk`` side's handshake and read-data registers are not reset by ``rst_n`` and are held during it. The decision to perform is formed from registers only. ``access_live`` is cleared by the synchronized reset and set at the next edge otherwise, and every load of one access (acknowledge level, read data, write strobe, write copies) sees that one decision. Each ``reset_sync`` registers the output of its two asynchronously cleared stages in a third stage without reset (``stage_third``), so the synchronized reset falls and rises only at a clock edge and every flop of its domain takes it at the same edge. ``stage_third`` is kept out of register cloning. An access performed at the first or second edge at which ``rst_n`` is low reads the registers as they stood before the reset, and a write performed then is overwritten by the reset. A request not yet performed is performed after the reset.
-     - ``make register-port-resets`` (structural formal check that no register without a reset, or loaded by the performing decision, takes its next value from the asynchronously asserted reset or from request registers that ``cfg_rst_n`` changes) and ``make register-port-handshake`` (SymbiYosys proof that the qualified data are stable at every ``clk`` edge that performs), both failing on the register port without the fix, and bench runs ``reset_handshake`` and ``reset_both`` (``rst_n`` at each of 16 cycles of a read and of a write). ``make reset-decisions`` (structural check over the whole design at ``PEAKS`` = 13 and 20 that no flop of a word that leaves the block or that an access samples, no clock-gate enable and no SRAM input reads an asynchronously asserted reset except through one registered decision per reset), which fails on the two-stage synchronizer and names each of the three cases, and bench runs ``reset_clk`` and ``reset_cfg`` (the reset cycles of ``rst_n`` and ``cfg_rst_n`` with the third stage)
+     - The ``clk`` side's handshake and read-data registers are not reset by ``rst_n`` and are held during it. The decision to perform is formed from registers only. ``access_live`` is cleared by the synchronized reset and set at the next edge otherwise, and every load of one access (acknowledge level, read data, write strobe, write copies) sees that one decision. Each ``reset_sync`` is two flops without reset (``stage_first`` samples the pin, ``stage_second`` samples ``stage_first``), which synchronize both edges of the reset, so the synchronized reset falls and rises only at a clock edge and every flop of its domain takes it at the same edge. Both stages are kept out of register cloning. An access performed before the reset takes effect reads the registers as they stood before the reset, and a write performed then is overwritten by the reset (*Echo validator interface*, section Resets). A request not yet performed is performed after the reset.
+     - ``make register-port-resets`` (structural formal check that no register without a reset, or loaded by the performing decision, takes its next value from the asynchronously asserted reset or from request registers that ``cfg_rst_n`` changes) and ``make register-port-handshake`` (SymbiYosys proof that the qualified data are stable at every ``clk`` edge that performs), both failing on the register port without the fix, and bench runs ``reset_handshake`` and ``reset_both`` (``rst_n`` at each of 16 cycles of a read and of a write). ``make reset-decisions`` (structural check over the whole design at ``PEAKS`` = 13 and 20 that no flop of a word that leaves the block or that an access samples, no clock-gate enable and no SRAM input reads an asynchronously asserted reset except through one registered decision per reset pin), which fails on the asynchronously cleared synchronizer (``tests/cases/reset_sync_before_mend.v``) and names each of the three cases, the floorplan check's rule ``reset decisions`` (exactly one of each stage per ``reset_sync`` on the database, failing on a copy of ``u_reset_sync.stage_second``), and bench runs ``reset_clk`` and ``reset_cfg`` (the reset cycles of ``rst_n`` and ``cfg_rst_n``)
    * - S4
      - A peak set ending 1,024 cycles after its spectrum meets the stated rule but stalls the spectrum stream, because the last channel still drains for about 35 cycles.
      - medium

@@ -323,7 +323,7 @@ Resets
      - 4 ``cfg_clk`` cycles (20 ``clk`` cycles)
      - register port, ``cfg_clk`` side
 
-Both resets are asserted asynchronously at the pins and pass through a three-stage synchronizer inside the block, which asserts and releases each of them in its domain at a clock edge, so the SoC may drive them from any domain. The block bounds the path from each reset pin to its synchronizer to 1.0 ns and gives it no hold relation. The two resets may be asserted alone or together, in any order. ``rst_n`` must not change within 20 ps of a ``clk`` edge if the ready outputs are to rise exactly at the edge given in *Echo validator interface*, section Resets.
+Both resets are asynchronous at the pins. Each passes through a synchronizer of two flops inside the block, which synchronizes its fall and its rise, so the reset is asserted and released in its domain at a clock edge and the SoC may drive it from any domain. The block bounds the path from each reset pin to its synchronizer to 1.0 ns and gives it no hold relation. The two resets may be asserted alone or together, in any order. A change of either reset that meets its setup arc in the timing models enters or leaves reset at the edges given in *Echo validator interface*, section Resets, and one that lands close to that point may be counted one edge later.
 
 Power and IR drop
 -----------------

@@ -17,13 +17,13 @@ Clocks and resets
      - compute clock, 1.0 GHz, rising edge
    * - ``rst_n``
      - in
-     - compute reset, asserted low, asynchronous assertion
+     - compute reset, asserted low, asynchronous
    * - ``cfg_clk``
      - in
      - register-port clock, 200 MHz, asynchronous to ``clk``
    * - ``cfg_rst_n``
      - in
-     - register-port reset, asserted low, asynchronous assertion
+     - register-port reset, asserted low, asynchronous
 
 Both clocks must run while either reset is asserted. ``rst_n`` must be held low for at least 16 ``clk`` cycles (3.2 ``cfg_clk`` cycles), and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles (20 ``clk`` cycles). The two resets may be asserted alone or together, in any order.
 
@@ -334,7 +334,7 @@ Each discard flag is set once, when its discard starts. Beats that are still bei
 Register port
 -------------
 
-The port is a four-phase handshake on ``cfg_clk``. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until ``reg_ack`` is high. It then lowers ``reg_req``, and ``reg_ack`` falls after that. A new request may be raised once ``reg_ack`` is low. ``reg_ack`` rises within 8 ``cfg_clk`` cycles of ``reg_req`` and falls within 8 of its fall. The ``clk`` side performs no access and does not lower its acknowledge during a reset of ``rst_n`` (see Resets), so when ``rst_n`` is low during a count, that count starts at the rise of ``rst_n``. For a request performed again after ``cfg_rst_n`` (see Resets), the count starts at the rise of ``cfg_rst_n``, or at the later rise when both resets were asserted. For a read, ``reg_rdata`` holds the register's value from the rise of ``reg_ack`` until the next read's acknowledge. A write leaves ``reg_rdata`` unchanged.
+The port is a four-phase handshake on ``cfg_clk``. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until ``reg_ack`` is high. It then lowers ``reg_req``, and ``reg_ack`` falls after that. A new request may be raised once ``reg_ack`` is low. ``reg_ack`` rises within 8 ``cfg_clk`` cycles of ``reg_req`` and falls within 8 of its fall. The ``clk`` side performs no access and does not lower its acknowledge at the ``clk`` edges of a reset of ``rst_n`` given in Resets, so when ``rst_n`` is low during a count, that count starts at the rise of ``rst_n``. For a request performed again after ``cfg_rst_n`` (see Resets), the count starts at the rise of ``cfg_rst_n``, or at the later rise when both resets were asserted. For a read, ``reg_rdata`` holds the register's value from the rise of ``reg_ack`` until the next read's acknowledge. A write leaves ``reg_rdata`` unchanged.
 
 A write takes effect in the programmed registers when the ``clk`` side performs it, before ``reg_ack`` rises.
 
@@ -424,11 +424,13 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` alone clears the compute domain: both spectrum buffers (free), the peak buffer and the pipeline, the programmed registers and active sets (to their reset values) and ``STATUS``. Records in flight are lost: ``rec_valid`` is low from the cycle after the second ``clk`` edge at which ``rst_n`` is low. ``spec_tready`` and ``peak_tready`` are low from the second ``clk`` edge at which ``rst_n`` is low, and rise at the fourth ``clk`` edge at which ``rst_n`` is high again (``rst_n`` must not change within 20 ps of a ``clk`` edge for this count to hold). Each intake then discards beats up to and including the next beat with ``tlast``, because it cannot know where the stream stands. Both ``discard`` flags in ``STATUS`` are set at the fourth ``clk`` edge at which ``rst_n`` is high, with the ready outputs and before any beat. The stored spectra are not cleared, but they can only be read after they are loaded again. The pass-through has no reset and keeps running.
+Both reset pins are asynchronous inputs. Each is synchronized inside the block on its fall and on its rise, so a domain enters and leaves reset at an edge of its clock. The clock edges below are counted at the pins. A fall or rise that meets the setup arc which the timing models give the reset pin against its clock is counted from that edge, and one that lands close to it may be counted from that edge or the next, as with any synchronized input. After power-up, the state of a domain is not defined until its clock has sampled its reset low at two edges.
 
-A register access that the ``clk`` side performs before ``rst_n`` falls, or at the first or second ``clk`` edge at which it is low, completes. A read performed at either edge returns the registers as they stood before the reset, and a write performed at either edge is overwritten by the reset. From the third ``clk`` edge at which ``rst_n`` is low to the fourth at which it is high again, the ``clk`` side performs no access and does not lower its acknowledge. A request that the ``clk`` side has not yet performed is held until ``rst_n`` has risen and is performed at the fifth ``clk`` edge at which ``rst_n`` is high at the earliest, so it reads or writes the registers after reset. ``reg_ack`` never rises for an access that was not performed.
+``rst_n`` alone clears the compute domain: both spectrum buffers (free), the peak buffer and the pipeline, the programmed registers and active sets (to their reset values) and ``STATUS``. Records in flight are lost: ``rec_valid`` is low from the cycle after the third ``clk`` edge at which ``rst_n`` is low. ``spec_tready`` and ``peak_tready`` are low from the third ``clk`` edge at which ``rst_n`` is low, and rise at the third ``clk`` edge at which ``rst_n`` is high again. Each intake then discards beats up to and including the next beat with ``tlast``, because it cannot know where the stream stands. Both ``discard`` flags in ``STATUS`` are set at the third ``clk`` edge at which ``rst_n`` is high, with the ready outputs and before any beat. The stored spectra are not cleared, but they can only be read after they are loaded again. The pass-through has no reset and keeps running.
 
-``cfg_rst_n`` alone clears the ``cfg_clk`` side of the register port. ``reg_ack`` and ``reg_rdata`` are low from the second ``cfg_clk`` edge at which it is low, and a read acknowledged at the first such edge carries its whole word. After the reset, ``reg_ack`` stays low until the next access is acknowledged, and ``reg_rdata`` until the next read is. A request held high across it is performed again after it ends (a write is written twice). If ``cfg_rst_n`` falls while ``rst_n`` is low and a request is held high, the request is treated as after ``cfg_rst_n`` alone. It is performed after both resets have ended, a second time if the ``clk`` side had already performed it. A request raised in the first cycle after ``cfg_rst_n`` rises is performed normally. The compute domain is not affected.
+A register access that the ``clk`` side performs before ``rst_n`` falls, or at the first, second or third ``clk`` edge at which it is low, completes. A read performed at any of these edges returns the registers as they stood before the reset, and a write performed at any of them is overwritten by the reset. From the fourth ``clk`` edge at which ``rst_n`` is low to the third at which it is high again, the ``clk`` side performs no access and does not lower its acknowledge. A request that the ``clk`` side has not yet performed is held until ``rst_n`` has risen and is performed at the fourth ``clk`` edge at which ``rst_n`` is high at the earliest, so it reads or writes the registers after reset. ``reg_ack`` never rises for an access that was not performed.
+
+``cfg_rst_n`` alone clears the ``cfg_clk`` side of the register port. ``reg_ack`` and ``reg_rdata`` are low from the third ``cfg_clk`` edge at which it is low, and a read acknowledged at the first or second such edge carries its whole word. After the reset, ``reg_ack`` stays low until the next access is acknowledged, and ``reg_rdata`` until the next read is. A request held high across it is performed again after it ends (a write is written twice). If ``cfg_rst_n`` falls while ``rst_n`` is low and a request is held high, the request is treated as after ``cfg_rst_n`` alone. It is performed after both resets have ended, a second time if the ``clk`` side had already performed it. A request raised in the first cycle after ``cfg_rst_n`` rises is performed normally. The compute domain is not affected.
 
 The scan ports
 --------------

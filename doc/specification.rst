@@ -207,11 +207,13 @@ An active set holds the range and Doppler windows, both shifts, and the four gai
 Resets
 ------
 
-Both resets are asserted low and asynchronously at the pins, and each passes through a ``reset_sync`` into its own domain (``u_reset_sync`` on ``clk`` for ``rst_n``, ``u_cfg_reset_sync`` on ``cfg_clk`` for ``cfg_rst_n``). Its first two stages are cleared asynchronously by the pin and release it after two edges. The third, ``stage_third``, is an ordinary flop without reset that registers their output. The synchronized reset (``reset_n``, ``cfg_reset_n``) therefore falls and rises only at a clock edge, and every flop of the domain that is reset takes it at the same edge. It is the one registered decision of that domain's reset. A reset asserted asynchronously into the domain would reach the flops of one word at different times around a clock edge, and part of a word could then be reset at one edge and the rest at the next (see the design review, row S3). ``stage_third`` is kept out of register cloning, because copies could resolve a fall that lands in its aperture differently. ``make reset-decisions`` requires, over the whole design at ``PEAKS`` = 13 and 20, that no flop of a word that leaves the block or that an access samples, no clock-gate enable and no SRAM input reads an asynchronously asserted reset except through one registered decision per reset.
+Both resets are asserted low at the pins, asynchronously to either clock, and each passes through a ``reset_sync`` into its own domain (``u_reset_sync`` on ``clk`` for ``rst_n``, ``u_cfg_reset_sync`` on ``cfg_clk`` for ``cfg_rst_n``). A ``reset_sync`` contains two flops without reset. ``stage_first`` samples the pin and ``stage_second`` samples ``stage_first``, so the fall and the rise of the pin are synchronized alike. ``stage_first`` can go metastable on either edge of the pin and has a whole cycle to settle before ``stage_second`` takes it. The output of ``stage_second`` is the synchronized reset (``reset_n``, ``cfg_reset_n``). It falls and rises only at a clock edge, and every flop of the domain that is reset takes it at the same edge. It is the one registered decision of that domain's reset.
 
-Every other flop that is reset uses a synchronous reset, because the ASAP7 scan flop has no reset pin, so both clocks must run during a reset. The ``clock_gate`` of every gated group that is reset is opened while its domain is in reset, so its flops are reset too.
+The fall is synchronized as well as the rise, because a reset asserted asynchronously into the domain would reach the flops of one word at different times around a clock edge, and part of a word could then be reset at one edge and the rest at the next (see the design review, row S3). Both stages are kept out of register cloning, because a copy could resolve an edge of the pin in its aperture differently from the original. The floorplan check requires exactly one of each stage per ``reset_sync`` on the database. ``make reset-decisions`` requires, over the whole design at ``PEAKS`` = 13 and 20, that no flop of a word that leaves the block or that an access samples, no clock-gate enable and no SRAM input reads an asynchronously asserted reset except through one registered decision per reset pin.
 
-The ``clk`` side's request synchronizer, acknowledge level, read-data register, write strobe and write copies are not reset by ``rst_n``. The synchronized reset falls at the first ``clk`` edge at which ``rst_n`` is low, and ``access_live`` and the programmed registers take it at the next. An access can therefore still be performed at either of these two edges, and a read performed then returns the registers as they stood before the reset. A write performed then lands at the next edge, while the programmed registers are held at their reset values, and is lost. An access performed earlier completes with its own data. A request that was not performed waits for the end of the reset. It is performed after the synchronizer's three edges and the one of ``access_live``, at the edge given in *Echo validator interface*, section Resets. The held set has no reset, because it is read only while ``CONTROL.hold`` is 1, which needs the write that loads it. On the ``cfg_clk`` side, the write flag, address and write data, the register that delays the request level, and the acknowledge synchronizer have no reset. The pass-through flops have no reset. The minimum lengths (16 ``clk`` cycles for ``rst_n``, 4 ``cfg_clk`` cycles for ``cfg_rst_n``) cover the three-edge synchronizer release, one edge of synchronous reset, and the request level seen low by the other side's synchronizer after a ``cfg_rst_n``.
+Every flop that is reset uses a synchronous reset, because the ASAP7 scan flop has no reset pin, so both clocks must run during a reset. The ``clock_gate`` of every gated group that is reset is opened while its domain is in reset, so its flops are reset too.
+
+The ``clk`` side's request synchronizer, acknowledge level, read-data register, write strobe and write copies are not reset by ``rst_n``. ``access_live`` and the programmed registers take the synchronized reset at the same edge. An access can therefore still be performed at that edge and at the edges before it, and a read performed then returns the registers as they stood before the reset. A write performed then lands at the next edge and is overwritten by the reset, which the programmed registers take at every edge while the synchronized reset is low. A request that was not performed waits for the end of the reset. It is performed after the synchronizer's two edges and the one of ``access_live``, at the edge given in *Echo validator interface*, section Resets. The held set has no reset, because it is read only while ``CONTROL.hold`` is 1, which needs the write that loads it. On the ``cfg_clk`` side, the write flag, address and write data, the register that delays the request level, and the acknowledge synchronizer have no reset. The pass-through flops have no reset. The minimum lengths (16 ``clk`` cycles for ``rst_n``, 4 ``cfg_clk`` cycles for ``cfg_rst_n``) cover the two-edge synchronization of each edge of the reset, one edge of synchronous reset, and the request level seen low by the other side's synchronizer after a ``cfg_rst_n``.
 
 Pass-through
 ------------
@@ -292,4 +294,4 @@ The second (commit 8124a4e) came with the full configuration, which was frozen a
 
 The third (commit ac0ec0b) mends the register port and the peak intake in both configurations, and the ports see it. ``CONTROL.hold`` now selects a held set copied by the write that sets it, a discarded peak set is counted for framing, the ``clk`` side takes one registered decision to perform, and the request data hold until two ``cfg_clk`` edges after the request level falls (see Register port and crossings, Resets, and the design review, rows S3 and S5 to S7). It adds 197 flops and one clock gate, and both configurations were laid out again from it.
 
-The fourth (commit c66f113) adds the registered third stage to both reset synchronizers in both configurations (see Resets, and the design review, row S3). It adds two flops and moves every reset cycle at the ports by one edge of its clock (*Echo validator interface*, section Resets). The ports are otherwise unchanged.
+The fourth (commit ebac87b) makes both reset synchronizers synchronize the fall of their reset as well as its rise, in both configurations (see Resets, and the design review, row S3). It adds no flop. The cycles at which a reset takes effect at the ports move by two edges of its clock, and the cycles of the release are as they were (*Echo validator interface*, section Resets). The ports are otherwise unchanged.

@@ -88,14 +88,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stage_first", "u_reset_sync.stage_second"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the two cleared stages of a reset synchronizer on clk, whose output stage_third registers once more"
+reason = "rst_n is asynchronous at the pin and is synchronized on both edges by a two-stage reset synchronizer on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_cfg_reset_sync.stage_first", "u_cfg_reset_sync.stage_second"]
 modes = ["func"]
-reason = "cfg_rst_n is asserted asynchronously and released through the two cleared stages of a reset synchronizer on cfg_clk, whose output stage_third registers once more"
+reason = "cfg_rst_n is asynchronous at the pin and is synchronized on both edges by a two-stage reset synchronizer on cfg_clk"
 
 # structure
 [[allow]]

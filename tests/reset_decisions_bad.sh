@@ -35,7 +35,7 @@ for design in design.json designs/echo_validator_full.json; do
   grep -v ": reads " "$report"
   echo "$(grep -c ": reads " "$report") sinks read an asynchronously asserted source (all in $report)"
   if [ $status -eq 0 ] || [ "$(tail -1 "$report")" != "RESET DECISIONS FAIL" ]; then
-    echo "$design: the check did not fail the synchronizer before its registered stage"
+    echo "$design: the check did not fail the asynchronously cleared synchronizer"
     exit 1
   fi
   peaks=$(sed -nE '1s/.*PEAKS = ([0-9]+).*/\1/p' "$report")
@@ -51,5 +51,5 @@ for design in design.json designs/echo_validator_full.json; do
   done
 done
 
-[ $missing -eq 0 ] && echo "the synchronizer before its registered stage fails, with all three cases named at both PEAKS"
+[ $missing -eq 0 ] && echo "the asynchronously cleared synchronizer fails, with all three cases named at both PEAKS"
 exit $missing

@@ -1,4 +1,4 @@
-// rtl/reset_sync.v at commit 7abaa28, the reset synchronizer before its registered stage
+// rtl/reset_sync.v at commit 7abaa28 (release 1.0), the reset synchronizer cleared asynchronously by the pin
 module reset_sync (
     input clk,
     input reset_in_n,
