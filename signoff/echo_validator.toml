@@ -86,14 +86,14 @@ reason = "read data is loaded on clk before the acknowledge level rises and take
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.stage_first", "u_reset_sync.stage_second"]
+to = ["u_reset_sync.stage_first"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and is synchronized on both edges by a two-stage reset synchronizer on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_cfg_reset_sync.stage_first", "u_cfg_reset_sync.stage_second"]
+to = ["u_cfg_reset_sync.stage_first"]
 modes = ["func"]
 reason = "cfg_rst_n is asynchronous at the pin and is synchronized on both edges by a two-stage reset synchronizer on cfg_clk"
 
