@@ -55,11 +55,11 @@ SET_REGISTERS = (RANGE_WINDOW, DOPPLER_WINDOW, SHIFTS,
 # reset edges at the pins, counted from 1
 # The nth clk edge at which rst_n is low or high again, and the nth cfg_clk edge at which
 # cfg_rst_n is low. A beat taken before RESET_EDGE is processed, and the one at it is lost.
-RESET_EDGE = 2
-LAST_ACCESS_EDGE = 2
-READY_EDGE = 4
-FIRST_ACCESS_EDGE = 5
-CFG_RESET_EDGE = 2
+RESET_EDGE = 3
+LAST_ACCESS_EDGE = 3
+READY_EDGE = 3
+FIRST_ACCESS_EDGE = 4
+CFG_RESET_EDGE = 3
 
 
 # arithmetic

@@ -30,13 +30,15 @@ module echo_validator_tb;
   localparam int ALT_AFTER_RELEASE = 1;
   localparam int ALT_ANY = 2;
   localparam int PRE_BEFORE_RELEASE = 4;
+  // a read flagged ACK_IN_RESET gives in bits 31:0 of its word the cfg_clk edge of
+  // cfg_rst_n low at which reg_ack must rise
   localparam int ACK_IN_RESET = 8;
 
   // reset edges at the pins: the nth clk edge at which rst_n is low or high again,
   // and the nth cfg_clk edge at which cfg_rst_n is low
-  localparam int RESET_EDGE = 2;
-  localparam int READY_EDGE = 4;
-  localparam int CFG_RESET_EDGE = 2;
+  localparam int RESET_EDGE = 3;
+  localparam int READY_EDGE = 3;
+  localparam int CFG_RESET_EDGE = 3;
 
   localparam int PEAKS = `ECHO_VALIDATOR_PEAKS;
 `ifdef ECHO_VALIDATOR_CASES_FULL
@@ -425,24 +427,24 @@ module echo_validator_tb;
 
       // in reset
       // Outputs are sampled before the edge acts, so the reset shows from the edge after
-      // the second at which rst_n is low.
+      // the third at which rst_n is low.
       if (rst_low_edges >= RESET_EDGE) begin
-        if (spec_tready !== 1'b0) fail("spec_tready high after the second clk edge with rst_n low");
-        if (peak_tready !== 1'b0) fail("peak_tready high after the second clk edge with rst_n low");
-        if (rec_valid !== 1'b0) fail("rec_valid high after the second clk edge with rst_n low");
+        if (spec_tready !== 1'b0) fail("spec_tready high after the third clk edge with rst_n low");
+        if (peak_tready !== 1'b0) fail("peak_tready high after the third clk edge with rst_n low");
+        if (rec_valid !== 1'b0) fail("rec_valid high after the third clk edge with rst_n low");
         ready_pending = 1'b1;
       end
 
-      // readiness after a reset, read high from the fifth clk edge with rst_n high
+      // readiness after a reset, read high from the fourth clk edge with rst_n high
       if (rst_n && ready_pending) begin
         if (rst_high_edges < READY_EDGE) begin
           if (spec_tready !== 1'b0)
-            fail("spec_tready rose before the fourth clk edge with rst_n high");
+            fail("spec_tready rose before the third clk edge with rst_n high");
           if (peak_tready !== 1'b0)
-            fail("peak_tready rose before the fourth clk edge with rst_n high");
+            fail("peak_tready rose before the third clk edge with rst_n high");
         end else begin
-          if (spec_tready !== 1'b1) fail("spec_tready not high after the fourth clk edge with rst_n high");
-          if (peak_tready !== 1'b1) fail("peak_tready not high after the fourth clk edge with rst_n high");
+          if (spec_tready !== 1'b1) fail("spec_tready not high after the third clk edge with rst_n high");
+          if (peak_tready !== 1'b1) fail("peak_tready not high after the third clk edge with rst_n high");
           ready_pending = 1'b0;
         end
       end
@@ -533,7 +535,9 @@ module echo_validator_tb;
     bit strict;
     edge_number = cycle;
 
-    if (started) begin
+    // Nothing is presented before the power-on reset has acted, when the readies are
+    // not yet known and a beat taken then would be lost from the program.
+    if (clk_armed) begin
       word = spec_program[spec_pc];
       op = int'(word[95:92]);
       flags = int'(word[91:88]);
@@ -665,7 +669,7 @@ module echo_validator_tb;
     bit ready;
     edge_number = cycle;
 
-    if (started) begin
+    if (clk_armed) begin
       word = peak_program[peak_pc];
       op = int'(word[95:92]);
       flags = int'(word[91:88]);
@@ -926,11 +930,11 @@ module echo_validator_tb;
 
     if (started && cfg_low_edges >= CFG_RESET_EDGE && !cfg_armed) cfg_armed <= 1'b1;
 
-    // cfg_rst_n clears reg_ack and reg_rdata at its second edge, seen at the next
+    // cfg_rst_n clears reg_ack and reg_rdata at its third edge, seen at the next
     if (cfg_armed) begin
       if (cfg_low_edges >= CFG_RESET_EDGE) begin
-        if (reg_ack !== 1'b0) fail("reg_ack high after the second cfg_clk edge with cfg_rst_n low");
-        if (reg_rdata !== 32'd0) fail("reg_rdata not zero after the second cfg_clk edge with cfg_rst_n low");
+        if (reg_ack !== 1'b0) fail("reg_ack high after the third cfg_clk edge with cfg_rst_n low");
+        if (reg_rdata !== 32'd0) fail("reg_rdata not zero after the third cfg_clk edge with cfg_rst_n low");
         expected_rdata = '0;
       end
       if (reg_ack === 1'b1 && !ack_before && reg_state != REG_REQUEST)
@@ -948,9 +952,11 @@ module echo_validator_tb;
         flags = int'(word[123:120]);
         if (reg_ack === 1'b1) begin
           if (request_in_reset && !released) fail("reg_ack for an access not yet performed");
-          if ((flags & ACK_IN_RESET) && (cfg_rst_n || cfg_low_edges != CFG_RESET_EDGE - 1))
-            fail($sformatf("access to %h acknowledged outside the first cfg_clk edge with cfg_rst_n low",
-                           word[111:104]));
+          if ((flags & ACK_IN_RESET) && (cfg_rst_n || cfg_low_edges != int'(word[31:0])))
+            fail($sformatf("read of %h acknowledged %s, expected at cfg_clk edge %0d of cfg_rst_n low",
+                           word[111:104], cfg_rst_n ? "with cfg_rst_n high"
+                                                    : $sformatf("at cfg_clk edge %0d of cfg_rst_n low", cfg_low_edges),
+                           int'(word[31:0])));
           if (op == OP_READ) begin
             pre = word[95:64];
             alt = word[63:32];

@@ -45,8 +45,9 @@ INITIAL_CLK_RELEASE = 1
 INITIAL_CFG_RELEASE = 2
 
 # register port latency from a request's mark, with the bench's clock phases
-# reset_handshake checks PERFORM_DELAY against the active sets, and ACK_IN_RESET
-# reads fail unless reg_ack rises ACK_DELAY cfg_clk edges after the mark.
+# reset_handshake checks PERFORM_DELAY against the active sets, and a read with an
+# ack_edge fails unless reg_ack rises ACK_DELAY cfg_clk edges after the mark, at that
+# edge of cfg_rst_n low.
 PERFORM_DELAY = 12
 ACK_DELAY = 5
 
@@ -256,10 +257,12 @@ class Case:
         if model:
             self.model.write(address, data)
 
-    def read(self, address, expect=None, alt=0, flags=0, mark=0):
+    def read(self, address, expect=None, alt=0, flags=0, mark=0, ack_edge=0):
         if expect is None:
             expect = self.model.read(address)
-        self.register_word(OP_READ, flags, mark, address, expect, alt)
+        if ack_edge:
+            flags |= ACK_IN_RESET
+        self.register_word(OP_READ, flags, mark, address, expect, alt, ack_edge)
         return expect
 
     def reg_sync(self, mark, delay):
@@ -306,6 +309,15 @@ class Case:
         rst_n low: the beats processed before the reset acts, and those after the one it loses."""
         lost = at + m.RESET_EDGE - 1
         return beats[:lost], beats[lost + 1:]
+
+    @staticmethod
+    def ack_edge(offset):
+        """The cfg_clk edge of cfg_rst_n low at which a read raised at a mark is
+        acknowledged when reset_sync_cfg(mark, offset) places the reset, whose first edge
+        then comes offset + 2 edges after the mark. 0 when the read is acknowledged
+        before the reset or cleared by it."""
+        edge = ACK_DELAY - 1 - offset
+        return edge if 1 <= edge < m.CFG_RESET_EDGE else 0
 
     def access_around_reset(self, edge, address, data=None):
         """rst_n alone, falling so that the clk side performs the access at the edge-th
@@ -1286,8 +1298,9 @@ def case_reset_clk(peaks):
 
     # spectrum 42 at beat 609 and set 41 at position 2 x PEAKS + 24, in channel 1
     # The set's second beat is moved with PEAKS, so the reset meets the same beat of
-    # channel 1 at every value. Channel 0's seventh record is due at the first clk edge
-    # with rst_n low and its eighth a cycle after the second, so the eighth is lost.
+    # channel 1 at every value. Channel 0's seventh and eighth records are due at the first
+    # and third clk edges with rst_n low and are out whole, and its ninth, due at the fifth,
+    # is lost.
     case.spec_sync(done, 10)
     first41, last41, _ = case.spec_point(41)
     first42, last42, beats42 = case.spec_point(42, feed=False)
@@ -1340,7 +1353,7 @@ def case_reset_clk(peaks):
 
     # set 49 seven beats before its end, records of channel 2 in flight, spectrum idle
     # The record due at the second clk edge with rst_n low is still out, whole, and the
-    # later ones are lost.
+    # one due at the fourth and those after it are lost.
     case.spec_sync(marks48[case.last_beat], 50)
     case.spec_point(49)
     first, last50, _ = case.spec_point(50)
@@ -1411,16 +1424,15 @@ def case_reset_cfg(peaks):
     done = case.configure(values)
 
     # records go on while the register port is reset at every cycle of a read
-    # Each reset's first cfg_clk edge comes offset + 2 edges after its read is raised, so
-    # the read at offset ACK_DELAY - 2 is acknowledged at that edge.
+    # The reads at offsets ACK_DELAY - 2 and ACK_DELAY - 3 are acknowledged at the first
+    # and second cfg_clk edges of their resets.
     numbers = list(range(20, 26))
     points, results = back_to_back(case, numbers, [case.random_set() for _ in numbers], done, 10)
     case.reg_sync(done, 200)
     addresses = [m.RANGE_WINDOW, m.DOPPLER_WINDOW, m.SHIFTS, m.INFO] + [m.CHANNEL0 + c for c in range(4)]
     for offset in range(16):
         mark = case.mark()
-        flags = ACK_IN_RESET if offset == ACK_DELAY - 2 else 0
-        case.read(addresses[offset % len(addresses)], flags=flags, mark=mark)
+        case.read(addresses[offset % len(addresses)], ack_edge=case.ack_edge(offset), mark=mark)
         case.reset_sync_cfg(mark, offset)
         asserted, _, release = case.reset_assert(CFG_RESET, 1000 if offset % 2 else 4800)
         case.reg_wait_release(release)
@@ -1435,16 +1447,18 @@ def case_reset_cfg(peaks):
     case.reg_wait_release(release)
     case.read(m.CHANNEL0 + 2)
 
-    # a word of ones acknowledged at the first cfg_clk edge of the reset, 200 ps after its fall
+    # a word of ones acknowledged at the first cfg_clk edge of the reset, 200 ps after its
+    # fall, and at the second
     end = results[-1][1][case.last_beat]
     case.reg_sync(end, 50)
     case.write(m.CHANNEL0 + 3, MASK32)
-    mark = case.mark()
-    case.read(m.CHANNEL0 + 3, flags=ACK_IN_RESET, mark=mark)
-    case.reset_sync_cfg(mark, ACK_DELAY - 2)
-    asserted, _, release = case.reset_assert(CFG_RESET, 4800)
-    case.reg_wait_release(release)
-    case.read(m.CHANNEL0 + 3)
+    for edge in range(1, m.CFG_RESET_EDGE):
+        mark = case.mark()
+        case.read(m.CHANNEL0 + 3, ack_edge=edge, mark=mark)
+        case.reset_sync_cfg(mark, ACK_DELAY - 1 - edge)
+        asserted, _, release = case.reset_assert(CFG_RESET, 4800)
+        case.reg_wait_release(release)
+        case.read(m.CHANNEL0 + 3)
 
     # writes with the reset at every cycle; a held write is simply written again
     for offset in range(16):
@@ -1500,10 +1514,9 @@ def case_reset_both(peaks):
     for offset in range(16):
         case.write(m.RANGE_WINDOW, window)
         mark = case.mark()
-        flags = ALT_AFTER_RELEASE | PRE_BEFORE_RELEASE
-        if offset == ACK_DELAY - 2:
-            flags |= ACK_IN_RESET
-        case.read(m.RANGE_WINDOW, alt=m.RESET_VALUES[m.RANGE_WINDOW], flags=flags, mark=mark)
+        case.read(m.RANGE_WINDOW, alt=m.RESET_VALUES[m.RANGE_WINDOW],
+                  flags=ALT_AFTER_RELEASE | PRE_BEFORE_RELEASE, mark=mark,
+                  ack_edge=case.ack_edge(offset))
         case.reset_sync_cfg(mark, offset)
         asserted, clk_release, cfg_release = case.reset_assert(CLK_RESET | CFG_RESET,
                                                                300 + 700 * (offset % 6))
@@ -1577,8 +1590,8 @@ def case_reset_handshake(peaks):
     case.read(m.STATUS)
     case.read(m.CHANNEL0 + 1)
 
-    # a write held through rst_n is in the set of a point that starts at the sixth clk edge
-    # with rst_n high, behind the beat that ends the discard at the fifth
+    # a write held through rst_n is in the set of a point that starts at the fifth clk edge
+    # with rst_n high, behind the beat that ends the discard at the fourth
     mark = case.reg_mark()
     case.reset_sync(mark, 10)
     asserted, release, _ = case.reset_assert(CLK_RESET, 600, clk_cycles=24)
@@ -1616,13 +1629,13 @@ def case_reset_handshake(peaks):
         end = marks[case.last_beat]
 
     # rst_n with a read, then a write, performed before it falls and at each of its first
-    # three edges
+    # four edges
     case.reg_sync(end, 50)
-    for edge in range(4):
+    for edge in range(m.FIRST_ACCESS_EDGE + 1):
         case.write(m.DOPPLER_WINDOW, rng.getrandbits(32) & 0x7FFF7FFF)
         case.access_around_reset(edge, m.DOPPLER_WINDOW)
         case.read(m.DOPPLER_WINDOW)
-    for edge in range(4):
+    for edge in range(m.FIRST_ACCESS_EDGE + 1):
         case.access_around_reset(edge, m.CHANNEL0 + 2, rng.getrandbits(32))
         case.read(m.CHANNEL0 + 2)
     case.read(m.STATUS)

@@ -211,9 +211,9 @@ for peaks in (13, 20):
         assert block.free_buffers() == 2
 
 # accesses around rst_n
-assert (m.RESET_EDGE, m.LAST_ACCESS_EDGE, m.READY_EDGE, m.FIRST_ACCESS_EDGE, m.CFG_RESET_EDGE) == (2, 2, 4, 5, 2)
+assert (m.RESET_EDGE, m.LAST_ACCESS_EDGE, m.READY_EDGE, m.FIRST_ACCESS_EDGE, m.CFG_RESET_EDGE) == (3, 3, 3, 4, 3)
 before = 0x2345_6789 & m.WRITE_MASKS[m.DOPPLER_WINDOW]
-for edge in range(5):
+for edge in range(m.FIRST_ACCESS_EDGE + 2):
     performed = edge <= m.LAST_ACCESS_EDGE
     block = m.EchoValidator()
     block.write(m.DOPPLER_WINDOW, before)
