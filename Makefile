@@ -207,14 +207,17 @@ route: 5_5_vt_swap
 final: 6_final
 
 # checks
-.PHONY: check-floorplan check-place ci-place check-floorplan-bad-pin check-floorplan-bad-decision
+.PHONY: check-floorplan check-place check-place-bad-reset ci-place check-floorplan-bad-pin check-floorplan-bad-decision
 check-floorplan: $(BUILD_DIR)/3_1_global_place.odb
 	CHECK_ODB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
 check-place: $(BUILD_DIR)/3_1_global_place.odb
 	CHECK_ODB=$< openroad -no_init -no_splash -exit flow/check_place.tcl 2>&1 | tee $(LOG_DIR)/check_place.log
 
-ci-place: check-place check-floorplan check-scan check-scan-bad scan-shift-bad-chain check-fanout-placed check-fanout-bad
+check-place-bad-reset: $(BUILD_DIR)/3_1_global_place.odb
+	CHECK_ODB=$< tests/check_place_bad_reset.sh
+
+ci-place: check-place check-place-bad-reset check-floorplan check-scan check-scan-bad scan-shift-bad-chain check-fanout-placed check-fanout-bad
 
 check-floorplan-bad-pin: $(BUILD_DIR)/3_1_global_place.odb
 	CHECK_ODB=$< tests/check_floorplan_bad_pin.sh
