@@ -168,6 +168,102 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$count == 0} break
 }
 
+# clock of the chain ends
+# Sign-off counts each clk chain's first and last flop among the port registers, since scan_in
+# or scan_out reaches it, and bounds their clock arrival to 50 ps from the register mean at SS.
+# Scan stitching picks the ends by place before the tree is built, so an end can sit on a long
+# gated branch: in run reset_sync the first flop of chain 2 (u_peak_buffer.entry[43].value[1])
+# was clocked 57.0 ps after the mean. Each end more than chain_end_aim after the mean at the slow
+# corner gets the cells of its own branch, from the flop's clock driver up to and including its
+# clock gate, swapped to SLVT one at a time, the nearest first, so that the fewest registers
+# move. No cell above the gate is touched, since those serve other registers. The aim keeps
+# 10 ps below sign-off's bound. A swap that takes the worst hold slack under
+# chain_end_hold_floor, or the worst setup slack under zero, where it was not already, is
+# undone and ends that branch.
+set chain_end_aim 40
+set chain_end_hold_floor 5
+set chain_ends {}
+set chains_report [open $reports/scan_chains.rpt]
+# the names keep the database's escapes, so the fields are split as text, not as Tcl lists
+foreach line [split [read $chains_report] "\n"] {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] == 7 && [lindex $fields 1] eq "clk"} {
+    lappend chain_ends [lindex $fields 4] [lindex $fields 5]
+  }
+}
+close $chains_report
+if {![llength $chain_ends]} {
+  error "no clk chain in $reports/scan_chains.rpt"
+}
+proc chain_end_offset {cell} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set clock_pin [get_full_name [get_pins $cell/CLK]]
+  dict for {pin by_corner} $latencies {
+    if {[get_full_name $pin] eq $clock_pin} {
+      return [expr {([dict get $by_corner slow] - [dict get $means slow]) * 1e12}]
+    }
+  }
+  error "chain end $cell: no clock arrival at $clock_pin"
+}
+proc clock_branch {cell} {
+  set inst [sta::sta_to_db_inst [get_cells $cell]]
+  set branch {}
+  set term [$inst findITerm CLK]
+  while {1} {
+    set net [$term getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} break
+    set cell_inst [$driver getInst]
+    lappend branch $cell_inst
+    if {[string match ICG* [[$cell_inst getMaster] getName]]} break
+    set term [$cell_inst findITerm A]
+    if {$term eq "NULL"} break
+  }
+  if {![llength $branch] || ![string match ICG* [[[lindex $branch end] getMaster] getName]]} {
+    return {}
+  }
+  return $branch
+}
+set chain_end_swaps 0
+foreach cell $chain_ends {
+  set offset [chain_end_offset $cell]
+  if {$offset <= $chain_end_aim} continue
+  set before $offset
+  set branch [clock_branch $cell]
+  foreach inst $branch {
+    if {$offset <= $chain_end_aim} break
+    set master [$inst getMaster]
+    if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} faster]} continue
+    set faster_master [$db findMaster $faster]
+    if {$faster_master eq "NULL"} continue
+    set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+    $inst swapMaster $faster_master
+    read_parasitics
+    set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
+    if {($hold_after < $chain_end_hold_floor && $hold_after < $hold_before)
+        || ($setup_after < 0 && $setup_after < $setup_before)} {
+      $inst swapMaster $master
+      read_parasitics
+      puts [format "chain end %s: %s to %s undone (hold %.1f ps, setup %.1f ps)" $cell \
+        [$master getName] $faster $hold_after $setup_after]
+      break
+    }
+    incr chain_end_swaps
+    set offset [chain_end_offset $cell]
+    puts [format "chain end %s: %s %s to %s, %.1f ps after the mean at SS" $cell [$inst getName] \
+      [$master getName] $faster $offset]
+  }
+  puts [format "chain end %s: %.1f ps after the mean at SS before, %.1f ps after, aim %d ps%s" \
+    $cell $before $offset $chain_end_aim [expr {$offset > $chain_end_aim ? ", not reached" : ""}]]
+}
+puts "chain-end clock: [llength $chain_ends] chain ends, $chain_end_swaps clock cells swapped"
+
 # every swap kept the cell's place, outline and pins
 set swapped 0
 set problems {}
