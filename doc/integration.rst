@@ -3,12 +3,12 @@ Echo validator integration
 
 The echo validator is delivered as one flat ASAP7 hard macro with eight ``fakeram_256x64`` SRAMs. The SoC places eight instances in one row, one for each group of four channels, and the front end's raw-sample bus runs through all of them from west to east.
 
-These notes describe the configuration ``echo_validator`` (PEAKS = 13). The section Full configuration at the end gives the figures in which ``echo_validator_full`` (PEAKS = 20) differs; everything not named there holds for both. The figures below are those of run ``port_mend``: the RTL and the flow of commit ac0ec0b, built by ``make signoff`` in a clean clone and signed off by ``signoff run signoff/echo_validator.toml --record`` at commit d455197, whose only change to the build is the views committed from the run's final database. The sign-off ended SIGNOFF PASS with 29 checks. ``make integration-figures`` prints the figures of the tables from the final database and its SPEF into ``build/flow/reports/integration_figures.txt``, and each table names the section of that report that it is taken from. Power and IR drop come from the sign-off command of that run and are estimates, because the SRAM has only typical timing and power views. Coordinates are in um from the south-west corner of the die, which is the instance's origin.
+These notes describe the configuration ``echo_validator`` (PEAKS = 13). The section Full configuration at the end gives the figures in which ``echo_validator_full`` (PEAKS = 20) differs; everything not named there holds for both. The figures below are those of run ``reset_sync``: the RTL of commit ebac87b and the flow of commit ff600a8, built by ``make final`` in a clean clone and signed off by ``signoff run signoff/echo_validator.toml --record`` at commit e071d67, whose only change to the build is the views committed from the run's final database. The sign-off ended SIGNOFF PASS with 29 checks. ``make integration-figures`` prints the figures of the tables from the final database and its SPEF into ``build/flow/reports/integration_figures.txt``, and each table names the section of that report that it is taken from. Power and IR drop come from the sign-off command of that run and are estimates, because the SRAM has only typical timing and power views. Coordinates are in um from the south-west corner of the die, which is the instance's origin.
 
 Outline and placement in the row
 --------------------------------
 
-.. list-table:: Outline, run ``port_mend`` (report section ``outline``)
+.. list-table:: Outline, run ``reset_sync`` (report section ``outline``)
    :header-rows: 1
 
    * - Item
@@ -41,7 +41,7 @@ Pins
 
 Every signal pin is a rectangle at the die edge, 0.192 um deep into the die and 0.024 um wide, on M4 on the west and east edges and on M5 on the north edge. The south edge has no pins. Positions are pin centres, y on the west and east edges and x on the north edge, and every bus is placed with bit 0 at the low end.
 
-.. list-table:: Pins by edge and layer, run ``port_mend`` (report section ``pins``)
+.. list-table:: Pins by edge and layer, run ``reset_sync`` (report section ``pins``)
    :header-rows: 1
 
    * - Edge
@@ -115,7 +115,7 @@ Pass-through
 
 ``pt_in_data[i]`` on the west edge and ``pt_out_data[i]`` on the east edge are at the same height for every bit, and so are ``pt_in_valid`` and ``pt_out_valid``. The bus spends exactly two ``clk`` cycles in each instance, so it leaves the eighth instance's east edge 16 cycles after it enters the first.
 
-.. list-table:: Pass-through pairs, run ``port_mend`` (report section ``pass-through pairs``)
+.. list-table:: Pass-through pairs, run ``reset_sync`` (report section ``pass-through pairs``)
    :header-rows: 1
 
    * - Item
@@ -134,7 +134,7 @@ Supply pins and grid
 
 The block's supply pins are its M9 straps, eight for ``VDD`` and eight for ``VSS``, each 1.6 um wide and running north-south from y 1.071 to 128.529 um. Below them the block's own grid has horizontal M8 straps of the same width and period, which connect to the M9 pins inside the block. The M8 straps are not pins.
 
-.. list-table:: Supplies on M8 and M9, run ``port_mend`` (report section ``supplies on M8 and M9``)
+.. list-table:: Supplies on M8 and M9, run ``reset_sync`` (report section ``supplies on M8 and M9``)
    :header-rows: 1
 
    * - Net
@@ -198,7 +198,7 @@ Both clocks must run while either reset is asserted, and either may be stopped a
 
 The insertion delay is the arrival of the clock's rising edge at the register clock pins, counted from the clock pin of the block, with the block's extracted parasitics at each corner and the ``BUFx2_ASAP7_75t_R`` port driver of the constraints. The SRAM clock pins are not included.
 
-.. list-table:: Clock insertion delay, ps, run ``port_mend`` (report section ``clock insertion delay``)
+.. list-table:: Clock insertion delay, ps, run ``reset_sync`` (report section ``clock insertion delay``)
    :header-rows: 1
 
    * - Corner
@@ -207,22 +207,22 @@ The insertion delay is the arrival of the clock's rising edge at the register cl
      - ``cfg_clk`` mean
      - ``cfg_clk`` range
    * - SS
-     - 364.0
-     - 317.0 to 414.8
-     - 95.4
-     - 94.4 to 96.2
+     - 357.5
+     - 311.6 to 415.4
+     - 94.5
+     - 92.7 to 95.6
    * - TT
-     - 265.1
-     - 228.7 to 303.1
-     - 66.6
-     - 65.6 to 67.5
+     - 260.4
+     - 223.8 to 306.0
+     - 66.2
+     - 64.4 to 67.4
    * - FF
-     - 209.9
-     - 178.7 to 242.2
+     - 206.4
+     - 175.1 to 245.5
      - 50.4
-     - 49.4 to 51.4
+     - 48.4 to 51.5
 
-The means are over 5,674 registers on ``clk`` and 81 on ``cfg_clk``. The 697 port registers on ``clk`` are within 13.9 ps of the mean at SS, 13.2 ps at TT and 13.1 ps at FF (port-register check of run ``port_mend``). The sign-off command also counts the scan chain ends, 709 registers in all, and finds them within 35.5 ps of the mean at SS (limit 50 ps). Because every port budget counts from the mean arrival at the registers, the SoC's clock tree should reach the block's ``clk`` pin earlier than its own registers by the mean insertion delay of the corner. The Liberty models carry the insertion delay as clock-tree paths of each clock pin. They are built without the port driver, because the SoC sets its own, so their values differ from the table above.
+The means are over 5,678 registers on ``clk`` and 81 on ``cfg_clk``. The 696 port registers on ``clk`` are within 20.4 ps of the mean at SS, 17.7 ps at TT and 16.6 ps at FF (port-register check of run ``reset_sync``). The sign-off command also counts the scan chain ends, 708 registers in all, and finds them within 31.4 ps of the mean at SS (limit 50 ps); the furthest is the first flop of chain 2, on a gated branch. Because every port budget counts from the mean arrival at the registers, the SoC's clock tree should reach the block's ``clk`` pin earlier than its own registers by the mean insertion delay of the corner. The Liberty models carry the insertion delay as clock-tree paths of each clock pin. They are built without the port driver, because the SoC sets its own, so their values differ from the table above.
 
 Port budgets
 ------------
@@ -328,29 +328,29 @@ Both resets are asynchronous at the pins. Each passes through a synchronizer of 
 Power and IR drop
 -----------------
 
-Power is 24.7 mW at TT on the bench's sustained workload (one point every 1,024 cycles, 19.5 us), from the whole sign-off run ``port_mend``. The SRAMs' share is an estimate: each is charged 1.5 mW on top of what its typical Liberty states. Glitch power is left out, because the activity comes from a simulation without cell delays.
+Power is 24.9 mW at TT on the bench's sustained workload (one point every 1,024 cycles, 19.5 us), from the sign-off command's run ``reset_sync``. The SRAMs' share is an estimate: each is charged 1.5 mW on top of what its typical Liberty states. Glitch power is left out, because the activity comes from a simulation without cell delays.
 
-.. list-table:: Power at TT, run ``port_mend`` (estimate)
+.. list-table:: Power at TT, run ``reset_sync`` (estimate)
    :header-rows: 1
 
    * - Group
      - mW
    * - clock tree
-     - 2.7
+     - 2.9
    * - sequential cells
-     - 3.0
+     - 3.1
    * - combinational cells
      - 3.1
    * - eight SRAMs: 3.9 from their Liberty and 8 x 1.5 added
      - 15.9
    * - block
-     - 24.7
+     - 24.9
 
-At the 0.70 V of the typical corner this is 35 mA an instance, and 198 mW for the row of eight.
+At the 0.70 V of the typical corner this is 36 mA an instance, and 200 mW for the row of eight.
 
 The static IR drop budget is 3% on each rail in all, 21 mV at 0.70 V. The block's share was found with ideal supplies at its eight M9 pins of each rail, and the rest is left for the top-level grid and the levels above.
 
-.. list-table:: Static IR drop, run ``port_mend`` (estimate)
+.. list-table:: Static IR drop, run ``reset_sync`` (estimate)
    :header-rows: 1
 
    * - Rail
@@ -360,21 +360,21 @@ The static IR drop budget is 3% on each rail in all, 21 mV at 0.70 V. The block'
      - Left for the levels above
    * - ``VDD``
      - 3% (21.0 mV)
-     - 0.98% (6.8 mV)
-     - 67.4, 61.3
-     - 2.02% (14.2 mV)
+     - 0.89% (6.2 mV)
+     - 67.4, 61.8
+     - 2.11% (14.8 mV)
    * - ``VSS``
      - 3% (21.0 mV)
-     - 0.98% (6.9 mV)
-     - 67.4, 61.0
-     - 2.02% (14.1 mV)
+     - 0.92% (6.5 mV)
+     - 167.0, 27.5
+     - 2.08% (14.5 mV)
 
 Test
 ----
 
 Every flip-flop except those of the two reset synchronizers is a scan flop on one of eight chains, stitched after placement. Each scan flop inverts the shifted bit, so a chain of odd length returns its pattern inverted.
 
-.. list-table:: Scan chains, run ``port_mend`` (report section ``scan chains``)
+.. list-table:: Scan chains, run ``reset_sync`` (report section ``scan chains``)
    :header-rows: 1
 
    * - Chain
@@ -382,15 +382,15 @@ Every flip-flop except those of the two reset synchronizers is a scan flop on on
      - Input
      - Output
      - Flops
-   * - 0, 1, 2, 4 and 5
+   * - 0
      - ``clk``
-     - ``scan_in[0]``, ``scan_in[1]``, ``scan_in[2]``, ``scan_in[4]``, ``scan_in[5]``
-     - ``scan_out[0]``, ``scan_out[1]``, ``scan_out[2]``, ``scan_out[4]``, ``scan_out[5]``
-     - 810 each
-   * - 3 and 6
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 810
+   * - 1 to 6
      - ``clk``
-     - ``scan_in[3]``, ``scan_in[6]``
-     - ``scan_out[3]``, ``scan_out[6]``
+     - ``scan_in[1]`` to ``scan_in[6]``
+     - ``scan_out[1]`` to ``scan_out[6]``
      - 811 each, returns inverted
    * - 7
      - ``cfg_clk``
@@ -398,7 +398,7 @@ Every flip-flop except those of the two reset synchronizers is a scan flop on on
      - ``scan_out[7]``
      - 79, returns inverted
 
-The chains hold 5,751 flops. Shift simulation through all eight chains passes on the final netlist (own checks of run ``port_mend``).
+The chains hold 5,755 flops. Shift simulation through all eight chains passes on the final netlist (own checks of run ``reset_sync``).
 
 In the functional mode the test controller must hold ``scan_en`` and ``scan_mode`` at 0. ``scan_in`` is then ignored, and ``scan_out`` carries the inverted state of each chain's last flop, which has no specified value.
 
@@ -414,9 +414,9 @@ For shift the test controller must:
 Full configuration
 ------------------
 
-``echo_validator_full`` has the same ports, pin order, pin layers and pitches, pass-through band (y 1.596 to 26.172 um on both edges, no mismatch), supply pitch and strap centres, keep-outs, clocks, port budgets, resets, chain clocks and hand-off views as ``echo_validator``. Its figures below are those of run ``full_mended``: the RTL of commit ac0ec0b with the flow of commit 5c45b37, signed off by ``signoff run signoff/echo_validator_full.toml --record`` at commit f3db670 (SIGNOFF PASS, 29 checks), whose only change to the build is the views committed from the run's final database. ``make integration-figures CONFIG=echo_validator_full`` prints them into ``build/echo_validator_full/flow/reports/integration_figures.txt``. Power and IR drop come from the sign-off command and are estimates.
+``echo_validator_full`` has the same ports, pin order, pin layers and pitches, pass-through band (y 1.596 to 26.172 um on both edges, no mismatch), supply pitch and strap centres, keep-outs, clocks, port budgets, resets, chain clocks and hand-off views as ``echo_validator``. Its figures below are those of run ``full_reset_sync``: the RTL of commit ebac87b with the flow of commit ff600a8, signed off by ``signoff run signoff/echo_validator_full.toml --record`` at commit e071d67 (SIGNOFF PASS, 29 checks), whose only change to the build is the views committed from the run's final database. ``make integration-figures CONFIG=echo_validator_full`` prints them into ``build/echo_validator_full/flow/reports/integration_figures.txt``. Power and IR drop come from the sign-off command and are estimates.
 
-.. list-table:: Outline and pins, run ``full_mended`` (report sections ``outline`` and ``pins``)
+.. list-table:: Outline and pins, run ``full_reset_sync`` (report sections ``outline`` and ``pins``)
    :header-rows: 1
 
    * - Figure
@@ -440,7 +440,7 @@ Full configuration
    * - ``VDD`` and ``VSS`` pins on M9
      - y 1.071 to 127.989
 
-.. list-table:: Clock insertion delay, ps, run ``full_mended`` (report section ``clock insertion delay``)
+.. list-table:: Clock insertion delay, ps, run ``full_reset_sync`` (report section ``clock insertion delay``)
    :header-rows: 1
 
    * - Corner
@@ -449,56 +449,56 @@ Full configuration
      - ``cfg_clk`` mean
      - ``cfg_clk`` range
    * - SS
-     - 418.9
-     - 372.0 to 479.5
-     - 94.3
-     - 93.0 to 95.6
+     - 411.4
+     - 365.2 to 446.0
+     - 95.5
+     - 94.7 to 96.2
    * - TT
-     - 306.6
-     - 269.8 to 354.3
-     - 66.0
-     - 64.6 to 67.2
+     - 300.7
+     - 264.6 to 327.9
+     - 66.7
+     - 65.9 to 67.2
    * - FF
-     - 243.8
-     - 212.4 to 284.8
-     - 50.1
-     - 48.6 to 51.3
+     - 239.0
+     - 208.4 to 263.3
+     - 50.4
+     - 49.7 to 51.0
 
-The means are over 7,127 registers on ``clk`` and 81 on ``cfg_clk``. The 698 port registers on ``clk`` are within 23.6 ps of the mean at SS, 17.2 ps at TT and 13.3 ps at FF (port-register check of the same build). The sign-off command also counts the scan chain ends, 710 registers in all, and finds them within 25.5 ps of the mean at SS (limit 50 ps). The SoC's clock tree should therefore reach this configuration's ``clk`` pin about 55 ps earlier at SS than ``echo_validator``'s.
+The means are over 7,158 registers on ``clk`` and 81 on ``cfg_clk``. The 697 port registers on ``clk`` are within 24.1 ps of the mean at SS, 21.9 ps at TT and 21.1 ps at FF (port-register check of the same build). The sign-off command also counts the scan chain ends, 709 registers in all, and finds them within 24.0 ps of the mean at SS (limit 50 ps). The SoC's clock tree should therefore reach this configuration's ``clk`` pin about 54 ps earlier at SS than ``echo_validator``'s.
 
-.. list-table:: Power at TT and static IR drop, run ``full_mended`` (estimate)
+.. list-table:: Power at TT and static IR drop, run ``full_reset_sync`` (estimate)
    :header-rows: 1
 
    * - Figure
      - ``echo_validator_full``
    * - clock tree, sequential cells, combinational cells
-     - 3.5, 3.7 and 3.9 mW
+     - 3.6, 3.7 and 3.8 mW
    * - eight SRAMs: 4.2 from their Liberty and 8 x 1.5 added
      - 16.2 mW
    * - block
-     - 27.3 mW; 39 mA an instance at 0.70 V, 218 mW for the row of eight
+     - 27.2 mW; 39 mA an instance at 0.70 V, 218 mW for the row of eight
    * - ``VDD`` drop, worst point
-     - 0.78% (5.4 mV) at 67.4, 65.6; 2.22% (15.6 mV) left for the levels above
+     - 0.85% (6.0 mV) at 67.4, 106.1; 2.15% (15.0 mV) left for the levels above
    * - ``VSS`` drop, worst point
-     - 0.79% (5.5 mV) at 47.5, 64.3; 2.21% (15.5 mV) left for the levels above
+     - 0.97% (6.8 mV) at 67.1, 64.3; 2.03% (14.2 mV) left for the levels above
 
-.. list-table:: Scan chains, run ``full_mended`` (report section ``scan chains``)
+.. list-table:: Scan chains, run ``full_reset_sync`` (report section ``scan chains``)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
-   * - 0
+   * - 0 to 2, 4, 5
      - ``clk``
-     - 1,017, returns inverted
-   * - 1 to 6
+     - 1,022 each
+   * - 3, 6
      - ``clk``
-     - 1,018 each
+     - 1,023 each, returns inverted
    * - 7
      - ``cfg_clk``
      - 79, returns inverted
 
-The chains hold 7,204 flops, and every chain shifts on the final netlist (own checks of the same build). Shift takes 1,018 cycles to load or unload every chain. The report section ``instances`` counts 52,373 standard cells, 4,172 taps and 7,336 sequential cells.
+The chains hold 7,235 flops, and every chain shifts on the final netlist (own checks of the same build). Shift takes 1,023 cycles to load or unload every chain. The report section ``instances`` counts 50,554 standard cells, 4,172 taps and 7,367 sequential cells.
 
 Hand-off views
 --------------

@@ -28,7 +28,7 @@ Detailed routing was clean after ten passes (14,151, 2,193, 1,545, 91, 51, 24, 2
 
 ``5_4_eco_fix`` read the extraction of that database at +19.9 ps of setup at SS and 0.0 ps of hold at FF. It put 31 buffers on 16 slew nets and three hold delay cells (HB1) on the three endpoints under its 5 ps margin (``u_recalibration.route_6[0]``, ``u_peak_buffer.entry[43].value[22]`` and ``u_register_port.read_hold[1]``): 34 cells new, resized or moved and 53 nets, routed clean after four passes (222, 18, 17, 0). Its second round read +19.9 ps of setup and +6.5 ps of hold at FF, found no endpoint under the margin and kept the routing. It took 1,092 s. ``5_5_vt_swap`` found no path under its margin and swapped nothing.
 
-The final stage's own report (``final_slack.rpt``) reads -3.9 ps of hold at FF (TNS -20.4 ps), where the repair stages read +6.5 ps on the same wires: it reads the constraints before it extracts the database, so its port budgets count from a register picked on estimated clock wires (README, Known weaknesses). Sign-off's figures below are those of the final database.
+The final stage's own report (``final_slack.rpt``) reads -3.9 ps of hold at FF (TNS -20.4 ps), where the repair stages read +6.5 ps on the same wires (and, after the chain-end step below, the same -3.9 ps against the Vt stage's +6.4 ps): it reads the constraints before it extracts the database, so its port budgets count from a register picked on estimated clock wires (README, Known weaknesses). Sign-off's figures below are those of the final database.
 
 .. list-table:: The flow's own figures, ps
    :header-rows: 1
@@ -157,4 +157,4 @@ The slack check has 36 items, against 42 in ``port_mend``: no flop has an asynch
 
 Against ``port_mend``: setup at SS +21.4 ps against +18.2 ps, hold at FF +6.4 ps against +5.3 ps, 39,068 placed cells against 38,830, and 5,755 scan flops against 5,751, because placement differs and the cloning step copied a different set of registers (``clone_map.tsv``).
 
-@@DRC13@@
+The run's DRC draw and two more (``signoff run --only drc --seed`` 2 and 3, each with its own output folder and four jobs) passed on the same GDS, and together ran the deck on 95 of the die's 221 windows (``scripts/drc_windows.py``). The other windows were never run. Release runs and flat timing with the block at a top level are in the README's list of open items.

@@ -220,23 +220,23 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      - 7,635.5 (sign-off's cell area)
      - 52,375 placed, 41,686 synthesized (sign-off's count)
    * - ``reset_sync``
-     - ``echo_validator``, RTL of ebac87b (reset synchronizer synchronous on both edges), flow of b669841, clean clone, whole ``signoff`` run at 63ba939
-     - whole ``signoff`` run: SIGNOFF FAIL, 28 checks pass, ``clocks`` fails on one chain end's port skew (57.0 ps at SS, limit 50)
+     - ``echo_validator``, RTL of ebac87b (reset synchronizer synchronous on both edges), flow of b669841 and from the Vt stage on of ff600a8, clean clone, whole ``signoff`` runs at 63ba939 and e071d67
+     - whole ``signoff`` run: SIGNOFF PASS, 29 checks (the first whole run, before the chain-end clock step, SIGNOFF FAIL on one chain end's port skew, 57.0 ps at SS against 50)
      - +21.4
      - 0.0
-     - +6.5 ps (FF), +14.1 ps (SS), sign-off
+     - +6.4 ps (FF), +14.7 ps (SS), sign-off
      - 0
-     - 0 on the 45 windows of the run's own draw
+     - 0 on 95 of the 221 windows in 3 draws
      - 5,734.3 (sign-off's cell area)
      - 39,068 placed, 31,965 synthesized (sign-off's count)
    * - ``full_reset_sync``
-     - ``echo_validator_full``, RTL of ebac87b, flow of b669841, clean clone, beside ``reset_sync``, whole ``signoff`` run at 9e5b963
+     - ``echo_validator_full``, RTL of ebac87b, flow of b669841 and from the Vt stage on of ff600a8, clean clone, beside ``reset_sync``, whole ``signoff`` runs at 9e5b963 and e071d67
      - whole ``signoff`` run: SIGNOFF PASS, 29 checks
      - +9.3
      - 0.0
      - +6.1 ps (FF), +12.1 ps (SS), sign-off
      - 0
-     - @@FULLDRCROW@@
+     - 0 on 166 of the 221 windows in 11 draws
      - 7,450.7 (sign-off's cell area)
      - 50,555 placed, 41,342 synthesized (sign-off's count)
 

@@ -92,7 +92,7 @@ From synthesis to the final database the flow took 9,092 s (2 h 32 min) beside `
 Whole run
 ---------
 
-After the final stage, ``make own-checks route-bad-inputs views check-views-bad integration-figures CONFIG=echo_validator_full`` passed in the clone: the floorplan check (with its rule ``reset decisions``: one ``stage_first`` and one ``stage_second`` in each synchronizer), fanout, the port-register check (+21.1 ps at FF and +21.9 ps at TT at most from the mean arrival, none over 30 ps), the chain check, the shift simulation of all eight chains, the four-state check, the bad-input tests of the route, fill, GDS and views, and the integration figures. The views were copied to ``views/echo_validator_full`` and committed (9e5b963), the clone was brought forward to that commit, and ``signoff run signoff/echo_validator_full.toml --record --out build/echo_validator_full/signoff -j 8`` ran in the clone beside the locked limits. It ended **SIGNOFF PASS**, 29 checks, with nothing pending; lock (2 of 2) and ``rebuilt`` (5 of 5) were judged in the run (``signoff_reset_sync.txt``). From the run's report::
+After the final stage, ``make own-checks route-bad-inputs views check-views-bad integration-figures CONFIG=echo_validator_full`` passed in the clone: the floorplan check (with its rule ``reset decisions``: one ``stage_first`` and one ``stage_second`` in each synchronizer), fanout, the port-register check (+21.1 ps at FF and +21.9 ps at TT at most from the mean arrival, none over 30 ps), the chain check, the shift simulation of all eight chains, the four-state check, the bad-input tests of the route, fill, GDS and views, and the integration figures. The views were copied to ``views/echo_validator_full`` and committed (9e5b963), the clone was brought forward to that commit, and the first ``signoff run signoff/echo_validator_full.toml --record --out build/echo_validator_full/signoff -j 8`` ran in the clone beside the locked limits. It ended **SIGNOFF PASS**, 29 checks, with nothing pending; lock (2 of 2) and ``rebuilt`` (5 of 5) were judged in the run (``signoff_reset_sync.txt``). From the run's report::
 
     setup/func/SS: 0.009253 ns, u_peak_buffer.down[4].power_bank to u_pair_array.units[4].unit.pair_difference[10]
     hold/func/FF:  0.006065 ns, u_spectrum_store.write_data[54] to u_peak_buffer.entry[40].value[13]/SI
@@ -109,4 +109,9 @@ The slack check has 36 items, against 42 in ``full_mended``: no flop has an asyn
 
 Placement differs from ``full_mended``'s, so the cloning step copied a different set of registers: 324 copies against 294 (``clone_map.tsv``), which gives 7,235 scan flops against 7,204. The final database has 50,555 placed cells against 52,375 (sign-off's counts). Setup at SS is +9.3 ps against +7.8 ps, and hold at FF +6.1 ps against +6.1 ps.
 
-@@DRC@@
+The chain-end step and a second whole run
+-----------------------------------------
+
+The Vt stage's chain-end step (commit ff600a8, ``../reset_sync.rst``) changes that stage's script, so ``5_5_vt_swap``, ``6_1_fill`` and ``6_final`` were run again in the clone at that commit. All 14 chain ends lay within 40 ps of the mean at SS (``chain-end clock: 14 chain ends, 0 clock cells swapped``), and the stage's database came out byte for byte the same as before. The own checks, the views and their bad-input tests passed again, and the views were the same as those committed. ``signoff run signoff/echo_validator_full.toml --record`` at e071d67 ended **SIGNOFF PASS**, 29 checks, with every figure of the record the same as in the run at 9e5b963 (``signoff_reset_sync.txt`` is the excerpt of the run at e071d67). ``make hold-spread`` read the same twenty endpoints.
+
+The DRC draw of the first run and ten more (``signoff run --only drc --seed`` 2 to 11, each with its own output folder, two at a time with four jobs each) passed, and together ran the deck on 166 of the die's 221 windows (``scripts/drc_windows.py --die 167.778,129.06``). The draws with a seed were made on the GDS of the first final database, which was written again from the same stage database; the second run's own draw, on the new GDS, passed on the same 45 windows as the first. The other 55 windows were never run.

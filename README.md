@@ -2,9 +2,9 @@
 
 The echo validator is the interference-rejecting stage of an FMCW lidar SoC's receive path, for one group of four adjacent channels. It stores each point's up- and down-chirp beat spectra in eight `fakeram_256x64` SRAMs, pairs every up-chirp peak with a down-chirp peak in a pair array of `PEAKS` units, rejects images and crosstalk from the stored spectra, recalibrates the reflectivity, and emits one 64-bit record for each up peak. A 257-bit raw-sample bus passes through on two register stages. It is built as one flat ASAP7 hard macro for 1.0 GHz.
 
-![Routed layout of echo_validator, run port_mend](runs/routed_small.png)
+![Routed layout of echo_validator, run reset_sync](runs/routed_small.png)
 
-![Routed layout of echo_validator_full, run full_mended](runs/echo_validator_full/routed_small.png)
+![Routed layout of echo_validator_full, run full_reset_sync](runs/echo_validator_full/routed_small.png)
 
 ## Configurations
 
@@ -12,10 +12,10 @@ One RTL source is built in two configurations. The top module is `echo_validator
 
 | Configuration | `PEAKS` | Outline | Whole run | State |
 |---|---|---|---|---|
-| `echo_validator` | 13 | 168.48 x 129.60 um, 21,835 um2 | `port_mend` (`runs/port_mend.rst`) | **signed off**: SIGNOFF PASS, 29 checks, nothing pending, RTL and flow of ac0ec0b, whole run at d455197 |
-| `echo_validator_full` | 20 | 167.778 x 129.06 um, 21,653.4 um2 | `full_mended` (`runs/echo_validator_full/mended.rst`) | **signed off**: SIGNOFF PASS, 29 checks, nothing pending, RTL of ac0ec0b and flow of 5c45b37, whole run at f3db670 |
+| `echo_validator` | 13 | 168.48 x 129.60 um, 21,835 um2 | `reset_sync` (`runs/reset_sync.rst`) | **signed off**: SIGNOFF PASS, 29 checks, nothing pending, RTL of ebac87b and flow of ff600a8, whole run at e071d67 |
+| `echo_validator_full` | 20 | 167.778 x 129.06 um, 21,653.4 um2 | `full_reset_sync` (`runs/echo_validator_full/reset_sync.rst`) | **signed off**: SIGNOFF PASS, 29 checks, nothing pending, RTL of ebac87b and flow of ff600a8, whole run at e071d67 |
 
-Each whole run is made in a clone beside the locked limits, so that it judges the lock too, on a database built from committed files; its record says how. Since commit d5f0d95 the detailed route stage takes the clock tree's double-spacing rule off the peak buffer entries' clock nets, in the full configuration alone (`flow/detail_route.mk`). `echo_validator`'s database was built before that change, so at main's newest commit its stage stamps from the detailed route on no longer hold, and a `make` there routes it again with the rule kept, as before; that build has not been made. `echo_validator_full` is the configuration of the planned size (*Sizing of the full configuration*, `runs/echo_validator_full/sizing.rst`: 44,777 placed cells at `PEAKS` = 20 on the RTL before the mend, 6.7% short of 48,000). `echo_validator` is release 1.0's configuration. Release 1.0 itself (commit 1a8c1b5, run `release_1a8c1b5`, `runs/release.rst`) stays buildable from its commit, and has the register-port and intake faults that the RTL of ac0ec0b mends (below).
+Each whole run is made in a clone beside the locked limits, so that it judges the lock too, on a database built from committed files; its record says how. Both databases were built by `make final` in clean clones of commit b669841, and their stages from `5_5_vt_swap` on were run again at ff600a8, which adds the chain-end clock step to that stage (section Closed and open). The later commits change views, records and documents only, so every stage stamp holds at main's newest commit. The detailed route stage takes the clock tree's double-spacing rule off the peak buffer entries' clock nets in the full configuration alone (`flow/detail_route.mk`). `echo_validator_full` is the configuration of the planned size (*Sizing of the full configuration*, `runs/echo_validator_full/sizing.rst`: 44,777 placed cells at `PEAKS` = 20 on the RTL before the mend, 6.7% short of 48,000). `echo_validator` is release 1.0's configuration. Release 1.0 itself (commit 1a8c1b5, run `release_1a8c1b5`, `runs/release.rst`) stays buildable from its commit, and has the register-port and intake faults that the RTL of ac0ec0b mends (below).
 
 `make` selects a configuration with `CONFIG` (default `echo_validator`):
 
@@ -33,31 +33,31 @@ The thread counts add up to 15, so that both flows run side by side on one machi
 
 ## Targets and results
 
-Figures of `echo_validator` come from its whole run `port_mend` (`runs/port_mend.rst`, `runs/signoff_port_mend.txt`), and those of `echo_validator_full` from its whole run `full_mended` (`runs/echo_validator_full/mended.rst`, `runs/echo_validator_full/signoff_mended.txt`), each on its final database, unless the row names an own check of the same build. Figures that rest on the SRAM's typical-only timing and power views are estimates.
+Figures of `echo_validator` come from its whole run `reset_sync` (`runs/reset_sync.rst`, `runs/signoff_reset_sync.txt`), and those of `echo_validator_full` from its whole run `full_reset_sync` (`runs/echo_validator_full/reset_sync.rst`, `runs/echo_validator_full/signoff_reset_sync.txt`), each on its final database, unless the row names an own check of the same build. Both are of the RTL of ebac87b and the flow of ff600a8. Figures that rest on the SRAM's typical-only timing and power views are estimates.
 
-| Target | Specification | `echo_validator`, run `port_mend` | `echo_validator_full`, run `full_mended` | Status |
+| Target | Specification | `echo_validator`, run `reset_sync` | `echo_validator_full`, run `full_reset_sync` | Status |
 |---|---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | +18.2 ps (`u_pair_array.units[9].unit.pair_difference[2]` to `u_pair_selector.group_difference[34]`); +283.1 ps TT, +333.7 ps FF | +7.8 ps (`u_peak_buffer.down[13].bin_bank` to `u_pair_array.units[13].unit.pair_consistent`); +263.2 ps TT, +317.9 ps FF | met |
-| compute clock, hold | 10 ps uncertainty, every corner | +5.3 ps FF, +14.0 ps TT, +15.7 ps SS, in both modes | +6.1 ps FF, +13.9 ps TT, +21.2 ps SS, in both modes | met |
+| compute clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | +21.4 ps (`u_reject_check.info_capture[1]` to `u_reject_check.reject_down_image`); +245.7 ps TT, +311.5 ps FF | +9.3 ps (`u_peak_buffer.down[4].power_bank` to `u_pair_array.units[4].unit.pair_difference[10]`); +217.9 ps TT, +289.8 ps FF | met |
+| compute clock, hold | 10 ps uncertainty, every corner | +6.4 ps FF, +9.7 ps TT, +14.7 ps SS, in both modes | +6.1 ps FF, +11.1 ps TT, +12.1 ps SS, in both modes | met |
 | config clock | 5.0 ns, asynchronous | met; crossings pass | met; crossings pass | met |
-| modes | functional and scan shift at 100 MHz | every port constrained in both; shift setup +405.8 ps SS | every port constrained in both; shift setup +297.9 ps SS | met |
+| modes | functional and scan shift at 100 MHz | every port constrained in both; shift setup +326.9 ps SS | every port constrained in both; shift setup +371.4 ps SS | met |
 | point rate | 1,024 cycles per point | 1,024 (bench `workload`) | 1,024 (bench `workload`) | met |
 | record latency | at most 14 cycles, the same for every channel | 13 for every channel | 13 for every channel | met |
-| clock-pin slew | 60 ps at the typical corner | 38.7 ps, 0 of 5,755 pins over | 49.8 ps, 0 of 7,208 pins over | met |
-| port registers | within 30 ps of the mean arrival | +13.9, +13.2 and +13.1 ps at SS, TT and FF (`scripts/check_port_skew.tcl`); 35.5 ps in `signoff`, which counts the chain ends too, against its 50 ps | 23.6, 17.2 and 13.3 ps at SS, TT and FF (`scripts/check_port_skew.tcl`); 25.5 ps in `signoff` against its 50 ps | met |
-| slew, capacitance, port buffers | Liberty limits, 320 ps and 23.04 fF | 271 ps and 16.9 fF at worst; every port buffered | 285 ps and 16.2 fF at worst; every port buffered | met |
+| clock-pin slew | 60 ps at the typical corner | 34.9 ps, 0 of 5,759 pins over | 36.8 ps, 0 of 7,239 pins over | met |
+| port registers | within 30 ps of the mean arrival | +20.4, +17.7 and +16.6 ps at SS, TT and FF over the 696 functional port registers (`scripts/check_port_skew.tcl`); 31.4 ps in `signoff`, which counts the chain ends too, against its 50 ps (the first flop of chain 2, after the chain-end clock step; 57.0 ps before it) | +24.1, +21.9 and +21.1 ps at SS, TT and FF (`scripts/check_port_skew.tcl`); 24.0 ps in `signoff` against its 50 ps | met |
+| slew, capacitance, port buffers | Liberty limits, 320 ps and 23.04 fF | 269 ps and 15.3 fF at worst; every port buffered | 270 ps and 15.6 fF at worst; every port buffered | met |
 | fanout in pair array and selector | at most 24 loads on the routed database | 22 (`scripts/check_fanout.tcl` on the final database) | 22 (`scripts/check_fanout.tcl` on the final database) | met |
-| SLVT share | at most 25% of cells | 1.0% (402 cells) | 1.9% (1,001 cells) | met |
+| SLVT share | at most 25% of cells | 0.9% of 39,067 cells (floorplan check) | 1.4% of 50,554 cells (floorplan check) | met |
 | outline | 1.3:1, long side east-west, fixed at RTL freeze | 168.48 x 129.60 um, 21,835 um2, 1.3000 | 167.778 x 129.06 um, 21,653.4 um2, 1.3000 | met |
 | pin edges, macro orientation, layers | as in the specification's floorplan | `scripts/check_floorplan.tcl` on the final database | `scripts/check_floorplan.tcl` on the final database | met |
-| scan | eight chains, seven on `clk` balanced, one on `cfg_clk` | 810 or 811 flops on each `clk` chain and 79 on `cfg_clk`, 5,751 in all; every chain shifts on the final netlist | 1,017 or 1,018 flops on each `clk` chain and 79 on `cfg_clk`, 7,204 in all; every chain shifts on the final netlist | met |
-| power | sustained workload, 1.5 mW per SRAM added | 24.7 mW at TT (estimate) | 27.3 mW at TT (estimate) | measured |
-| static IR drop | 3% per rail | 0.98% VDD, 0.98% VSS (estimate) | 0.78% VDD, 0.79% VSS (estimate) | met |
-| routing, DRC, LVS | no violation; no class of DRC error beyond a stock block's | 0 opens, shorts and rule violations; DRC passes on 160 of the 221 windows in 31 draws (the run's own and `--seed` 2 to 12 and 16 to 34); LVS by tracing (no ASAP7 deck) | 0 opens, shorts and rule violations; DRC passes on 177 of the 221 windows in 19 draws (the run's own and `--seed` 2 to 19); LVS by tracing | met on the windows drawn |
-| size | about 48,000 placed cells | 32,321 synthesized (sign-off's count), 38,832 placed with the tree and buffers | 41,686 synthesized, 52,375 placed with the tree and buffers (sign-off's counts) | `echo_validator`: deviation; `echo_validator_full`: the planned size by the sizing rule (below) |
+| scan | eight chains, seven on `clk` balanced, one on `cfg_clk` | 810 or 811 flops on each `clk` chain and 79 on `cfg_clk`, 5,755 in all; every chain shifts on the final netlist | 1,022 or 1,023 flops on each `clk` chain and 79 on `cfg_clk`, 7,235 in all; every chain shifts on the final netlist | met |
+| power | sustained workload, 1.5 mW per SRAM added | 24.9 mW at TT (estimate) | 27.2 mW at TT (estimate) | measured |
+| static IR drop | 3% per rail | 0.89% VDD, 0.92% VSS (estimate) | 0.85% VDD, 0.97% VSS (estimate) | met |
+| routing, DRC, LVS | no violation; no class of DRC error beyond a stock block's | 0 opens, shorts and rule violations; DRC passes on 95 of the 221 windows in 3 draws (the run's own and `--seed` 2 and 3); LVS by tracing (no ASAP7 deck) | 0 opens, shorts and rule violations; DRC passes on 166 of the 221 windows in 11 draws (the run's own and `--seed` 2 to 11); LVS by tracing | met on the windows drawn |
+| size | about 48,000 placed cells | 31,965 synthesized (sign-off's count), 39,068 placed with the tree and buffers | 41,342 synthesized, 50,555 placed with the tree and buffers (sign-off's counts) | `echo_validator`: deviation; `echo_validator_full`: the planned size by the sizing rule (below) |
 | testbench | every record against the model | 12 runs pass on the RTL, the synthesized and the final netlist; 100% of lines and branches; mutants 30 of 30 and 19 of 20 (the survivor is below) | the same, with `PEAKS` = 20 | met |
 
-`PEAKS` = 20 was chosen by the sizing rule of *Sizing of the full configuration* (`runs/echo_validator_full/sizing.rst`): standard cells after placement and its repair, without taps and fillers, nearest 48,000 (44,777 on the RTL before the mend). Sign-off's count of 52,375 placed cells is taken on the final database, so it includes the clock tree and the buffers that the repairs after placement put in.
+`PEAKS` = 20 was chosen by the sizing rule of *Sizing of the full configuration* (`runs/echo_validator_full/sizing.rst`): standard cells after placement and its repair, without taps and fillers, nearest 48,000 (44,777 on the RTL before the mend). Sign-off's count of 50,555 placed cells is taken on the final database, so it includes the clock tree and the buffers that the repairs after placement put in.
 
 ## Register port and peak intake
 
@@ -72,29 +72,43 @@ The RTL of commit ac0ec0b mends four faults of the register port and the peak in
 
 The mend adds 197 flops and one clock gate. Each configuration is laid out again by the flow from synthesis rather than by an ECO, because the new flops join the scan chains. The bank-select proof (`make bank-select-equiv`) applies the intake mend to its reference, so it still proves the bank select copies equal to a single select on the present RTL. The earlier builds' run records (`runs/release.rst`, `runs/echo_validator_full/first_pass.rst`, `second_pass.rst`) describe databases of the RTL before the mend.
 
+## Reset synchronizer
+
+Each reset passes through a `reset_sync` of two flops that synchronize both its fall and its rise (commit ebac87b), so `reset_n` and `cfg_reset_n` change only at a clock edge and every flop of a domain takes them at the same edge. Release 1.0's synchronizer cleared both flops asynchronously from the pin, so its fall reached the flops of one word at different times around a clock edge, and a word could be reset in part at one edge and in full at the next. The interface document gives the new reset cycles (*Echo validator interface*, section Resets): a reset takes effect at the third edge at which it is low, two edges later than in release 1.0, and the release cycles are release 1.0's. The design review names the three cases and their tests (*Echo validator design review*, row S3).
+
+| Torn word on release 1.0's synchronizer | Test, failing on that synchronizer |
+|---|---|
+| a read performed at the second `clk` edge at which `rst_n` is low sampled `CHANNEL0` partly reset (0x11118000 instead of 0x11112222) | `make reset-decisions`, case 1 (`access_live`, the control, gain and offset registers and their clock-gate enables); bench run `reset_handshake` (reads and writes at each edge from before the fall to the fourth low edge) |
+| `reg_ack` high with `reg_rdata` torn to 0x11110000 at the `cfg_clk` edge that `cfg_rst_n` reaches | `make reset-decisions`, case 2 (`reg_ack`, `reg_rdata`); bench runs `reset_cfg` and `reset_both` (reads acknowledged at exactly the first and second `cfg_clk` edge of the reset carry their whole word) |
+| a record sent with `rec_valid` high and half of `rec_data` cleared | `make reset-decisions`, case 3 (`rec_valid`, `rec_data`); bench runs `reset_clk` and `reset_both` (records due at the first three low edges appear whole) |
+
+`make reset-decisions` reads the whole design at `PEAKS` = 13 and 20 and requires that no register, clock-gate enable, SRAM input or output reads an asynchronously asserted reset except through one registered stage per reset pin. It reads the RTL, so register cloning after synthesis is outside its view; the floorplan check's rule `reset decisions` requires exactly one of each synchronizer stage on the database, and its bad-input test copies `u_reset_sync.stage_second`.
+
 ## Closed and open
 
-Both configurations are signed off on the mended RTL, each by a whole run with nothing pending (`signoff/pending` is empty): `echo_validator` by `port_mend` and `echo_validator_full` by `full_mended`. Closed with them:
-- the four register-port and intake faults, mended in the RTL of both configurations (commit ac0ec0b), each with a test that fails on the RTL before the mend and passes after it, at `PEAKS` = 13 and 20 where the bench runs: bench runs `active_sets` and `peak_framing` (commit f3936e6), `make register-port-resets` and `make register-port-handshake` (commit e3318a6, both in CI). The reference model, the interface document, the specification and the design review (rows S3 and S5 to S7) state the mended behaviour.
-- both configurations laid out again by the flow from the mended RTL and signed off: `port_mend` (SIGNOFF PASS, 29 checks, at d455197) and `full_mended` (SIGNOFF PASS, 29 checks, at f3db670), each with the lock and `rebuilt` judged in the run and the views committed from its final database. Their own checks passed on the same databases.
-- the full configuration's detailed route: with the clock tree's double-spacing rule off the peak buffer entries' clock nets (`flow/detail_route.mk`), it was clean after seven passes in 2,731 s, against 14,042 s and 35 passes in the second pass and a stop after 8 passes and 3 h 20 min in `full_port_mend`. Its whole flow from the saved global route to the final database took 1 h 38 min (`runs/echo_validator_full/mended.rst`).
-- the interface document's open points: the timing of every `STATUS` flag, the discard flags after `rst_n` and while a discard runs, the cycle from which a buffer freed by a drop or a framing error takes its next point, the cycle at which a peak set is matched, the `reg_ack` bound under either reset, both resets with a held request, `spec_tready` and `peak_tready` while beats are discarded, when each clock may stop, and the `cfg_rst_n` sentence on `reg_ack` and `reg_rdata`. The bench now holds `peak_tready` to the stated match cycle.
-- release runs of both databases on the mended RTL, each against its record in `runs/signoff.csv` with the lock judged: `make signoff CONFIG=echo_validator_full SIGNOFF_MODE=--release` at 45deb42 (own checks, views and their checks again, no stage redone) and `signoff run signoff/echo_validator.toml --release` at e5cfeab on `port_mend`'s database, each SIGNOFF PASS with 30 checks, the record 18 of 18 (`runs/echo_validator_full/signoff_mended_release.txt`, `runs/signoff_port_mend_release.txt`). Release 1.0 (`runs/release.rst`) is of the RTL before the mend.
-- the integration notes (*Echo validator integration*) give the full configuration's outline, pins, supplies, insertion delays, power, IR drop and chains from `full_mended`.
+Both configurations are signed off on the present RTL, each by a whole run with nothing pending (`signoff/pending` is empty): `echo_validator` by `reset_sync` and `echo_validator_full` by `full_reset_sync`. Closed with them:
+- the three torn-word cases of a reset asserted near a clock edge (section Reset synchronizer), mended in the RTL of both configurations (commit ebac87b), each with a test that fails on release 1.0's synchronizer: `make reset-decisions` (commit a1173ff, in CI) and the bench runs `reset_handshake`, `reset_cfg`, `reset_clk` and `reset_both` (commit e0ad97f), whose four reset runs fail on release 1.0's synchronizer and all twelve runs on the registered third stage of commit c66f113. The floorplan check counts one of each synchronizer stage on the database, and the placement check passes an unconstrained endpoint only where a maximum delay reaches it, each with a bad-input test in CI (commits 1f5d8b7, ebac87b and b669841). The reset crossings of both sign-off configurations name `stage_first` alone (commit bf37acb). The interface document (section Resets), the specification (Resets, RTL freeze), the integration notes (Resets) and the design review (row S3) state the reset cycles and the reason.
+- the interface document's rule for a point of one beat: it needs a free buffer to be accepted but takes none, and the next point can take that buffer from cycle `e + 1` (*Echo validator interface*, section Matching, buffers and framing); the specification refers to it.
+- both configurations laid out again from the present RTL and signed off: `reset_sync` (SIGNOFF PASS, 29 checks, at e071d67) and `full_reset_sync` (SIGNOFF PASS, 29 checks, at e071d67), each with the lock and `rebuilt` judged in the run and the views committed from its final database. Their own checks passed on the same databases. The flows ran from synthesis to the final database in 3 h 1 min and 2 h 32 min side by side.
+- a scan chain end clocked too late for sign-off: `reset_sync`'s first whole run (at 63ba939, `runs/signoff_reset_sync_first.txt`) failed `port_skew/func/SS/clk` at 57.0 ps against 50 ps, on the first flop of chain 2 (`u_peak_buffer.entry[43].value[1]`), which sits on the far branch of a gated clock. The Vt stage now swaps the cells of such an end's own branch, up to its clock gate, to SLVT until the end is within 40 ps of the mean at SS (commit ff600a8): three swaps took it to 31.6 ps, and the second whole run passed with 31.4 ps. The full configuration's ends were all within the aim, so its stage swapped nothing.
+- the four register-port and intake faults mended in commit ac0ec0b, each with a test that fails on the RTL before the mend (section Register port and peak intake), in both configurations.
+- the full configuration's detailed route with the clock tree's double-spacing rule off the peak buffer entries' clock nets (`flow/detail_route.mk`): clean after nine passes in 2,934 s in `full_reset_sync`, against 35 passes and 14,042 s in the second pass (`runs/echo_validator_full/second_pass.rst`).
+- the interface document's earlier open points: the timing of every `STATUS` flag, the discard flags after `rst_n` and while a discard runs, the cycle from which a freed buffer takes its next point, the cycle at which a peak set is matched, the `reg_ack` bound under either reset, both resets with a held request, `spec_tready` and `peak_tready` while beats are discarded, and when each clock may stop.
+- the integration notes (*Echo validator integration*) give both configurations' outline, pins, supplies, insertion delays, power, IR drop and chains from `reset_sync` and `full_reset_sync`.
 - the bank-select proof applies the intake mend to its reference, so it still proves the copies equal to a single select on the present RTL.
 - the full configuration's locked limits carry its frozen outline's area (21,648 to 21,658 um2), copied unchanged.
-- no earlier database needed an ECO or a metal change. `flow/keep_routed.tcl` (`ROUTED_REPAIR=0`), which let the full configuration's first pass keep its routed database, stays an option of the build and runs at commit 57dc1d1.
 
 Open:
-- DRC has not run on the whole of either GDS. The kit has no sign-off deck, and `signoff` runs the flow's deck on 45 of the 221 windows of a run; further draws with `--seed` passed on `port_mend`'s GDS on 160 windows in 31 draws and on `full_mended`'s on 177 windows in 19 draws (`scripts/drc_windows.py`). The others were never run.
+- release runs (`--release`) of the new databases have not been made. Those of `port_mend` and `full_mended` (`runs/signoff_port_mend_release.txt`, `runs/echo_validator_full/signoff_mended_release.txt`) are of the RTL before the reset change.
+- DRC has not run on the whole of either GDS. The kit has no sign-off deck, and `signoff` runs the flow's deck on 45 of the 221 windows of a run. On `full_reset_sync`'s GDS the deck passed on 166 windows in 11 draws, and on `reset_sync`'s on 95 windows in 3 draws (`scripts/drc_windows.py`); the other windows were never run. The earlier draws (160 windows of `port_mend`'s GDS and 177 of `full_mended`'s) are of other databases.
 
 Known weaknesses:
 - one mutant of the control draw survives in both configurations: `rtl/register_port.v` line 72, `reg_ack` stuck at 0 in `ack_rise`. It only reloads `reg_rdata` from `read_hold` while `reg_ack`, the request level and the synchronized acknowledge are all high, and `read_hold` cannot change then, because a new access needs the acknowledge level to fall first. This rests on reasoning, not on a proof.
 - `make register-port-handshake` proves the qualified data stable with `cfg_clk` at exactly 5 ns and a free phase. With longer `cfg_clk` phases allowed, its induction did not close. At 5 ns the proof would also pass without the second `cfg_clk` edge that the data are held after the request level falls, so that margin is argued from the clock ratio, not required by the proof. The tearing of one access's loads by `rst_n` is covered by the structural check only, since no proof models delay.
 - `make register-port-resets` counts a reset only in the two forms that the RTL uses, so another form of reset would fail it falsely.
-- `echo_validator` keeps the double-spacing rule on the peak buffer entries' clock nets, and its detailed routing in `port_mend` spent its last passes on M2 markers against them in the west region (clean at the eighth pass). Without the rule, those nets in the full configuration have only the layer's own spacing to their neighbours; coupling onto them is not analysed, since the flow and sign-off have no crosstalk analysis.
-- the final stage's own slack report reads the constraints before it extracts the database, so its port budgets count from a register picked on estimated clock wires: in `full_mended` it read -8.7 ps of hold at FF on input ports, where sign-off and the repair stages read nothing under +6.1 ps. Sign-off's figures are the project's; the report's order is corrected with the next change of that stage.
-- for `echo_validator` the global route stage repairs hold to 5 ps (`flow/preroute_repair.mk`) and the timing stage on the routed database to 10 ps on estimates (`flow/routed_repair.mk`), so in `port_mend` the timing stage put in 544 hold buffers. Its route was clean in four passes, but the full configuration's margins (10 ps before routing, 5 ps after) would leave the routed stages fewer cells.
+- `echo_validator` keeps the double-spacing rule on the peak buffer entries' clock nets, and its detailed routing in `reset_sync` spent its last passes on M2 markers beside clock nets that keep it in the west region (clean at the tenth pass, 6,859 s, against 2,934 s for the full configuration without the rule). Without the rule, those nets in the full configuration have only the layer's own spacing to their neighbours; coupling onto them is not analysed, since the flow and sign-off have no crosstalk analysis.
+- the final stage's own slack report reads the constraints before it extracts the database, so its port budgets count from a register picked on estimated clock wires: in `reset_sync` it read -3.9 ps of hold at FF, where the Vt stage read +6.4 ps and sign-off +6.4 ps on the same wires (in `full_mended` -8.7 ps against +6.1 ps; in `full_reset_sync` it agreed with sign-off). Sign-off's figures are the project's; the report's order is corrected with the next change of that stage.
+- for `echo_validator` the global route stage repairs hold to 5 ps (`flow/preroute_repair.mk`) and the timing stage on the routed database to 10 ps on estimates (`flow/routed_repair.mk`), so in `reset_sync` the timing stage put in 750 hold buffers. Its route was clean in four passes, but the full configuration's margins (10 ps before routing, 5 ps after) would leave the routed stages fewer cells.
 - before repair at placement the selector's group stage misses by about 130 ps over 22 levels in the full configuration; repair at placement closes it, and it stays the worst setup path after routing. The bank select copies are cloned once more by the flow for 16 of the 40, because the mapped multiplexers give each copy 21 to 35 loads.
 - the incremental detailed route on the routed database can stop on DRT-1231 on a scan flop's SE pin; its retry removes that cell's signal nets' wires and starts a new session. It passes over the whole die on each incremental route.
 - the timing stage's closing slack report is read in the session that ran the repair, not on the routed database; the fix stage's extraction is the figure.
@@ -103,6 +117,12 @@ Known weaknesses:
 - the bench's check of `scan_out` asks only for a known value, so a mutant of the RTL's constant `scan_out` would survive. Four survivors of earlier seeded mutant draws (`rtl/recalibration.v`, the reset of `valid`; an issue step of `rtl/peak_buffer.v`; `rtl/spectrum_store.v` line 205; `rtl/pair_selector.v` line 91) were argued unreachable at the ports (`runs/release.rst`, `runs/bench_full.rst`) and were not drawn again.
 - the stream and record pins lie on the west and east edges under a full M1 to M7 obstruction, so eight instances cannot abut. The integration notes propose a 172.80 um pitch with a 4.32 um channel, which has not been routed. Flat timing at a top level has not been run.
 - the SRAM has only typical timing and power views, so every figure that rests on it is an estimate.
+- the own port-register check (`scripts/check_port_skew.tcl`) counts the 696 or 697 functional port registers, not the scan chain ends that sign-off counts with them, so it passed on `reset_sync`'s first database, where one chain end was 57.0 ps from the mean at SS.
+- scan stitching (`flow/scan_chains.tcl`) picks chain ends by place before the tree exists, so an end can fall on a long gated branch. The Vt stage's chain-end step mends that on the routed database with flavour swaps only, on the end's own branch up to its clock gate; where those are not enough it prints `not reached` and leaves the end to sign-off. Giving chain ends only to ungated registers at stitching would remove the cause, and changes both layouts from stitching on.
+- the first stage of each synchronizer samples its reset pin with a whole cycle to resolve, but no mean time between failures is worked out for it, since the kit gives no metastability data for its flops.
+- the synchronizers have no asynchronous clear, so each domain's state is undefined until its clock has had two edges with its reset low. The interface document asks for at least 16 `clk` and 4 `cfg_clk` cycles of reset, with both clocks running (section Resets).
+- the bench checks the edge at which a request held across a reset is performed (the fourth `clk` edge after the release, at the earliest) only indirectly; it has no direct check that a reset does not lower an acknowledge already given; a beat accepted at the third low edge leaves nothing at the ports by which its fate could be checked; the discard flags set at the first three edges after the release cannot be told apart at the ports; and its bound on `reg_ack` after a reset allows 24 `cfg_clk` cycles where the interface document's sequence needs about 8.
+- `make reset-decisions` reads the RTL, so the synchronizers' stages after register cloning are held only by the floorplan check's count of each stage on the database.
 
 ## Tools
 
@@ -112,8 +132,8 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` from a clean checkout; the last rehearsal on a clean clone with an empty `HOME` (commit 45deb42) passed in 2,590 s at the lowest priority beside DRC draws and a release run, and later commits change documents and records only |
-| `make ci` | model test, case regeneration check for both `PEAKS` values, four-state check, the issue-select and bank-select equivalence proofs and the two register-port checks with their bad-input cases, then for each configuration: `signoff` lock, design, bench, coverage and mutants, the flow through scan stitching with the floorplan, chain, shift and fanout checks and their bad-input tests, and `signoff run --early` |
+| `bash .ci/run` | the test command: `make ci` from a clean checkout; the last rehearsal on a clean clone with an empty `HOME` (commit b669841) passed in 3,713 s at the lowest priority beside both configurations' flows, and later commits change documents, records and the committed views only |
+| `make ci` | model test, case regeneration check for both `PEAKS` values, four-state check, the issue-select and bank-select equivalence proofs and the two register-port checks and the reset-decision check with their bad-input cases, then for each configuration: `signoff` lock, design, bench, coverage and mutants, the flow through scan stitching with the placement, floorplan, chain, shift and fanout checks and their bad-input tests, and `signoff run --early` |
 | `make place` | synthesis through scan stitching into the configuration's build folder |
 | `make route`, `make final`, `make gds` | the flow through detailed routing and the three repair stages on the routed database, the final database, and the GDS; `ROUTED_REPAIR=0` keeps the routed database through the two repair stages that route (their stamps then name `flow/keep_routed.tcl`, so it must be given to every later `make` in that build) |
 | `make views` | GDS, abstract LEF, final netlist, SPEF, the SDC of each mode and Liberty models at SS and FF, each model in its own session |
@@ -123,6 +143,8 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make script SCRIPT=scripts/estimate_spread.tcl` | hold, setup and slew of the global route stage's database on placement estimates or global-route parasitics, or of the routed database on its extraction (`SPREAD_VIEW`, `SPREAD_OUT`); `scripts/estimate_spread.py` compares two views and the margins that reach what routing left short |
 | `make bench` | the twelve bench runs through `signoff` |
 | `make register-port-resets`, `make register-port-handshake` | the register port's reset checks, each with its run on the port before the mend (`tests/cases/register_port_before_mend.v`) |
+| `make reset-decisions` | the reset-decision check at `PEAKS` = 13 and 20 (`tests/reset_decisions.py`), with its run on release 1.0's synchronizer (`tests/cases/reset_sync_before_mend.v`), which must fail with the three torn-word cases named |
+| `make check-place-bad-reset`, `make check-floorplan-bad-decision` | the placement check without the reset pins' maximum delay, and the floorplan check with a copied synchronizer stage; each must fail |
 
 Every target takes `CONFIG=echo_validator_full` for the full configuration. Whole `signoff` runs are made in a checkout that has the locked limits beside it, so that the lock is judged in the same run. `build/` is the only output folder, and every stage is redone when the content of its inputs changes.
 
