@@ -157,4 +157,9 @@ The slack check has 36 items, against 42 in ``port_mend``: no flop has an asynch
 
 Against ``port_mend``: setup at SS +21.4 ps against +18.2 ps, hold at FF +6.4 ps against +5.3 ps, 39,068 placed cells against 38,830, and 5,755 scan flops against 5,751, because placement differs and the cloning step copied a different set of registers (``clone_map.tsv``).
 
-The run's DRC draw and two more (``signoff run --only drc --seed`` 2 and 3, each with its own output folder and four jobs) passed on the same GDS, and together ran the deck on 95 of the die's 221 windows (``scripts/drc_windows.py``). The other windows were never run. Release runs and flat timing with the block at a top level are in the README's list of open items.
+The run's DRC draw and two more (``signoff run --only drc --seed`` 2 and 3, each with its own output folder and four jobs) passed on the same GDS, and together ran the deck on 95 of the die's 221 windows (``scripts/drc_windows.py``). The other windows were never run. Flat timing with the block at a top level was not run.
+
+Release run
+-----------
+
+``signoff run signoff/echo_validator.toml --release --out build/signoff_release -j 7`` in the same clone at commit f47607e (the record of this run), with an empty pending list, ended SIGNOFF PASS with 30 checks, the record 18 of 18 among them (``signoff_reset_sync_release.txt``). The own checks were not made again for it.

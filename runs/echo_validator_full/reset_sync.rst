@@ -114,4 +114,6 @@ The chain-end step and a second whole run
 
 The Vt stage's chain-end step (commit ff600a8, ``../reset_sync.rst``) changes that stage's script, so ``5_5_vt_swap``, ``6_1_fill`` and ``6_final`` were run again in the clone at that commit. All 14 chain ends lay within 40 ps of the mean at SS (``chain-end clock: 14 chain ends, 0 clock cells swapped``), and the stage's database came out byte for byte the same as before. The own checks, the views and their bad-input tests passed again, and the views were the same as those committed. ``signoff run signoff/echo_validator_full.toml --record`` at e071d67 ended **SIGNOFF PASS**, 29 checks, with every figure of the record the same as in the run at 9e5b963 (``signoff_reset_sync.txt`` is the excerpt of the run at e071d67). ``make hold-spread`` read the same twenty endpoints.
 
-The DRC draw of the first run and ten more (``signoff run --only drc --seed`` 2 to 11, each with its own output folder, two at a time with four jobs each) passed, and together ran the deck on 166 of the die's 221 windows (``scripts/drc_windows.py --die 167.778,129.06``). The draws with a seed were made on the GDS of the first final database, which was written again from the same stage database; the second run's own draw, on the new GDS, passed on the same 45 windows as the first. The other 55 windows were never run.
+The DRC draw of the first run and ten more (``signoff run --only drc --seed`` 2 to 11, each with its own output folder, two at a time with four jobs each) passed, and together ran the deck on 166 of the die's 221 windows (``scripts/drc_windows.py --die 167.778,129.06``). The draws with a seed were made on the GDS of the first final database, which was written again from the same stage database; the second run's own draw, on the new GDS, passed on the same 45 windows as the first. The other 55 windows were never run. Flat timing with the block at a top level was not run.
+
+``signoff run signoff/echo_validator_full.toml --release --out build/echo_validator_full/signoff_release -j 8`` in the same clone at commit f47607e, with an empty pending list, ended SIGNOFF PASS with 30 checks, the record 18 of 18 among them (``signoff_reset_sync_release.txt``).

@@ -97,9 +97,9 @@ Both configurations are signed off on the present RTL, each by a whole run with 
 - the integration notes (*Echo validator integration*) give both configurations' outline, pins, supplies, insertion delays, power, IR drop and chains from `reset_sync` and `full_reset_sync`.
 - the bank-select proof applies the intake mend to its reference, so it still proves the copies equal to a single select on the present RTL.
 - the full configuration's locked limits carry its frozen outline's area (21,648 to 21,658 um2), copied unchanged.
+- release runs of both databases, each against its record in `runs/signoff.csv` with the lock judged: `signoff run ... --release` at f47607e in each clone, each SIGNOFF PASS with 30 checks, the record 18 of 18 among them (`runs/signoff_reset_sync_release.txt`, `runs/echo_validator_full/signoff_reset_sync_release.txt`).
 
 Open:
-- release runs (`--release`) of the new databases have not been made. Those of `port_mend` and `full_mended` (`runs/signoff_port_mend_release.txt`, `runs/echo_validator_full/signoff_mended_release.txt`) are of the RTL before the reset change.
 - DRC has not run on the whole of either GDS. The kit has no sign-off deck, and `signoff` runs the flow's deck on 45 of the 221 windows of a run. On `full_reset_sync`'s GDS the deck passed on 166 windows in 11 draws, and on `reset_sync`'s on 95 windows in 3 draws (`scripts/drc_windows.py`); the other windows were never run. The earlier draws (160 windows of `port_mend`'s GDS and 177 of `full_mended`'s) are of other databases.
 
 Known weaknesses:
