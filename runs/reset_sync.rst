@@ -157,7 +157,7 @@ The slack check has 36 items, against 42 in ``port_mend``: no flop has an asynch
 
 Against ``port_mend``: setup at SS +21.4 ps against +18.2 ps, hold at FF +6.4 ps against +5.3 ps, 39,068 placed cells against 38,830, and 5,755 scan flops against 5,751, because placement differs and the cloning step copied a different set of registers (``clone_map.tsv``).
 
-The run's DRC draw and two more (``signoff run --only drc --seed`` 2 and 3, each with its own output folder and four jobs) passed on the same GDS, and together ran the deck on 95 of the die's 221 windows (``scripts/drc_windows.py``). The other windows were never run. Flat timing with the block at a top level was not run.
+The run's DRC draw and eight more (``signoff run --only drc --seed`` 2 to 9, each with its own output folder, two at a time with four jobs each) passed on the same GDS, and together ran the deck on 152 of the die's 221 windows (``scripts/drc_windows.py``). The other windows were never run. Flat timing with the block at a top level was not run.
 
 Release run
 -----------

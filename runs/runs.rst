@@ -226,7 +226,7 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      - 0.0
      - +6.4 ps (FF), +14.7 ps (SS), sign-off
      - 0
-     - 0 on 95 of the 221 windows in 3 draws
+     - 0 on 152 of the 221 windows in 9 draws
      - 5,734.3 (sign-off's cell area)
      - 39,068 placed, 31,965 synthesized (sign-off's count)
    * - ``full_reset_sync``

@@ -53,7 +53,7 @@ Figures of `echo_validator` come from its whole run `reset_sync` (`runs/reset_sy
 | scan | eight chains, seven on `clk` balanced, one on `cfg_clk` | 810 or 811 flops on each `clk` chain and 79 on `cfg_clk`, 5,755 in all; every chain shifts on the final netlist | 1,022 or 1,023 flops on each `clk` chain and 79 on `cfg_clk`, 7,235 in all; every chain shifts on the final netlist | met |
 | power | sustained workload, 1.5 mW per SRAM added | 24.9 mW at TT (estimate) | 27.2 mW at TT (estimate) | measured |
 | static IR drop | 3% per rail | 0.89% VDD, 0.92% VSS (estimate) | 0.85% VDD, 0.97% VSS (estimate) | met |
-| routing, DRC, LVS | no violation; no class of DRC error beyond a stock block's | 0 opens, shorts and rule violations; DRC passes on 95 of the 221 windows in 3 draws (the run's own and `--seed` 2 and 3); LVS by tracing (no ASAP7 deck) | 0 opens, shorts and rule violations; DRC passes on 166 of the 221 windows in 11 draws (the run's own and `--seed` 2 to 11); LVS by tracing | met on the windows drawn |
+| routing, DRC, LVS | no violation; no class of DRC error beyond a stock block's | 0 opens, shorts and rule violations; DRC passes on 152 of the 221 windows in 9 draws (the run's own and `--seed` 2 to 9); LVS by tracing (no ASAP7 deck) | 0 opens, shorts and rule violations; DRC passes on 166 of the 221 windows in 11 draws (the run's own and `--seed` 2 to 11); LVS by tracing | met on the windows drawn |
 | size | about 48,000 placed cells | 31,965 synthesized (sign-off's count), 39,068 placed with the tree and buffers | 41,342 synthesized, 50,555 placed with the tree and buffers (sign-off's counts) | `echo_validator`: deviation; `echo_validator_full`: the planned size by the sizing rule (below) |
 | testbench | every record against the model | 12 runs pass on the RTL, the synthesized and the final netlist; 100% of lines and branches; mutants 30 of 30 and 19 of 20 (the survivor is below) | the same, with `PEAKS` = 20 | met |
 
@@ -100,7 +100,7 @@ Both configurations are signed off on the present RTL, each by a whole run with 
 - release runs of both databases, each against its record in `runs/signoff.csv` with the lock judged: `signoff run ... --release` at f47607e in each clone, each SIGNOFF PASS with 30 checks, the record 18 of 18 among them (`runs/signoff_reset_sync_release.txt`, `runs/echo_validator_full/signoff_reset_sync_release.txt`).
 
 Open:
-- DRC has not run on the whole of either GDS. The kit has no sign-off deck, and `signoff` runs the flow's deck on 45 of the 221 windows of a run. On `full_reset_sync`'s GDS the deck passed on 166 windows in 11 draws, and on `reset_sync`'s on 95 windows in 3 draws (`scripts/drc_windows.py`); the other windows were never run. The earlier draws (160 windows of `port_mend`'s GDS and 177 of `full_mended`'s) are of other databases.
+- DRC has not run on the whole of either GDS. The kit has no sign-off deck, and `signoff` runs the flow's deck on 45 of the 221 windows of a run. On `full_reset_sync`'s GDS the deck passed on 166 windows in 11 draws, and on `reset_sync`'s on 152 windows in 9 draws (`scripts/drc_windows.py`); the other windows were never run. The earlier draws (160 windows of `port_mend`'s GDS and 177 of `full_mended`'s) are of other databases.
 
 Known weaknesses:
 - one mutant of the control draw survives in both configurations: `rtl/register_port.v` line 72, `reg_ack` stuck at 0 in `ack_rise`. It only reloads `reg_rdata` from `read_hold` while `reg_ack`, the request level and the synchronized acknowledge are all high, and `read_hold` cannot change then, because a new access needs the acknowledge level to fall first. This rests on reasoning, not on a proof.
@@ -132,7 +132,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` from a clean checkout; the last rehearsal on a clean clone with an empty `HOME` (commit b669841) passed in 3,713 s at the lowest priority beside both configurations' flows, and later commits change documents, records and the committed views only |
+| `bash .ci/run` | the test command: `make ci` from a clean checkout; the last rehearsal on a clean clone with an empty `HOME` (commit 2c3a548) passed in 2,095 s at the lowest priority beside two release runs and DRC draws, and later commits change documents and records only |
 | `make ci` | model test, case regeneration check for both `PEAKS` values, four-state check, the issue-select and bank-select equivalence proofs and the two register-port checks and the reset-decision check with their bad-input cases, then for each configuration: `signoff` lock, design, bench, coverage and mutants, the flow through scan stitching with the placement, floorplan, chain, shift and fanout checks and their bad-input tests, and `signoff run --early` |
 | `make place` | synthesis through scan stitching into the configuration's build folder |
 | `make route`, `make final`, `make gds` | the flow through detailed routing and the three repair stages on the routed database, the final database, and the GDS; `ROUTED_REPAIR=0` keeps the routed database through the two repair stages that route (their stamps then name `flow/keep_routed.tcl`, so it must be given to every later `make` in that build) |
