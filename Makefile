@@ -33,13 +33,14 @@ all: place
 
 # stage stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash
-# changes, so a stage reruns when the content of its inputs changes, not their dates.
+# changes, so a stage reruns when the content of its inputs changes, not their dates. The
+# file names are left out, so a build folder serves a checkout at any path.
 .PHONY: FORCE
 FORCE:
 
 $(BUILD_DIR)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(HASH_FILES); echo '$(HASH_SETTINGS)'; } | sha256sum > $@.new
+	@{ sha256sum $(HASH_FILES) | cut -c 1-64; echo '$(HASH_SETTINGS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
@@ -217,7 +218,8 @@ check-place: $(BUILD_DIR)/3_1_global_place.odb
 check-place-bad-reset: $(BUILD_DIR)/3_1_global_place.odb
 	CHECK_ODB=$< tests/check_place_bad_reset.sh
 
-ci-place: check-place check-place-bad-reset check-floorplan check-scan check-scan-bad scan-shift-bad-chain check-fanout-placed check-fanout-bad
+ci-place: check-place check-place-bad-reset check-floorplan check-scan check-scan-bad check-chain-ends check-chain-ends-bad \
+  scan-shift-bad-chain check-fanout-placed check-fanout-bad
 
 check-floorplan-bad-pin: $(BUILD_DIR)/3_1_global_place.odb
 	CHECK_ODB=$< tests/check_floorplan_bad_pin.sh
@@ -232,6 +234,15 @@ check-scan: $(BUILD_DIR)/3_5_scan_chains.odb
 
 check-scan-bad: $(BUILD_DIR)/3_5_scan_chains.odb
 	CHAIN_REPORTS=$(BUILD_DIR)/reports tests/check_scan_chains_bad.sh
+
+# both ends of every chain on ungated flops, on the stitched database
+.PHONY: check-chain-ends check-chain-ends-bad
+check-chain-ends: $(BUILD_DIR)/3_5_scan_chains.odb
+	CHECK_ODB=$< openroad -no_init -no_splash -exit scripts/check_chain_ends.tcl 2>&1 | grep -v '^\[INFO' \
+	  | tee $(LOG_DIR)/check_chain_ends.log
+
+check-chain-ends-bad: $(BUILD_DIR)/3_5_scan_chains.odb
+	CHECK_ODB=$< tests/check_chain_ends_bad.sh
 
 scan-shift: $(BUILD_DIR)/3_5_scan_chains.odb
 	SCAN_ODB=$< scripts/scan_shift_check.sh
@@ -346,6 +357,8 @@ own-checks: $(BUILD_DIR)/6_final.gds check-port-skew check-port-skew-bad
 	CHECK_ODB=$(BUILD_DIR)/6_final.odb openroad -no_init -no_splash -exit scripts/check_fanout.tcl 2>&1 \
 	  | tee $(LOG_DIR)/check_fanout.log
 	python3 scripts/check_scan_chains.py $(BUILD_DIR)/reports/scan_chains.rpt $(BUILD_DIR)/reports/scan_chain_order.txt
+	CHECK_ODB=$(BUILD_DIR)/6_final.odb openroad -no_init -no_splash -exit scripts/check_chain_ends.tcl 2>&1 | grep -v '^\[INFO' \
+	  | tee $(LOG_DIR)/check_chain_ends_final.log
 	SCAN_ODB=$(BUILD_DIR)/6_final.odb SCAN_WORK=$(CONFIG_BUILD)/scan_shift_final scripts/scan_shift_check.sh
 	scripts/fourstate_check.sh
 

@@ -13,9 +13,6 @@ foreach file [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)] {
 }
 read_db $build/6_1_fill.odb
 set ::clock_tree_built 1
-read_constraints
-read_sdc $::env(PROJECT_ROOT)/constraints/func_scan.sdc
-set_propagated_clock [all_clocks]
 global_connect
 
 # final views
@@ -40,6 +37,13 @@ write_spef $build/6_final.spef
 foreach corner {slow fast typical} {
   read_spef -corner $corner $build/6_final.spef
 }
+
+# constraints on the extracted clock wires
+# The port budgets count from the register nearest the mean clock arrival, which the
+# constraints pick when they are read, so they are read after the parasitics.
+read_constraints
+read_sdc $::env(PROJECT_ROOT)/constraints/func_scan.sdc
+set_propagated_clock [all_clocks]
 
 # timing
 report_paths $reports/final_paths.rpt 3

@@ -11,7 +11,7 @@
 # routed first pass, 1,314 endpoints being under the margin at FF, and its detailed route
 # stalled at 3,201 violations. Sign-off on the unrepaired database counts 1,334 endpoints
 # under 10 ps at FF, 439 under 5 ps and 14 below zero (runs/echo_validator_full/first_pass.rst).
-# The fix stage repairs on the extraction what is left under half the margin.
+# The fix stage then repairs on the extraction under its own margin (flow/fix_repair.mk).
 HOLD_MARGIN_echo_validator = 10
 HOLD_MARGIN_echo_validator_full = 5
 ifeq ($(HOLD_MARGIN_$(CONFIG)),)

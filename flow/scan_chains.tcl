@@ -12,12 +12,41 @@ proc distance {from to} {
   return [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
 }
 
+# clock gate ahead of a flop, through any buffers and inverters, or "" if it has none
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![string match BUF* $master] && ![string match INV* $master] && ![string match CKINV* $master]} {
+      error "clock pin of [$inst getName] is driven by $master, not a buffer or a clock gate"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 # scan flops by clock domain
 # A flop whose D is launched by the other clock, or that is named as a synchronizer's first
 # stage, captures a crossing. It must not end a chain, because the scan_out port buffer would
 # then load a synchronizer stage and the crossing check rejects that.
+# A gated flop must not take either end of a chain. The scan ports' budgets count from the
+# port registers' mean clock arrival, and a flop behind a clock gate can sit on a branch
+# far longer than the ungated tree.
 set flops [dict create clk {} cfg_clk {}]
 set captures [dict create]
+set gated [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
   set name [$inst getName]
@@ -26,6 +55,9 @@ foreach inst [$block getInsts] {
     error "scan flop $name is clocked by {$domain}, not by clk or cfg_clk alone"
   }
   dict lappend flops $domain [list $inst {*}[center $inst]]
+  if {[clock_gate_of $inst] ne ""} {
+    dict set gated $inst 1
+  }
   set launches [lmap clock [get_property [get_pins $name/D] clock_domains] {get_full_name $clock}]
   if {[string match *stage_first* $name] || [llength [lsearch -all -not -exact $launches $domain]]} {
     dict set captures $inst 1
@@ -73,17 +105,27 @@ for {set chain 0} {$chain < 7} {incr chain} {
 lappend chains [serpentine [dict get $flops cfg_clk] $band_height]
 
 # chain ends
-# the last flop that captures no crossing moves to the end
+# The last ungated flop that captures no crossing moves to the end, and the first ungated
+# flop to the start.
 set ordered {}
 foreach order $chains {
   set last [expr {[llength $order] - 1}]
-  while {$last >= 0 && [dict exists $captures [lindex $order $last]]} {
+  while {$last >= 0 && ([dict exists $captures [lindex $order $last]] || [dict exists $gated [lindex $order $last]])} {
     incr last -1
   }
   if {$last < 0} {
-    error "every flop of a chain captures a crossing"
+    error "no flop of a chain is ungated and free of crossings"
   }
-  lappend ordered [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+  set first 0
+  while {[dict exists $gated [lindex $order $first]]} {
+    incr first
+  }
+  if {$first == [llength $order] - 1} {
+    error "a chain has one ungated flop only"
+  }
+  lappend ordered [concat [list [lindex $order $first]] [lreplace $order $first $first]]
 }
 set chains $ordered
 
@@ -158,6 +200,7 @@ foreach row $rows {
 puts $out ""
 puts $out "scan flops: [expr {$count + [llength [dict get $flops cfg_clk]]}] on 8 chains"
 puts $out "crossing captures kept off the chain ends: [dict size $captures]"
+puts $out "gated flops kept off the chain ends: [dict size $gated]"
 puts $out [format "wire estimate: %.1f um (Manhattan, scan_in port to scan_out port through every flop)" [um $total_wire]]
 puts $out "shift: every flop inverts, so scan_out shows the bit that entered scan_in a chain length of"
 puts $out "clock edges earlier, inverted when the length is odd"

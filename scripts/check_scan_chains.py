@@ -34,7 +34,7 @@ def main():
             chains[int(chain)] = (domain, int(length), last)
         elif line.startswith("scan flops:"):
             total = int(line.split()[2])
-        elif line.startswith(("crossing captures", "wire estimate", "shift:", "clock edges")):
+        elif line.startswith(("crossing captures", "gated flops", "wire estimate", "shift:", "clock edges")):
             continue
         else:
             fail(f"unparsed line in {report}: {line}")
