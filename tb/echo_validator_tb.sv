@@ -19,6 +19,7 @@ module echo_validator_tb;
   localparam int OP_RESET_SYNC = 1;
   localparam int OP_RESET_SYNC_CFG = 2;
   localparam int OP_RESET_ASSERT = 3;
+  localparam int OP_RESET_TWICE = 4;
   localparam int OP_MAGIC = 15;
   localparam logic [31:0] MAGIC = 32'h0EC07E57;
 
@@ -39,6 +40,9 @@ module echo_validator_tb;
   localparam int RESET_EDGE = 3;
   localparam int READY_EDGE = 3;
   localparam int CFG_RESET_EDGE = 3;
+
+  // rst_n must stay high for this many clk cycles between two resets
+  localparam int RESET_GAP_CYCLES = 5;
 
   localparam int PEAKS = `ECHO_VALIDATOR_PEAKS;
 `ifdef ECHO_VALIDATOR_CASES_FULL
@@ -135,6 +139,8 @@ module echo_validator_tb;
   int last_beat_cycle [0:4095];
 
   int clk_reset_count;
+  int rst_high_run;
+  int cfg_high_run;
   int release_count;
   int last_release_cfg;
   bit clk_armed;
@@ -188,10 +194,27 @@ module echo_validator_tb;
   endfunction
 
   // clocks
+  // A fall of rst_n asked for at an edge is made here, just before clk rises, so that the
+  // edge takes rst_n low while the high time before it is still a whole number of cycles.
+  bit rst_fall_before_edge;
+  bit rst_change_at_edge;
+  logic rst_level_at_edge;
+
   initial begin
     clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    rst_fall_before_edge = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk && rst_fall_before_edge) begin
+        rst_n = 1'b0;
+        rst_fall_before_edge = 1'b0;
+      end
+      clk = ~clk;
+    end
   end
+
+  // A change of rst_n asked for at an edge is made after every flop has sampled it there.
+  always @(posedge clk) if (rst_change_at_edge) rst_n <= rst_level_at_edge;
 
   initial begin
     cfg_clk = 1'b0;
@@ -208,6 +231,8 @@ module echo_validator_tb;
     cycle = 0;
     cfg_count = 0;
     clk_reset_count = 0;
+    rst_high_run = 0;
+    cfg_high_run = 0;
     release_count = 0;
     last_release_cfg = 0;
     clk_armed = 1'b0;
@@ -251,18 +276,55 @@ module echo_validator_tb;
   end
 
   // power-on reset, then the reset program
-  task automatic release_clk_reset(input int mark);
-    rst_n = 1'b1;
+  task automatic note_release(input int mark, input int first_edge);
     release_count++;
     last_release_cfg = cfg_count;
-    set_mark(mark, cycle);
+    set_mark(mark, first_edge);
+  endtask
+
+  task automatic release_clk_reset(input int mark);
+    rst_n = 1'b1;
+    note_release(mark, cycle);
   endtask
 
   task automatic release_cfg_reset(input int mark);
     cfg_rst_n = 1'b1;
-    release_count++;
-    last_release_cfg = cfg_count;
-    set_mark(mark, cycle);
+    note_release(mark, cycle);
+  endtask
+
+  // one change of a reset pin, edges edges of its clock after the last one
+  // The change comes phase_ps after that edge. A phase of 0, for rst_n only, makes it at
+  // the edge: after the edge has sampled the pin, or with ahead set, just before it does.
+  // Marks take the first clk edge that samples the new level.
+  task automatic change_reset(input int which, input logic level, input int edges, input int phase_ps,
+                              input bit ahead, input int mark);
+    int first_edge;
+    if (phase_ps > 0) begin
+      repeat (edges) begin
+        if (which == 1) @(posedge clk);
+        else @(posedge cfg_clk);
+      end
+      #(phase_ps * 1ps);
+      first_edge = cycle;
+      if (which == 1) rst_n = level;
+      else cfg_rst_n = level;
+    end else begin
+      if (which != 1 || edges < 1) fail($sformatf("reset pin %0d can't change at an edge", which));
+      repeat (edges - 1) @(posedge clk);
+      #(period_ns / 2.0);
+      if (ahead) begin
+        rst_fall_before_edge = 1'b1;
+      end else begin
+        rst_level_at_edge = level;
+        rst_change_at_edge = 1'b1;
+      end
+      @(posedge clk);
+      #0.01;
+      rst_change_at_edge = 1'b0;
+      first_edge = ahead ? cycle - 1 : cycle;
+    end
+    if (level) note_release(mark, first_edge);
+    else set_mark(mark, first_edge);
   endtask
 
   task automatic hold_clk_reset(input int edges, input int mark);
@@ -290,6 +352,8 @@ module echo_validator_tb;
 
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
+    rst_change_at_edge = 1'b0;
+    rst_level_at_edge = 1'b1;
     wait (started);
     fork
       hold_clk_reset(20, 1);
@@ -307,12 +371,16 @@ module echo_validator_tb;
       arg = int'(word[31:0]);
       if (op == OP_END) break;
       case (op)
+        // a reset placed later than its program asks would pass its checks unseen
         OP_RESET_SYNC: begin
           forever begin
             @(posedge clk);
             #0.01;
             edge_number = cycle - 1;
-            if (mark_set[mark] && edge_number >= mark_cycle[mark] + arg) break;
+            if (mark_set[mark] && edge_number > mark_cycle[mark] + arg)
+              fail($sformatf("reset word %0d reached after clk edge %0d, which it waits for", pc,
+                             mark_cycle[mark] + arg));
+            if (mark_set[mark] && edge_number == mark_cycle[mark] + arg) break;
           end
         end
         OP_RESET_SYNC_CFG: begin
@@ -320,7 +388,10 @@ module echo_validator_tb;
             @(posedge cfg_clk);
             #0.01;
             edge_number = cfg_count - 1;
-            if (mark_set[mark] && edge_number >= mark_cfg[mark] + 1 + arg) break;
+            if (mark_set[mark] && edge_number > mark_cfg[mark] + 1 + arg)
+              fail($sformatf("reset word %0d reached after cfg_clk edge %0d, which it waits for", pc,
+                             mark_cfg[mark] + 1 + arg));
+            if (mark_set[mark] && edge_number == mark_cfg[mark] + 1 + arg) break;
           end
         end
         OP_RESET_ASSERT: begin
@@ -332,6 +403,27 @@ module echo_validator_tb;
             if (which & 1) hold_clk_reset(clk_edges, mark + 1);
             if (which & 2) hold_cfg_reset(cfg_edges, mark + 2);
           join
+        end
+        // two resets of one pin, each low for clk_edges cycles of its clock, with the pin high
+        // for arg[23:16] cycles between them; cfg_edges gives the edges that must take it high,
+        // and the mark is the second release
+        OP_RESET_TWICE: begin
+          int phase;
+          int high;
+          bit ahead;
+          phase = arg & 16'hFFFF;
+          high = (arg >> 16) & 8'hFF;
+          ahead = arg[24];
+          change_reset(which, 1'b0, 1, phase, 1'b0, 0);
+          change_reset(which, 1'b1, clk_edges, phase, 1'b0, 0);
+          change_reset(which, 1'b0, high, phase, ahead, 0);
+          change_reset(which, 1'b1, clk_edges, phase, 1'b0, mark);
+          if (which == 1 && rst_high_run != cfg_edges)
+            fail($sformatf("rst_n high at %0d clk edges between two resets, the program asks for %0d",
+                           rst_high_run, cfg_edges));
+          if (which == 2 && cfg_high_run != cfg_edges)
+            fail($sformatf("cfg_rst_n high at %0d cfg_clk edges between two resets, the program asks for %0d",
+                           cfg_high_run, cfg_edges));
         end
         default: fail($sformatf("bad reset operation %0d at %0d", op, pc));
       endcase
@@ -346,18 +438,48 @@ module echo_validator_tb;
   int rst_high_edges;
   int reset_taken_count;
   bit ready_pending;
+  bit streams_reset;
+  bit spec_discarding;
+  bit peak_discarding;
 
   initial begin
     rst_low_edges = 0;
     rst_high_edges = 0;
     reset_taken_count = 0;
     ready_pending = 1'b0;
+    streams_reset = 1'b0;
+    spec_discarding = 1'b0;
+    peak_discarding = 1'b0;
   end
 
   always @(posedge clk) begin
     rst_low_edges <= rst_n ? 0 : rst_low_edges + 1;
     rst_high_edges <= rst_n ? rst_high_edges + 1 : 0;
+    if (!rst_n && rst_low_edges == 0) rst_high_run <= rst_high_edges;
     if (!rst_n && rst_low_edges == RESET_EDGE - 1) reset_taken_count <= reset_taken_count + 1;
+  end
+
+  // rst_n high time between two resets
+  real rst_rise_time;
+  bit rst_rise_seen;
+
+  initial rst_rise_seen = 1'b0;
+
+  always @(posedge rst_n) begin
+    rst_rise_time = $realtime;
+    rst_rise_seen = 1'b1;
+  end
+
+  always @(negedge rst_n) begin
+    longint high_ps;
+    longint limit_ps;
+    if (rst_rise_seen) begin
+      high_ps = longint'(($realtime - rst_rise_time) * 1000.0);
+      limit_ps = longint'(RESET_GAP_CYCLES * period_ns * 1000.0);
+      if (high_ps < limit_ps)
+        fail($sformatf("rst_n high for %0d ps between two resets, less than the %0d clk cycles (%0d ps) it must stay high",
+                       high_ps, RESET_GAP_CYCLES, limit_ps));
+    end
   end
 
   // the readies read at this edge are low for a reset
@@ -449,6 +571,19 @@ module echo_validator_tb;
         end
       end
 
+      // readies edge by edge: low from the third clk edge with rst_n low to the third with
+      // rst_n high, counted across resets that follow closely, then high while each intake
+      // discards up to its first beat with tlast
+      if (streams_reset) begin
+        if (spec_tready !== 1'b0)
+          fail("spec_tready high between the third clk edge with rst_n low and the third with rst_n high");
+        if (peak_tready !== 1'b0)
+          fail("peak_tready high between the third clk edge with rst_n low and the third with rst_n high");
+      end else begin
+        if (spec_discarding && spec_tready !== 1'b1) fail("spec_tready low while beats are discarded after rst_n");
+        if (peak_discarding && peak_tready !== 1'b1) fail("peak_tready low while beats are discarded after rst_n");
+      end
+
       // records, each in its own cycle
       due = -1;
       if (records[record_head][95:80] != 16'hFFFF) due = record_due(record_head);
@@ -488,6 +623,18 @@ module echo_validator_tb;
           record_head++;
         end
       end
+    end
+
+    if (spec_tvalid === 1'b1 && spec_tready === 1'b1 && spec_tlast === 1'b1) spec_discarding = 1'b0;
+    if (peak_tvalid === 1'b1 && peak_tready === 1'b1 && peak_tlast === 1'b1) peak_discarding = 1'b0;
+    if (rst_n !== 1'b1 && rst_low_edges == RESET_EDGE - 1) begin
+      streams_reset = 1'b1;
+      spec_discarding = 1'b0;
+      peak_discarding = 1'b0;
+    end else if (rst_n === 1'b1 && streams_reset && rst_high_edges == READY_EDGE - 1) begin
+      streams_reset = 1'b0;
+      spec_discarding = 1'b1;
+      peak_discarding = 1'b1;
     end
   end
 
@@ -894,6 +1041,7 @@ module echo_validator_tb;
   logic [31:0] expected_rdata;
   bit cfg_low_before;
   int cfg_low_edges;
+  int cfg_high_edges;
   bit ack_before;
 
   initial begin
@@ -908,6 +1056,7 @@ module echo_validator_tb;
     expected_rdata = '0;
     cfg_low_before = 1'b0;
     cfg_low_edges = 0;
+    cfg_high_edges = 0;
     ack_before = 1'b0;
     reg_req = 1'b0;
     reg_write = 1'b0;
@@ -1039,8 +1188,10 @@ module echo_validator_tb;
     end
 
     ack_before = reg_ack === 1'b1;
+    if (!cfg_rst_n && cfg_low_edges == 0) cfg_high_run = cfg_high_edges;
     cfg_low_before = !cfg_rst_n;
     cfg_low_edges = cfg_rst_n ? 0 : cfg_low_edges + 1;
+    cfg_high_edges = cfg_rst_n ? cfg_high_edges + 1 : 0;
   end
 
   // end of the run and the watchdog
