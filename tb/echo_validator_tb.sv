@@ -40,9 +40,18 @@ module echo_validator_tb;
   localparam int RESET_EDGE = 3;
   localparam int READY_EDGE = 3;
   localparam int CFG_RESET_EDGE = 3;
+  localparam int LAST_ACCESS_EDGE = 3;
 
   // rst_n must stay high for this many clk cycles between two resets
   localparam int RESET_GAP_CYCLES = 5;
+
+  // reg_ack rises within this many cfg_clk cycles of reg_req or of the end of a reset
+  localparam int ACK_CYCLES = 8;
+
+  // clk edges from the mark of a request to the edge that performs it, with this bench's
+  // clock phases; the case generator places resets by the same figure, and reset_handshake
+  // checks it at the pins through the active sets
+  localparam int PERFORM_DELAY = 12;
 
   localparam int PEAKS = `ECHO_VALIDATOR_PEAKS;
 `ifdef ECHO_VALIDATOR_CASES_FULL
@@ -142,7 +151,7 @@ module echo_validator_tb;
   int rst_high_run;
   int cfg_high_run;
   int release_count;
-  int last_release_cfg;
+  real last_release_time;
   bit clk_armed;
   bit cfg_armed;
   bit started;
@@ -234,7 +243,7 @@ module echo_validator_tb;
     rst_high_run = 0;
     cfg_high_run = 0;
     release_count = 0;
-    last_release_cfg = 0;
+    last_release_time = 0.0;
     clk_armed = 1'b0;
     cfg_armed = 1'b0;
     started = 1'b0;
@@ -276,20 +285,20 @@ module echo_validator_tb;
   end
 
   // power-on reset, then the reset program
-  task automatic note_release(input int mark, input int first_edge);
+  task automatic note_release(input int mark, input int first_edge, input real at);
     release_count++;
-    last_release_cfg = cfg_count;
+    last_release_time = at;
     set_mark(mark, first_edge);
   endtask
 
   task automatic release_clk_reset(input int mark);
     rst_n = 1'b1;
-    note_release(mark, cycle);
+    note_release(mark, cycle, $realtime);
   endtask
 
   task automatic release_cfg_reset(input int mark);
     cfg_rst_n = 1'b1;
-    note_release(mark, cycle);
+    note_release(mark, cycle, $realtime);
   endtask
 
   // one change of a reset pin, edges edges of its clock after the last one
@@ -298,6 +307,7 @@ module echo_validator_tb;
   // Marks take the first clk edge that samples the new level.
   task automatic change_reset(input int which, input logic level, input int edges, input int phase_ps,
                               input bit ahead, input int mark);
+    real at;
     int first_edge;
     if (phase_ps > 0) begin
       repeat (edges) begin
@@ -305,6 +315,7 @@ module echo_validator_tb;
         else @(posedge cfg_clk);
       end
       #(phase_ps * 1ps);
+      at = $realtime;
       first_edge = cycle;
       if (which == 1) rst_n = level;
       else cfg_rst_n = level;
@@ -319,11 +330,12 @@ module echo_validator_tb;
         rst_change_at_edge = 1'b1;
       end
       @(posedge clk);
+      at = $realtime;
       #0.01;
       rst_change_at_edge = 1'b0;
       first_edge = ahead ? cycle - 1 : cycle;
     end
-    if (level) note_release(mark, first_edge);
+    if (level) note_release(mark, first_edge, at);
     else set_mark(mark, first_edge);
   endtask
 
@@ -479,6 +491,37 @@ module echo_validator_tb;
       if (high_ps < limit_ps)
         fail($sformatf("rst_n high for %0d ps between two resets, less than the %0d clk cycles (%0d ps) it must stay high",
                        high_ps, RESET_GAP_CYCLES, limit_ps));
+    end
+  end
+
+  // the clk side performs no access from the fourth clk edge with rst_n low to the third
+  // with rst_n high; a reset that starts before the third keeps it closed
+  bit access_closed;
+  bit request_modelled;
+  bit request_held;
+  bit request_performed;
+  int request_due;
+  real request_performed_time;
+
+  initial begin
+    access_closed = 1'b1;
+    request_modelled = 1'b0;
+    request_held = 1'b0;
+    request_performed = 1'b0;
+    request_due = 0;
+    request_performed_time = 0.0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 && rst_low_edges >= LAST_ACCESS_EDGE) access_closed = 1'b1;
+    else if (rst_n === 1'b1 && rst_high_edges >= READY_EDGE) access_closed = 1'b0;
+    if (request_modelled && !request_performed && cycle >= request_due) begin
+      if (access_closed) begin
+        request_held = 1'b1;
+      end else begin
+        request_performed = 1'b1;
+        request_performed_time = $realtime;
+      end
     end
   end
 
@@ -1029,12 +1072,13 @@ module echo_validator_tb;
   end
 
   // register port: requester and checks
-  typedef enum int {REG_FETCH, REG_REQUEST, REG_DROP, REG_IDLE} reg_state_t;
+  typedef enum int {REG_FETCH, REG_REQUEST, REG_HOLD, REG_DROP, REG_IDLE} reg_state_t;
   reg_state_t reg_state;
   int reg_pc;
   int reg_idle_until;
   int request_edge;
   int drop_edge;
+  int hold_until;
   int request_releases;
   int request_resets;
   bit request_in_reset;
@@ -1043,6 +1087,9 @@ module echo_validator_tb;
   int cfg_low_edges;
   int cfg_high_edges;
   bit ack_before;
+  int held_count;
+  int after_reset_count;
+  real after_reset_worst;
 
   initial begin
     reg_state = REG_FETCH;
@@ -1050,6 +1097,7 @@ module echo_validator_tb;
     reg_idle_until = 0;
     request_edge = 0;
     drop_edge = 0;
+    hold_until = 0;
     request_releases = 0;
     request_resets = 0;
     request_in_reset = 1'b0;
@@ -1058,6 +1106,9 @@ module echo_validator_tb;
     cfg_low_edges = 0;
     cfg_high_edges = 0;
     ack_before = 1'b0;
+    held_count = 0;
+    after_reset_count = 0;
+    after_reset_worst = 0.0;
     reg_req = 1'b0;
     reg_write = 1'b0;
     reg_addr = '0;
@@ -1099,8 +1150,21 @@ module echo_validator_tb;
         word = reg_program[reg_pc];
         op = int'(word[127:124]);
         flags = int'(word[123:120]);
+        if (!cfg_rst_n) request_modelled = 1'b0;
         if (reg_ack === 1'b1) begin
           if (request_in_reset && !released) fail("reg_ack for an access not yet performed");
+          // reg_ack rose at the cfg_clk edge before this one
+          if (request_modelled && request_held
+              && (!request_performed || $realtime - CFG_PERIOD_PS / 1000.0 < request_performed_time))
+            fail($sformatf("reg_ack of a request held by rst_n (address %h) rose before the fourth clk edge with rst_n high",
+                           word[111:104]));
+          if (request_modelled && request_held) held_count++;
+          if (released) begin
+            real delay;
+            delay = ($realtime - CFG_PERIOD_PS / 1000.0 - last_release_time) / (CFG_PERIOD_PS / 1000.0);
+            after_reset_count++;
+            if (delay > after_reset_worst) after_reset_worst = delay;
+          end
           if ((flags & ACK_IN_RESET) && (cfg_rst_n || cfg_low_edges != int'(word[31:0])))
             fail($sformatf("read of %h acknowledged %s, expected at cfg_clk edge %0d of cfg_rst_n low",
                            word[111:104], cfg_rst_n ? "with cfg_rst_n high"
@@ -1117,14 +1181,32 @@ module echo_validator_tb;
                              (flags & (ALT_ANY | ALT_AFTER_RELEASE)) ? $sformatf(" or %h", alt) : ""));
             expected_rdata = reg_rdata;
           end
+          request_modelled = 1'b0;
+          progress_cycle = cycle;
+          // a write may keep reg_req high for word[31:0] more cfg_clk edges
+          if (op == OP_WRITE && word[31:0] != 0) begin
+            hold_until = edge_number + int'(word[31:0]);
+            reg_state = REG_HOLD;
+          end else begin
+            reg_req <= 1'b0;
+            drop_edge = edge_number;
+            reg_state = REG_DROP;
+          end
+        end else if (!any_reset && edge_number > request_edge + 9) begin
+          fail($sformatf("no reg_ack within 8 cycles of reg_req (address %h)", word[111:104]));
+        end else if (released && rst_n && cfg_rst_n
+                     && $realtime > last_release_time + ACK_CYCLES * CFG_PERIOD_PS / 1000.0) begin
+          fail($sformatf("no reg_ack within %0d cfg_clk cycles of the end of the reset at %0.3f ns (address %h)",
+                         ACK_CYCLES, last_release_time, word[111:104]));
+        end
+      end
+      REG_HOLD: begin
+        if (reg_ack !== 1'b1 && cfg_rst_n && !cfg_low_before)
+          fail("reg_ack fell while reg_req was still high");
+        if (edge_number >= hold_until) begin
           reg_req <= 1'b0;
           drop_edge = edge_number;
           reg_state = REG_DROP;
-          progress_cycle = cycle;
-        end else if (!any_reset && edge_number > request_edge + 9) begin
-          fail($sformatf("no reg_ack within 8 cycles of reg_req (address %h)", word[111:104]));
-        end else if (released && rst_n && cfg_rst_n && edge_number > last_release_cfg + 24) begin
-          fail($sformatf("no reg_ack after the reset ended (address %h)", word[111:104]));
         end
       end
       REG_DROP: begin
@@ -1161,6 +1243,10 @@ module echo_validator_tb;
         request_releases = release_count;
         request_resets = clk_reset_count;
         request_in_reset = !rst_n || !cfg_rst_n;
+        request_modelled = cfg_rst_n && !cfg_low_before;
+        request_held = 1'b0;
+        request_performed = 1'b0;
+        request_due = cycle + PERFORM_DELAY;
         reg_state = REG_REQUEST;
       end else if (op == OP_SYNC) begin
         if (!mark_set[mark] || cycle < mark_cycle[mark] + int'(word[31:0])) break;
@@ -1181,7 +1267,7 @@ module echo_validator_tb;
         fail($sformatf("bad register operation %0d at %0d", op, reg_pc));
       end
     end
-    if (reg_state != REG_REQUEST) begin
+    if (reg_state != REG_REQUEST && reg_state != REG_HOLD) begin
       reg_write <= 1'($urandom);
       reg_addr <= 8'($urandom);
       reg_wdata <= $urandom;
@@ -1220,6 +1306,8 @@ module echo_validator_tb;
       fail($sformatf("record latency from %0d to %0d cycles", latency_min, latency_max));
     $display("%0d records and %0d set starts (%0d matched at once) checked in %0d cycles", record_head - 1,
              set_starts, set_starts_at_once, cycle);
+    $display("%0d register requests held by rst_n; %0d acknowledged after a reset ended, at most %0.2f cfg_clk cycles after it",
+             held_count, after_reset_count, after_reset_worst);
     $display("BENCH PASS");
     $finish;
   end
