@@ -21,7 +21,7 @@ MAGIC = 0xEC0_7E57
 # program operations, shared with the testbench
 OP_END, OP_BEAT, OP_POINT, OP_IDLE, OP_SYNC, OP_EXPECT = 0, 1, 2, 3, 4, 5
 OP_WRITE, OP_READ, OP_WAIT_RELEASE, OP_MARK = 1, 2, 5, 6
-OP_RESET_SYNC, OP_RESET_SYNC_CFG, OP_RESET_ASSERT = 1, 2, 3
+OP_RESET_SYNC, OP_RESET_SYNC_CFG, OP_RESET_ASSERT, OP_RESET_TWICE = 1, 2, 3, 4
 OP_MAGIC = 15
 
 # beat flags
@@ -50,6 +50,9 @@ INITIAL_CFG_RELEASE = 2
 # edge of cfg_rst_n low.
 PERFORM_DELAY = 12
 ACK_DELAY = 5
+
+# the bench's cfg_clk edges come 370 ps after a clk edge
+CFG_PHASE_PS = 370
 
 UNTRACKED = 0xFF
 
@@ -252,8 +255,9 @@ class Case:
         self.registers.append((op << 124) | (flags << 120) | (mark << 112) | (address << 104)
                               | (data << 64) | (alt << 32) | arg)
 
-    def write(self, address, data, mark=0, model=True):
-        self.register_word(OP_WRITE, mark=mark, address=address, data=data)
+    def write(self, address, data, mark=0, model=True, hold=0):
+        """hold keeps reg_req high for that many cfg_clk edges after reg_ack is seen."""
+        self.register_word(OP_WRITE, mark=mark, address=address, data=data, arg=hold)
         if model:
             self.model.write(address, data)
 
@@ -302,6 +306,20 @@ class Case:
         if which & CLK_RESET and model:
             self.model.reset_compute()
         return mark, mark + 1, mark + 2
+
+    def reset_twice(self, which, low, high, phase_ps, edges, ahead=False, model=True):
+        """Two resets of one pin, from the edge after the last synchronizing edge (plus phase_ps),
+        each low for low cycles of the pin's clock, with the pin high for high cycles between
+        them. edges is the number of clock edges that must take the pin high in between; ahead
+        makes the second fall just before the edge it lands on, so that edge takes it low.
+        Returns the mark of the second rise."""
+        mark = self.mark()
+        self.reset_word(OP_RESET_TWICE, which, mark, (low << 8) | edges,
+                        phase_ps | (high << 16) | (int(ahead) << 24))
+        if which & CLK_RESET and model:
+            self.model.reset_compute()
+            self.model.reset_compute()
+        return mark
 
     @staticmethod
     def reset_split(beats, at):
@@ -1531,6 +1549,7 @@ def case_reset_both(peaks):
     tag, marks, _ = case.peak_set(13, case.random_set(), before={0: [(OP_SYNC, last, 20)]})
     case.reg_sync(marks[case.last_beat], 100)
     case.read(m.STATUS)
+    reset_repeat(case)
     return case
 
 
@@ -1639,6 +1658,124 @@ def case_reset_handshake(peaks):
         case.access_around_reset(edge, m.CHANNEL0 + 2, rng.getrandbits(32))
         case.read(m.CHANNEL0 + 2)
     case.read(m.STATUS)
+    return case
+
+
+# two resets close together
+
+# cfg_clk cycles from a trial's mark to its write, and clk cycles in one of them
+REPEAT_LEAD = 4
+CFG_RATIO = 5
+
+
+def clk_levels(low, high, ahead):
+    """rst_n as the clk edges after the first fall of reset_twice take it, from edge 1."""
+    if ahead:
+        levels = [False] * low + [True] * (high - 1) + [False] * (low + 1)
+    else:
+        levels = [False] * low + [True] * high + [False] * low
+    return levels + [True] * 2 * m.FIRST_ACCESS_EDGE
+
+
+def performing_edge(levels, due):
+    """The edge, counted as in clk_levels, that performs a request due at edge due, and
+    whether a write performed there outlasts the resets.
+
+    The clk side performs no access from the fourth clk edge with rst_n low to the third
+    with rst_n high, and a reset that comes before that third edge keeps it closed. A
+    held request is performed at the first edge after that. A write performed before
+    a reset's third low edge, or at it, is overwritten by that reset.
+    """
+    closed = False
+    low_count = high_count = 0
+    perform = None
+    third_low = []
+    for edge, level in enumerate(levels, start=1):
+        if level:
+            if high_count >= m.READY_EDGE:
+                closed = False
+            high_count += 1
+            low_count = 0
+        else:
+            if low_count >= m.LAST_ACCESS_EDGE:
+                closed = True
+            if low_count == m.RESET_EDGE - 1:
+                third_low.append(edge)
+            low_count += 1
+            high_count = 0
+        if perform is None and edge >= due and not closed:
+            perform = edge
+    assert perform is not None, "request not performed within the levels"
+    return perform, all(edge < perform for edge in third_low)
+
+
+def repeated_reset_write(case, position, phase_ps, high, edges, ahead=False):
+    """A write of CHANNEL0 raised in clk cycle position of the first of two rst_n resets of
+    16 cycles, with rst_n high for high cycles between them; then CHANNEL0 is read."""
+    value = case.rng.getrandbits(32)
+    assert value != m.RESET_VALUES[m.CHANNEL0]
+    start = case.reg_mark()
+    case.reg_idle(REPEAT_LEAD)
+    case.write(m.CHANNEL0, value, model=False)
+
+    # The write's mark is the clk edge after the request, REPEAT_LEAD x CFG_RATIO edges after
+    # the trial's mark, and the request comes CFG_PHASE_PS after the edge before it.
+    request = REPEAT_LEAD * CFG_RATIO
+    first_fall = request - 1 - position - (1 if phase_ps > CFG_PHASE_PS else 0)
+    case.reset_sync(start, first_fall - 1)
+    release = case.reset_twice(CLK_RESET, 16, high, phase_ps, edges, ahead)
+    perform, kept = performing_edge(clk_levels(16, high, ahead), request + PERFORM_DELAY - first_fall)
+    if kept:
+        case.model.write(m.CHANNEL0, value)
+    case.reg_wait_release(release)
+    case.read(m.CHANNEL0)
+    return perform, kept
+
+
+def reset_repeat(case):
+    """Resets of rst_n and cfg_rst_n that follow each other as closely as the interface allows."""
+
+    # rst_n falls while reg_ack is high and reg_req is still held; the acknowledge stays
+    for offset in (4, 6, 9):
+        mark = case.mark()
+        case.write(m.CHANNEL0 + 1, case.rng.getrandbits(32), mark=mark, hold=12)
+        case.reset_sync_cfg(mark, offset)
+        _, release, _ = case.reset_assert(CLK_RESET, 2500)
+        case.reg_wait_release(release)
+        case.read(m.CHANNEL0 + 1)
+
+    # rst_n high at four clk edges: 5 cycles between a rise just after an edge and a fall
+    # just before one
+    outcomes = [repeated_reset_write(case, position, 0, 5, 4, ahead=True) for position in range(16)]
+    assert any(kept for _, kept in outcomes) and not all(kept for _, kept in outcomes)
+
+    # rst_n high for 5 clk cycles at phases across the cycle, at five edges
+    for phase_ps in (0, 250, 500, 750):
+        for position in (0, 7, 8, 11, 12, 15):
+            repeated_reset_write(case, position, phase_ps, 5, 5)
+
+    # cfg_rst_n high at one to four cfg_clk edges, with a write held high across both
+    for high in range(1, 5):
+        mark = case.mark()
+        case.write(m.CHANNEL0, case.rng.getrandbits(32), mark=mark)
+        case.reset_sync_cfg(mark, 0)
+        release = case.reset_twice(CFG_RESET, 4, high, 2500, high)
+        case.reg_wait_release(release)
+        case.read(m.CHANNEL0)
+
+
+def case_reset_repeat(peaks):
+    case = Case("reset_repeat", 1013, peaks)
+    prologue(case)
+    reset_repeat(case)
+    return case
+
+
+def case_reset_repeat_short(peaks):
+    """rst_n high at two clk edges between two resets, which the bench must refuse."""
+    case = Case("reset_repeat_short", 1014, peaks)
+    prologue(case)
+    repeated_reset_write(case, 4, 0, 2, 2)
     return case
 
 
@@ -1779,7 +1916,7 @@ def stale_framing(case, number):
 
 CASES = [case_workload, case_matching, case_spec_framing, case_peak_framing, case_registers,
          case_active_sets, case_pairing, case_arithmetic, case_reset_clk, case_reset_cfg,
-         case_reset_both, case_reset_handshake]
+         case_reset_both, case_reset_handshake, case_reset_repeat, case_reset_repeat_short]
 
 
 CONFIGURATIONS = [(13, "cases"), (20, os.path.join("cases", "full"))]
