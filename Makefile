@@ -290,6 +290,12 @@ bench:
 	mkdir -p $(CONFIG_BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CONFIG_BUILD)/signoff_bench -j $(SIGNOFF_JOBS)
 
+# reset_repeat on its own at PEAKS = 13 and 20, then rst_n high at two clk edges between two
+# resets, which the bench must refuse by the rule of at least 5 clk cycles
+.PHONY: reset-repeat
+reset-repeat:
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) tests/reset_repeat_bad.sh
+
 fourstate:
 	scripts/fourstate_check.sh
 	tests/fourstate_check_bad_reset.sh
@@ -378,7 +384,7 @@ ci-config: ci-function ci-place check-floorplan-bad-pin check-floorplan-bad-deci
 
 # each configuration takes its own pinned thread count, not the one exported by this make
 ci: model-test cases fourstate issue-select-equiv bank-select-equiv register-port-resets register-port-handshake \
-  reset-decisions
+  reset-decisions reset-repeat
 	env -u THREADS $(MAKE) --no-print-directory ci-config CONFIG=echo_validator
 	env -u THREADS $(MAKE) --no-print-directory ci-config CONFIG=echo_validator_full
 
