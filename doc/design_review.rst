@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: normal traffic, limits, errors, resets and mode changes, and the area, pin, timing, power and routing budgets. A second reading of the plan and the requirements added five cases (S1 to S5), and two more (S6 and S7) come with the tests named in their rows. Every fault below has its fix written into the specification, and each is covered by the test or run named.
+The plan was reviewed against the requirements before design work, by working concrete cases through it: normal traffic, limits, errors, resets and mode changes, and the area, pin, timing, power and routing budgets. A second reading of the plan and the requirements added five cases (S1 to S5), and three more (S6 to S8) come with the tests named in their rows. Every fault below has its fix written into the specification, and each is covered by the test or run named.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +97,11 @@ The plan was reviewed against the requirements before design work, by working co
      - medium
      - The write flag, address and write data have no reset and are loaded only while the request level has been low for a whole ``cfg_clk`` cycle, so they hold until two ``cfg_clk`` edges (10 ns) after the level falls, whether the handshake or ``cfg_rst_n`` lowers it. The ``clk`` side's synchronized request falls within three ``clk`` edges of that fall. ``cfg_rst_n`` clears the request register, the request level, ``reg_ack`` and ``reg_rdata``, and a request held across it is performed again after both resets.
      - ``make register-port-resets`` and ``make register-port-handshake`` (see S3), both failing on the register port without the fix
+   * - S8
+     - The interface document gives a minimum time low for ``rst_n`` but none high between two resets. With ``rst_n`` high at two ``clk`` edges between two resets of 16 cycles, the compute domain, which follows ``rst_n`` two edges late, leaves the first reset while ``rst_n`` is already low again. ``spec_tready`` and ``peak_tready`` are high for two cycles inside the second reset, and a write of ``CHANNEL0`` held by the first reset is performed inside the second and lost (``CHANNEL0`` reads 0x00008000).
+     - low
+     - Between two resets ``rst_n`` must stay high for at least 5 ``clk`` cycles, so that the block takes it high at four ``clk`` edges or more (*Echo validator interface*, section Clocks and resets). ``cfg_rst_n`` needs no such time. The RTL is unchanged.
+     - bench run ``reset_both`` (two resets of ``rst_n`` with it high at exactly four edges and a write raised at each cycle of the first, the same at 5 cycles and four clock phases, and ``cfg_rst_n`` high at one to four ``cfg_clk`` edges between two resets), whose bench fails any run with ``rst_n`` high for less than 5 ``clk`` cycles between two resets, and ``make reset-repeat``, which must see that rule fail case ``reset_repeat_short`` (``rst_n`` high at two edges)
 
 Issue select decoded a cycle ahead
 ----------------------------------

@@ -313,17 +313,20 @@ Resets
    * - Reset
      - Asserted
      - Minimum length
+     - Minimum time high between two resets
      - Domain
    * - ``rst_n``
      - low
      - 16 ``clk`` cycles (3.2 ``cfg_clk`` cycles)
+     - 5 ``clk`` cycles
      - compute
    * - ``cfg_rst_n``
      - low
      - 4 ``cfg_clk`` cycles (20 ``clk`` cycles)
+     - none
      - register port, ``cfg_clk`` side
 
-Both resets are asynchronous at the pins. Each passes through a synchronizer of two flops inside the block, which synchronizes its fall and its rise, so the reset is asserted and released in its domain at a clock edge and the SoC may drive it from any domain. The block bounds the path from each reset pin to its synchronizer to 1.0 ns and gives it no hold relation. The two resets may be asserted alone or together, in any order. A change of either reset that meets its setup arc in the timing models enters or leaves reset at the edges given in *Echo validator interface*, section Resets, and one that lands close to that point may be counted one edge later.
+Both resets are asynchronous at the pins. Each passes through a synchronizer of two flops inside the block, which synchronizes its fall and its rise, so the reset is asserted and released in its domain at a clock edge and the SoC may drive it from any domain. The block bounds the path from each reset pin to its synchronizer to 1.0 ns and gives it no hold relation. The two resets may be asserted alone or together, in any order. A change of either reset that meets its setup arc in the timing models enters or leaves reset at the edges given in *Echo validator interface*, section Resets, and one that lands close to that point may be counted one edge later. A reset controller that pulses ``rst_n`` again soon after releasing it must keep it high for the 5 ``clk`` cycles, because the compute domain follows ``rst_n`` two edges late and would otherwise run for a few cycles inside the second reset.
 
 Power and IR drop
 -----------------

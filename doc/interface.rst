@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - register-port reset, asserted low, asynchronous
 
-Both clocks must run while either reset is asserted. ``rst_n`` must be held low for at least 16 ``clk`` cycles (3.2 ``cfg_clk`` cycles), and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles (20 ``clk`` cycles). The two resets may be asserted alone or together, in any order.
+Both clocks must run while either reset is asserted. ``rst_n`` must be held low for at least 16 ``clk`` cycles (3.2 ``cfg_clk`` cycles), and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles (20 ``clk`` cycles). Between two resets, ``rst_n`` must stay high for at least 5 ``clk`` cycles, so that the block takes it high at four ``clk`` edges or more. ``cfg_rst_n`` has no such limit. The two resets may be asserted alone or together, in any order.
 
 Outside a reset, ``cfg_clk`` may be stopped between register accesses, while ``reg_req`` and ``reg_ack`` are both low. ``clk`` may be stopped while the block is idle, that is while ``spec_tvalid`` and ``peak_tvalid`` are low, every record of the peak sets transferred so far has been emitted, and ``reg_req`` and ``reg_ack`` are low. No register request may be raised until ``clk`` runs again, and the pass-through holds its two stages meanwhile. Neither clock may be stopped at any other time.
 
@@ -429,6 +429,8 @@ Both reset pins are asynchronous inputs. Each is synchronized inside the block o
 ``rst_n`` alone clears the compute domain: both spectrum buffers (free), the peak buffer and the pipeline, the programmed registers and active sets (to their reset values) and ``STATUS``. Records in flight are lost: ``rec_valid`` is low from the cycle after the third ``clk`` edge at which ``rst_n`` is low. ``spec_tready`` and ``peak_tready`` are low from the third ``clk`` edge at which ``rst_n`` is low, and rise at the third ``clk`` edge at which ``rst_n`` is high again. Each intake then discards beats up to and including the next beat with ``tlast``, because it cannot know where the stream stands. Both ``discard`` flags in ``STATUS`` are set at the third ``clk`` edge at which ``rst_n`` is high, with the ready outputs and before any beat. The stored spectra are not cleared, but they can only be read after they are loaded again. The pass-through has no reset and keeps running.
 
 A register access that the ``clk`` side performs before ``rst_n`` falls, or at the first, second or third ``clk`` edge at which it is low, completes. A read performed at any of these edges returns the registers as they stood before the reset, and a write performed at any of them is overwritten by the reset. From the fourth ``clk`` edge at which ``rst_n`` is low to the third at which it is high again, the ``clk`` side performs no access and does not lower its acknowledge. A request that the ``clk`` side has not yet performed is held until ``rst_n`` has risen and is performed at the fourth ``clk`` edge at which ``rst_n`` is high at the earliest, so it reads or writes the registers after reset. ``reg_ack`` never rises for an access that was not performed.
+
+The cycles above need ``rst_n`` high at four or more ``clk`` edges between two resets, which the 5-cycle limit in Clocks and resets gives with one edge to spare for a rise that lands close to an edge. The compute domain follows both edges of ``rst_n`` two ``clk`` edges late, so with ``rst_n`` high at fewer edges it runs for as many cycles while ``rst_n`` is already low again. The ready outputs are then high in those cycles, and a request held across the first reset can be performed inside the second one and its write lost.
 
 ``cfg_rst_n`` alone clears the ``cfg_clk`` side of the register port. ``reg_ack`` and ``reg_rdata`` are low from the third ``cfg_clk`` edge at which it is low, and a read acknowledged at the first or second such edge carries its whole word. After the reset, ``reg_ack`` stays low until the next access is acknowledged, and ``reg_rdata`` until the next read is. A request held high across it is performed again after it ends (a write is written twice). If ``cfg_rst_n`` falls while ``rst_n`` is low and a request is held high, the request is treated as after ``cfg_rst_n`` alone. It is performed after both resets have ended, a second time if the ``clk`` side had already performed it. A request raised in the first cycle after ``cfg_rst_n`` rises is performed normally. The compute domain is not affected.
 

@@ -213,7 +213,7 @@ The fall is synchronized as well as the rise, because a reset asserted asynchron
 
 Every flop that is reset uses a synchronous reset, because the ASAP7 scan flop has no reset pin, so both clocks must run during a reset. The ``clock_gate`` of every gated group that is reset is opened while its domain is in reset, so its flops are reset too.
 
-The ``clk`` side's request synchronizer, acknowledge level, read-data register, write strobe and write copies are not reset by ``rst_n``. ``access_live`` and the programmed registers take the synchronized reset at the same edge. An access can therefore still be performed at that edge and at the edges before it, and a read performed then returns the registers as they stood before the reset. A write performed then lands at the next edge and is overwritten by the reset, which the programmed registers take at every edge while the synchronized reset is low. A request that was not performed waits for the end of the reset. It is performed after the synchronizer's two edges and the one of ``access_live``, at the edge given in *Echo validator interface*, section Resets. The held set has no reset, because it is read only while ``CONTROL.hold`` is 1, which needs the write that loads it. On the ``cfg_clk`` side, the write flag, address and write data, the register that delays the request level, and the acknowledge synchronizer have no reset. The pass-through flops have no reset. The minimum lengths (16 ``clk`` cycles for ``rst_n``, 4 ``cfg_clk`` cycles for ``cfg_rst_n``) cover the two-edge synchronization of each edge of the reset, one edge of synchronous reset, and the request level seen low by the other side's synchronizer after a ``cfg_rst_n``.
+The ``clk`` side's request synchronizer, acknowledge level, read-data register, write strobe and write copies are not reset by ``rst_n``. ``access_live`` and the programmed registers take the synchronized reset at the same edge. An access can therefore still be performed at that edge and at the edges before it, and a read performed then returns the registers as they stood before the reset. A write performed then lands at the next edge and is overwritten by the reset, which the programmed registers take at every edge while the synchronized reset is low. A request that was not performed waits for the end of the reset. It is performed after the synchronizer's two edges and the one of ``access_live``, at the edge given in *Echo validator interface*, section Resets. The held set has no reset, because it is read only while ``CONTROL.hold`` is 1, which needs the write that loads it. On the ``cfg_clk`` side, the write flag, address and write data, the register that delays the request level, and the acknowledge synchronizer have no reset. The pass-through flops have no reset. The minimum lengths (16 ``clk`` cycles for ``rst_n``, 4 ``cfg_clk`` cycles for ``cfg_rst_n``) cover the two-edge synchronization of each edge of the reset, one edge of synchronous reset, and the request level seen low by the other side's synchronizer after a ``cfg_rst_n``. Between two resets ``rst_n`` must be high at four ``clk`` edges at least (5 ``clk`` cycles at the pin, *Echo validator interface*, section Clocks and resets): the synchronizer's two edges, the one of ``access_live``, and the edge at which a held request is performed. ``cfg_rst_n`` needs no such time. Its side of the port recovers from each reset on its own, because a request level raised between two resets is lowered by the second and the request is performed again after it, as after a single reset (the last trials of bench run ``reset_both``, with one to four ``cfg_clk`` edges high).
 
 Pass-through
 ------------
