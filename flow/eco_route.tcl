@@ -112,6 +112,32 @@ proc layout_of {master_name} {
 # can't mend (runs/echo_validator_full/first_pass.rst). set_placement_padding looks cells up by
 # name, which the escaped names of the cloned registers defeat, so the padding is set on the
 # database's instances.
+proc load_group {inst} {
+  foreach pin [$inst getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+    foreach load [[$pin getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getInst] getGroup] ne "NULL"} {
+        return [[$load getInst] getGroup]
+      }
+    }
+  }
+  return NULL
+}
+
+proc near_fence {block inst padding} {
+  set box [$inst getBBox]
+  set reach [expr {($padding + 1) * [[[$inst getMaster] getSite] getWidth]}]
+  foreach region [$block getRegions] {
+    foreach fence [$region getBoundaries] {
+      if {[$box xMax] + $reach > [$fence xMin] && [$box xMin] - $reach < [$fence xMax]
+          && [$box yMax] > [$fence yMin] && [$box yMin] < [$fence yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc eco_legalize {block cells_before} {
   set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 1}]
   set locked {}
@@ -127,8 +153,31 @@ proc eco_legalize {block cells_before} {
       lappend padded $inst
     }
   }
+  # fences
+  # A new cell on a path into a fenced flop joins that flop's group, as a hold delay cell on a
+  # pass-through flop's D does. The legalizer keeps every other cell off a fence, and a padded
+  # cell next to one stops it with signal 11 in its padding check instead of a refusal (the
+  # full configuration's fix stage at 9637002), so a cell left outside every group within
+  # its padding of a fence is legalized unpadded.
+  set joined 1
+  while {$joined} {
+    set joined 0
+    foreach inst $padded {
+      if {[$inst getGroup] ne "NULL"} continue
+      set group [load_group $inst]
+      if {$group ne "NULL"} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+  set unpadded {}
   foreach inst $padded {
-    dpl::set_padding_inst $inst $padding $padding
+    if {[$inst getGroup] eq "NULL" && [near_fence $block $inst $padding]} {
+      lappend unpadded $inst
+    } else {
+      dpl::set_padding_inst $inst $padding $padding
+    }
   }
   detailed_placement
   foreach inst $locked {
@@ -137,8 +186,8 @@ proc eco_legalize {block cells_before} {
   foreach inst $padded {
     dpl::set_padding_inst $inst 0 0
   }
-  puts "eco legalization: [llength $padded] cells placed with $padding sites of padding,\
-    [llength $locked] locked"
+  puts "eco legalization: [llength $padded] cells placed, [llength $unpadded] of them without padding\
+    beside a fence, the others with $padding sites; [llength $locked] locked"
   check_placement -verbose
 }
 

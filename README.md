@@ -82,6 +82,8 @@ Each reset passes through a `reset_sync` of two flops that synchronize both its 
 | `reg_ack` high with `reg_rdata` torn to 0x11110000 at the `cfg_clk` edge that `cfg_rst_n` reaches | `make reset-decisions`, case 2 (`reg_ack`, `reg_rdata`); bench runs `reset_cfg` and `reset_both` (reads acknowledged at exactly the first and second `cfg_clk` edge of the reset carry their whole word) |
 | a record sent with `rec_valid` high and half of `rec_data` cleared | `make reset-decisions`, case 3 (`rec_valid`, `rec_data`); bench runs `reset_clk` and `reset_both` (records due at the first three low edges appear whole) |
 
+Because the synchronizer delays the rise and the fall of `rst_n` alike, the compute domain follows `rst_n` two `clk` edges late. Between two resets `rst_n` must therefore stay high for at least 5 `clk` cycles, so that the block takes it high at four edges or more (*Echo validator interface*, section Clocks and resets). With fewer edges the domain leaves the first reset while `rst_n` is already low again, the ready outputs rise inside the second reset, and a write held by the first reset is performed inside the second and lost (*Echo validator design review*, row S8). `cfg_rst_n` needs no such time. The RTL is unchanged. The bench fails any run in which `rst_n` is high for less than 5 `clk` cycles between two resets, and the last trials of bench run `reset_both` hold `rst_n` high at exactly four edges (5.000 ns, rising just after one edge and falling just before a later one) and at 5 cycles at four clock phases, with a write raised at each cycle of the first reset, and `cfg_rst_n` high at one to four `cfg_clk` edges between two resets. `make reset-repeat` runs the same trials on their own (case `reset_repeat`) and must see the bench refuse case `reset_repeat_short`, in which `rst_n` is high at two edges; with the rule taken out, the readies, the held write's acknowledge and `CHANNEL0` each fail on that case.
+
 `make reset-decisions` reads the whole design at `PEAKS` = 13 and 20 and requires that no register, clock-gate enable, SRAM input or output reads an asynchronously asserted reset except through one registered stage per reset pin. It reads the RTL, so register cloning after synthesis is outside its view; the floorplan check's rule `reset decisions` requires exactly one of each synchronizer stage on the database, and its bad-input test copies `u_reset_sync.stage_second`.
 
 ## Closed and open
@@ -144,6 +146,8 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make bench` | the twelve bench runs through `signoff` |
 | `make register-port-resets`, `make register-port-handshake` | the register port's reset checks, each with its run on the port before the mend (`tests/cases/register_port_before_mend.v`) |
 | `make reset-decisions` | the reset-decision check at `PEAKS` = 13 and 20 (`tests/reset_decisions.py`), with its run on release 1.0's synchronizer (`tests/cases/reset_sync_before_mend.v`), which must fail with the three torn-word cases named |
+| `make reset-repeat` | bench case `reset_repeat` (two resets at the limit of 5 `clk` cycles apart) at `PEAKS` = 13 and 20, which must pass, and `reset_repeat_short`, which the bench must refuse by that rule |
+| `make check-chain-ends`, `make check-chain-ends-bad` | both ends of every scan chain on ungated flops, traced from the scan ports and back from each end's clock pin (`scripts/check_chain_ends.tcl`), on the stitched database, and a copy whose chain 0 starts behind a clock gate, which must fail |
 | `make check-place-bad-reset`, `make check-floorplan-bad-decision` | the placement check without the reset pins' maximum delay, and the floorplan check with a copied synchronizer stage; each must fail |
 
 Every target takes `CONFIG=echo_validator_full` for the full configuration. Whole `signoff` runs are made in a checkout that has the locked limits beside it, so that the lock is judged in the same run. `build/` is the only output folder, and every stage is redone when the content of its inputs changes.
