@@ -3,12 +3,12 @@ Echo validator integration
 
 The echo validator is delivered as one flat ASAP7 hard macro with eight ``fakeram_256x64`` SRAMs. The SoC places eight instances in one row, one for each group of four channels, and the front end's raw-sample bus runs through all of them from west to east.
 
-These notes describe the configuration ``echo_validator`` (PEAKS = 13). The section Full configuration at the end gives the figures in which ``echo_validator_full`` (PEAKS = 20) differs; everything not named there holds for both. The figures below are those of run ``reset_sync``: the RTL of commit ebac87b and the flow of commit ff600a8, built by ``make final`` in a clean clone and signed off by ``signoff run signoff/echo_validator.toml --record`` at commit e071d67, whose only change to the build is the views committed from the run's final database. The sign-off ended SIGNOFF PASS with 29 checks. ``make integration-figures`` prints the figures of the tables from the final database and its SPEF into ``build/flow/reports/integration_figures.txt``, and each table names the section of that report that it is taken from. Power and IR drop come from the sign-off command of that run and are estimates, because the SRAM has only typical timing and power views. Coordinates are in um from the south-west corner of the die, which is the instance's origin.
+These notes describe the configuration ``echo_validator`` (PEAKS = 13). The section Full configuration at the end gives the figures in which ``echo_validator_full`` (PEAKS = 20) differs; everything not named there holds for both. The figures below are those of run ``chain_ends``: the RTL of commit ebac87b and the flow of commit 5de2d88, built by ``make final`` in a clean clone and signed off by ``signoff run signoff/echo_validator.toml --record`` at commit 1e0d2a1, whose only change to the build is the views committed from the run's final database. The sign-off ended SIGNOFF PASS with 29 checks. ``make integration-figures`` prints the figures of the tables from the final database and its SPEF into ``build/flow/reports/integration_figures.txt``, and each table names the section of that report that it is taken from. Power and IR drop come from the sign-off command of that run and are estimates, because the SRAM has only typical timing and power views. Coordinates are in um from the south-west corner of the die, which is the instance's origin.
 
 Outline and placement in the row
 --------------------------------
 
-.. list-table:: Outline, run ``reset_sync`` (report section ``outline``)
+.. list-table:: Outline, run ``chain_ends`` (report section ``outline``)
    :header-rows: 1
 
    * - Item
@@ -20,13 +20,13 @@ Outline and placement in the row
    * - orientation
      - R0 only
    * - standard cells
-     - 38,830, of which 5,855 sequential, and 2 tie cells
+     - 39,145, of which 5,859 sequential, and 1 tie cell
    * - SRAMs
      - 8 ``fakeram_256x64``
    * - tap and filler cells
-     - 4,182 and 305,901
+     - 4,182 and 305,145
    * - instances in all
-     - 348,923
+     - 348,481
 
 (Counts from report section ``instances``.)
 
@@ -41,7 +41,7 @@ Pins
 
 Every signal pin is a rectangle at the die edge, 0.192 um deep into the die and 0.024 um wide, on M4 on the west and east edges and on M5 on the north edge. The south edge has no pins. Positions are pin centres, y on the west and east edges and x on the north edge, and every bus is placed with bit 0 at the low end.
 
-.. list-table:: Pins by edge and layer, run ``reset_sync`` (report section ``pins``)
+.. list-table:: Pins by edge and layer, run ``chain_ends`` (report section ``pins``)
    :header-rows: 1
 
    * - Edge
@@ -115,7 +115,7 @@ Pass-through
 
 ``pt_in_data[i]`` on the west edge and ``pt_out_data[i]`` on the east edge are at the same height for every bit, and so are ``pt_in_valid`` and ``pt_out_valid``. The bus spends exactly two ``clk`` cycles in each instance, so it leaves the eighth instance's east edge 16 cycles after it enters the first.
 
-.. list-table:: Pass-through pairs, run ``reset_sync`` (report section ``pass-through pairs``)
+.. list-table:: Pass-through pairs, run ``chain_ends`` (report section ``pass-through pairs``)
    :header-rows: 1
 
    * - Item
@@ -134,7 +134,7 @@ Supply pins and grid
 
 The block's supply pins are its M9 straps, eight for ``VDD`` and eight for ``VSS``, each 1.6 um wide and running north-south from y 1.071 to 128.529 um. Below them the block's own grid has horizontal M8 straps of the same width and period, which connect to the M9 pins inside the block. The M8 straps are not pins.
 
-.. list-table:: Supplies on M8 and M9, run ``reset_sync`` (report section ``supplies on M8 and M9``)
+.. list-table:: Supplies on M8 and M9, run ``chain_ends`` (report section ``supplies on M8 and M9``)
    :header-rows: 1
 
    * - Net
@@ -173,7 +173,7 @@ The top level must connect ``VDD`` and ``VSS`` to every M9 pin, with its own M9 
 Keep-outs
 ---------
 
-The abstract obstructs M1 to M7 and the threshold-voltage implant layers across the full width from y 0.796 um to the north edge, so the top level places no cell and routes no wire on these layers inside it. The strip below y 0.796 um is left open because the block's lowest wire (on M2) ends there. Its height follows the routing of each database, so the top level should not route in it either. On M8 the only obstructions are the twelve straps above, so the top level can route over the block in the 16.8 um between a ``VDD`` strap and the next ``VSS`` strap, below y 5.68 um and above y 118.48 um. On M9 the only shapes are the supply pins, and top-level M9 over the block must keep its spacing to them. Signal pins must be reached from outside the outline on their own layer.
+The abstract obstructs M1 to M7 and the threshold-voltage implant layers across the full width from y 1.057 um to the north edge, so the top level places no cell and routes no wire on these layers inside it. The strip below y 1.057 um is left open because the block has no shape there. Its height follows the routing of each database, so the top level should not route in it either. On M8 the only obstructions are the twelve straps above, so the top level can route over the block in the 16.8 um between a ``VDD`` strap and the next ``VSS`` strap, below y 5.68 um and above y 118.48 um. On M9 the only shapes are the supply pins, and top-level M9 over the block must keep its spacing to them. Signal pins must be reached from outside the outline on their own layer.
 
 Clocks
 ------
@@ -198,7 +198,7 @@ Both clocks must run while either reset is asserted, and either may be stopped a
 
 The insertion delay is the arrival of the clock's rising edge at the register clock pins, counted from the clock pin of the block, with the block's extracted parasitics at each corner and the ``BUFx2_ASAP7_75t_R`` port driver of the constraints. The SRAM clock pins are not included.
 
-.. list-table:: Clock insertion delay, ps, run ``reset_sync`` (report section ``clock insertion delay``)
+.. list-table:: Clock insertion delay, ps, run ``chain_ends`` (report section ``clock insertion delay``)
    :header-rows: 1
 
    * - Corner
@@ -207,22 +207,22 @@ The insertion delay is the arrival of the clock's rising edge at the register cl
      - ``cfg_clk`` mean
      - ``cfg_clk`` range
    * - SS
-     - 357.5
-     - 311.6 to 415.4
-     - 94.5
-     - 92.7 to 95.6
+     - 361.5
+     - 315.6 to 423.3
+     - 94.9
+     - 92.9 to 96.3
    * - TT
-     - 260.4
-     - 223.8 to 306.0
-     - 66.2
-     - 64.4 to 67.4
+     - 262.9
+     - 226.4 to 313.0
+     - 66.7
+     - 64.6 to 68.0
    * - FF
-     - 206.4
-     - 175.1 to 245.5
-     - 50.4
-     - 48.4 to 51.5
+     - 208.0
+     - 176.6 to 251.6
+     - 50.9
+     - 48.8 to 52.2
 
-The means are over 5,678 registers on ``clk`` and 81 on ``cfg_clk``. The 696 port registers on ``clk`` are within 20.4 ps of the mean at SS, 17.7 ps at TT and 16.6 ps at FF (port-register check of run ``reset_sync``). The sign-off command also counts the scan chain ends, 708 registers in all, and finds them within 31.4 ps of the mean at SS (limit 50 ps); the furthest is the first flop of chain 2, on a gated branch. Because every port budget counts from the mean arrival at the registers, the SoC's clock tree should reach the block's ``clk`` pin earlier than its own registers by the mean insertion delay of the corner. The Liberty models carry the insertion delay as clock-tree paths of each clock pin. They are built without the port driver, because the SoC sets its own, so their values differ from the table above.
+The means are over 5,678 registers on ``clk`` and 81 on ``cfg_clk``. The 696 port registers on ``clk`` are within 21.5 ps of the mean at SS, 18.2 ps at TT and 17.4 ps at FF (port-register check of run ``chain_ends``). The sign-off command also counts the scan chain ends, 707 registers in all, and finds them within 21.5 ps of the mean at SS (limit 50 ps); the furthest is ``u_passthrough.stage_data[247]``, a functional port register. Because every port budget counts from the mean arrival at the registers, the SoC's clock tree should reach the block's ``clk`` pin earlier than its own registers by the mean insertion delay of the corner. The Liberty models carry the insertion delay as clock-tree paths of each clock pin. They are built without the port driver, because the SoC sets its own, so their values differ from the table above.
 
 Port budgets
 ------------
@@ -331,9 +331,9 @@ Both resets are asynchronous at the pins. Each passes through a synchronizer of 
 Power and IR drop
 -----------------
 
-Power is 24.9 mW at TT on the bench's sustained workload (one point every 1,024 cycles, 19.5 us), from the sign-off command's run ``reset_sync``. The SRAMs' share is an estimate: each is charged 1.5 mW on top of what its typical Liberty states. Glitch power is left out, because the activity comes from a simulation without cell delays.
+Power is 24.9 mW at TT on the bench's sustained workload (one point every 1,024 cycles, 19.5 us), from the sign-off command's run ``chain_ends``. The SRAMs' share is an estimate: each is charged 1.5 mW on top of what its typical Liberty states. Glitch power is left out, because the activity comes from a simulation without cell delays.
 
-.. list-table:: Power at TT, run ``reset_sync`` (estimate)
+.. list-table:: Power at TT, run ``chain_ends`` (estimate)
    :header-rows: 1
 
    * - Group
@@ -353,7 +353,7 @@ At the 0.70 V of the typical corner this is 36 mA an instance, and 200 mW for th
 
 The static IR drop budget is 3% on each rail in all, 21 mV at 0.70 V. The block's share was found with ideal supplies at its eight M9 pins of each rail, and the rest is left for the top-level grid and the levels above.
 
-.. list-table:: Static IR drop, run ``reset_sync`` (estimate)
+.. list-table:: Static IR drop, run ``chain_ends`` (estimate)
    :header-rows: 1
 
    * - Rail
@@ -368,16 +368,16 @@ The static IR drop budget is 3% on each rail in all, 21 mV at 0.70 V. The block'
      - 2.11% (14.8 mV)
    * - ``VSS``
      - 3% (21.0 mV)
-     - 0.92% (6.5 mV)
+     - 0.92% (6.4 mV)
      - 167.0, 27.5
-     - 2.08% (14.5 mV)
+     - 2.08% (14.6 mV)
 
 Test
 ----
 
 Every flip-flop except those of the two reset synchronizers is a scan flop on one of eight chains, stitched after placement. Each scan flop inverts the shifted bit, so a chain of odd length returns its pattern inverted.
 
-.. list-table:: Scan chains, run ``reset_sync`` (report section ``scan chains``)
+.. list-table:: Scan chains, run ``chain_ends`` (report section ``scan chains``)
    :header-rows: 1
 
    * - Chain
@@ -401,7 +401,7 @@ Every flip-flop except those of the two reset synchronizers is a scan flop on on
      - ``scan_out[7]``
      - 79, returns inverted
 
-The chains hold 5,755 flops. Shift simulation through all eight chains passes on the final netlist (own checks of run ``reset_sync``).
+The chains hold 5,755 flops. Shift simulation through all eight chains passes on the final netlist (own checks of run ``chain_ends``).
 
 In the functional mode the test controller must hold ``scan_en`` and ``scan_mode`` at 0. ``scan_in`` is then ignored, and ``scan_out`` carries the inverted state of each chain's last flop, which has no specified value.
 
@@ -417,9 +417,9 @@ For shift the test controller must:
 Full configuration
 ------------------
 
-``echo_validator_full`` has the same ports, pin order, pin layers and pitches, pass-through band (y 1.596 to 26.172 um on both edges, no mismatch), supply pitch and strap centres, keep-outs, clocks, port budgets, resets, chain clocks and hand-off views as ``echo_validator``. Its figures below are those of run ``full_reset_sync``: the RTL of commit ebac87b with the flow of commit ff600a8, signed off by ``signoff run signoff/echo_validator_full.toml --record`` at commit e071d67 (SIGNOFF PASS, 29 checks), whose only change to the build is the views committed from the run's final database. ``make integration-figures CONFIG=echo_validator_full`` prints them into ``build/echo_validator_full/flow/reports/integration_figures.txt``. Power and IR drop come from the sign-off command and are estimates.
+``echo_validator_full`` has the same ports, pin order, pin layers and pitches, pass-through band (y 1.596 to 26.172 um on both edges, no mismatch), supply pitch and strap centres, keep-outs (with the open strip below y 0.139 um instead of 1.057 um), clocks, port budgets, resets, chain clocks and hand-off views as ``echo_validator``. Its figures below are those of run ``full_chain_ends``: the RTL of commit ebac87b with the flow of commit 5de2d88, signed off by ``signoff run signoff/echo_validator_full.toml --record`` at commit dc94034 (SIGNOFF PASS, 29 checks), whose only change to the build is the views committed from the run's final database. ``make integration-figures CONFIG=echo_validator_full`` prints them into ``build/echo_validator_full/flow/reports/integration_figures.txt``. Power and IR drop come from the sign-off command and are estimates.
 
-.. list-table:: Outline and pins, run ``full_reset_sync`` (report sections ``outline`` and ``pins``)
+.. list-table:: Outline and pins, run ``full_chain_ends`` (report sections ``outline`` and ``pins``)
    :header-rows: 1
 
    * - Figure
@@ -443,7 +443,7 @@ Full configuration
    * - ``VDD`` and ``VSS`` pins on M9
      - y 1.071 to 127.989
 
-.. list-table:: Clock insertion delay, ps, run ``full_reset_sync`` (report section ``clock insertion delay``)
+.. list-table:: Clock insertion delay, ps, run ``full_chain_ends`` (report section ``clock insertion delay``)
    :header-rows: 1
 
    * - Corner
@@ -452,24 +452,24 @@ Full configuration
      - ``cfg_clk`` mean
      - ``cfg_clk`` range
    * - SS
-     - 411.4
-     - 365.2 to 446.0
-     - 95.5
-     - 94.7 to 96.2
+     - 412.8
+     - 367.9 to 448.0
+     - 95.9
+     - 95.1 to 96.6
    * - TT
-     - 300.7
-     - 264.6 to 327.9
-     - 66.7
-     - 65.9 to 67.2
+     - 302.2
+     - 267.5 to 334.5
+     - 66.9
+     - 66.2 to 67.6
    * - FF
-     - 239.0
-     - 208.4 to 263.3
-     - 50.4
-     - 49.7 to 51.0
+     - 240.6
+     - 211.7 to 271.2
+     - 50.6
+     - 49.8 to 51.3
 
-The means are over 7,158 registers on ``clk`` and 81 on ``cfg_clk``. The 697 port registers on ``clk`` are within 24.1 ps of the mean at SS, 21.9 ps at TT and 21.1 ps at FF (port-register check of the same build). The sign-off command also counts the scan chain ends, 709 registers in all, and finds them within 24.0 ps of the mean at SS (limit 50 ps). The SoC's clock tree should therefore reach this configuration's ``clk`` pin about 54 ps earlier at SS than ``echo_validator``'s.
+The means are over 7,158 registers on ``clk`` and 81 on ``cfg_clk``. The 697 port registers on ``clk`` are within 28.4 ps of the mean at SS, 26.7 ps at TT and 26.6 ps at FF (port-register check of the same build). The sign-off command also counts the scan chain ends, 708 registers in all, and finds them within 28.2 ps of the mean at SS (limit 50 ps). The SoC's clock tree should therefore reach this configuration's ``clk`` pin about 51 ps earlier at SS than ``echo_validator``'s.
 
-.. list-table:: Power at TT and static IR drop, run ``full_reset_sync`` (estimate)
+.. list-table:: Power at TT and static IR drop, run ``full_chain_ends`` (estimate)
    :header-rows: 1
 
    * - Figure
@@ -481,11 +481,11 @@ The means are over 7,158 registers on ``clk`` and 81 on ``cfg_clk``. The 697 por
    * - block
      - 27.2 mW; 39 mA an instance at 0.70 V, 218 mW for the row of eight
    * - ``VDD`` drop, worst point
-     - 0.85% (6.0 mV) at 67.4, 106.1; 2.15% (15.0 mV) left for the levels above
+     - 0.83% (5.8 mV) at 67.4, 106.1; 2.17% (15.2 mV) left for the levels above
    * - ``VSS`` drop, worst point
-     - 0.97% (6.8 mV) at 67.1, 64.3; 2.03% (14.2 mV) left for the levels above
+     - 0.96% (6.7 mV) at 67.1, 64.3; 2.04% (14.3 mV) left for the levels above
 
-.. list-table:: Scan chains, run ``full_reset_sync`` (report section ``scan chains``)
+.. list-table:: Scan chains, run ``full_chain_ends`` (report section ``scan chains``)
    :header-rows: 1
 
    * - Chain
@@ -501,7 +501,7 @@ The means are over 7,158 registers on ``clk`` and 81 on ``cfg_clk``. The 697 por
      - ``cfg_clk``
      - 79, returns inverted
 
-The chains hold 7,235 flops, and every chain shifts on the final netlist (own checks of the same build). Shift takes 1,023 cycles to load or unload every chain. The report section ``instances`` counts 50,554 standard cells, 4,172 taps and 7,367 sequential cells.
+The chains hold 7,235 flops, and every chain shifts on the final netlist (own checks of the same build). Shift takes 1,023 cycles to load or unload every chain. The report section ``instances`` counts 50,585 standard cells, 4,172 taps and 7,367 sequential cells.
 
 Hand-off views
 --------------

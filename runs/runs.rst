@@ -239,5 +239,25 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      - 0 on 166 of the 221 windows in 11 draws
      - 7,450.7 (sign-off's cell area)
      - 50,555 placed, 41,342 synthesized (sign-off's count)
+   * - ``chain_ends``
+     - ``echo_validator``, RTL of ebac87b, flow of 9637002 (chain ends on ungated flops) and from ``5_3_eco_timing`` on of 5de2d88, clean clone, whole ``signoff`` run at 1e0d2a1
+     - whole ``signoff`` run: SIGNOFF PASS, 29 checks
+     - +18.3
+     - 0.0
+     - +5.8 ps (FF), +18.7 ps (SS), sign-off
+     - 0
+     - 0 on the run's own 45 of the 221 windows
+     - 5,742.0 (sign-off's cell area)
+     - 39,146 placed, 31,965 synthesized (sign-off's count)
+   * - ``full_chain_ends``
+     - ``echo_validator_full``, RTL of ebac87b, flow of 9637002 and from ``5_3_eco_timing`` on of 5de2d88, clean clone, beside ``chain_ends``, whole ``signoff`` run at dc94034
+     - whole ``signoff`` run: SIGNOFF PASS, 29 checks
+     - +14.3
+     - 0.0
+     - +6.0 ps (FF), +15.2 ps (SS), sign-off
+     - 0
+     - 0 on the run's own 45 of the 221 windows
+     - 7,453.7 (sign-off's cell area)
+     - 50,586 placed, 41,342 synthesized (sign-off's count)
 
-Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), ``cts_groute.rst`` (the first clock tree), ``clock_tree.rst`` (the second tree, with clones and chains), ``global_route.rst`` (layer adjustments and repair at global route), ``detail_route.rst`` (the first detailed route), ``signoff_routed.rst`` (the first whole ``signoff`` run), ``eco_timing.rst`` (the repair stages on the routed database and the final whole run), ``issue_select.rst`` (the RTL change after the freeze and its trial build), ``rc_correlation.rst`` (the wire values fitted to extraction) ``port_clock.rst`` (the port registers' clock in the tree), ``release.rst`` (the clean chain and the release run) ``port_mend.rst`` (the configuration laid out again with the mended register port and intake, with the excerpts ``signoff_port_mend.txt`` and ``signoff_port_mend_release.txt`` and the hold spread ``hold_spread_port_mend.txt``) and ``reset_sync.rst`` (the present RTL laid out, with the builds of commit c66f113 that were stopped, the excerpts ``signoff_reset_sync_first.txt``, ``signoff_reset_sync.txt`` and ``signoff_reset_sync_release.txt`` and the hold spread ``hold_spread_reset_sync.txt``; ``routed.png``, ``routed_small.png`` and ``clone_map.tsv`` are of its final database). The full configuration's records are in ``echo_validator_full/``: ``sizing.rst``, ``floorplan.rst``, ``first_pass.rst`` (with the whole run ``full_first_pass``), ``hold_spread.txt``, ``preroute_margins.rst`` (the repair margins before detailed routing) ``second_pass.rst`` (the second pass, the routing trials of the repair stages, the hold work on the fix stage and the whole runs ``full_second_pass`` and ``full_fix_rounds``), ``port_mend.rst`` (the mended RTL laid out again, stopped in detailed routing), ``mended.rst`` (the same database routed again without the entries' clock rule, and the whole run ``full_mended``), ``reset_sync.rst`` (the present RTL laid out and the whole run ``full_reset_sync``), with the excerpts ``signoff_first_pass.txt``, ``signoff_second_pass.txt``, ``signoff_fix_rounds.txt``, ``signoff_mended.txt``, ``signoff_mended_release.txt``, ``signoff_reset_sync.txt`` and ``signoff_reset_sync_release.txt`` and the hold spreads ``hold_spread.txt``, ``hold_spread_second.txt``, ``hold_spread_rounds.txt``, ``hold_spread_mended.txt`` and ``hold_spread_reset_sync.txt``; ``routed.png``, ``routed_small.png`` and ``clone_map.tsv`` are of the final database of ``full_reset_sync``.
+Records: ``peaks16_place.rst`` (why ``PEAKS`` moved from 16 to 13), ``peaks13_place.rst`` (the placed trial netlist), ``cts_groute.rst`` (the first clock tree), ``clock_tree.rst`` (the second tree, with clones and chains), ``global_route.rst`` (layer adjustments and repair at global route), ``detail_route.rst`` (the first detailed route), ``signoff_routed.rst`` (the first whole ``signoff`` run), ``eco_timing.rst`` (the repair stages on the routed database and the final whole run), ``issue_select.rst`` (the RTL change after the freeze and its trial build), ``rc_correlation.rst`` (the wire values fitted to extraction) ``port_clock.rst`` (the port registers' clock in the tree), ``release.rst`` (the clean chain and the release run) ``port_mend.rst`` (the configuration laid out again with the mended register port and intake, with the excerpts ``signoff_port_mend.txt`` and ``signoff_port_mend_release.txt`` and the hold spread ``hold_spread_port_mend.txt``) ``reset_sync.rst`` (the present RTL laid out, with the builds of commit c66f113 that were stopped, the excerpts ``signoff_reset_sync_first.txt``, ``signoff_reset_sync.txt`` and ``signoff_reset_sync_release.txt`` and the hold spread ``hold_spread_reset_sync.txt``) and ``chain_ends.rst`` (the same RTL laid out with chain ends on ungated flops, with the excerpts ``signoff_chain_ends.txt`` and ``signoff_chain_ends_release.txt`` and the hold spread ``hold_spread_chain_ends.txt``; ``routed.png``, ``routed_small.png`` and ``clone_map.tsv`` are of its final database). The full configuration's records are in ``echo_validator_full/``: ``sizing.rst``, ``floorplan.rst``, ``first_pass.rst`` (with the whole run ``full_first_pass``), ``hold_spread.txt``, ``preroute_margins.rst`` (the repair margins before detailed routing) ``second_pass.rst`` (the second pass, the routing trials of the repair stages, the hold work on the fix stage and the whole runs ``full_second_pass`` and ``full_fix_rounds``), ``port_mend.rst`` (the mended RTL laid out again, stopped in detailed routing), ``mended.rst`` (the same database routed again without the entries' clock rule, and the whole run ``full_mended``), ``reset_sync.rst`` (the present RTL laid out and the whole run ``full_reset_sync``), ``chain_ends.rst`` (the same RTL laid out with chain ends on ungated flops and the whole run ``full_chain_ends``), with the excerpts ``signoff_first_pass.txt``, ``signoff_second_pass.txt``, ``signoff_fix_rounds.txt``, ``signoff_mended.txt``, ``signoff_mended_release.txt``, ``signoff_reset_sync.txt``, ``signoff_reset_sync_release.txt``, ``signoff_chain_ends.txt`` and ``signoff_chain_ends_release.txt`` and the hold spreads ``hold_spread.txt``, ``hold_spread_second.txt``, ``hold_spread_rounds.txt``, ``hold_spread_mended.txt``, ``hold_spread_reset_sync.txt`` and ``hold_spread_chain_ends.txt``; ``routed.png``, ``routed_small.png`` and ``clone_map.tsv`` are of the final database of ``full_chain_ends``.
