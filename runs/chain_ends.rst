@@ -71,4 +71,9 @@ The own checks in the same ``make signoff`` passed: the floorplan check, fanout 
      - ten passes, 6,859 s
      - six passes, 4,193 s
 
+Release run
+-----------
+
+``signoff run signoff/echo_validator.toml --release`` in the same clone at commit 6a111ad (the record of this run), with an empty pending list, ended SIGNOFF PASS with 30 checks, the record 18 of 18 among them (``signoff_chain_ends_release.txt``). The own checks were not made again for it.
+
 Not run: DRC beyond the run's own 45 windows on this GDS, and flat timing with the block at a top level.

@@ -56,3 +56,8 @@ The own checks in the same ``make signoff`` passed: the floorplan check (SLVT 1.
      - 27.2 mW
 
 The largest port-register offset grew by 4.3 ps with the new tree, on a functional port register, and is 1.6 ps inside the 30 ps target of the own check. Not run: DRC beyond the run's own 45 windows on this GDS, and flat timing with the block at a top level.
+
+Release run
+-----------
+
+``signoff run signoff/echo_validator_full.toml --release`` in the same clone at commit 6a111ad (the record of this run), with an empty pending list, ended SIGNOFF PASS with 30 checks, the record 18 of 18 among them (``signoff_chain_ends_release.txt``). The own checks were not made again for it.

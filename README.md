@@ -104,7 +104,7 @@ Both configurations are signed off on the present RTL, each by a whole run with 
 - the integration notes (*Echo validator integration*) give both configurations' outline, pins, supplies, insertion delays, power, IR drop and chains from `chain_ends` and `full_chain_ends`.
 - the bank-select proof applies the intake mend to its reference, so it still proves the copies equal to a single select on the present RTL.
 - the full configuration's locked limits carry its frozen outline's area (21,648 to 21,658 um2), copied unchanged.
-- release runs of both databases, each against its record in `runs/signoff.csv` with the lock judged: `signoff run ... --release` at f47607e in each clone, each SIGNOFF PASS with 30 checks, the record 18 of 18 among them (`runs/signoff_reset_sync_release.txt`, `runs/echo_validator_full/signoff_reset_sync_release.txt`).
+- release runs of both databases, each against its record in `runs/signoff.csv` with the lock judged: `signoff run ... --release` at 6a111ad in each clone, each SIGNOFF PASS with 30 checks, the record 18 of 18 among them (`runs/signoff_chain_ends_release.txt`, `runs/echo_validator_full/signoff_chain_ends_release.txt`).
 
 Open:
 - DRC has not run on the whole of either GDS. The kit has no sign-off deck, and `signoff` runs the flow's deck on 45 of the 221 windows of a run. On the GDS of `chain_ends` and of `full_chain_ends` only the run's own draw passed; the other windows were never run. The earlier draws (152 windows of `reset_sync`'s GDS in 9 draws, 166 of `full_reset_sync`'s in 11, `scripts/drc_windows.py`) are of the databases before the change of stitching, whose cells and wires differ from these.
