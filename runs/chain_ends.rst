@@ -76,4 +76,4 @@ Release run
 
 ``signoff run signoff/echo_validator.toml --release`` in the same clone at commit 6a111ad (the record of this run), with an empty pending list, ended SIGNOFF PASS with 30 checks, the record 18 of 18 among them (``signoff_chain_ends_release.txt``). The own checks were not made again for it.
 
-Not run: DRC beyond the run's own 45 windows on this GDS, and flat timing with the block at a top level.
+The run's DRC draw and four more (``signoff run --only drc --seed`` 2 to 5, each with its own output folder, at three jobs each) passed on the same GDS, and together ran the deck on 130 of the die's 221 windows (``scripts/drc_windows.py``). The other windows were never run, nor was flat timing with the block at a top level.

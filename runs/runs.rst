@@ -246,7 +246,7 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      - 0.0
      - +5.8 ps (FF), +18.7 ps (SS), sign-off
      - 0
-     - 0 on the run's own 45 of the 221 windows
+     - 0 on 130 of the 221 windows in 5 draws
      - 5,742.0 (sign-off's cell area)
      - 39,146 placed, 31,965 synthesized (sign-off's count)
    * - ``full_chain_ends``
@@ -256,7 +256,7 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) on ``clk`` at 1.0 ns, with t
      - 0.0
      - +6.0 ps (FF), +15.2 ps (SS), sign-off
      - 0
-     - 0 on the run's own 45 of the 221 windows
+     - 0 on 137 of the 221 windows in 5 draws
      - 7,453.7 (sign-off's cell area)
      - 50,586 placed, 41,342 synthesized (sign-off's count)
 

@@ -55,7 +55,7 @@ The own checks in the same ``make signoff`` passed: the floorplan check (SLVT 1.
      - 27.2 mW
      - 27.2 mW
 
-The largest port-register offset grew by 4.3 ps with the new tree, on a functional port register, and is 1.6 ps inside the 30 ps target of the own check. Not run: DRC beyond the run's own 45 windows on this GDS, and flat timing with the block at a top level.
+The largest port-register offset grew by 4.3 ps with the new tree, on a functional port register, and is 1.6 ps inside the 30 ps target of the own check. The run's DRC draw and four more (``signoff run --only drc --seed`` 2 to 5, each with its own output folder, at three jobs each) passed on the same GDS, and together ran the deck on 137 of the die's 221 windows (``scripts/drc_windows.py``). The other windows were never run, nor was flat timing with the block at a top level.
 
 Release run
 -----------

@@ -53,7 +53,7 @@ Figures of `echo_validator` come from its whole run `chain_ends` (`runs/chain_en
 | scan | eight chains, seven on `clk` balanced, one on `cfg_clk`, both ends of each on ungated flops | 810 or 811 flops on each `clk` chain and 79 on `cfg_clk`, 5,755 in all; every chain shifts on the final netlist; every end ungated (`scripts/check_chain_ends.tcl`) | 1,022 or 1,023 flops on each `clk` chain and 79 on `cfg_clk`, 7,235 in all; every chain shifts on the final netlist; every end ungated | met |
 | power | sustained workload, 1.5 mW per SRAM added | 24.9 mW at TT (estimate) | 27.2 mW at TT (estimate) | measured |
 | static IR drop | 3% per rail | 0.89% VDD, 0.92% VSS (estimate) | 0.83% VDD, 0.96% VSS (estimate) | met |
-| routing, DRC, LVS | no violation; no class of DRC error beyond a stock block's | 0 opens, shorts and rule violations; DRC passes on the 45 windows of the run's own draw, of 221; LVS by tracing (no ASAP7 deck) | the same | met on the windows drawn |
+| routing, DRC, LVS | no violation; no class of DRC error beyond a stock block's | 0 opens, shorts and rule violations; DRC passes on 130 of the 221 windows in 5 draws (the run's own and `--seed` 2 to 5); LVS by tracing (no ASAP7 deck) | 0 opens, shorts and rule violations; DRC passes on 137 of the 221 windows in 5 draws (the run's own and `--seed` 2 to 5); LVS by tracing | met on the windows drawn |
 | size | about 48,000 placed cells | 31,965 synthesized (sign-off's count), 39,146 placed with the tree and buffers | 41,342 synthesized, 50,586 placed with the tree and buffers (sign-off's counts) | `echo_validator`: deviation; `echo_validator_full`: the planned size by the sizing rule (below) |
 | testbench | every record against the model | 12 runs pass on the RTL, the synthesized and the final netlist, the trials of two resets close together in `reset_both` among them; 100% of lines and branches; mutants 30 of 30 and 19 of 20 (the survivor is below) | the same, with `PEAKS` = 20 | met |
 
@@ -107,7 +107,7 @@ Both configurations are signed off on the present RTL, each by a whole run with 
 - release runs of both databases, each against its record in `runs/signoff.csv` with the lock judged: `signoff run ... --release` at 6a111ad in each clone, each SIGNOFF PASS with 30 checks, the record 18 of 18 among them (`runs/signoff_chain_ends_release.txt`, `runs/echo_validator_full/signoff_chain_ends_release.txt`).
 
 Open:
-- DRC has not run on the whole of either GDS. The kit has no sign-off deck, and `signoff` runs the flow's deck on 45 of the 221 windows of a run. On the GDS of `chain_ends` and of `full_chain_ends` only the run's own draw passed; the other windows were never run. The earlier draws (152 windows of `reset_sync`'s GDS in 9 draws, 166 of `full_reset_sync`'s in 11, `scripts/drc_windows.py`) are of the databases before the change of stitching, whose cells and wires differ from these.
+- DRC has not run on the whole of either GDS. The kit has no sign-off deck, and `signoff` runs the flow's deck on 45 of the 221 windows of a run. On `chain_ends`'s GDS the deck passed on 130 windows in 5 draws, and on `full_chain_ends`'s on 137 windows in 5 draws (`scripts/drc_windows.py`); the other windows were never run. The earlier draws (152 windows of `reset_sync`'s GDS in 9 draws, 166 of `full_reset_sync`'s in 11, `scripts/drc_windows.py`) are of the databases before the change of stitching, whose cells and wires differ from these.
 
 Known weaknesses:
 - one mutant of the control draw survives in both configurations: `rtl/register_port.v` line 72, `reg_ack` stuck at 0 in `ack_rise`. It only reloads `reg_rdata` from `read_hold` while `reg_ack`, the request level and the synchronized acknowledge are all high, and `read_hold` cannot change then, because a new access needs the acknowledge level to fall first. This rests on reasoning, not on a proof.
@@ -139,7 +139,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` from a clean checkout; the last rehearsal on a clean clone with an empty `HOME` (commit 2c3a548) passed in 2,095 s at the lowest priority beside two release runs and DRC draws, and later commits change documents and records only |
+| `bash .ci/run` | the test command: `make ci` from a clean checkout; the last rehearsal on a clean clone with an empty `HOME` (commit dc94034) passed in 2,094 s at the lowest priority beside two release runs and DRC draws, and later commits change documents and records only |
 | `make ci` | model test, case regeneration check for both `PEAKS` values, four-state check, the issue-select and bank-select equivalence proofs and the two register-port checks and the reset-decision check with their bad-input cases, then for each configuration: `signoff` lock, design, bench, coverage and mutants, the flow through scan stitching with the placement, floorplan, chain, shift and fanout checks and their bad-input tests, and `signoff run --early` |
 | `make place` | synthesis through scan stitching into the configuration's build folder |
 | `make route`, `make final`, `make gds` | the flow through detailed routing and the three repair stages on the routed database, the final database, and the GDS; `ROUTED_REPAIR=0` keeps the routed database through the two repair stages that route (their stamps then name `flow/keep_routed.tcl`, so it must be given to every later `make` in that build) |
